@@ -1,0 +1,13 @@
+set clk_period 980
+set reg_clk_period [expr {2 * $clk_period}]
+
+# ORFS reads a copy of this file from its results folder, so the shared parts are then found beside the flow's config.mk
+set constraints [file dirname [info script]]
+if {![file exists [file join $constraints clocks.tcl]]} {
+    set constraints [file normalize [file join [file dirname $::env(DESIGN_CONFIG)] .. constraints]]
+}
+
+source $constraints/clocks.tcl
+
+# scan_en stays free here, so that the flow also times the shift paths and repairs their hold
+source $constraints/ports.tcl
