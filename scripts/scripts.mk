@@ -1,0 +1,18 @@
+FLOW_RESULTS ?= build/flow/results/asap7/bandolier_scc/base
+PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
+SYNTH_ODB ?= $(FLOW_RESULTS)/1_synth.odb
+
+.PHONY: test-scripts check-placed ci-scripts
+
+# each own check passes on a good case and fails on every bad one
+test-scripts:
+	tests/scripts/run.sh
+
+# threshold flavours, outline, floorplan and scan targets of the placed design
+check-placed:
+	DESIGN=$(PLACED_ODB) scripts/check.sh slvt_share
+	DATABASE=$(PLACED_ODB) SYNTH_DATABASE=$(SYNTH_ODB) scripts/check.sh utilization
+	DATABASE=$(PLACED_ODB) FLOW_CONFIG=flow/config.mk scripts/check.sh floorplan
+
+ci-scripts: test-scripts ci-place
+	$(MAKE) check-placed PLACED_ODB=$(or $(CI_PLACED_ODB),$(PLACED_ODB))

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# each own check must pass on the good database and fail on every bad one
+set -u
+cd "$(dirname "$0")/../.."
+out=build/scripts-tests
+mkdir -p "$out"
+passed=0
+failed=0
+
+openroad_run() {
+    openroad -no_init -no_splash -threads 1 -exit "$@"
+}
+
+for case in good utilization slvt rotated pin_side halo keepout chain plain_flop; do
+    if ! CASE=$case OUT=$out openroad_run tests/scripts/build_case.tcl > "$out/$case.build.log" 2>&1; then
+        echo "FAIL building case $case (see $out/$case.build.log)"
+        failed=$((failed + 1))
+    fi
+done
+
+# expect NAME SCRIPT STATUS TEXT: the script's exit status, and a line it must print
+expect() {
+    local name=$1 script=$2 status=$3 text=$4
+    local log=$out/$name.log
+    openroad_run "scripts/$script.tcl" > "$log" 2>&1
+    local got=$?
+    if [[ $got -eq $status ]] && grep -qF -- "$text" "$log"; then
+        echo "PASS $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name: exit $got, wanted $status with '$text' (see $log)"
+        failed=$((failed + 1))
+    fi
+}
+
+export FLOW_CONFIG=tests/cases/scripts/config.mk SCAN_CHAINS=2
+
+DESIGN=$out/good.odb expect slvt_good slvt_share 0 "PASS slvt_share"
+DESIGN=tests/cases/scripts/design.v TOP=bandolier_scc expect slvt_netlist slvt_share 0 "PASS slvt_share"
+DESIGN=$out/slvt.odb expect slvt_over slvt_share 1 "FAIL slvt_share: 32.92% of the cells are SLVT"
+
+DATABASE=$out/good.odb SYNTH_DATABASE=$out/good_synth.odb expect utilization_good utilization 0 "PASS utilization"
+DATABASE=$out/utilization.odb SYNTH_DATABASE=$out/utilization_synth.odb \
+    expect utilization_low utilization 1 "FAIL utilization: the starting utilization is 40."
+DATABASE=$out/good.odb SYNTH_DATABASE=$out/good_synth.odb ASPECT=1.5 \
+    expect utilization_aspect utilization 1 "FAIL utilization: the outline is 1.300:1"
+
+DATABASE=$out/good.odb expect floorplan_good floorplan 0 "PASS floorplan"
+DATABASE=$out/rotated.odb expect floorplan_rotated floorplan 1 "FAIL floorplan: macro u_list is placed R90"
+DATABASE=$out/pin_side.odb expect floorplan_pin_side floorplan 1 "se_valid (east, not west)"
+DATABASE=$out/halo.odb expect floorplan_halo floorplan 1 "enters the keep-out of macro u_list"
+DATABASE=$out/keepout.odb expect floorplan_keepout floorplan 1 "FAIL floorplan: cell u_logic_0 lies in the keep-out of macro u_list"
+DATABASE=$out/chain.odb expect floorplan_chain floorplan 1 "FAIL floorplan: the scan input of u_ref_stage_1 comes from cell u_stream"
+DATABASE=$out/plain_flop.odb expect floorplan_plain_flop floorplan 1 "are not scan flops: u_unscanned_reg"
+DATABASE=$out/good.odb FLOW_CONFIG=tests/cases/scripts/config_layers.mk \
+    expect floorplan_layers floorplan 1 "FAIL floorplan: tests/cases/scripts/config_layers.mk sets MAX_ROUTING_LAYER to M8, not M7"
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
