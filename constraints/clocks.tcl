@@ -6,6 +6,7 @@ create_clock -name reg_clk -period $reg_clk_period -waveform [list 0 [expr {$reg
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# propagated once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -68,5 +68,6 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "scan shift keeps the synchronizers off the chains and adds no reset bypass"
 
+# bump sources on the M9 straps follow once the grid is frozen
 [power]
 workload = "test=workload"
