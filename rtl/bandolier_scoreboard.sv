@@ -1,0 +1,160 @@
+module bandolier_scoreboard (
+  input  logic            clk,
+  input  logic            reset,
+
+  // lookup of two adjacent groups of one window row
+  input  logic [5:0]      lookup_row,
+  input  logic [4:0]      lookup_column,
+  output logic [1:0]      lookup_written,
+  output logic [1:0]      lookup_expected,
+
+  // region of a CU passed by the front
+  input  logic            announce_valid,
+  input  logic            announce_slot,
+  input  logic [3:0]      announce_column_first,
+  input  logic [3:0]      announce_column_last,
+  input  logic [5:0]      announce_row_first,
+  input  logic [5:0]      announce_row_last,
+
+  // groups written in this cycle
+  input  logic            own_write_valid,
+  input  logic [4:0]      own_write_column,
+  input  logic [5:0]      own_write_row,
+  input  logic            wb_write_valid,
+  input  logic [4:0]      wb_write_column,
+  input  logic [5:0]      wb_write_row,
+  input  logic [1:0]      writeback_pending,
+
+  // release of the slot that the next CTU takes
+  output logic            release_ready,
+  input  logic            release_request,
+  input  logic [6:0]      release_ctu_x,
+  input  logic [6:0]      release_ctu_y,
+  output logic [1:0]      slot_released,
+
+  // slots
+  output logic [1:0]      slot_owned,
+  output logic [1:0][6:0] slot_ctu_x,
+  output logic [1:0][6:0] slot_ctu_y,
+  output logic            current_slot
+);
+
+  logic [63:0][31:0] written;
+  logic [63:0][31:0] expected;
+
+  // lookup
+  logic [31:0] written_row;
+  logic [31:0] expected_row;
+  logic [4:0]  upper_column;
+
+  assign written_row = written[lookup_row];
+  assign expected_row = expected[lookup_row];
+  assign upper_column = lookup_column + 5'd1;
+  assign lookup_written = {written_row[upper_column], written_row[lookup_column]};
+  assign lookup_expected = {expected_row[upper_column], expected_row[lookup_column]};
+
+  // decoders
+  logic [63:0] own_row_select;
+  logic [31:0] own_column_select;
+  logic [63:0] wb_row_select;
+  logic [31:0] wb_column_select;
+  logic [63:0] announce_rows;
+  logic [31:0] announce_columns;
+
+  assign own_row_select = own_write_valid ? 64'(1) << own_write_row : 64'd0;
+  assign own_column_select = 32'(1) << own_write_column;
+  assign wb_row_select = wb_write_valid ? 64'(1) << wb_write_row : 64'd0;
+  assign wb_column_select = 32'(1) << wb_write_column;
+
+  logic [15:0] announce_mask;
+
+  assign announce_rows = announce_valid
+                       ? (64'hffff_ffff_ffff_ffff << announce_row_first)
+                         & (64'hffff_ffff_ffff_ffff >> (6'd63 - announce_row_last))
+                       : 64'd0;
+  assign announce_mask = (16'hffff << announce_column_first)
+                       & (16'hffff >> (4'd15 - announce_column_last));
+  assign announce_columns = announce_slot ? {announce_mask, 16'd0} : {16'd0, announce_mask};
+
+  // slot state
+  logic       started;
+  logic       next_slot;
+  logic [1:0] slot_clear;
+
+  assign next_slot = started & ~current_slot;
+  assign slot_released = release_request ? 2'(1) << next_slot : 2'd0;
+  assign slot_clear = slot_released;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      written <= '0;
+      expected <= '0;
+    end else begin
+      for (int row = 0; row < 64; row++) begin
+        for (int column = 0; column < 32; column++) begin
+          if (slot_clear[column >> 4]) begin
+            written[row][column] <= 1'b0;
+            expected[row][column] <= 1'b0;
+          end else begin
+            written[row][column] <= written[row][column]
+                                  | (own_row_select[row] & own_column_select[column])
+                                  | (wb_row_select[row] & wb_column_select[column]);
+            expected[row][column] <= expected[row][column]
+                                   | (announce_rows[row] & announce_columns[column]);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      started <= 1'b0;
+      current_slot <= 1'b0;
+      slot_owned <= '0;
+    end else if (release_request) begin
+      started <= 1'b1;
+      current_slot <= next_slot;
+      slot_owned[next_slot] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_request) begin
+      slot_ctu_x[next_slot] <= release_ctu_x;
+      slot_ctu_y[next_slot] <= release_ctu_y;
+    end
+  end
+
+  // release decision
+  // A slot is complete when no group of it is expected and still unwritten. Every CU of the old
+  // CTU has been announced by the time its slot is asked for, so this is the same as a written
+  // count reaching the announced area, and a stream with overlapping CUs can't hang it.
+  logic [1:0] slot_complete;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_complete
+    logic [63:0][15:0] missing;
+
+    for (genvar row = 0; row < 64; row++) begin : g_row
+      assign missing[row] = expected[row][16*slot +: 16] & ~written[row][16*slot +: 16];
+    end
+
+    assign slot_complete[slot] = ~|missing;
+  end
+
+  // an announce or release in this cycle is not yet in the maps, so the flag waits one cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_ready <= 1'b0;
+    end else begin
+      release_ready <= (~slot_owned[next_slot]
+                        | (slot_complete[next_slot] & ~writeback_pending[next_slot]))
+                     & ~announce_valid
+                     & ~release_request;
+    end
+  end
+
+  request_ready: assert property (@(posedge clk) disable iff (reset)
+                                  release_request |-> release_ready);
+
+endmodule
