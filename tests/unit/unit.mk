@@ -1,4 +1,4 @@
-UNIT_BUILD := build/rtl-infra/unit
+REGISTERS_BUILD := build/rtl-infra/unit
 
 .PHONY: unit-registers
 
@@ -7,13 +7,13 @@ REGISTERS_RTL := rtl/bandolier_reset_sync.sv rtl/bandolier_registers.sv
 REGISTERS_BENCH := tests/unit/registers_tb.sv
 
 unit-registers:
-	mkdir -p $(UNIT_BUILD)
+	mkdir -p $(REGISTERS_BUILD)
 	verilator --lint-only -Wall rtl/bandolier_reset_sync.sv
 	verilator --lint-only -Wall rtl/bandolier_registers.sv
 	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal --assert \
-		--top-module registers_tb --Mdir $(UNIT_BUILD)/registers \
-		$(REGISTERS_RTL) $(REGISTERS_BENCH) > $(UNIT_BUILD)/registers.build.log 2>&1 \
-		|| { tail -20 $(UNIT_BUILD)/registers.build.log; exit 1; }
-	$(UNIT_BUILD)/registers/Vregisters_tb | tee $(UNIT_BUILD)/registers.log
-	grep -q -x "BENCH PASS" $(UNIT_BUILD)/registers.log
-	! grep -q -E "BENCH FAIL|%Error|Assertion failed" $(UNIT_BUILD)/registers.log
+		--top-module registers_tb --Mdir $(REGISTERS_BUILD)/registers \
+		$(REGISTERS_RTL) $(REGISTERS_BENCH) > $(REGISTERS_BUILD)/registers.build.log 2>&1 \
+		|| { tail -20 $(REGISTERS_BUILD)/registers.build.log; exit 1; }
+	$(REGISTERS_BUILD)/registers/Vregisters_tb | tee $(REGISTERS_BUILD)/registers.log
+	grep -q -x "BENCH PASS" $(REGISTERS_BUILD)/registers.log
+	! grep -q -E "BENCH FAIL|%Error|Assertion failed" $(REGISTERS_BUILD)/registers.log
