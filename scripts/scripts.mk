@@ -1,6 +1,7 @@
-FLOW_RESULTS ?= build/flow/results/asap7/bandolier_scc/base
+FLOW_RESULTS ?= build/flow/work/results/asap7/bandolier_scc/base
 PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 SYNTH_ODB ?= $(FLOW_RESULTS)/1_synth.odb
+CI_PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 
 .PHONY: test-scripts check-placed ci-scripts
 
@@ -15,4 +16,4 @@ check-placed:
 	DATABASE=$(PLACED_ODB) FLOW_CONFIG=flow/config.mk scripts/check.sh floorplan
 
 ci-scripts: test-scripts ci-place
-	$(MAKE) check-placed PLACED_ODB=$(or $(CI_PLACED_ODB),$(PLACED_ODB))
+	$(MAKE) check-placed PLACED_ODB=$(CI_PLACED_ODB)

@@ -5,9 +5,9 @@ design = "design.json"
 related_clocks = [["clk", "reg_clk"]]
 
 [files]
-synth = "build/flow/results/asap7/bandolier_scc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bandolier_scc/base/6_final.odb"
-gds = "build/flow/results/asap7/bandolier_scc/base/6_final.gds"
+synth = "build/flow/work/results/asap7/bandolier_scc/base/1_2_yosys.v"
+odb = "build/flow/work/results/asap7/bandolier_scc/base/6_final.odb"
+gds = "build/flow/work/results/asap7/bandolier_scc/base/6_final.gds"
 
 [[mode]]
 name = "func"
