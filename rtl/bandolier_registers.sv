@@ -395,9 +395,13 @@ module bandolier_registers (
   assign axil_rresp = axil_rresp_q;
 
   // channel invariants
-  assert property (@(posedge reg_clk) disable iff (reg_reset) axil_awready_q |-> !axil_aw_held_q && !axil_bvalid_q);
-  assert property (@(posedge reg_clk) disable iff (reg_reset) axil_wready_q |-> !axil_w_held_q && !axil_bvalid_q);
-  assert property (@(posedge reg_clk) disable iff (reg_reset) axil_arready_q |-> !axil_ar_held_q && !axil_rvalid_q);
-  assert property (@(posedge clk) disable iff (reset) clear_pulse |=> !clear_pulse);
+  write_address_idle: assert property (@(posedge reg_clk) disable iff (reg_reset)
+                                       !axil_awready_q || (!axil_aw_held_q && !axil_bvalid_q));
+  write_data_idle: assert property (@(posedge reg_clk) disable iff (reg_reset)
+                                    !axil_wready_q || (!axil_w_held_q && !axil_bvalid_q));
+  read_idle: assert property (@(posedge reg_clk) disable iff (reg_reset)
+                              !axil_arready_q || (!axil_ar_held_q && !axil_rvalid_q));
+  clear_single_cycle: assert property (@(posedge clk) disable iff (reset)
+                                       !(clear_pulse && $past(clear_pulse)));
 
 endmodule
