@@ -35,10 +35,10 @@ module bandolier_engine (
   input  logic [1:0]      lookup_expected,
   output logic            announce_valid,
   output logic            announce_slot,
-  output logic [3:0]      announce_column_first,
-  output logic [3:0]      announce_column_last,
-  output logic [5:0]      announce_row_first,
-  output logic [5:0]      announce_row_last,
+  output logic [2:0]      announce_column_first,
+  output logic [2:0]      announce_column_last,
+  output logic [2:0]      announce_row_first,
+  output logic [2:0]      announce_row_last,
   input  logic            release_ready,
   output logic            release_request,
   output logic [6:0]      release_ctu_x,
@@ -329,10 +329,10 @@ module bandolier_engine (
   logic        cand_buffer_held;
   logic        cand_residual_held;
   logic [3:0]  cand_order_held;
-  logic [3:0]  cand_column_first_held;
-  logic [3:0]  cand_column_last_held;
-  logic [5:0]  cand_row_first_held;
-  logic [5:0]  cand_row_last_held;
+  logic [2:0]  cand_column_first_held;
+  logic [2:0]  cand_column_last_held;
+  logic [2:0]  cand_row_first_held;
+  logic [2:0]  cand_row_last_held;
 
   logic        token_apply;
   logic        advance;
@@ -340,12 +340,6 @@ module bandolier_engine (
   // a region token never waits for the issue stage, since the groups ahead of it are looked up
   assign token_apply = cand_valid_held & cand_token_held & (~cand_palette_held | palette_order_ready);
   assign cand_free = ~cand_valid_held | (cand_token_held ? token_apply : advance);
-
-  logic [3:0] token_column_first;
-  logic [5:0] token_row_first;
-
-  assign token_column_first = {seq_x8, 1'b0};
-  assign token_row_first = {seq_y8, 3'b000};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -376,10 +370,10 @@ module bandolier_engine (
       cand_buffer_held <= unit_buffer;
       cand_residual_held <= seq_residual;
       cand_order_held <= seq_kind == KIND_PALETTE ? ibc_count_held : palette_count_held;
-      cand_column_first_held <= token_column_first;
-      cand_column_last_held <= token_column_first + 4'((2 << seq_size) - 1);
-      cand_row_first_held <= token_row_first;
-      cand_row_last_held <= token_row_first + 6'((8 << seq_size) - 1);
+      cand_column_first_held <= seq_x8;
+      cand_column_last_held <= seq_x8 + 3'((1 << seq_size) - 1);
+      cand_row_first_held <= seq_y8;
+      cand_row_last_held <= seq_y8 + 3'((1 << seq_size) - 1);
     end
   end
 

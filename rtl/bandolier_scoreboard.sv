@@ -8,13 +8,13 @@ module bandolier_scoreboard (
   output logic [1:0]      lookup_written,
   output logic [1:0]      lookup_expected,
 
-  // region of a CU passed by the front
+  // region of a CU passed by the front, in 8x8 blocks
   input  logic            announce_valid,
   input  logic            announce_slot,
-  input  logic [3:0]      announce_column_first,
-  input  logic [3:0]      announce_column_last,
-  input  logic [5:0]      announce_row_first,
-  input  logic [5:0]      announce_row_last,
+  input  logic [2:0]      announce_column_first,
+  input  logic [2:0]      announce_column_last,
+  input  logic [2:0]      announce_row_first,
+  input  logic [2:0]      announce_row_last,
 
   // groups written in this cycle
   input  logic            own_write_valid,
@@ -39,42 +39,44 @@ module bandolier_scoreboard (
   output logic            current_slot
 );
 
+  // Every CU covers whole 8x8 blocks, so the expected map holds one bit per block and the
+  // written map one bit per group.
   logic [63:0][31:0] written;
-  logic [63:0][31:0] expected;
+  logic [7:0][15:0]  expected;
 
   // lookup
   logic [31:0] written_row;
-  logic [31:0] expected_row;
+  logic [15:0] expected_row;
   logic [4:0]  upper_column;
 
   assign written_row = written[lookup_row];
-  assign expected_row = expected[lookup_row];
+  assign expected_row = expected[lookup_row[5:3]];
   assign upper_column = lookup_column + 5'd1;
   assign lookup_written = {written_row[upper_column], written_row[lookup_column]};
-  assign lookup_expected = {expected_row[upper_column], expected_row[lookup_column]};
+  assign lookup_expected = {expected_row[upper_column[4:1]], expected_row[lookup_column[4:1]]};
 
   // decoders
   logic [63:0] own_row_select;
   logic [31:0] own_column_select;
   logic [63:0] wb_row_select;
   logic [31:0] wb_column_select;
-  logic [63:0] announce_rows;
-  logic [31:0] announce_columns;
+  logic [7:0]  announce_rows;
+  logic [15:0] announce_columns;
 
   assign own_row_select = own_write_valid ? 64'(1) << own_write_row : 64'd0;
   assign own_column_select = 32'(1) << own_write_column;
   assign wb_row_select = wb_write_valid ? 64'(1) << wb_write_row : 64'd0;
   assign wb_column_select = 32'(1) << wb_write_column;
 
-  logic [15:0] announce_mask;
+  logic [7:0]  announce_mask;
 
   assign announce_rows = announce_valid
-                       ? (64'hffff_ffff_ffff_ffff << announce_row_first)
-                         & (64'hffff_ffff_ffff_ffff >> (6'd63 - announce_row_last))
-                       : 64'd0;
-  assign announce_mask = (16'hffff << announce_column_first)
-                       & (16'hffff >> (4'd15 - announce_column_last));
-  assign announce_columns = announce_slot ? {announce_mask, 16'd0} : {16'd0, announce_mask};
+                       ? (8'hff << announce_row_first)
+                         & (8'hff >> (3'd7 - announce_row_last))
+                       : 8'd0;
+  assign announce_mask = (8'hff << announce_column_first)
+                       & (8'hff >> (3'd7 - announce_column_last));
+  assign announce_columns = announce_slot ? {announce_mask, 8'd0} : {8'd0, announce_mask};
 
   // slot state
   logic       started;
@@ -94,11 +96,18 @@ module bandolier_scoreboard (
         for (int column = 0; column < 32; column++) begin
           if (slot_clear[column >> 4]) begin
             written[row][column] <= 1'b0;
-            expected[row][column] <= 1'b0;
           end else begin
             written[row][column] <= written[row][column]
                                   | (own_row_select[row] & own_column_select[column])
                                   | (wb_row_select[row] & wb_column_select[column]);
+          end
+        end
+      end
+      for (int row = 0; row < 8; row++) begin
+        for (int column = 0; column < 16; column++) begin
+          if (slot_clear[column >> 3]) begin
+            expected[row][column] <= 1'b0;
+          end else begin
             expected[row][column] <= expected[row][column]
                                    | (announce_rows[row] & announce_columns[column]);
           end
@@ -136,7 +145,10 @@ module bandolier_scoreboard (
     logic [63:0][15:0] missing;
 
     for (genvar row = 0; row < 64; row++) begin : g_row
-      assign missing[row] = expected[row][16*slot +: 16] & ~written[row][16*slot +: 16];
+      for (genvar column = 0; column < 16; column++) begin : g_column
+        assign missing[row][column] = expected[row / 8][8 * slot + column / 2]
+                                    & ~written[row][16 * slot + column];
+      end
     end
 
     assign slot_complete[slot] = ~|missing;

@@ -22,6 +22,16 @@ module bandolier_engine_tb;
   int pal_idle = 20;
   int wb_idle = 50;
   int wb_delay = 40;
+  string test = "random";
+
+  // directed rate case: one direct-mode IBC CU in CTU (1,0) behind a palette CU
+  int rate_size = 16;
+  int rate_x = 16;
+  int rate_y = 32;
+  int rate_bv_x = -18;
+  int rate_bv_y = -1;
+  int rate_tree = 0;
+  int rate_first = 0;
 
   // sequence stream
   logic         seq_valid;
@@ -85,10 +95,10 @@ module bandolier_engine_tb;
   logic [1:0]      lookup_expected;
   logic            announce_valid;
   logic            announce_slot;
-  logic [3:0]      announce_column_first;
-  logic [3:0]      announce_column_last;
-  logic [5:0]      announce_row_first;
-  logic [5:0]      announce_row_last;
+  logic [2:0]      announce_column_first;
+  logic [2:0]      announce_column_last;
+  logic [2:0]      announce_row_first;
+  logic [2:0]      announce_row_last;
   logic            release_ready;
   logic            release_request;
   logic [6:0]      release_ctu_x;
@@ -702,8 +712,117 @@ module bandolier_engine_tb;
     groups_expected = expected.size();
   endtask
 
+  task automatic add_rate_ibc(int x, int y, int size);
+    command_t command;
+    int xs [$];
+    int ys [$];
+    logic [29:0] reconstructed [];
+    command = '0;
+    command.kind = 2'd2;
+    command.ctu_x = 7'(x / 64);
+    command.ctu_y = 7'(y / 64);
+    command.x8 = 3'((x % 64) / 8);
+    command.y8 = 3'((y % 64) / 8);
+    command.size = size == 8 ? 2'd0 : size == 16 ? 2'd1 : size == 32 ? 2'd2 : 2'd3;
+    command.residual = 1'b1;
+    command.pu_count = 3'd1;
+    command.pu_w4m1[3:0] = 4'(size / 4 - 1);
+    command.pu_h4m1[3:0] = 4'(size / 4 - 1);
+    command.pu_near[0] = 1'b1;
+    command.pu_bv_x[13:0] = 14'(rate_bv_x);
+    command.pu_bv_y[13:0] = 14'(rate_bv_y);
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      command.tree[21 * quarter +: 21] = 21'(rate_tree);
+    end
+    commands.push_back(command);
+    for (int quarter = 0; quarter < (size == 64 ? 4 : 1); quarter++) begin
+      unit_order((quarter % 2) * 32, (quarter / 2) * 32, size == 64 ? 32 : size, 0, 0,
+                 command.tree[21 * quarter +: 21], xs, ys);
+    end
+    rate_first = expected.size();
+    reconstructed = new[xs.size() * 4];
+    for (int index = 0; index < xs.size(); index++) begin
+      logic [191:0] beat;
+      group_t group;
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        for (int component = 0; component < 3; component++) begin
+          int prediction;
+          int value;
+          prediction = int'(picture[(y + ys[index] + rate_bv_y) * picture_width
+                                    + x + xs[index] + pixel + rate_bv_x][10 * component +: 10]);
+          value = 20 - $urandom_range(40);
+          beat[48 * pixel + 16 * component +: 16] = 16'(value);
+          reconstructed[4 * index + pixel][10 * component +: 10] = 10'(clip(prediction + value));
+        end
+        group.data[30 * pixel +: 30] = reconstructed[4 * index + pixel];
+      end
+      residuals.push_back(beat);
+      group.x = 13'(x + xs[index]);
+      group.y = 13'(y + ys[index]);
+      group.last = index == xs.size() - 1;
+      expected.push_back(group);
+    end
+    for (int index = 0; index < xs.size(); index++) begin
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        picture[(y + ys[index]) * picture_width + x + xs[index] + pixel] =
+          reconstructed[4 * index + pixel];
+      end
+    end
+    ibc_cus++;
+    near_pus++;
+  endtask
+
+  task automatic add_rate_cu(int x, int y, int size);
+    command_t command;
+    int target_x;
+    target_x = 64 + rate_x;
+    command = '0;
+    command.ctu_x = 7'(x / 64);
+    command.ctu_y = 7'(y / 64);
+    command.x8 = 3'((x % 64) / 8);
+    command.y8 = 3'((y % 64) / 8);
+    command.size = size == 8 ? 2'd0 : size == 16 ? 2'd1 : size == 32 ? 2'd2 : 2'd3;
+    if (size == rate_size && x == target_x && y == rate_y) begin
+      add_rate_ibc(x, y, size);
+    end else if (size > rate_size && target_x >= x && target_x < x + size && rate_y >= y
+                 && rate_y < y + size) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        add_rate_cu(x + (quarter % 2) * size / 2, y + (quarter / 2) * size / 2, size / 2);
+      end
+      return;
+    end else if (size == rate_size && x + size == target_x && y == rate_y) begin
+      add_palette(x, y, size, command);
+    end else begin
+      add_external(x / 64, x / 64, 0, x, y, size, command);
+    end
+    mark_decoded(x, y, size);
+  endtask
+
+  task automatic build_rate_stream();
+    command_t start;
+    ctus_wide = 2;
+    ctus_high = 1;
+    picture_width = 128;
+    picture_height = 64;
+    picture = new[picture_width * picture_height];
+    decoded = new[picture_width * picture_height];
+    for (int ctu = 0; ctu < 2; ctu++) begin
+      start = '0;
+      start.ctu_x = 7'(ctu);
+      commands.push_back(start);
+      if (ctu == 0) begin
+        add_external(0, 0, 0, 0, 0, 64, start);
+        mark_decoded(0, 0, 64);
+      end else begin
+        add_rate_cu(64, 0, 64);
+      end
+    end
+    groups_expected = expected.size();
+  endtask
+
   // sequence driver
   command_t current;
+  int wb_quiet;
 
   assign seq_kind = current.kind;
   assign seq_ctu_x = current.ctu_x;
@@ -729,7 +848,8 @@ module bandolier_engine_tb;
       if (seq_valid && seq_ready) begin
         seq_valid <= 1'b0;
       end
-      if ((!seq_valid || seq_ready) && commands.size() != 0 && $urandom_range(9) != 0) begin
+      if ((!seq_valid || seq_ready) && commands.size() != 0 && $urandom_range(9) != 0
+          && (test != "rate" || commands[0].kind != 2'd2 || wb_quiet > 20)) begin
         current <= commands.pop_front();
         seq_valid <= 1'b1;
       end
@@ -793,7 +913,10 @@ module bandolier_engine_tb;
     if (reset) begin
       wb_valid <= 1'b0;
       wait_cycles <= wb_delay;
+      wb_quiet <= 0;
     end else begin
+      // the directed rate case starts its IBC CU only once write-back is over
+      if (writebacks.size() == 0 && ready_beats.size() == 0) wb_quiet <= wb_quiet + 1;
       wb_valid <= 1'b0;
       while (writebacks.size() != 0 && writebacks[0].ctu < toggles) begin
         ready_beats.push_back(writebacks.pop_front());
@@ -828,9 +951,14 @@ module bandolier_engine_tb;
     end
   end
 
+  int rate_start;
+  int rate_end;
+
   always @(posedge clk) begin
     if (!reset) begin
       cycles <= cycles + 1;
+      if (out_valid && out_ready && received == rate_first) rate_start <= cycles;
+      if (out_valid && out_ready && received == groups_expected - 1) rate_end <= cycles;
       if (event_stall) stalls <= stalls + 1;
       if (out_valid && out_ready) begin
         group_t want;
@@ -871,6 +999,13 @@ module bandolier_engine_tb;
     void'($value$plusargs("res_idle=%d", res_idle));
     void'($value$plusargs("pal_idle=%d", pal_idle));
     void'($value$plusargs("wb_idle=%d", wb_idle));
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("size=%d", rate_size));
+    void'($value$plusargs("x=%d", rate_x));
+    void'($value$plusargs("y=%d", rate_y));
+    void'($value$plusargs("bv_x=%d", rate_bv_x));
+    void'($value$plusargs("bv_y=%d", rate_bv_y));
+    void'($value$plusargs("tree=%d", rate_tree));
     void'($urandom(seed));
     cfg_prefetch = prefetch[0];
     cfg_wb_stop = 3'(wb_stop);
@@ -878,7 +1013,11 @@ module bandolier_engine_tb;
     errors = 0;
     cycles = 0;
     stalls = 0;
-    build_stream();
+    if (test == "rate") begin
+      build_rate_stream();
+    end else begin
+      build_stream();
+    end
     $display("stream: %0d CTUs, %0d IBC CUs (%0d near and %0d upstream PUs), %0d palette CUs, %0d external CUs, %0d groups",
              ctus_wide * ctus_high, ibc_cus, near_pus, upstream_pus, palette_cus, external_cus,
              groups_expected);
@@ -899,6 +1038,10 @@ module bandolier_engine_tb;
     join_any
     $display("cycles %0d, hazard stall cycles %0d, release toggles %0d", cycles, stalls,
              toggles);
+    if (test == "rate") begin
+      $display("FIGURE ibc_cycles %0d", rate_end - rate_start + 1);
+      $display("FIGURE ibc_groups %0d", groups_expected - rate_first);
+    end
     if (errors == 0 && toggles == ctus_wide * ctus_high) begin
       $display("BENCH PASS");
     end else begin

@@ -17,3 +17,36 @@ unit-registers:
 	$(REGISTERS_BUILD)/registers/Vregisters_tb | tee $(REGISTERS_BUILD)/registers.log
 	grep -q -x "BENCH PASS" $(REGISTERS_BUILD)/registers.log
 	! grep -q -E "BENCH FAIL|%Error|Assertion failed" $(REGISTERS_BUILD)/registers.log
+
+.PHONY: unit-engine
+
+# block-vector engine with scoreboard, window, writer and output merge
+ENGINE_BUILD := build/rtl-engine/unit
+ENGINE_RTL := rtl/bandolier_engine.sv rtl/bandolier_engine_walker.sv rtl/bandolier_residual_fifo.sv \
+	rtl/bandolier_scoreboard.sv rtl/bandolier_window.sv rtl/bandolier_writer.sv rtl/bandolier_output.sv \
+	rtl/bandolier_sram_256x128.sv models/fakeram_256x128.sv
+ENGINE_BENCH := tests/unit/bandolier_engine_tb.sv
+ENGINE_RUNS := +seed=1+prefetch=0 +seed=2+prefetch=1 +seed=3+prefetch=1+out_busy=70 \
+	+seed=4+prefetch=0+wb_idle=0+wb_stop=0 +seed=5+prefetch=1+res_idle=60+pal_idle=0 \
+	+test=rate+out_busy=0+res_idle=0+pal_idle=0+wb_idle=0
+
+unit-engine:
+	mkdir -p $(ENGINE_BUILD)
+	verilator --lint-only -Wall --top-module bandolier_engine $(ENGINE_RTL)
+	verilator --lint-only -Wall --top-module bandolier_scoreboard $(ENGINE_RTL)
+	verilator --lint-only -Wall --top-module bandolier_window $(ENGINE_RTL)
+	verilator --lint-only -Wall --top-module bandolier_writer $(ENGINE_RTL)
+	verilator --lint-only -Wall --top-module bandolier_output $(ENGINE_RTL)
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal --assert \
+		--top-module bandolier_engine_tb --Mdir $(ENGINE_BUILD)/engine \
+		$(ENGINE_RTL) $(ENGINE_BENCH) > $(ENGINE_BUILD)/engine.build.log 2>&1 \
+		|| { tail -20 $(ENGINE_BUILD)/engine.build.log; exit 1; }
+	rm -f $(ENGINE_BUILD)/engine.log
+	for run in $(ENGINE_RUNS); do \
+		$(ENGINE_BUILD)/engine/Vbandolier_engine_tb $$(echo $$run | sed 's/+/ +/g') \
+			> $(ENGINE_BUILD)/engine.run.log 2>&1; \
+		echo "$$run: $$(grep -E 'BENCH|FIGURE' $(ENGINE_BUILD)/engine.run.log | tr '\n' ' ')" \
+			| tee -a $(ENGINE_BUILD)/engine.log; \
+		grep -q -x "BENCH PASS" $(ENGINE_BUILD)/engine.run.log || exit 1; \
+		! grep -q -E "BENCH FAIL|%Error|Assertion failed" $(ENGINE_BUILD)/engine.run.log || exit 1; \
+	done
