@@ -281,15 +281,29 @@ module bandolier_builder (
 
   // new values
   logic        value_valid;
+  logic        value_write;
+  logic        value_take;
+  logic        placing;
   logic [1:0]  value_component;
-  logic [63:0] value_position;
-  logic [3:0]  value_mask;
+  logic [1:0]  value_phase;
+  logic [62:0] value_hits;
   logic [39:0] value_data;
   logic [6:0]  value_slot;
   logic [2:0]  value_count;
+  logic [3:0]  value_mask;
 
   assign value_slot = {1'b0, reuse_kept} + {1'b0, build_elem_data[45:40]};
   assign value_count = {1'b0, build_elem_data[47:46]} + 3'd1;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      value_mask[k] = (3'(k) < value_count) & ({1'b0, build_elem_data[45:40]} + 7'(k) < {1'b0, num_new});
+    end
+  end
+
+  // values wait for a cycle without a placement, which leaves them the idle read cycles
+  assign placing = word_valid & (state == STATE_READ) & (reused_first | reused_second);
+  assign value_write = value_valid & ~placing;
 
   // palette write pass
   logic [31:0] write_select;
@@ -308,14 +322,14 @@ module bandolier_builder (
     .clk(clk),
     .reset(reset),
     .place_start(place_start),
-    .place_valid(word_valid & (state == STATE_READ) & (reused_first | reused_second)),
+    .place_valid(placing),
     .place_pair(reused_first & reused_second),
     .place_first(reused_first ? word[29:0] : word[59:30]),
     .place_second(word[59:30]),
-    .value_valid(value_valid),
+    .value_valid(value_write),
     .value_component(value_component),
-    .value_position(value_position),
-    .value_mask(value_mask),
+    .value_phase(value_phase),
+    .value_hits(value_hits),
     .value_data(value_data),
     .read_select(write_select),
     .read_word(palette_word),
@@ -335,7 +349,8 @@ module bandolier_builder (
     unique case (state)
       STATE_IDLE: build_elem_ready = 1'b1;
       STATE_FLAGS: build_elem_ready = build_elem_kind == BUILD_REUSE;
-      STATE_READ: build_elem_ready = ~values_done & ((build_elem_kind == BUILD_VALUES) | (build_elem_kind == BUILD_END));
+      STATE_READ: build_elem_ready = ~values_done & (((build_elem_kind == BUILD_VALUES) & (~value_valid | value_write))
+                                                     | (build_elem_kind == BUILD_END));
       default: build_elem_ready = 1'b0;
     endcase
   end
@@ -695,22 +710,24 @@ module bandolier_builder (
     end
   end
 
-  // new values, registered one position per cycle ahead of the palette write
+  // new values, registered with their positions ahead of the palette write
+  assign value_take = (state == STATE_READ) & build_take & (build_elem_kind == BUILD_VALUES);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       value_valid <= 1'b0;
-    end else begin
-      value_valid <= (state == STATE_READ) & build_take & (build_elem_kind == BUILD_VALUES);
+    end else if (value_take) begin
+      value_valid <= 1'b1;
+    end else if (value_write) begin
+      value_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((state == STATE_READ) & build_take & (build_elem_kind == BUILD_VALUES)) begin
+    if (value_take) begin
       value_component <= build_elem_data[49:48];
-      value_position <= value_slot[6] ? 64'd0 : (64'd1 << value_slot[5:0]);
-      for (int k = 0; k < 4; k++) begin
-        value_mask[k] <= (3'(k) < value_count) & ({1'b0, build_elem_data[45:40]} + 7'(k) < {1'b0, num_new});
-      end
+      value_phase <= value_slot[1:0];
+      value_hits <= {59'd0, value_mask} << value_slot;
       value_data <= build_elem_data[39:0];
     end
   end

@@ -94,6 +94,9 @@ module bandolier_dispatch (
   } phase_t;
 
   // syntax fifo
+  logic        fifo_valid;
+  logic        fifo_ready;
+  logic [63:0] fifo_data;
   logic        head_valid;
   logic        head_take;
   logic [63:0] head;
@@ -108,14 +111,33 @@ module bandolier_dispatch (
     .in_valid(se_valid),
     .in_ready(se_ready),
     .in_data(se_data),
-    .out_valid(head_valid),
-    .out_ready(head_take),
-    .out_data(head)
+    .out_valid(fifo_valid),
+    .out_ready(fifo_ready),
+    .out_data(fifo_data)
   );
+
+  // the parser works on a registered head, so the fifo's read mux stays out of its cycle
+  assign fifo_ready = ~head_valid | head_take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else if (fifo_ready) begin
+      head_valid <= fifo_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_ready & fifo_valid) begin
+      head <= fifo_data;
+    end
+  end
 
   assign head_type = head[63:60];
 
   // output buffers
+  logic [6:0]  ctu_x;
+  logic [6:0]  ctu_y;
   logic        build_room;
   logic        build_push;
   logic [2:0]  build_kind;
@@ -155,8 +177,6 @@ module bandolier_dispatch (
 
   // parser state
   context_t    context_q;
-  logic [6:0]  ctu_x;
-  logic [6:0]  ctu_y;
   logic        initializers_allowed;
 
   phase_t      phase;
@@ -204,8 +224,8 @@ module bandolier_dispatch (
   logic [5:0]  values_remaining;
   logic [2:0]  fill_count;
   logic [39:0] values_saturated;
-  logic [2:0]  values_count;
-  logic [6:0]  values_sum;
+  logic [6:0]  fill_sum;
+  logic [6:0]  take_sum;
 
   assign values_remaining = num_new - values_taken;
   assign fill_count = (values_remaining > 6'd4) ? 3'd4 : values_remaining[2:0];
@@ -387,8 +407,8 @@ module bandolier_dispatch (
                  | (start_palette & (head[53:52] == 2'd3))
                  | (start_palette & (head[43:41] > 3'd4))
                  | (accept_values & (head[59:58] != component))
-                 | ((accept_values | close_definition) & (phase == PHASE_FLAGS) & (reuse_expected < reuse_words))
-                 | (fill_values & (values_taken == 6'd0) & (component == 2'd0))
+                 | ((accept_values | fill_values | close_definition) & (phase == PHASE_FLAGS) & (reuse_expected < reuse_words))
+                 | fill_values
                  | (accept_tree & (units_taken < units_expected))
                  | (enter_finish & ~ibc_complete);
   end
@@ -397,10 +417,10 @@ module bandolier_dispatch (
                    | accept_reuse | accept_values | push_run | push_escape
                    | accept_unit | accept_tree | drop;
 
-  // value counts
+  // value counts, both sums formed ahead of the decision
   assign values_first = values_taken;
-  assign values_count = fill_values ? fill_count : ({1'b0, head[57:56]} + 3'd1);
-  assign values_sum = {1'b0, values_taken} + {4'd0, values_count};
+  assign fill_sum = {1'b0, values_taken} + {4'd0, fill_count};
+  assign take_sum = {1'b0, values_taken} + {5'd0, head[57:56]} + 7'd1;
 
   // builder stream
   always_comb begin
@@ -422,7 +442,7 @@ module bandolier_dispatch (
       build_data = '0;
       build_data[39:0] = fill_values ? 40'd0 : values_saturated;
       build_data[45:40] = values_first;
-      build_data[47:46] = values_count[1:0] - 2'd1;
+      build_data[47:46] = fill_values ? fill_count[1:0] - 2'd1 : head[57:56];
       build_data[49:48] = component;
     end else if (close_definition) begin
       build_kind = BUILD_END;
@@ -505,12 +525,12 @@ module bandolier_dispatch (
       end
       if (accept_values | fill_values) begin
         phase <= PHASE_VALUES;
-        if (values_sum >= {1'b0, num_new}) begin
+        if (fill_values ? (fill_sum >= {1'b0, num_new}) : (take_sum >= {1'b0, num_new})) begin
           values_taken <= '0;
           component <= component + 2'd1;
           values_done <= component == 2'd2;
         end else begin
-          values_taken <= values_sum[5:0];
+          values_taken <= fill_values ? fill_sum[5:0] : take_sum[5:0];
         end
       end
       if (close_definition) begin
