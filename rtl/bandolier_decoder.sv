@@ -73,17 +73,39 @@ module bandolier_decoder (
     return period;
   endfunction
 
-  function automatic logic [6:0] qp_scale(input logic [5:0] qp);
-    logic [5:0] phase;
-    phase = qp - 6'(6 * qp_period(qp));
-    case (phase)
-      6'd0:    return 7'd40;
-      6'd1:    return 7'd45;
-      6'd2:    return 7'd51;
-      6'd3:    return 7'd57;
-      6'd4:    return 7'd64;
-      default: return 7'd72;
-    endcase
+  function automatic logic [2:0] qp_phase(input logic [5:0] qp);
+    return 3'(qp - 6'(6 * qp_period(qp)));
+  endfunction
+
+  // lowest set bit, isolated and encoded so that the search stays shallow
+  function automatic logic [4:0] lowest_line(input logic [31:0] bits);
+    logic [31:0] lowest;
+    logic [4:0]  index;
+    lowest = bits & (~bits + 32'd1);
+    index = 5'd0;
+    for (int b = 0; b < 5; b++) begin
+      for (int l = 0; l < 32; l++) begin
+        if (((l >> b) & 1) == 1) begin
+          index[b] = index[b] | lowest[l];
+        end
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [2:0] lowest_quad(input logic [7:0] bits);
+    logic [7:0] lowest;
+    logic [2:0] index;
+    lowest = bits & (~bits + 8'd1);
+    index = 3'd0;
+    for (int b = 0; b < 3; b++) begin
+      for (int q = 0; q < 8; q++) begin
+        if (((q >> b) & 1) == 1) begin
+          index[b] = index[b] | lowest[q];
+        end
+      end
+    end
+    return index;
   endfunction
 
   function automatic logic [2:0] count_ones(input logic [3:0] bits);
@@ -109,10 +131,10 @@ module bandolier_decoder (
   logic        lane_buffer_q;
   logic [1:0]  buffer_busy_q;
   logic [1:0]  buffer_complete_q;
-  logic [12:0] buffer_x_q [2];
-  logic [12:0] buffer_y_q [2];
-  logic [1:0]  buffer_size_q [2];
-  logic        buffer_vertical_q [2];
+  logic [1:0][12:0] buffer_x_q;
+  logic [1:0][12:0] buffer_y_q;
+  logic [1:0][1:0]  buffer_size_q;
+  logic [1:0]       buffer_vertical_q;
   logic        header_take;
   logic        map_done;
 
@@ -161,16 +183,19 @@ module bandolier_decoder (
   logic [1:0] cu_size_q;
   logic       cu_escape_present_q;
   logic [6:0] cu_count_q;
-  logic [6:0] escape_scale_q [3];
-  logic [3:0] escape_shift_q [3];
+  logic [2:0][2:0] escape_phase_q;
+  logic [2:0][3:0] escape_shift_q;
+  logic       zero_escape_q;
+  logic [5:0] zero_index_q;
+  logic       zero_error_q;
 
   always_ff @(posedge clk) begin
     if (header_take) begin
       cu_size_q <= (map_elem_data[53:52] == 2'd3) ? 2'd2 : map_elem_data[53:52];
       cu_escape_present_q <= map_elem_data[50];
-      escape_scale_q[0] <= qp_scale(map_elem_data[40:35]);
-      escape_scale_q[1] <= qp_scale(map_elem_data[34:29]);
-      escape_scale_q[2] <= qp_scale(map_elem_data[28:23]);
+      escape_phase_q[0] <= qp_phase(map_elem_data[40:35]);
+      escape_phase_q[1] <= qp_phase(map_elem_data[34:29]);
+      escape_phase_q[2] <= qp_phase(map_elem_data[28:23]);
       escape_shift_q[0] <= qp_period(map_elem_data[40:35]);
       escape_shift_q[1] <= qp_period(map_elem_data[34:29]);
       escape_shift_q[2] <= qp_period(map_elem_data[28:23]);
@@ -270,14 +295,20 @@ module bandolier_decoder (
   assign run_slot_free = !run_active_q || run_finishing;
 
   // previous scan line, {escape, index} per position
-  logic [6:0] line_entry_q [8][4];
+  logic [7:0][3:0][6:0] line_entry_q;
   logic [6:0] quad_value [4];
   logic [3:0] quad_flags;
+  logic       above_first_line;
+
+  // a copy-above run that starts in the first scan line is taken as a copy-index run of index 0
+  assign above_first_line = run_active_q && run_copy_above_q && position_line == 5'd0 && !map_full;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       if (!lane_mask[j]) begin
         quad_value[j] = line_entry_q[position_group][j];
+      end else if (above_first_line) begin
+        quad_value[j] = {zero_escape_q, zero_index_q};
       end else if (run_copy_above_q) begin
         quad_value[j] = line_entry_q[position_group][j];
       end else begin
@@ -306,43 +337,20 @@ module bandolier_decoder (
   // run intake and index check
   logic        run_take;
   logic        fill_start;
-  logic        first_line;
-  logic        full_after;
-  logic        copy_above_first_line;
   logic [5:0]  check_index;
   logic        check_escape;
   logic        check_in_range;
   logic [5:0]  clean_index;
   logic        index_error;
 
-  always_comb begin
-    case (cu_size_q)
-      2'd0: begin
-        first_line = position_after[10:3] == 8'd0;
-        full_after = position_after[6];
-      end
-      2'd1: begin
-        first_line = position_after[10:4] == 7'd0;
-        full_after = position_after[8];
-      end
-      default: begin
-        first_line = position_after[10:5] == 6'd0;
-        full_after = position_after[10];
-      end
-    endcase
-  end
-
   assign run_take = element_take && is_run && decode_state_q == DECODE_RUNS;
   assign fill_start = map_elem_valid && !is_run && decode_state_q == DECODE_RUNS && !run_active_q
                       && !map_full;
-  assign copy_above_first_line = map_elem_data[59] && first_line;
 
-  // a copy-above run that starts in the first scan line and the fill at a short map both take index 0
-  assign check_index = (fill_start || copy_above_first_line) ? 6'd0 : map_elem_data[5:0];
+  assign check_index = map_elem_data[5:0];
   assign check_escape = cu_escape_present_q && {1'b0, check_index} == cu_count_q;
   assign check_in_range = {1'b0, check_index} < cu_count_q;
 
-  // index 63 is never a palette entry, so it stands for a pixel of zero
   always_comb begin
     if (check_escape || check_in_range) begin
       clean_index = check_index;
@@ -353,8 +361,16 @@ module bandolier_decoder (
     end
   end
 
-  assign index_error = (fill_start || run_take && !full_after && !(map_elem_data[59] && !first_line))
-                       && !check_escape && !check_in_range;
+  assign index_error = run_take && !map_elem_data[59] && !check_escape && !check_in_range;
+
+  // index 0 after its check, for the fill of a short map and for copy-above in the first scan line
+  always_ff @(posedge clk) begin
+    if (palette_size_valid && palette_size_ready) begin
+      zero_escape_q <= cu_escape_present_q && palette_size == 7'd0;
+      zero_index_q <= (palette_size == 7'd0 && !cu_escape_present_q) ? 6'd63 : 6'd0;
+      zero_error_q <= palette_size == 7'd0 && !cu_escape_present_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -367,27 +383,36 @@ module bandolier_decoder (
   end
 
   always_ff @(posedge clk) begin
-    if (run_take || fill_start) begin
-      run_copy_above_q <= run_take && map_elem_data[59] && !first_line;
-      run_fill_q <= fill_start;
+    if (run_take) begin
+      run_copy_above_q <= map_elem_data[59];
+      run_fill_q <= 1'b0;
       run_index_q <= clean_index;
       run_escape_q <= check_escape;
-      run_remaining_q <= fill_start ? 11'd1024 : {1'b0, map_elem_data[57:48]} + 11'd1;
+      run_remaining_q <= {1'b0, map_elem_data[57:48]} + 11'd1;
+    end else if (fill_start) begin
+      run_copy_above_q <= 1'b0;
+      run_fill_q <= 1'b1;
+      run_index_q <= zero_index_q;
+      run_escape_q <= zero_escape_q;
+      run_remaining_q <= 11'd1024;
     end else begin
+      if (above_first_line) begin
+        run_copy_above_q <= 1'b0;
+        run_index_q <= zero_index_q;
+        run_escape_q <= zero_escape_q;
+      end
       run_remaining_q <= run_remaining_q - {8'd0, segment_take};
     end
   end
 
   // escapes present in the map, by scan group and by scan line
-  logic [7:0]  escape_group_q [32];
+  logic [31:0][7:0] escape_group_q;
   logic [31:0] escape_line_q;
   logic        escape_any_q;
 
   always_ff @(posedge clk) begin
     if (reset || header_take) begin
-      for (int l = 0; l < 32; l++) begin
-        escape_group_q[l] <= 8'd0;
-      end
+      escape_group_q <= '0;
       escape_line_q <= 32'd0;
       escape_any_q <= 1'b0;
     end else if (quad_done && quad_flags != 4'd0) begin
@@ -408,9 +433,13 @@ module bandolier_decoder (
   logic        intake_marker_q;
   logic [1:0]  intake_component_q;
   logic [2:0]  intake_count_q;
-  logic [13:0] intake_value_q [4];
-  logic [6:0]  intake_scale_q;
+  logic [3:0][13:0] intake_value_q;
+  logic [2:0]  intake_phase_q;
   logic [3:0]  intake_shift_q;
+  logic        partial_valid_q;
+  logic        partial_marker_q;
+  logic [1:0]  partial_component_q;
+  logic [2:0]  partial_count_q;
   logic        product_valid_q;
   logic        product_marker_q;
   logic [1:0]  product_component_q;
@@ -419,7 +448,7 @@ module bandolier_decoder (
   logic        sample_marker_q;
   logic [1:0]  sample_component_q;
   logic [2:0]  sample_count_q;
-  logic [9:0]  sample_value [4];
+  logic [3:0][9:0] sample_value;
   logic [3:0]  queue_count_q;
   logic        queue_room;
 
@@ -437,11 +466,13 @@ module bandolier_decoder (
   always_ff @(posedge clk) begin
     if (reset) begin
       intake_valid_q <= 1'b0;
+      partial_valid_q <= 1'b0;
       product_valid_q <= 1'b0;
       sample_valid_q <= 1'b0;
     end else if (intake_advance) begin
       intake_valid_q <= intake_take && !intake_drop;
-      product_valid_q <= intake_valid_q;
+      partial_valid_q <= intake_valid_q;
+      product_valid_q <= partial_valid_q;
       sample_valid_q <= product_valid_q;
     end
   end
@@ -462,11 +493,14 @@ module bandolier_decoder (
       for (int k = 0; k < 4; k++) begin
         intake_value_q[k] <= map_elem_data[14 * k +: 14];
       end
-      intake_scale_q <= escape_scale_q[(intake_component == 2'd3) ? 2'd0 : intake_component];
+      intake_phase_q <= escape_phase_q[(intake_component == 2'd3) ? 2'd0 : intake_component];
       intake_shift_q <= escape_shift_q[(intake_component == 2'd3) ? 2'd0 : intake_component];
-      product_marker_q <= intake_marker_q;
-      product_component_q <= intake_component_q;
-      product_count_q <= intake_count_q;
+      partial_marker_q <= intake_marker_q;
+      partial_component_q <= intake_component_q;
+      partial_count_q <= intake_count_q;
+      product_marker_q <= partial_marker_q;
+      product_component_q <= partial_component_q;
+      product_count_q <= partial_count_q;
       sample_marker_q <= product_marker_q;
       sample_component_q <= product_component_q;
       sample_count_q <= product_count_q;
@@ -478,42 +512,57 @@ module bandolier_decoder (
       .clk    (clk),
       .enable (intake_advance),
       .value  (intake_value_q[k]),
-      .scale  (intake_scale_q),
+      .phase  (intake_phase_q),
       .shift  (intake_shift_q),
       .sample (sample_value[k])
     );
   end
 
   // sample queue, in arrival order
-  logic        queue_marker_q [QUEUE_DEPTH];
-  logic [1:0]  queue_component_q [QUEUE_DEPTH];
-  logic [9:0]  queue_sample_q [QUEUE_DEPTH];
-  logic [2:0]  queue_pop;
-  logic [2:0]  queue_push;
-  logic [3:0]  queue_kept;
+  logic [QUEUE_DEPTH-1:0]      queue_marker_q;
+  logic [QUEUE_DEPTH-1:0][1:0] queue_component_q;
+  logic [QUEUE_DEPTH-1:0][9:0] queue_sample_q;
+  logic [2:0]                  queue_head_q;
+  logic [2:0]                  queue_tail_q;
+  logic [2:0]                  queue_pop;
+  logic [2:0]                  queue_push;
+  logic [3:0]                  head_marker;
+  logic [3:0][1:0]             head_component;
+  logic [3:0][9:0]             head_sample;
+  logic [3:0]                  head_present;
 
   assign queue_push = (sample_valid_q && intake_advance) ? (sample_marker_q ? 3'd1 : sample_count_q) : 3'd0;
-  assign queue_kept = queue_count_q - {1'b0, queue_pop};
 
   always_ff @(posedge clk) begin
     if (reset || header_take) begin
       queue_count_q <= 4'd0;
+      queue_head_q <= 3'd0;
+      queue_tail_q <= 3'd0;
     end else begin
-      queue_count_q <= queue_kept + {1'b0, queue_push};
+      queue_count_q <= queue_count_q - {1'b0, queue_pop} + {1'b0, queue_push};
+      queue_head_q <= queue_head_q + queue_pop;
+      queue_tail_q <= queue_tail_q + queue_push;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (i >= int'(queue_kept) && i < int'(queue_kept) + int'(queue_push)) begin
+      logic [2:0] offset;
+      offset = 3'(i) - queue_tail_q;
+      if (offset < queue_push) begin
         queue_marker_q[i] <= sample_marker_q;
         queue_component_q[i] <= sample_component_q;
-        queue_sample_q[i] <= sample_value[(i - int'(queue_kept)) % 4];
-      end else if (i + int'(queue_pop) < QUEUE_DEPTH) begin
-        queue_marker_q[i] <= queue_marker_q[i + int'(queue_pop)];
-        queue_component_q[i] <= queue_component_q[i + int'(queue_pop)];
-        queue_sample_q[i] <= queue_sample_q[i + int'(queue_pop)];
+        queue_sample_q[i] <= sample_value[offset[1:0]];
       end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      head_marker[t] = queue_marker_q[queue_head_q + 3'(t)];
+      head_component[t] = queue_component_q[queue_head_q + 3'(t)];
+      head_sample[t] = queue_sample_q[queue_head_q + 3'(t)];
+      head_present[t] = 4'(t) < queue_count_q;
     end
   end
 
@@ -533,6 +582,7 @@ module bandolier_decoder (
   logic        search_found;
   logic [2:0]  search_quad;
   logic [2:0]  search_group;
+  logic [31:0] later_lines;
   logic        later_found;
   logic [4:0]  later_line;
 
@@ -549,23 +599,15 @@ module bandolier_decoder (
       end
       search_candidates[q] = search_bits[q] && 4'(q) >= search_quad_q;
     end
-    search_found = 1'b0;
-    search_quad = 3'd0;
-    for (int q = 7; q >= 0; q--) begin
-      if (search_candidates[q]) begin
-        search_found = 1'b1;
-        search_quad = 3'(q);
-      end
-    end
-    later_found = 1'b0;
-    later_line = 5'd0;
-    for (int l = 31; l >= 0; l--) begin
-      if (escape_line_q[l] && 5'(l) > search_line_q) begin
-        later_found = 1'b1;
-        later_line = 5'(l);
-      end
+    for (int l = 0; l < 32; l++) begin
+      later_lines[l] = escape_line_q[l] && 5'(l) > search_line_q;
     end
   end
+
+  assign search_found = search_candidates != 8'd0;
+  assign search_quad = lowest_quad(search_candidates);
+  assign later_found = later_lines != 32'd0;
+  assign later_line = lowest_line(later_lines);
 
   assign search_group = search_line_q[0] ? (group_mask ^ search_quad) : search_quad;
 
@@ -618,39 +660,55 @@ module bandolier_decoder (
   logic [7:0]   place_address_q;
   logic         place_odd_q;
   logic [3:0]   place_flags_q;
+  logic [2:0]   place_need_q;
+  logic [3:0]   place_ok;
   logic [119:0] place_word_q;
   logic [31:0]  index_read_data [2];
   logic [127:0] escape_read_data [2];
-  logic [2:0]   place_need;
   logic [2:0]   place_ready;
   logic         place_other;
   logic         place_write;
   logic         place_missing;
   logic [2:0]   place_used;
   logic [119:0] place_merged;
+  logic         escape_write_q;
+  logic [7:0]   escape_write_address_q;
+  logic [119:0] escape_write_data_q;
   logic         drain_marker;
   logic         drain_extra;
   logic         drain_next_pass;
   logic         pass_start;
 
-  assign place_need = count_ones(place_flags_q);
-
+  // samples of this pass at the head of the queue, and whether something else follows them
   always_comb begin
-    place_ready = 3'd0;
     for (int t = 0; t < 4; t++) begin
-      if (place_ready == 3'(t) && 4'(t) < queue_count_q && !queue_marker_q[t]
-          && queue_component_q[t] == pass_component_q) begin
-        place_ready = 3'(t + 1);
+      place_ok[t] = head_present[t] && !head_marker[t] && head_component[t] == pass_component_q;
+    end
+    if (!place_ok[0]) begin
+      place_ready = 3'd0;
+    end else if (!place_ok[1]) begin
+      place_ready = 3'd1;
+    end else if (!place_ok[2]) begin
+      place_ready = 3'd2;
+    end else if (!place_ok[3]) begin
+      place_ready = 3'd3;
+    end else begin
+      place_ready = 3'd4;
+    end
+    place_other = 1'b0;
+    for (int t = 0; t < 4; t++) begin
+      if (3'(t) == place_ready && head_present[t]) begin
+        place_other = 1'b1;
       end
     end
   end
 
-  assign place_other = place_ready < 3'd4 && {1'b0, place_ready} < queue_count_q;
-  assign place_missing = place_ready < place_need && place_other;
-  assign place_write = place_state_q == PLACE_MERGE && (place_ready >= place_need || place_other);
-  assign place_used = place_missing ? place_ready : place_need;
+  assign place_missing = place_ready < place_need_q && place_other;
+  assign place_write = place_state_q == PLACE_MERGE && (place_ready >= place_need_q || place_other);
+  assign place_used = place_missing ? place_ready : place_need_q;
 
-  // the j-th escape position in traverse order takes the j-th sample
+  // The j-th escape position in traverse order takes the j-th sample. A rank is always below the
+  // group's need, so a rank below the ready count also covers a pass that ends on a missing value.
   always_comb begin
     logic [1:0] rank;
     for (int j = 0; j < 4; j++) begin
@@ -664,8 +722,8 @@ module bandolier_decoder (
         if (2'(c) != pass_component_q || !place_flags_q[j]) begin
           place_merged[30 * j + 10 * c +: 10] = (pass_component_q == 2'd0) ? 10'd0
                                                 : place_word_q[30 * j + 10 * c +: 10];
-        end else if ({1'b0, rank} < place_used) begin
-          place_merged[30 * j + 10 * c +: 10] = queue_sample_q[{1'b0, rank}];
+        end else if ({1'b0, rank} < place_ready) begin
+          place_merged[30 * j + 10 * c +: 10] = head_sample[rank];
         end else begin
           place_merged[30 * j + 10 * c +: 10] = 10'd0;
         end
@@ -673,17 +731,19 @@ module bandolier_decoder (
     end
   end
 
-  assign drain_marker = place_state_q == PLACE_DRAIN && queue_count_q != 4'd0 && queue_marker_q[0];
-  assign drain_extra = place_state_q == PLACE_DRAIN && queue_count_q != 4'd0 && !queue_marker_q[0]
-                       && queue_component_q[0] == pass_component_q;
-  assign drain_next_pass = place_state_q == PLACE_DRAIN && queue_count_q != 4'd0 && !queue_marker_q[0]
-                           && queue_component_q[0] != pass_component_q;
+  assign drain_marker = place_state_q == PLACE_DRAIN && head_present[0] && head_marker[0];
+  assign drain_extra = place_state_q == PLACE_DRAIN && head_present[0] && !head_marker[0]
+                       && head_component[0] == pass_component_q;
+  assign drain_next_pass = place_state_q == PLACE_DRAIN && head_present[0] && !head_marker[0]
+                           && head_component[0] != pass_component_q;
   assign pass_start = decode_state_q == DECODE_RUNS && map_full && !run_active_q;
   assign search_restart = pass_start || drain_next_pass;
 
   // a missing value ends its pass, so the search stops there
   assign search_stop = place_write && place_missing;
-  assign next_take = place_state_q == PLACE_GROUP && next_valid_q;
+  // in the Cb and Cr passes the read waits for the escape buffer port while a write is pending
+  assign next_take = place_state_q == PLACE_GROUP && next_valid_q
+                     && !(escape_write_q && pass_component_q != 2'd0);
   assign map_done = drain_marker;
 
   always_comb begin
@@ -702,9 +762,9 @@ module bandolier_decoder (
     end else begin
       case (place_state_q)
         PLACE_GROUP: begin
-          if (next_valid_q) begin
+          if (next_take) begin
             place_state_q <= PLACE_CAPTURE;
-          end else if (!search_active_q) begin
+          end else if (!next_valid_q && !search_active_q) begin
             place_state_q <= PLACE_DRAIN;
           end
         end
@@ -737,10 +797,26 @@ module bandolier_decoder (
       pass_component_q <= 2'd0;
       pass_complete_q <= 1'b0;
     end else if (drain_next_pass) begin
-      pass_component_q <= queue_component_q[0];
+      pass_component_q <= head_component[0];
       pass_complete_q <= 1'b0;
     end else if (place_state_q == PLACE_GROUP && !next_valid_q && !search_active_q) begin
       pass_complete_q <= 1'b1;
+    end
+  end
+
+  // merged words are written a cycle later, straight from flops
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      escape_write_q <= 1'b0;
+    end else begin
+      escape_write_q <= place_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (place_write) begin
+      escape_write_address_q <= place_address_q;
+      escape_write_data_q <= place_merged;
     end
   end
 
@@ -754,6 +830,7 @@ module bandolier_decoder (
   always_ff @(posedge clk) begin
     if (place_state_q == PLACE_CAPTURE) begin
       place_flags_q <= index_read_data[decode_buffer_q][27:24];
+      place_need_q <= count_ones(index_read_data[decode_buffer_q][27:24]);
       place_word_q <= escape_read_data[decode_buffer_q][119:0];
     end
   end
@@ -821,7 +898,7 @@ module bandolier_decoder (
   always_comb begin
     decode_index_data = {4'd0, quad_flags, quad_value[3][5:0], quad_value[2][5:0], quad_value[1][5:0],
                          quad_value[0][5:0]};
-    decode_escape_data = {8'd0, place_merged};
+    decode_escape_data = {8'd0, escape_write_data_q};
     if (quad_done) begin
       decode_index_enable = 1'b1;
       decode_index_write = 1'b1;
@@ -834,9 +911,9 @@ module bandolier_decoder (
       decode_index_enable = next_take;
       decode_index_write = 1'b0;
       decode_index_address = next_address_q;
-      decode_escape_enable = next_take && pass_component_q != 2'd0 || place_write;
-      decode_escape_write = place_write;
-      decode_escape_address = place_write ? place_address_q : next_address_q;
+      decode_escape_enable = next_take && pass_component_q != 2'd0 || escape_write_q;
+      decode_escape_write = escape_write_q;
+      decode_escape_address = escape_write_q ? escape_write_address_q : next_address_q;
     end
   end
 
@@ -885,16 +962,16 @@ module bandolier_decoder (
       error_escape <= 1'b0;
     end else begin
       error_run <= fill_start
-                   || run_take && copy_above_first_line
+                   || above_first_line
                    || run_active_q && map_full && !run_fill_q
                    || element_take && is_run && decode_state_q == DECODE_ESCAPES;
-      error_index <= index_error;
+      error_index <= index_error || (fill_start || above_first_line) && zero_error_q;
       error_escape <= intake_drop
                       || place_write && place_missing
                       || drain_extra
                       || drain_marker && escape_any_q && !(pass_component_q == 2'd2 && pass_complete_q)
                       || drain_next_pass && escape_any_q
-                         && (!pass_complete_q || queue_component_q[0] != pass_component_q + 2'd1);
+                         && (!pass_complete_q || head_component[0] != pass_component_q + 2'd1);
     end
   end
 

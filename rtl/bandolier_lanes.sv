@@ -58,13 +58,11 @@ module bandolier_lanes #(
   assign map_ready = start;
   assign palette_ready = start;
 
-  logic [29:0] palette_q [63];
+  logic [62:0][29:0] palette_q;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      for (int i = 0; i < 63; i++) begin
-        palette_q[i] <= palette_entries[30 * i +: 30];
-      end
+      palette_q <= palette_entries;
     end
   end
 
@@ -122,8 +120,8 @@ module bandolier_lanes #(
   assign map_release = read_landing_q && read_last_q;
 
   // fetch buffer behind the macro read
-  logic [31:0]  fetch_index_q [FETCH_DEPTH];
-  logic [119:0] fetch_escape_q [FETCH_DEPTH];
+  logic [FETCH_DEPTH-1:0][31:0]  fetch_index_q;
+  logic [FETCH_DEPTH-1:0][119:0] fetch_escape_q;
   logic [1:0]   fetch_kept;
 
   assign fetch_kept = fetch_count_q - {1'b0, fetch_pop};
@@ -156,9 +154,7 @@ module bandolier_lanes #(
   logic        lookup_valid_q;
   logic        lookup_vertical_q;
   logic [2:0]  lookup_count_q;
-  logic [29:0] lookup_pixel_q [LANES];
-  logic        lookup_escape_q [LANES];
-  logic [29:0] lookup_sample_q [LANES];
+  logic [LANES-1:0][29:0] lookup_pixel_q;
   logic        lookup_consumed;
 
   assign window_pixels = {fetch_count_q, 2'b00} - {2'd0, phase};
@@ -182,7 +178,20 @@ module bandolier_lanes #(
     assign phase = phase_q;
   end
 
-  // palette lookup, one read port per lane; index 63 reads as a pixel of zero
+  // Each lane decodes its index to one hot and ORs the selected entry, or its escape sample, so
+  // that an entry's fanout to the lanes ends in one AND-OR level. Index 63 selects nothing and
+  // reads as a pixel of zero.
+  function automatic logic [29:0] palette_lookup(input logic [62:0][29:0] entries, input logic [5:0] index,
+                                                 input logic escape, input logic [29:0] sample);
+    logic [29:0] pixel;
+    pixel = sample & {30{escape}};
+    for (int e = 0; e < 63; e++) begin
+      pixel = pixel | (entries[e] & {30{!escape && index == 6'(e)}});
+    end
+    return pixel;
+  endfunction
+
+  // palette lookup, one read port per lane
   always_ff @(posedge clk) begin
     if (reset) begin
       lookup_valid_q <= 1'b0;
@@ -211,24 +220,19 @@ module bandolier_lanes #(
 
     always_ff @(posedge clk) begin
       if (lookup_advance) begin
-        lookup_pixel_q[lane] <= (index == 6'd63) ? 30'd0 : palette_q[index];
-        lookup_escape_q[lane] <= index_word[24 + 32'(source[1:0])];
-        lookup_sample_q[lane] <= escape_word[30 * source[1:0] +: 30];
+        lookup_pixel_q[lane] <= palette_lookup(palette_q, index, index_word[24 + 32'(source[1:0])],
+                                               escape_word[30 * source[1:0] +: 30]);
       end
     end
   end
 
   // lane results in groups of four
-  logic [29:0] lane_pixel [LANES];
-  logic        group_valid;
-  logic [29:0] group_pixel [4];
-  logic        group_take;
+  logic [LANES-1:0][29:0] lane_pixel;
+  logic                   group_valid;
+  logic [3:0][29:0]       group_pixel;
+  logic                   group_take;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_pixel[lane] = lookup_escape_q[lane] ? lookup_sample_q[lane] : lookup_pixel_q[lane];
-    end
-  end
+  assign lane_pixel = lookup_pixel_q;
 
   if (LANES == 4) begin : g_group_direct
     logic [2:0] unused_count;
@@ -244,7 +248,7 @@ module bandolier_lanes #(
     end
   end else begin : g_group_assembly
     logic [1:0]  left_count_q;
-    logic [29:0] left_pixel_q [3];
+    logic [2:0][29:0] left_pixel_q;
     logic [2:0]  total;
     logic [29:0] combined [7];
 
@@ -316,10 +320,10 @@ module bandolier_lanes #(
   );
 
   // CU positions, from the start of its reads to its last group out
-  logic [12:0] descriptor_x_q [2];
-  logic [12:0] descriptor_y_q [2];
-  logic [1:0]  descriptor_size_q [2];
-  logic        descriptor_vertical_q [2];
+  logic [1:0][12:0] descriptor_x_q;
+  logic [1:0][12:0] descriptor_y_q;
+  logic [1:0][1:0]  descriptor_size_q;
+  logic [1:0]       descriptor_vertical_q;
   logic        descriptor_head_q;
   logic [7:0]  out_group_q;
   logic [1:0]  out_size;

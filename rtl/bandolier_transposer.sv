@@ -16,7 +16,7 @@ module bandolier_transposer (
   // One 4x4 buffer whose orientation alternates by block: a block written by columns is read by
   // rows, and the next block is written into the rows as they are read. Slot k of a write is then
   // always slot k of the read before it, so both sides run at one group a cycle.
-  logic [29:0] cell_q [4][4];
+  logic [3:0][3:0][29:0] cell_q;
   logic [1:0]  write_slot_q;
   logic        write_rows_q;
   logic        read_active_q;
