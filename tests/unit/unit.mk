@@ -50,3 +50,38 @@ unit-engine:
 		grep -q -x "BENCH PASS" $(ENGINE_BUILD)/engine.run.log || exit 1; \
 		! grep -q -E "BENCH FAIL|%Error|Assertion failed" $(ENGINE_BUILD)/engine.run.log || exit 1; \
 	done
+
+.PHONY: unit-dispatch unit-builder
+
+# cu dispatcher with its syntax fifo and unit check
+DISPATCH_BUILD := build/rtl-front/unit
+DISPATCH_RTL := rtl/bandolier_dispatch_fifo.sv rtl/bandolier_dispatch_unit_check.sv rtl/bandolier_dispatch.sv
+DISPATCH_BENCH := tests/unit/bandolier_dispatch_tb.sv
+
+unit-dispatch:
+	mkdir -p $(DISPATCH_BUILD)
+	verilator --lint-only -Wall --top-module bandolier_dispatch $(DISPATCH_RTL)
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal --assert \
+		--top-module bandolier_dispatch_tb --Mdir $(DISPATCH_BUILD)/dispatch \
+		$(DISPATCH_RTL) $(DISPATCH_BENCH) > $(DISPATCH_BUILD)/dispatch.build.log 2>&1 \
+		|| { tail -20 $(DISPATCH_BUILD)/dispatch.build.log; exit 1; }
+	$(DISPATCH_BUILD)/dispatch/Vbandolier_dispatch_tb | tee $(DISPATCH_BUILD)/dispatch.log
+	grep -q -x "BENCH PASS" $(DISPATCH_BUILD)/dispatch.log
+	! grep -q -E "BENCH FAIL|%Error|Assertion failed" $(DISPATCH_BUILD)/dispatch.log
+
+# palette builder with both predictor-list register files and the snapshot
+BUILDER_BUILD := build/rtl-front/unit
+BUILDER_RTL := rtl/bandolier_builder_palette.sv rtl/bandolier_builder_snapshot.sv rtl/bandolier_builder.sv \
+	rtl/bandolier_regfile_64x64.sv models/fakeregfile_64x64.sv
+BUILDER_BENCH := tests/unit/bandolier_builder_tb.sv
+
+unit-builder:
+	mkdir -p $(BUILDER_BUILD)
+	verilator --lint-only -Wall --top-module bandolier_builder $(BUILDER_RTL)
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal --assert \
+		--top-module bandolier_builder_tb --Mdir $(BUILDER_BUILD)/builder \
+		$(BUILDER_RTL) $(BUILDER_BENCH) > $(BUILDER_BUILD)/builder.build.log 2>&1 \
+		|| { tail -20 $(BUILDER_BUILD)/builder.build.log; exit 1; }
+	$(BUILDER_BUILD)/builder/Vbandolier_builder_tb | tee $(BUILDER_BUILD)/builder.log
+	grep -q -x "BENCH PASS" $(BUILDER_BUILD)/builder.log
+	! grep -q -E "BENCH FAIL|%Error|Assertion failed" $(BUILDER_BUILD)/builder.log
