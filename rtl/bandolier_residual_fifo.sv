@@ -78,7 +78,7 @@ module bandolier_residual_fifo (
 
   assign read_data = storage[read_pointer];
 
-  claim_present: assert property (@(posedge clk) disable iff (reset) claim |-> present);
-  read_stored: assert property (@(posedge clk) disable iff (reset) read |-> stored != 4'd0);
+  claim_present: assert property (@(posedge clk) disable iff (reset) !claim || present);
+  read_stored: assert property (@(posedge clk) disable iff (reset) !read || stored != 4'd0);
 
 endmodule

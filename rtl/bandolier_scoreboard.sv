@@ -87,31 +87,33 @@ module bandolier_scoreboard (
   assign slot_released = release_request ? 2'(1) << next_slot : 2'd0;
   assign slot_clear = slot_released;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      written <= '0;
-      expected <= '0;
-    end else begin
-      for (int row = 0; row < 64; row++) begin
-        for (int column = 0; column < 32; column++) begin
-          if (slot_clear[column >> 4]) begin
-            written[row][column] <= 1'b0;
-          end else begin
-            written[row][column] <= written[row][column]
-                                  | (own_row_select[row] & own_column_select[column])
-                                  | (wb_row_select[row] & wb_column_select[column]);
-          end
-        end
+  logic [31:0] written_keep;
+  logic [15:0] expected_keep;
+
+  assign written_keep = {{16{~slot_clear[1]}}, {16{~slot_clear[0]}}};
+  assign expected_keep = {{8{~slot_clear[1]}}, {8{~slot_clear[0]}}};
+
+  // A release never meets a write into its own slot, so the clear needs no priority over the
+  // two write ports, and each bit maps to one and-or cell.
+  for (genvar row = 0; row < 64; row++) begin : g_written
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        written[row] <= '0;
+      end else begin
+        written[row] <= (written[row] & written_keep)
+                      | (own_column_select & {32{own_row_select[row]}})
+                      | (wb_column_select & {32{wb_row_select[row]}});
       end
-      for (int row = 0; row < 8; row++) begin
-        for (int column = 0; column < 16; column++) begin
-          if (slot_clear[column >> 3]) begin
-            expected[row][column] <= 1'b0;
-          end else begin
-            expected[row][column] <= expected[row][column]
-                                   | (announce_rows[row] & announce_columns[column]);
-          end
-        end
+    end
+  end
+
+  for (genvar row = 0; row < 8; row++) begin : g_expected
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        expected[row] <= '0;
+      end else begin
+        expected[row] <= (expected[row] & expected_keep)
+                       | (announce_columns & {16{announce_rows[row]}});
       end
     end
   end
@@ -166,7 +168,10 @@ module bandolier_scoreboard (
     end
   end
 
+  no_write_at_clear: assert property (@(posedge clk) disable iff (reset)
+                                      !(own_write_valid && slot_clear[own_write_column[4]])
+                                      && !(wb_write_valid && slot_clear[wb_write_column[4]]));
   request_ready: assert property (@(posedge clk) disable iff (reset)
-                                  release_request |-> release_ready);
+                                  !release_request || release_ready);
 
 endmodule

@@ -30,17 +30,10 @@ module bandolier_window (
     assign write_enable = own_write_enable[bank] | wb_write_enable[bank];
     assign enable = write_enable | read_enable[bank];
 
-    always_comb begin
-      if (own_write_enable[bank]) begin
-        address = own_write_word;
-      end else if (wb_write_enable[bank]) begin
-        address = wb_write_word;
-      end else if (bank % 2 == 0) begin
-        address = read_even_word;
-      end else begin
-        address = read_odd_word;
-      end
-    end
+    assign address = own_write_enable[bank] ? own_write_word
+                   : wb_write_enable[bank] ? wb_write_word
+                   : bank % 2 == 0 ? read_even_word
+                   : read_odd_word;
 
     assign write_group = own_write_enable[bank] ? own_write_data : wb_write_data;
     assign write_data = {8'd0, write_group};

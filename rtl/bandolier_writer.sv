@@ -307,7 +307,8 @@ module bandolier_writer (
   end
 
   no_overflow: assert property (@(posedge clk) disable iff (reset) !overflow);
-  one_own_write: assert property (@(posedge clk) disable iff (reset) $onehot0(own_write_enable));
+  one_own_write: assert property (@(posedge clk) disable iff (reset)
+                                 (own_write_enable & (own_write_enable - 8'd1)) == 8'd0);
   disjoint_writes: assert property (@(posedge clk) disable iff (reset)
                                     (own_write_enable & wb_write_enable) == 8'd0);
 
