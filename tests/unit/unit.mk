@@ -85,3 +85,35 @@ unit-builder:
 	$(BUILDER_BUILD)/builder/Vbandolier_builder_tb | tee $(BUILDER_BUILD)/builder.log
 	grep -q -x "BENCH PASS" $(BUILDER_BUILD)/builder.log
 	! grep -q -E "BENCH FAIL|%Error|Assertion failed" $(BUILDER_BUILD)/builder.log
+
+.PHONY: unit-palette
+
+# index-map decoder and palette lanes at each lane count
+PALETTE_BUILD := build/rtl-palette/unit
+PALETTE_RTL := rtl/bandolier_dequantizer.sv rtl/bandolier_decoder.sv rtl/bandolier_transposer.sv \
+	rtl/bandolier_lanes.sv rtl/bandolier_sram_256x32.sv rtl/bandolier_sram_256x128.sv \
+	models/fakeram7_256x32.sv models/fakeram_256x128.sv
+PALETTE_BENCH := tests/unit/bandolier_palette_tb.sv
+PALETTE_LANES := 4 3 2
+PALETTE_RUNS := +test=throughput +test=clean +test=faults +test=faults,+verilator+seed+2 \
+	+test=random,+verilator+seed+1 +test=random,+verilator+seed+2 +test=random,+verilator+seed+3
+
+unit-palette:
+	mkdir -p $(PALETTE_BUILD)
+	verilator --lint-only -Wall --top-module bandolier_decoder $(PALETTE_RTL)
+	rm -f $(PALETTE_BUILD)/palette.log
+	for lanes in $(PALETTE_LANES); do \
+		verilator --lint-only -Wall -GLANES=$$lanes --top-module bandolier_lanes $(PALETTE_RTL) || exit 1; \
+		verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal --assert -GLANES=$$lanes \
+			--top-module bandolier_palette_tb --Mdir $(PALETTE_BUILD)/lanes$$lanes \
+			$(PALETTE_RTL) $(PALETTE_BENCH) > $(PALETTE_BUILD)/palette.build.log 2>&1 \
+			|| { tail -20 $(PALETTE_BUILD)/palette.build.log; exit 1; }; \
+		for run in $(PALETTE_RUNS); do \
+			$(PALETTE_BUILD)/lanes$$lanes/Vbandolier_palette_tb $$(echo $$run | sed 's/,/ /g') \
+				> $(PALETTE_BUILD)/palette.run.log 2>&1; \
+			echo "LANES=$$lanes $$run: $$(grep -E 'BENCH|FIGURE' $(PALETTE_BUILD)/palette.run.log | tr '\n' ' ')" \
+				| tee -a $(PALETTE_BUILD)/palette.log; \
+			grep -q -x "BENCH PASS" $(PALETTE_BUILD)/palette.run.log || exit 1; \
+			! grep -q -E "BENCH FAIL|%Error|Assertion failed" $(PALETTE_BUILD)/palette.run.log || exit 1; \
+		done; \
+	done
