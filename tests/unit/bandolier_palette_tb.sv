@@ -580,6 +580,19 @@ module bandolier_palette_tb;
           failures++;
         end
       end
+    end else if (test == "rate") begin
+      string names [4] = '{"long_runs", "single_runs", "escape_quarter", "escape_all"};
+      int means [4] = '{1024, 1, 4, 4};
+      int percents [4] = '{0, 0, 25, 100};
+      for (int i = 0; i < 4; i++) begin
+        int start;
+        make_cu(2, 1'b0, 40, percents[i] != 0, percents[i], means[i], CLEAN, 1'b0);
+        wait (map_elem_valid && map_elem_ready);
+        start = cycle;
+        wait (map_valid);
+        $display("FIGURE decoder_%s_cycles %0d", names[i], cycle - start);
+        drain(20000);
+      end
     end else if (test == "one") begin
       make_cu(0, 1'b0, 4, 1'b1, 20, 3, CLEAN, 1'b0);
       drain(20000);

@@ -95,7 +95,7 @@ PALETTE_RTL := rtl/bandolier_dequantizer.sv rtl/bandolier_decoder.sv rtl/bandoli
 	models/fakeram7_256x32.sv models/fakeram_256x128.sv
 PALETTE_BENCH := tests/unit/bandolier_palette_tb.sv
 PALETTE_LANES := 4 3 2
-PALETTE_RUNS := +test=throughput +test=clean +test=faults +test=faults,+verilator+seed+2 \
+PALETTE_RUNS := +test=throughput +test=rate +test=clean +test=faults +test=faults,+verilator+seed+2 \
 	+test=random,+verilator+seed+1 +test=random,+verilator+seed+2 +test=random,+verilator+seed+3
 
 unit-palette:
