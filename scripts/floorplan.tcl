@@ -66,7 +66,11 @@ proc wanted_side {name} {
 }
 
 set misplaced {}
+set edges [dict create]
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
     set name [$bterm getName]
     set side [wanted_side $name]
     if {$side eq ""} {
@@ -93,6 +97,7 @@ foreach bterm [$block getBTerms] {
         west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
         south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
     set nearest [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+    dict incr edges $nearest
     if {$nearest ne $side} {
         lappend misplaced "$name ($nearest, not $side)"
     }
@@ -113,8 +118,10 @@ foreach inst [$block getInsts] {
 if {![llength $macros]} {
     fail "the database holds no macro"
 }
+set orients [dict create]
 foreach macro $macros {
     set name [$macro getName]
+    dict incr orients [$macro getOrient]
     if {[$macro getOrient] ni {R0 MY}} {
         fail "macro $name is placed [$macro getOrient], which is rotated or flipped upside down"
     }
@@ -298,7 +305,9 @@ if {!$stitched && $required} {
     puts "floorplan: [llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 }
 
-puts "floorplan: [llength $macros] macros, [llength [$block getBTerms]] ports, [dict size $scan_flops] scan flops"
+puts "floorplan: ports by edge $edges"
+puts "floorplan: macros by orientation $orients, keep-out [ord::dbu_to_microns $halo_x] x [ord::dbu_to_microns $halo_y] um"
+puts "floorplan: [dict size $scan_flops] scan flops"
 foreach failure $failures {
     puts "FAIL floorplan: $failure"
 }
