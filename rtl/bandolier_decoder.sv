@@ -672,8 +672,6 @@ module bandolier_decoder (
   logic [2:0]   place_used;
   logic [119:0] place_merged;
   logic         escape_write_q;
-  logic [7:0]   escape_write_address_q;
-  logic [119:0] escape_write_data_q;
   logic         drain_marker;
   logic         drain_extra;
   logic         drain_next_pass;
@@ -804,19 +802,13 @@ module bandolier_decoder (
     end
   end
 
-  // merged words are written a cycle later, straight from flops
+  // The merged word goes back into the capture register and is written a cycle later, straight
+  // from flops. The next capture and the next address come after that write.
   always_ff @(posedge clk) begin
     if (reset) begin
       escape_write_q <= 1'b0;
     end else begin
       escape_write_q <= place_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (place_write) begin
-      escape_write_address_q <= place_address_q;
-      escape_write_data_q <= place_merged;
     end
   end
 
@@ -831,7 +823,14 @@ module bandolier_decoder (
     if (place_state_q == PLACE_CAPTURE) begin
       place_flags_q <= index_read_data[decode_buffer_q][27:24];
       place_need_q <= count_ones(index_read_data[decode_buffer_q][27:24]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (place_state_q == PLACE_CAPTURE) begin
       place_word_q <= escape_read_data[decode_buffer_q][119:0];
+    end else if (place_write) begin
+      place_word_q <= place_merged;
     end
   end
 
@@ -898,7 +897,7 @@ module bandolier_decoder (
   always_comb begin
     decode_index_data = {4'd0, quad_flags, quad_value[3][5:0], quad_value[2][5:0], quad_value[1][5:0],
                          quad_value[0][5:0]};
-    decode_escape_data = {8'd0, escape_write_data_q};
+    decode_escape_data = {8'd0, place_word_q};
     if (quad_done) begin
       decode_index_enable = 1'b1;
       decode_index_write = 1'b1;
@@ -913,7 +912,7 @@ module bandolier_decoder (
       decode_index_address = next_address_q;
       decode_escape_enable = next_take && pass_component_q != 2'd0 || escape_write_q;
       decode_escape_write = escape_write_q;
-      decode_escape_address = escape_write_q ? escape_write_address_q : next_address_q;
+      decode_escape_address = escape_write_q ? place_address_q : next_address_q;
     end
   end
 
