@@ -178,14 +178,17 @@ previous scan line (the sample above, or to the left in vertical traverse).
 An escape value ``v`` of component c is dequantized with ``qP`` = ``qp_y``, ``qp_cb`` or
 ``qp_cr`` and clipped to 10 bits:
 
-``sample = min(1023, ((v * scale[qP % 6]) << (qP / 6) + 32) >> 6)``, with
+``sample = min(1023, (((v * scale[qP % 6]) << (qP / 6)) + 32) >> 6)``, with
 ``scale = {40, 45, 51, 57, 64, 72}``.
 
 At ``qP`` = 0 a value of 1636 gives 1023. After the CU the predictor list becomes the CU's
 palette, entries 0 to ``N`` - 1, followed by the old predictor entries whose reuse flag was clear,
-in order, cut at 128 entries. A palette CU leaves as groups in raster order (rows top to bottom,
-groups left to right), 1024 / ``LANES`` cycles for a 32x32 CU once its map and escapes are
-complete.
+in order, cut at 128 entries.
+
+A palette CU with ``vertical`` clear leaves as groups in raster order (rows top to bottom, groups
+left to right). A palette CU with ``vertical`` set leaves in 4x4 blocks: blocks in raster order,
+and the four groups of each block from top to bottom. A 32x32 CU leaves in 1024 / ``LANES`` cycles
+once its map and escapes are complete.
 
 Predictor list and snapshot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
