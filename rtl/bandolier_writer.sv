@@ -113,8 +113,10 @@ module bandolier_writer (
   logic         pop;
   logic         overflow;
 
+  // a full queue drops the beat even when its head leaves in the same cycle, to keep the
+  // arbitration out of the push path
   assign queue_full = count == 4'(DEPTH);
-  assign overflow = in_valid & in_hit & queue_full & ~pop;
+  assign overflow = in_valid & in_hit & queue_full;
   assign push = in_valid & in_hit & ~overflow;
 
   always_ff @(posedge clk) begin

@@ -32,6 +32,7 @@ module bandolier_engine_tb;
   int rate_bv_y = -1;
   int rate_tree = 0;
   int rate_first = 0;
+  int errors_expected = 0;
 
   // sequence stream
   logic         seq_valid;
@@ -462,6 +463,11 @@ module bandolier_engine_tb;
   task automatic add_external(int ctu, int ctu_x, int ctu_y, int x, int y, int size,
                               command_t command);
     command.kind = 2'd3;
+    command.ctu_x = 7'(ctu_x);
+    command.ctu_y = 7'(ctu_y);
+    command.x8 = 3'((x % 64) / 8);
+    command.y8 = 3'((y % 64) / 8);
+    command.size = size == 8 ? 2'd0 : size == 16 ? 2'd1 : size == 32 ? 2'd2 : 2'd3;
     commands.push_back(command);
     for (int row = y; row < y + size; row++) begin
       for (int column = x; column < x + size; column += 4) begin
@@ -772,6 +778,102 @@ module bandolier_engine_tb;
     near_pus++;
   endtask
 
+  // one 16x16 IBC CU with one prediction unit of the given width; groups outside it, and groups
+  // of an illegal reference, are predicted as zero
+  task automatic add_fixed_ibc(int x, int y, int width, int bv_x, int bv_y, bit illegal);
+    command_t command;
+    logic [29:0] reconstructed [64][4];
+    command = '0;
+    command.kind = 2'd2;
+    command.ctu_x = 7'(x / 64);
+    command.ctu_y = 7'(y / 64);
+    command.x8 = 3'((x % 64) / 8);
+    command.y8 = 3'((y % 64) / 8);
+    command.size = 2'd1;
+    command.residual = 1'b1;
+    command.pu_count = 3'd1;
+    command.pu_w4m1[3:0] = 4'(width / 4 - 1);
+    command.pu_h4m1[3:0] = 4'd3;
+    command.pu_near[0] = 1'b1;
+    command.pu_bv_x[13:0] = 14'(bv_x);
+    command.pu_bv_y[13:0] = 14'(bv_y);
+    commands.push_back(command);
+    for (int index = 0; index < 64; index++) begin
+      logic [191:0] beat;
+      group_t group;
+      int column;
+      int row;
+      column = 4 * (index % 4);
+      row = index / 4;
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        for (int component = 0; component < 3; component++) begin
+          int prediction;
+          int value;
+          prediction = 0;
+          if (!illegal && column < width) begin
+            prediction = int'(picture[(y + row + bv_y) * picture_width + x + column + pixel
+                                      + bv_x][10 * component +: 10]);
+          end
+          value = 300 - $urandom_range(600);
+          beat[48 * pixel + 16 * component +: 16] = 16'(value);
+          reconstructed[index][pixel][10 * component +: 10] = 10'(clip(prediction + value));
+        end
+        group.data[30 * pixel +: 30] = reconstructed[index][pixel];
+      end
+      residuals.push_back(beat);
+      group.x = 13'(x + column);
+      group.y = 13'(y + row);
+      group.last = index == 63;
+      expected.push_back(group);
+      if (illegal) errors_expected++;
+    end
+    for (int index = 0; index < 64; index++) begin
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        picture[(y + index / 4) * picture_width + x + 4 * (index % 4) + pixel] =
+          reconstructed[index][pixel];
+      end
+    end
+    ibc_cus++;
+    near_pus++;
+  endtask
+
+  // an illegal reference, an uncovered half CU and a write-back beat for a CTU without a slot
+  task automatic build_error_stream();
+    command_t command;
+    ctus_wide = 2;
+    ctus_high = 1;
+    picture_width = 128;
+    picture_height = 64;
+    picture = new[picture_width * picture_height];
+    decoded = new[picture_width * picture_height];
+    command = '0;
+    commands.push_back(command);
+    add_external(0, 0, 0, 0, 0, 64, command);
+    command.ctu_x = 7'd1;
+    commands.push_back(command);
+    add_fixed_ibc(64, 0, 16, 0, 0, 1'b1);
+    add_fixed_ibc(80, 0, 8, -40, 4, 1'b0);
+    for (int quarter = 1; quarter < 4; quarter++) begin
+      command = '0;
+      command.ctu_x = 7'd1;
+      command.x8 = 3'(quarter % 2 * 2);
+      command.y8 = 3'(quarter / 2 * 2);
+      command.size = 2'd1;
+      add_external(1, 1, 0, 64 + quarter % 2 * 16, quarter / 2 * 16, 16, command);
+    end
+    command = '0;
+    command.ctu_x = 7'd1;
+    command.x8 = 3'd4;
+    command.size = 2'd2;
+    add_external(1, 1, 0, 96, 0, 32, command);
+    command.x8 = 3'd0;
+    command.y8 = 3'd4;
+    add_external(1, 1, 0, 64, 32, 32, command);
+    command.x8 = 3'd4;
+    add_external(1, 1, 0, 96, 32, 32, command);
+    groups_expected = expected.size();
+  endtask
+
   task automatic add_rate_cu(int x, int y, int size);
     command_t command;
     int target_x;
@@ -898,6 +1000,7 @@ module bandolier_engine_tb;
   logic [1:0] release_seen;
   beat_t ready_beats [$];
   int wait_cycles;
+  bit junk_sent = 1'b0;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -924,6 +1027,12 @@ module bandolier_engine_tb;
       end
       if (wait_cycles > 0) begin
         wait_cycles <= wait_cycles - 1;
+      end else if (test == "errors" && !junk_sent && toggles != 0) begin
+        junk_sent <= 1'b1;
+        wb_valid <= 1'b1;
+        wb_data <= '1;
+        wb_x <= 13'd320;
+        wb_y <= 13'd320;
       end else if (ready_beats.size() != 0 && $urandom_range(99) >= wb_idle) begin
         beat_t beat;
         beat = ready_beats.pop_front();
@@ -953,6 +1062,9 @@ module bandolier_engine_tb;
 
   int rate_start;
   int rate_end;
+  int reference_errors = 0;
+  int writeback_errors = 0;
+  int drops = 0;
 
   always @(posedge clk) begin
     if (!reset) begin
@@ -981,11 +1093,9 @@ module bandolier_engine_tb;
         end
         received <= received + 1;
       end
-      if (error_reference || error_writeback) begin
-        $display("BENCH FAIL error flag raised: reference %0b write-back %0b", error_reference,
-                 error_writeback);
-        errors <= errors + 1;
-      end
+      if (error_reference) reference_errors <= reference_errors + 1;
+      if (error_writeback) writeback_errors <= writeback_errors + 1;
+      if (event_drop) drops <= drops + 1;
     end
   end
 
@@ -1015,6 +1125,8 @@ module bandolier_engine_tb;
     stalls = 0;
     if (test == "rate") begin
       build_rate_stream();
+    end else if (test == "errors") begin
+      build_error_stream();
     end else begin
       build_stream();
     end
@@ -1042,6 +1154,10 @@ module bandolier_engine_tb;
       $display("FIGURE ibc_cycles %0d", rate_end - rate_start + 1);
       $display("FIGURE ibc_groups %0d", groups_expected - rate_first);
     end
+    $display("reference errors %0d of %0d, write-back errors %0d, drops %0d", reference_errors,
+             errors_expected, writeback_errors, drops);
+    if (reference_errors != errors_expected) errors++;
+    if (writeback_errors != (test == "errors" ? 1 : 0) || drops != writeback_errors) errors++;
     if (errors == 0 && toggles == ctus_wide * ctus_high) begin
       $display("BENCH PASS");
     end else begin
