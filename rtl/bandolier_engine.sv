@@ -45,8 +45,15 @@ module bandolier_engine (
   output logic [6:0]      release_ctu_y,
   input  logic            current_slot,
 
-  // window
-  output logic [7:0]      read_enable,
+  // window: the candidate for its copy of the issue stage, and the read words
+  output logic            stall_load_valid,
+  output logic [1:0]      stall_load_pending,
+  output logic [7:0]      stall_load_request,
+  output logic            stall_load_output,
+  output logic            stall_load_residual,
+  output logic [3:0]      stall_load_order,
+  output logic [1:0]      stall_refresh,
+  output logic            residual_present,
   output logic [7:0]      read_even_word,
   output logic [7:0]      read_odd_word,
   input  logic [959:0]    read_data,
@@ -447,15 +454,6 @@ module bandolier_engine (
 
   // issue stage
 
-  // The issue decision fans out to the eight window macros and to every stage enable. Its
-  // registered inputs are kept in two copies, one for the macros and one for the engine.
-  (* keep *) logic [1:0]       stall_valid_held;
-  (* keep *) logic [1:0][1:0]  stall_pending_held;
-  (* keep *) logic [1:0][7:0]  stall_request_held;
-  (* keep *) logic [1:0]       stall_output_held;
-  (* keep *) logic [1:0]       stall_residual_held;
-  (* keep *) logic [1:0][3:0]  stall_order_held;
-
   logic [4:0]  stall_column_held;
   logic [5:0]  stall_row_held;
   logic [7:0]  stall_even_word_held;
@@ -474,59 +472,59 @@ module bandolier_engine (
   logic        stall_prefetch_held;
   logic        stall_buffer_held;
 
-  logic        residual_present;
   logic [7:0]  bank_busy;
-  logic [1:0]  fire;
-  logic [1:0]  refresh;
+  logic        fire;
+  logic [1:0]  stall_pending;
+  logic [7:0]  stall_request;
+  logic        stall_output;
+  logic        stall_residual;
   logic        cand_to_stall;
 
   assign bank_busy = own_write_enable | wb_write_enable;
-
-  for (genvar copy = 0; copy < 2; copy++) begin : g_fire
-    assign fire[copy] = stall_valid_held[copy]
-                      & ~|stall_pending_held[copy]
-                      & ~|(stall_request_held[copy] & bank_busy)
-                      & (~stall_output_held[copy]
-                         | (credit_ok & ~writeback_stop
-                            & palette_done_count == stall_order_held[copy]
-                            & (~stall_residual_held[copy] | residual_present)));
-  end
-
-  assign stall_valid = stall_valid_held[0];
-  assign advance = ~stall_valid_held[0] | fire[0];
   assign cand_to_stall = cand_valid_held & ~cand_token_held;
 
-  assign refresh[0] = written_now(stall_column_held, stall_row_held, own_write_valid,
-                                  own_write_column, own_write_row, wb_write_valid,
-                                  wb_write_column, wb_write_row);
-  assign refresh[1] = written_now(stall_column_held + 5'd1, stall_row_held, own_write_valid,
-                                  own_write_column, own_write_row, wb_write_valid,
-                                  wb_write_column, wb_write_row);
+  assign stall_load_valid = cand_to_stall;
+  assign stall_load_pending = pending & {2{~illegal}};
+  assign stall_load_request = request;
+  assign stall_load_output = ~cand_prefetch_held;
+  assign stall_load_residual = cand_residual_held;
+  assign stall_load_order = cand_order_held;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stall_valid_held <= '0;
-      stall_pending_held <= '0;
-    end else begin
-      for (int copy = 0; copy < 2; copy++) begin
-        if (advance) begin
-          stall_valid_held[copy] <= cand_to_stall;
-          stall_pending_held[copy] <= pending & {2{~illegal}};
-        end else begin
-          stall_pending_held[copy] <= stall_pending_held[copy] & ~refresh;
-        end
-      end
-    end
-  end
+  assign stall_refresh[0] = written_now(stall_column_held, stall_row_held, own_write_valid,
+                                        own_write_column, own_write_row, wb_write_valid,
+                                        wb_write_column, wb_write_row);
+  assign stall_refresh[1] = written_now(stall_column_held + 5'd1, stall_row_held,
+                                        own_write_valid, own_write_column, own_write_row,
+                                        wb_write_valid, wb_write_column, wb_write_row);
+
+  // The issue decision fans out to every stage enable here and to the eight window macros. The
+  // window keeps its own copy of this stage, so that each copy drives only its own loads.
+  bandolier_issue u_issue (
+    .clk                (clk),
+    .reset              (reset),
+    .load_valid         (stall_load_valid),
+    .load_pending       (stall_load_pending),
+    .load_request       (stall_load_request),
+    .load_output        (stall_load_output),
+    .load_residual      (stall_load_residual),
+    .load_order         (stall_load_order),
+    .refresh            (stall_refresh),
+    .bank_busy          (bank_busy),
+    .credit_ok          (credit_ok),
+    .writeback_stop     (writeback_stop),
+    .palette_done_count (palette_done_count),
+    .residual_present   (residual_present),
+    .fire               (fire),
+    .advance            (advance),
+    .valid              (stall_valid),
+    .pending            (stall_pending),
+    .request            (stall_request),
+    .needs_output       (stall_output),
+    .needs_residual     (stall_residual)
+  );
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      for (int copy = 0; copy < 2; copy++) begin
-        stall_request_held[copy] <= request;
-        stall_output_held[copy] <= ~cand_prefetch_held;
-        stall_residual_held[copy] <= cand_residual_held;
-        stall_order_held[copy] <= cand_order_held;
-      end
       stall_column_held <= cand_column_held;
       stall_row_held <= cand_row_held;
       stall_even_word_held <= {even_column[4], cand_row_held[5:2], even_column[3:1]};
@@ -566,7 +564,6 @@ module bandolier_engine (
     end
   end
 
-  assign read_enable = fire[1] ? stall_request_held[1] : 8'd0;
   assign read_even_word = stall_even_word_held;
   assign read_odd_word = stall_odd_word_held;
 
@@ -591,7 +588,7 @@ module bandolier_engine (
   logic        r2_buffer;
   logic        r2_unit_last;
 
-  assign direct_fire = fire[0] & stall_output_held[0];
+  assign direct_fire = fire & stall_output;
   assign play_fire = buffer_busy[play_buffer] & buffer_ready[play_buffer]
                    & credit_ok & ~writeback_stop
                    & palette_done_count == buffer_order[play_buffer]
@@ -663,13 +660,13 @@ module bandolier_engine (
     if (reset) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= fire[0];
+      issue_valid <= fire;
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_read_even <= |(stall_request_held[0] & 8'h55);
-    issue_read_odd <= |(stall_request_held[0] & 8'haa);
+    issue_read_even <= |(stall_request & 8'h55);
+    issue_read_odd <= |(stall_request & 8'haa);
     issue_phase <= stall_row_held[1:0];
     issue_illegal <= stall_illegal_held;
     issue_zero <= stall_zero_held;
@@ -684,7 +681,7 @@ module bandolier_engine (
     issue_cu_last <= stall_cu_last_held;
     issue_prefetch <= stall_prefetch_held;
     issue_buffer <= stall_buffer_held;
-    issue_residual <= stall_residual_held[0];
+    issue_residual <= stall_residual;
   end
 
   logic [119:0] r1_even;
@@ -878,7 +875,7 @@ module bandolier_engine (
   logic [143:0] residual_beat;
   logic [143:0] r2_residual;
 
-  assign residual_claim = (direct_fire & stall_residual_held[0])
+  assign residual_claim = (direct_fire & stall_residual)
                         | (play_fire & buffer_residual[play_buffer]);
   assign residual_read = (r1_valid & ~r1_prefetch & r1_residual)
                        | (play_read_valid & play_read_residual);
@@ -956,7 +953,7 @@ module bandolier_engine (
       event_stall <= 1'b0;
     end else begin
       error_reference <= issue_valid & issue_illegal;
-      event_stall <= stall_valid_held[0] & |stall_pending_held[0];
+      event_stall <= stall_valid & |stall_pending;
     end
   end
 
@@ -966,6 +963,5 @@ module bandolier_engine (
 
   one_output: assert property (@(posedge clk) disable iff (reset) !(direct_fire && play_fire));
   one_adder: assert property (@(posedge clk) disable iff (reset) !(output_next && play_valid));
-  copies_agree: assert property (@(posedge clk) disable iff (reset) fire[0] == fire[1]);
 
 endmodule

@@ -1,8 +1,21 @@
 module bandolier_window (
   input  logic           clk,
+  input  logic           reset,
+
+  // copy of the engine's issue stage
+  input  logic           stall_load_valid,
+  input  logic [1:0]     stall_load_pending,
+  input  logic [7:0]     stall_load_request,
+  input  logic           stall_load_output,
+  input  logic           stall_load_residual,
+  input  logic [3:0]     stall_load_order,
+  input  logic [1:0]     stall_refresh,
+  input  logic           credit_ok,
+  input  logic           writeback_stop,
+  input  logic [3:0]     palette_done_count,
+  input  logic           residual_present,
 
   // read port: one even and one odd bank of one row phase
-  input  logic [7:0]     read_enable,
   input  logic [7:0]     read_even_word,
   input  logic [7:0]     read_odd_word,
   output logic [959:0]   read_data,
@@ -15,6 +28,40 @@ module bandolier_window (
   input  logic [7:0]     wb_write_word,
   input  logic [119:0]   wb_write_data
 );
+
+  // The read enables come from this copy of the engine's issue stage, which makes the same
+  // decision from its own flops, so the stall reaches the macros without the engine's fanout.
+  logic       read_fire;
+  logic [7:0] read_request;
+  logic [7:0] read_enable;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  bandolier_issue u_issue (
+    .clk                (clk),
+    .reset              (reset),
+    .load_valid         (stall_load_valid),
+    .load_pending       (stall_load_pending),
+    .load_request       (stall_load_request),
+    .load_output        (stall_load_output),
+    .load_residual      (stall_load_residual),
+    .load_order         (stall_load_order),
+    .refresh            (stall_refresh),
+    .bank_busy          (own_write_enable | wb_write_enable),
+    .credit_ok          (credit_ok),
+    .writeback_stop     (writeback_stop),
+    .palette_done_count (palette_done_count),
+    .residual_present   (residual_present),
+    .fire               (read_fire),
+    .advance            (),
+    .valid              (),
+    .pending            (),
+    .request            (read_request),
+    .needs_output       (),
+    .needs_residual     ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign read_enable = read_fire ? read_request : 8'd0;
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     logic         write_enable;

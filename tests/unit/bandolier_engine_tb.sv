@@ -109,7 +109,14 @@ module bandolier_engine_tb;
   logic [1:0][6:0] slot_ctu_x;
   logic [1:0][6:0] slot_ctu_y;
   logic            current_slot;
-  logic [7:0]      read_enable;
+  logic            stall_load_valid;
+  logic [1:0]      stall_load_pending;
+  logic [7:0]      stall_load_request;
+  logic            stall_load_output;
+  logic            stall_load_residual;
+  logic [3:0]      stall_load_order;
+  logic [1:0]      stall_refresh;
+  logic            residual_present;
   logic [7:0]      read_even_word;
   logic [7:0]      read_odd_word;
   logic [959:0]    read_data;
@@ -190,7 +197,14 @@ module bandolier_engine_tb;
     .release_ctu_x            (release_ctu_x),
     .release_ctu_y            (release_ctu_y),
     .current_slot             (current_slot),
-    .read_enable              (read_enable),
+    .stall_load_valid         (stall_load_valid),
+    .stall_load_pending       (stall_load_pending),
+    .stall_load_request       (stall_load_request),
+    .stall_load_output        (stall_load_output),
+    .stall_load_residual      (stall_load_residual),
+    .stall_load_order         (stall_load_order),
+    .stall_refresh            (stall_refresh),
+    .residual_present         (residual_present),
     .read_even_word           (read_even_word),
     .read_odd_word            (read_odd_word),
     .read_data                (read_data),
@@ -257,8 +271,19 @@ module bandolier_engine_tb;
   );
 
   bandolier_window u_window (
-    .clk              (clk),
-    .read_enable      (read_enable),
+    .clk                 (clk),
+    .reset               (reset),
+    .stall_load_valid    (stall_load_valid),
+    .stall_load_pending  (stall_load_pending),
+    .stall_load_request  (stall_load_request),
+    .stall_load_output   (stall_load_output),
+    .stall_load_residual (stall_load_residual),
+    .stall_load_order    (stall_load_order),
+    .stall_refresh       (stall_refresh),
+    .credit_ok           (credit_ok),
+    .writeback_stop      (writeback_stop),
+    .palette_done_count  (palette_done_count),
+    .residual_present    (residual_present),
     .read_even_word   (read_even_word),
     .read_odd_word    (read_odd_word),
     .read_data        (read_data),
@@ -1092,6 +1117,10 @@ module bandolier_engine_tb;
           end
         end
         received <= received + 1;
+      end
+      if (u_engine.fire !== u_window.read_fire) begin
+        $display("BENCH FAIL issue copies disagree at cycle %0d", cycles);
+        errors <= errors + 1;
       end
       if (error_reference) reference_errors <= reference_errors + 1;
       if (error_writeback) writeback_errors <= writeback_errors + 1;

@@ -23,6 +23,7 @@ unit-registers:
 # block-vector engine with scoreboard, window, writer and output merge
 ENGINE_BUILD := build/rtl-engine/unit
 ENGINE_RTL := rtl/bandolier_engine.sv rtl/bandolier_engine_walker.sv rtl/bandolier_residual_fifo.sv \
+	rtl/bandolier_issue.sv \
 	rtl/bandolier_scoreboard.sv rtl/bandolier_window.sv rtl/bandolier_writer.sv rtl/bandolier_output.sv \
 	rtl/bandolier_sram_256x128.sv models/fakeram_256x128.sv
 ENGINE_BENCH := tests/unit/bandolier_engine_tb.sv
