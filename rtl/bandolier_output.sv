@@ -204,7 +204,7 @@ module bandolier_output (
   assign out_data = fifo_data[fifo_head];
   assign out_x = fifo_x[fifo_head];
   assign out_y = fifo_y[fifo_head];
-  assign out_last = fifo_last[fifo_head];
+  assign out_last = out_valid & fifo_last[fifo_head];
   assign fifo_pop = out_valid & out_ready;
 
   // credits

@@ -899,6 +899,26 @@ module bandolier_engine_tb;
     groups_expected = expected.size();
   endtask
 
+  // one 32x32 palette CU, for the output rate
+  task automatic build_palette_stream();
+    command_t command;
+    ctus_wide = 1;
+    ctus_high = 1;
+    picture_width = 64;
+    picture_height = 64;
+    picture = new[picture_width * picture_height];
+    decoded = new[picture_width * picture_height];
+    command = '0;
+    commands.push_back(command);
+    command.size = 2'd2;
+    rate_first = 0;
+    add_palette(0, 0, 32, command);
+    add_external(0, 0, 0, 32, 0, 32, command);
+    add_external(0, 0, 0, 0, 32, 32, command);
+    add_external(0, 0, 0, 32, 32, 32, command);
+    groups_expected = expected.size();
+  endtask
+
   task automatic add_rate_cu(int x, int y, int size);
     command_t command;
     int target_x;
@@ -1156,6 +1176,8 @@ module bandolier_engine_tb;
       build_rate_stream();
     end else if (test == "errors") begin
       build_error_stream();
+    end else if (test == "palette") begin
+      build_palette_stream();
     end else begin
       build_stream();
     end
@@ -1179,6 +1201,9 @@ module bandolier_engine_tb;
     join_any
     $display("cycles %0d, hazard stall cycles %0d, release toggles %0d", cycles, stalls,
              toggles);
+    if (test == "palette") begin
+      $display("FIGURE palette32_cycles %0d", rate_end - rate_start + 1);
+    end
     if (test == "rate") begin
       $display("FIGURE ibc_cycles %0d", rate_end - rate_start + 1);
       $display("FIGURE ibc_groups %0d", groups_expected - rate_first);
