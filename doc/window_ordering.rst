@@ -1,0 +1,229 @@
+Window ordering
+===============
+
+The window holds two CTU slots. Each slot is owned by one CTU at a time, and
+every group of that CTU is written into it exactly once by the block (palette
+and IBC CUs) or by the core's write-back (external CUs). IBC reads of earlier
+groups, write-back beats, the block's own writes and the hand-over of a slot to
+the next CTU meet on the same addresses and banks. The rules below fix the
+outcome in every such case. They were checked with two Murphi models before
+the block-vector engine was written, and the two rules marked as findings were
+changed because the models gave counterexamples against the earlier wording.
+
+Slots and release
+-----------------
+
+The first CTU after reset takes slot 0, and every later CTU takes the slot
+that the CTU before it did not hold, across row and picture boundaries. The
+in-order engine front holds CTU_START(n+1) until its slot can be released.
+The slot is released when both conditions hold:
+
+* the slot has never been owned since reset, or every group announced for its
+  old owner (CTU n-1) has been written. The announced count is the sum of the
+  areas of all CUs of that CTU (palette, IBC and external) in groups, and it is
+  final once CTU_START(n) has passed. The written count counts a group the
+  first time it is written after the release.
+* every near read of CTU n has issued. This follows from the in-order front,
+  which reaches CTU_START(n+1) only after the last read of CTU n.
+
+At the release the slot's written and expected bitmaps and both counts clear,
+the owner becomes CTU n+1 and ``out_release[slot]`` toggles. The toggle is a
+registered level with reset value 0, independent of ``out_valid`` and
+``out_ready``, so a CTU with only external CUs still gets its toggle without
+any output beat. The core must not write back into CTU n+1 before that toggle.
+A write-back beat may arrive before or after the announcement of its CU.
+
+Scoreboard
+----------
+
+Each slot has a written and an expected bitmap (16 groups by 64 rows).
+A group is written when any write of it (palette, IBC or write-back) reaches
+the window macros. It is expected when the front has passed the command of its
+CU: external and palette CUs when their command is passed, an IBC CU after its
+own last read has issued.
+
+A near read of group G decides on the expected bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - expected
+     - written
+     - outcome
+   * - 1
+     - 1
+     - the read may issue (banks, credit and stop level permitting)
+   * - 1
+     - 0
+     - the read stalls until the group is written
+   * - 0
+     - either
+     - illegal reference: the read issues without a stall, its prediction is
+       zero for all four samples and the sticky reference error bit is set
+
+A group that is written but not expected belongs to a CU later in decoding
+order whose write-back arrived early. It is an illegal reference like any
+other group that is not expected (finding 1).
+
+The decision uses registered inputs only. The map is looked up one stage
+before I, and at I the lookup is ORed with a match against the block's own
+write of the lookup cycle. A write-back write of the lookup cycle is not
+bypassed and is seen one cycle later, which costs a stall but never returns
+old data. The expected bits are not bypassed. Each IBC CU spends its first
+cycle on the mode decision without issuing a read, so the expected bits set by
+the command before it are in the map when its first lookup is made. The RTL
+must keep that cycle or bypass the expected bits.
+
+Loop and writer
+---------------
+
+In direct mode a read issued at I in cycle t passes R1, R2 and R3 and reaches
+W in cycle t+4. The writer writes the window in that cycle, or in cycle t+5
+from the writer's slot after losing a bank conflict to the head of the
+write-back queue. The writer serves its requests in this order:
+
+#. the group in the writer's slot, which always wins its bank (finding 2),
+#. the head of the write-back queue, if its bank is free,
+#. the group in W, which moves to the writer's slot if its bank is taken.
+
+The write-back queue has eight entries and never refuses a beat. The engine
+and the palette lanes issue nothing while it holds more than
+``WB_STOP_LEVEL`` entries (reset value 2). A read issues only when its groups
+allow it (table above), neither of its banks is written in that cycle, the
+write-back queue is at or below the stop level and, in direct mode, the output
+FIFO has a credit for it. Nothing stalls after issue.
+
+Output
+------
+
+Palette and IBC CUs leave in decoding order. The order queue names the source
+of the next group, and each group goes to the output FIFO and the window writer
+in the same cycle. A prefetched CU streams from its prediction buffer only when
+it is at the head of the order queue. A direct-mode CU starts only when every
+earlier CU has passed its last group to W.
+
+Findings
+--------
+
+**Finding 1.** With the earlier rule, in which a written group could always be
+read, an IBC CU whose block vector points at the region of a later external CU
+returned the core's data when the write-back of that CU had arrived early, and
+zero with the reference error when it had not. The outcome of a malformed
+stream depended on write-back timing, which the reference model cannot
+predict. The read now decides on the expected bit first, so the outcome
+depends on the decoding order only. Counterexample: CU 0 of CTU 0 is IBC with
+its reference in group 1 of slot 0, CU 1 is external, and the core writes back
+CU 1 after the toggle of CTU 0 and before the front reaches CU 0's read.
+
+**Finding 2.** With the earlier rule, in which the older request won every
+bank conflict, a block group that lost to the head of the write-back queue
+could lose again in the next cycle to a second beat that had also arrived
+before it. The group was then written in cycle t+6 or later, outside the loop
+latency. The group in the writer's slot now always wins its bank.
+Counterexample: two write-back beats on bank 2 are queued when the palette
+group of row phase 1 reaches W.
+
+Models
+------
+
+Both models are in ``murphi/`` and are run by ``make model`` (outside CI) or
+``make -C murphi``. Each model has a constant ``FAULT``. The value 0 is the
+design. The value 1 is a planted fault, and ``make -C murphi faults`` passes
+only when both models give a counterexample for it. The value 2 restores the
+rule that a finding replaced, and ``make -C murphi findings`` passes only when
+both counterexamples above are found again. The verifiers are compiled with
+``-O2 -mcx16`` and run with two threads and a limit of 300 s. A time-out, a
+failed compile or a missing ``No error found`` line fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - time (2 threads)
+     - fault 1 (planted)
+     - fault 2 (earlier rule)
+   * - ``window_protocol``
+     - 2,949,650
+     - 97 s
+     - release counts external CUs only: a palette write lands in the slot of
+       CTU n+1
+     - finding 1
+   * - ``window_loop``
+     - 352,943
+     - 44 s
+     - an IBC CU's region is expected from its start: an illegal reference
+       into its own region hangs (liveness)
+     - finding 2
+
+``window_protocol`` checks the messages. It has three CTUs of two one-group
+CUs each, so CTU 2 reuses the slot of CTU 0, with every assignment of palette,
+IBC and external kinds to the six CUs and every reference of an IBC CU among
+the four window groups. The core writes back any external group of a CTU at
+any time after that CTU's toggle, and the output port takes a beat whenever it
+chooses, which covers ``out_ready`` held low. A write-back into a slot that its
+CTU does not own, an announcement before its CTU owns a slot and an output beat
+out of decoding order are errors. It checks ownership of every write, the value
+of every IBC read against the reference model (the reconstruction of the
+referenced CU, or zero for an illegal reference, with the error bit set
+exactly then), output order, and that every CU completes from every reachable
+state. It leaves out the cycle timing, the write-back queue, banks, the mode
+choice beyond the buffer count, and palette lane timing (a palette group is
+ready when its command passes, and back-pressure holds it in the merge).
+
+``window_loop`` is cycle-accurate. Each cycle takes two inputs, a write-back
+beat and ``out_ready``. The window is cut down to two slots of two row phases
+and two groups each, so there are eight groups on four banks with the same
+bank and wrap rules as the full window. The current CTU has three CUs (two
+groups, one group, one group) of every kind, with IBC references to the left
+CTU, to the CU right before, unaligned across the slot boundary, into the CU's
+own region and into a later CU. It has both modes with two prediction buffers,
+the lookup register with its bypass, the writer's slot, the eight-entry
+write-back queue with its stop level, a two-entry output FIFO with credits,
+one left-CTU group that may still be waiting for write-back, and up to three
+further write-back beats on any bank. It checks the value of every read, that
+a block group is written at most one cycle after W (so a direct-mode read at t
+is written by t+5), that the queue never overflows, and that every CU
+completes. It leaves out the release (the left slot keeps its owner), residual
+beats (always present), the reuse of the upper group along a row, palette lane
+timing (the lanes feed W directly) and CUs larger than two groups, so the
+queue depth is checked only for the traffic above and not for long block
+streams on one bank.
+
+Directed tests
+--------------
+
+Each case below needs a directed testbench test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - case
+   * - ``test_release_palette_backpressure``
+     - a palette CU of CTU n-1 is still in the lanes with ``out_ready`` low
+       when CTU_START(n+1) arrives; the toggle waits until its last group is
+       written
+   * - ``test_release_late_write_back``
+     - the last external CU of CTU n-1 is written back after CTU n has
+       finished; the release of its slot waits for it
+   * - ``test_write_back_before_announcement``
+     - write-back of an external CU arrives after its CTU's toggle and before
+       its announcement is dispatched; the slot completes normally
+   * - ``test_external_only_ctus``
+     - a run of CTUs with only external CUs; one toggle per CTU and no output
+       beat
+   * - ``test_ibc_previous_cu_direct``
+     - an IBC CU whose reference is the CU right before it, in direct mode;
+       its reads stall until the earlier groups are written
+   * - ``test_ibc_previous_cu_prefetch``
+     - the same case in prefetch mode, behind a palette CU that is leaving
+   * - ``test_ibc_illegal_reference``
+     - references into the CU's own region, into a later CU and into the
+       unowned slot after reset; zero prediction, error bit, no hang
+   * - ``test_ibc_reference_to_early_write_back``
+     - finding 1: a reference into a later external CU whose write-back has
+       already arrived; zero prediction and the error bit
+   * - ``test_writer_slot_priority``
+     - finding 2: two write-back beats on the bank of a block group queued
+       when the group reaches W; the group is written in the next cycle
