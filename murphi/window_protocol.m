@@ -77,16 +77,6 @@ begin
   return c % 2;
 end;
 
-function front_at(c: command_t): boolean;
-begin
-  return front = c;
-end;
-
-function passed(u: cu_t): boolean;
-begin
-  return front > cu_command(u);
-end;
-
 -- reference model
 function reference_value(u: cu_t): value_t;
 var target_slot: slot_t; target_ctu: 0..CTUS; target: 0..CUS*2;
