@@ -169,10 +169,10 @@ module bandolier_scc #(
   logic [1:0] lookup_expected;
   logic       announce_valid;
   logic       announce_slot;
-  logic [3:0] announce_column_first;
-  logic [3:0] announce_column_last;
-  logic [5:0] announce_row_first;
-  logic [5:0] announce_row_last;
+  logic [2:0] announce_column_first;
+  logic [2:0] announce_column_last;
+  logic [2:0] announce_row_first;
+  logic [2:0] announce_row_last;
   logic       release_ready;
   logic       release_request;
   logic [6:0] release_ctu_x;
@@ -185,8 +185,15 @@ module bandolier_scc #(
   logic [1:0][6:0] slot_ctu_x;
   logic [1:0][6:0] slot_ctu_y;
 
-  // window reads
-  logic [7:0]   read_enable;
+  // window issue copy and reads
+  logic         stall_load_valid;
+  logic [1:0]   stall_load_pending;
+  logic [7:0]   stall_load_request;
+  logic         stall_load_output;
+  logic         stall_load_residual;
+  logic [3:0]   stall_load_order;
+  logic [1:0]   stall_refresh;
+  logic         residual_present;
   logic [7:0]   read_even_word;
   logic [7:0]   read_odd_word;
   logic [959:0] read_data;
@@ -429,7 +436,14 @@ module bandolier_scc #(
     .release_ctu_x            (release_ctu_x),
     .release_ctu_y            (release_ctu_y),
     .current_slot             (current_slot),
-    .read_enable              (read_enable),
+    .stall_load_valid         (stall_load_valid),
+    .stall_load_pending       (stall_load_pending),
+    .stall_load_request       (stall_load_request),
+    .stall_load_output        (stall_load_output),
+    .stall_load_residual      (stall_load_residual),
+    .stall_load_order         (stall_load_order),
+    .stall_refresh            (stall_refresh),
+    .residual_present         (residual_present),
     .read_even_word           (read_even_word),
     .read_odd_word            (read_odd_word),
     .read_data                (read_data),
@@ -496,17 +510,28 @@ module bandolier_scc #(
   );
 
   bandolier_window u_window (
-    .clk              (clk),
-    .read_enable      (read_enable),
-    .read_even_word   (read_even_word),
-    .read_odd_word    (read_odd_word),
-    .read_data        (read_data),
-    .own_write_enable (own_write_enable),
-    .own_write_word   (own_write_word),
-    .own_write_data   (own_write_data),
-    .wb_write_enable  (wb_write_enable),
-    .wb_write_word    (wb_write_word),
-    .wb_write_data    (wb_write_data)
+    .clk                 (clk),
+    .reset               (reset),
+    .stall_load_valid    (stall_load_valid),
+    .stall_load_pending  (stall_load_pending),
+    .stall_load_request  (stall_load_request),
+    .stall_load_output   (stall_load_output),
+    .stall_load_residual (stall_load_residual),
+    .stall_load_order    (stall_load_order),
+    .stall_refresh       (stall_refresh),
+    .credit_ok           (credit_ok),
+    .writeback_stop      (writeback_stop),
+    .palette_done_count  (palette_done_count),
+    .residual_present    (residual_present),
+    .read_even_word      (read_even_word),
+    .read_odd_word       (read_odd_word),
+    .read_data           (read_data),
+    .own_write_enable    (own_write_enable),
+    .own_write_word      (own_write_word),
+    .own_write_data      (own_write_data),
+    .wb_write_enable     (wb_write_enable),
+    .wb_write_word       (wb_write_word),
+    .wb_write_data       (wb_write_data)
   );
 
   bandolier_writer u_writer (
