@@ -62,11 +62,6 @@ begin
   return command_ctu(c) * CUS_PER_CTU + c % (CUS_PER_CTU+1) - 1;
 end;
 
-function cu_command(u: cu_t): command_t;
-begin
-  return (u / CUS_PER_CTU) * (CUS_PER_CTU+1) + u % CUS_PER_CTU + 1;
-end;
-
 function cu_ctu(u: cu_t): ctu_t;
 begin
   return u / CUS_PER_CTU;
