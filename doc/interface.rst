@@ -253,16 +253,17 @@ Write-back
 
 A write-back beat writes one group at (``wb_x`` with bits 1:0 ignored, ``wb_y``). Write-back is
 never refused, and may arrive before or after the CU that it belongs to is announced. A beat for
-a CTU that holds no slot is a protocol error: it is dropped, DROP_COUNT counts it and
-ERROR.WRITEBACK is set. When a group is written twice, the later write stays.
+a CTU that holds no slot when the beat is written into the window is a protocol error: it is
+dropped, DROP_COUNT counts it and ERROR.WRITEBACK is set. When a group is written twice, the later write stays.
 
 Near reads and hazards
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A near read waits until the groups that it reads have been written, if they belong to CUs that
-come before the reading CU in decoding order. A read of a group that is neither written nor part
-of an earlier CU is an illegal reference: the prediction of that group is zero, the read does not
-wait, and ERROR.REFERENCE is set. No other stream order changes the data that leaves the block.
+come before the reading CU in decoding order. A read of a group that belongs to no earlier CU is
+an illegal reference, even when write-back has already written it: the prediction of the whole
+read is zero, the read does not wait, and ERROR.REFERENCE is set. The data that leaves the block
+therefore depends on the decoding order only, never on the timing of write-back.
 
 Output
 ------

@@ -1,0 +1,88 @@
+Bandolier-SCC integration notes
+===============================
+
+Bandolier-SCC sits in each decode core between the entropy decoder, the inverse transform, the
+core's reconstruction and the deblocking filter. These notes list what the core and the chip must
+provide. Ports, elements and registers are specified in the Bandolier-SCC interface.
+
+Clocks
+------
+
+``clk`` and ``reg_clk`` come from the core's clock generator. ``reg_clk`` must have exactly twice
+the period of ``clk`` and rising edges aligned with it, because paths between the two are timed
+as synchronous and carry no synchronizer. The SDC declares both clocks at their ports. At the 1.06
+GHz bin ``clk`` is 0.943 ns and ``reg_clk`` 1.886 ns.
+
+.. list-table:: Port budgets in the functional mode
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ports
+     - edge
+     - delay outside the block
+   * - ``se_*``, ``res_*``
+     - west
+     - 40% of ``clk``
+   * - ``wb_*``
+     - west
+     - 45% of ``clk``
+   * - ``out_*``
+     - east
+     - 50% of ``clk``
+   * - ``ref_in``
+     - north
+     - 55% of ``clk``
+   * - ``ref_out``
+     - south
+     - 55% of ``clk``
+   * - ``axil_*``
+     - west
+     - 40% of ``reg_clk``
+
+Port delays count from the mean clock arrival at the block's registers, so the core's clock tree
+must reach the block's clock pins balanced with its own registers at the interfaces.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is synchronized inside the
+block. They may be asserted and released independently. A reset of the core drops every CU in
+flight, so the entropy decoder must restart at a CTU_START with ``picture_start`` after it. A reset
+of the register domain returns CONFIG to its reset values but does not disturb decoding, because
+the core copies CONFIG at each picture start.
+
+Window release protocol
+-----------------------
+
+The core must count the toggles of ``out_release``. The n-th toggle (counting both bits, in order)
+releases the n-th CTU since the last reset of the core, and the core may write back groups of that
+CTU from the cycle after it sees the toggle. A beat for a CTU that has no slot is dropped and
+flagged. The block waits for the write-back of every external CU of a CTU before it gives that
+CTU's slot to the CTU after next, so write-back must not depend on ``out_ready`` or on further
+syntax elements being taken.
+
+Write-back has no ready. The block stops issuing its own groups while its eight-entry write-back
+queue holds more than CONFIG.WB_STOP entries, which leaves room for beats that arrive meanwhile.
+The core may send one beat every cycle.
+
+Reference-fetch pass-through
+----------------------------
+
+``ref_in`` reaches ``ref_out`` after exactly two ``clk`` cycles. The two flop stages have no reset.
+The bus enters on the north edge and leaves on the south edge in the same column, so the
+neighbouring blocks must place their ends of the bus above and below the block's east corridor.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, fed from bumps above it through an M8 and M9 mesh. The
+IR-drop figure of the block counts only the drop inside it, so the chip's share of the 3% limit
+must leave room for it.
+
+Scan
+----
+
+``scan_en`` selects scan shift for all sixteen chains at 10 ns. ``scan_in[15:0]`` enter on the
+west edge and ``scan_out[15:0]`` leave on the east edge. The chains invert at every flop, because
+ASAP7's scan flop has only an inverted output, so a pattern must allow for the parity of each
+chain's length.
