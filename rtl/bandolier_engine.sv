@@ -133,7 +133,7 @@ module bandolier_engine (
   logic [1:0]  unit_held;
   logic [1:0]  unit_last_index;
   logic [1:0]  unit_size;
-  logic [2:0]  unit_origin_column;
+  logic [3:0]  unit_origin_column;
   logic [5:0]  unit_origin_row;
   logic        unit_prefetch;
   logic        unit_buffer;
@@ -168,7 +168,7 @@ module bandolier_engine (
 
   assign unit_last_index = seq_size == 2'd3 ? 2'd3 : 2'd0;
   assign unit_size = seq_size == 2'd3 ? 2'd2 : seq_size;
-  assign unit_origin_column = {unit_held[0], 2'b00};
+  assign unit_origin_column = {unit_held[0], 3'b000};
   assign unit_origin_row = {unit_held[1], 5'd0};
 
   assign pipeline_empty = ~walker_active & ~cand_valid_held & ~stall_valid;
@@ -280,7 +280,7 @@ module bandolier_engine (
   logic [6:0]  reference_x;
   logic [5:0]  reference_y;
 
-  assign group_column = {1'b0, unit_origin_column} + {1'b0, walker_column};
+  assign group_column = unit_origin_column + {1'b0, walker_column};
   assign group_row = unit_origin_row + {1'b0, walker_row};
   assign ctu_column = {seq_x8, 1'b0} + group_column;
   assign ctu_row = {seq_y8, 3'b000} + group_row;
@@ -475,7 +475,7 @@ module bandolier_engine (
   logic [7:0]  bank_busy;
   logic        fire;
   logic [1:0]  stall_pending;
-  logic [7:0]  stall_request;
+  logic [7:0]  stall_read;
   logic        stall_output;
   logic        stall_residual;
   logic        cand_to_stall;
@@ -516,9 +516,9 @@ module bandolier_engine (
     .residual_present   (residual_present),
     .fire               (fire),
     .advance            (advance),
+    .read               (stall_read),
     .valid              (stall_valid),
     .pending            (stall_pending),
-    .request            (stall_request),
     .needs_output       (stall_output),
     .needs_residual     (stall_residual)
   );
@@ -628,7 +628,7 @@ module bandolier_engine (
       buffer_count[alloc_buffer] <= 8'((16 << (2 * unit_size)) - 1);
       buffer_residual[alloc_buffer] <= seq_residual;
       buffer_slot[alloc_buffer] <= current_slot;
-      buffer_column[alloc_buffer] <= {seq_x8, 1'b0} + {1'b0, unit_origin_column};
+      buffer_column[alloc_buffer] <= {seq_x8, 1'b0} + unit_origin_column;
       buffer_row[alloc_buffer] <= {seq_y8, 3'b000} + unit_origin_row;
       buffer_cu_last[alloc_buffer] <= unit_held == unit_last_index;
       buffer_order[alloc_buffer] <= palette_count_held;
@@ -665,8 +665,8 @@ module bandolier_engine (
   end
 
   always_ff @(posedge clk) begin
-    issue_read_even <= |(stall_request & 8'h55);
-    issue_read_odd <= |(stall_request & 8'haa);
+    issue_read_even <= |(stall_read & 8'h55);
+    issue_read_odd <= |(stall_read & 8'haa);
     issue_phase <= stall_row_held[1:0];
     issue_illegal <= stall_illegal_held;
     issue_zero <= stall_zero_held;
@@ -702,10 +702,10 @@ module bandolier_engine (
   logic         r1_residual;
 
   always_ff @(posedge clk) begin
-    if (issue_valid && issue_read_even) begin
+    if (issue_read_even) begin
       r1_even <= read_data[240*issue_phase +: 120];
     end
-    if (issue_valid && issue_read_odd) begin
+    if (issue_read_odd) begin
       r1_odd <= read_data[240*issue_phase + 120 +: 120];
     end
   end

@@ -22,9 +22,9 @@ module bandolier_issue (
 
   output logic       fire,
   output logic       advance,
+  output logic [7:0] read,
   output logic       valid,
   output logic [1:0] pending,
-  output logic [7:0] request,
   output logic       needs_output,
   output logic       needs_residual
 );
@@ -46,6 +46,11 @@ module bandolier_issue (
                     & (~stall_residual_held | residual_present)));
   assign advance = ~stall_valid_held | fire;
 
+  // A held candidate without a hazard reads whichever of its banks are free, and keeps only the
+  // rest of its request. A pair read that meets the loop's own write then takes two cycles
+  // instead of waiting for both banks at once.
+  assign read = {8{stall_valid_held & ~|stall_pending_held}} & stall_request_held & ~bank_busy;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stall_valid_held <= 1'b0;
@@ -61,6 +66,13 @@ module bandolier_issue (
   always_ff @(posedge clk) begin
     if (advance) begin
       stall_request_held <= load_request;
+    end else begin
+      stall_request_held <= stall_request_held & ~read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
       stall_output_held <= load_output;
       stall_residual_held <= load_residual;
       stall_order_held <= load_order;
@@ -69,7 +81,6 @@ module bandolier_issue (
 
   assign valid = stall_valid_held;
   assign pending = stall_pending_held;
-  assign request = stall_request_held;
   assign needs_output = stall_output_held;
   assign needs_residual = stall_residual_held;
 

@@ -31,8 +31,6 @@ module bandolier_window (
 
   // The read enables come from this copy of the engine's issue stage, which makes the same
   // decision from its own flops, so the stall reaches the macros without the engine's fanout.
-  logic       read_fire;
-  logic [7:0] read_request;
   logic [7:0] read_enable;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -51,17 +49,15 @@ module bandolier_window (
     .writeback_stop     (writeback_stop),
     .palette_done_count (palette_done_count),
     .residual_present   (residual_present),
-    .fire               (read_fire),
+    .fire               (),
     .advance            (),
+    .read               (read_enable),
     .valid              (),
     .pending            (),
-    .request            (read_request),
     .needs_output       (),
     .needs_residual     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
-
-  assign read_enable = read_fire ? read_request : 8'd0;
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     logic         write_enable;

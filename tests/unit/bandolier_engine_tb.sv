@@ -22,6 +22,7 @@ module bandolier_engine_tb;
   int pal_idle = 20;
   int wb_idle = 50;
   int wb_delay = 40;
+  int split64 = 85;
   string test = "random";
 
   // directed rate case: one direct-mode IBC CU in CTU (1,0) behind a palette CU
@@ -693,7 +694,7 @@ module bandolier_engine_tb;
   task automatic add_cu(int ctu, int ctu_x, int ctu_y, int x, int y, int size);
     command_t command;
     int choice;
-    if (size > 8 && $urandom_range(99) < (size == 64 ? 85 : 45)) begin
+    if (size > 8 && $urandom_range(99) < (size == 64 ? split64 : 45)) begin
       for (int quarter = 0; quarter < 4; quarter++) begin
         add_cu(ctu, ctu_x, ctu_y, x + (quarter % 2) * size / 2, y + (quarter / 2) * size / 2,
                size / 2);
@@ -1138,7 +1139,8 @@ module bandolier_engine_tb;
         end
         received <= received + 1;
       end
-      if (u_engine.fire !== u_window.read_fire) begin
+      if (u_engine.fire !== u_window.u_issue.fire
+          || u_engine.stall_read !== u_window.read_enable) begin
         $display("BENCH FAIL issue copies disagree at cycle %0d", cycles);
         errors <= errors + 1;
       end
@@ -1159,6 +1161,7 @@ module bandolier_engine_tb;
     void'($value$plusargs("pal_idle=%d", pal_idle));
     void'($value$plusargs("wb_idle=%d", wb_idle));
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("split64=%d", split64));
     void'($value$plusargs("size=%d", rate_size));
     void'($value$plusargs("x=%d", rate_x));
     void'($value$plusargs("y=%d", rate_y));

@@ -27,7 +27,7 @@ ENGINE_RTL := rtl/bandolier_engine.sv rtl/bandolier_engine_walker.sv rtl/bandoli
 	rtl/bandolier_scoreboard.sv rtl/bandolier_window.sv rtl/bandolier_writer.sv rtl/bandolier_output.sv \
 	rtl/bandolier_sram_256x128.sv models/fakeram_256x128.sv
 ENGINE_BENCH := tests/unit/bandolier_engine_tb.sv
-ENGINE_RUNS := +seed=1+prefetch=0 +seed=2+prefetch=1 +seed=3+prefetch=1+out_busy=70 \
+ENGINE_RUNS := +seed=1+prefetch=0 +seed=2+prefetch=1+split64=20+ctus_high=2 +seed=3+prefetch=1+out_busy=70 \
 	+seed=4+prefetch=0+wb_idle=0+wb_stop=0 +seed=5+prefetch=1+res_idle=60+pal_idle=0 \
 	+test=rate+out_busy=0+res_idle=0+pal_idle=0+wb_idle=0 +test=errors+seed=7 \
 	+test=palette+out_busy=0+pal_idle=0
