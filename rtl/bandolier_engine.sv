@@ -431,8 +431,10 @@ module bandolier_engine (
                                   own_write_column, own_write_row, wb_write_valid,
                                   wb_write_column, wb_write_row);
   assign need = {cand_read_held & (cand_shift_held != 2'd0), cand_read_held};
+  // A group that is not expected is an illegal reference even when written, since an early
+  // write-back of a later CU must not change what a malformed stream reads.
   assign pending = need & ~written & lookup_expected;
-  assign unknown = need & ~written & ~lookup_expected;
+  assign unknown = need & ~lookup_expected;
   assign illegal = |unknown;
   assign does_read = cand_read_held & ~illegal;
 

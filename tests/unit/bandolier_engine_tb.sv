@@ -877,7 +877,9 @@ module bandolier_engine_tb;
     add_external(0, 0, 0, 0, 0, 64, command);
     command.ctu_x = 7'd1;
     commands.push_back(command);
-    add_fixed_ibc(64, 0, 16, 0, 0, 1'b1);
+    // a reference into the later external CU at (64,16), whose write-back is complete before
+    // the read (the seq driver holds IBC commands until write-back is quiet)
+    add_fixed_ibc(64, 0, 16, 0, 16, 1'b1);
     add_fixed_ibc(80, 0, 8, -40, 4, 1'b0);
     for (int quarter = 1; quarter < 4; quarter++) begin
       command = '0;
@@ -997,7 +999,8 @@ module bandolier_engine_tb;
         seq_valid <= 1'b0;
       end
       if ((!seq_valid || seq_ready) && commands.size() != 0 && $urandom_range(9) != 0
-          && (test != "rate" || commands[0].kind != 2'd2 || wb_quiet > 20)) begin
+          && (test != "rate" && test != "errors" || commands[0].kind != 2'd2 || wb_quiet > 20))
+      begin
         current <= commands.pop_front();
         seq_valid <= 1'b1;
       end
