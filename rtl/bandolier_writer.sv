@@ -277,11 +277,18 @@ module bandolier_writer (
   assign own_write_data = own_late_select ? late_data : own_data;
 
   // flow control
+  // Up to six groups of the block are still on their way when the stop is seen, and each can hold
+  // the head back for a cycle. A stop level above four could then overflow the queue, so larger
+  // settings act as four.
+  logic [2:0] stop_level;
+
+  assign stop_level = cfg_wb_stop > 3'd4 ? 3'd4 : cfg_wb_stop;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       writeback_stop <= 1'b0;
     end else begin
-      writeback_stop <= count_next > {1'b0, cfg_wb_stop};
+      writeback_stop <= count_next > {1'b0, stop_level};
     end
   end
 

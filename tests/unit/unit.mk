@@ -30,7 +30,7 @@ ENGINE_BENCH := tests/unit/bandolier_engine_tb.sv
 ENGINE_RUNS := +seed=1+prefetch=0 +seed=2+prefetch=1+split64=20+ctus_high=2 +seed=3+prefetch=1+out_busy=70 \
 	+seed=4+prefetch=0+wb_idle=0+wb_stop=0 +seed=5+prefetch=1+res_idle=60+pal_idle=0 \
 	+test=rate+out_busy=0+res_idle=0+pal_idle=0+wb_idle=0 +test=errors+seed=7 \
-	+test=palette+out_busy=0+pal_idle=0
+	+test=palette+out_busy=0+pal_idle=0 +seed=6+wb_stop=7+wb_idle=0+pal_idle=0+res_idle=0+ctus_high=2
 
 unit-engine:
 	mkdir -p $(ENGINE_BUILD)
