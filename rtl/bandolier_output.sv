@@ -124,7 +124,15 @@ module bandolier_output (
     end
   end
 
-  // palette stage
+  // palette stages
+  // An accepted group waits one cycle before the writer sees its address, so that the writer's
+  // arbitration starts from flops and not from the acceptance.
+  logic         accepted_valid;
+  logic [119:0] accepted_data;
+  logic [12:0]  accepted_x;
+  logic [12:0]  accepted_y;
+  logic         accepted_last;
+  logic         accepted_slot;
   logic         palette_valid;
   logic [119:0] palette_data;
   logic [12:0]  palette_x;
@@ -133,18 +141,30 @@ module bandolier_output (
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      accepted_valid <= 1'b0;
       palette_valid <= 1'b0;
     end else begin
-      palette_valid <= palette_accept;
+      accepted_valid <= palette_accept;
+      palette_valid <= accepted_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (palette_accept) begin
-      palette_data <= pal_group_data;
-      palette_x <= pal_group_x;
-      palette_y <= pal_group_y;
-      palette_last <= pal_group_last;
+      accepted_data <= pal_group_data;
+      accepted_x <= pal_group_x;
+      accepted_y <= pal_group_y;
+      accepted_last <= pal_group_last;
+      accepted_slot <= order_slot[order_head];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accepted_valid) begin
+      palette_data <= accepted_data;
+      palette_x <= accepted_x;
+      palette_y <= accepted_y;
+      palette_last <= accepted_last;
     end
   end
 
@@ -154,10 +174,10 @@ module bandolier_output (
   logic [12:0] own_y;
   logic        own_last;
 
-  assign own_next_valid = palette_accept | ibc_next_valid;
-  assign own_next_slot = palette_accept ? order_slot[order_head] : ibc_next_slot;
-  assign own_next_column = palette_accept ? pal_group_x[5:2] : ibc_next_column;
-  assign own_next_row = palette_accept ? pal_group_y[5:0] : ibc_next_row;
+  assign own_next_valid = accepted_valid | ibc_next_valid;
+  assign own_next_slot = accepted_valid ? accepted_slot : ibc_next_slot;
+  assign own_next_column = accepted_valid ? accepted_x[5:2] : ibc_next_column;
+  assign own_next_row = accepted_valid ? accepted_y[5:0] : ibc_next_row;
 
   assign own_valid = palette_valid | ibc_group_valid;
   assign own_data = palette_valid ? palette_data : ibc_group_data;
@@ -250,7 +270,7 @@ module bandolier_output (
   one_source: assert property (@(posedge clk) disable iff (reset)
                                !(palette_valid && ibc_group_valid));
   one_next: assert property (@(posedge clk) disable iff (reset)
-                             !(palette_accept && ibc_next_valid));
+                             !(accepted_valid && ibc_next_valid));
   one_taker: assert property (@(posedge clk) disable iff (reset)
                               !(palette_accept && credit_take));
 
