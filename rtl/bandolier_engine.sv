@@ -118,12 +118,10 @@ module bandolier_engine (
     end
   endfunction
 
-  function automatic logic written_now(input logic [4:0] column, input logic [5:0] row,
-                                       input logic own_valid, input logic [4:0] own_column,
-                                       input logic [5:0] own_row, input logic wb_valid,
-                                       input logic [4:0] wb_column, input logic [5:0] wb_row);
-    return (own_valid & own_column == column & own_row == row)
-         | (wb_valid & wb_column == column & wb_row == row);
+  // a group written into the window in this cycle
+  function automatic logic written_now(input logic [4:0] column, input logic [5:0] row);
+    return (own_write_valid & own_write_column == column & own_write_row == row)
+         | (wb_write_valid & wb_write_column == column & wb_write_row == row);
   endfunction
 
   // front
@@ -423,13 +421,9 @@ module bandolier_engine (
   assign upper_column = cand_column_held + 5'd1;
 
   assign written[0] = lookup_written[0]
-                    | written_now(cand_column_held, cand_row_held, own_write_valid,
-                                  own_write_column, own_write_row, wb_write_valid,
-                                  wb_write_column, wb_write_row);
+                    | written_now(cand_column_held, cand_row_held);
   assign written[1] = lookup_written[1]
-                    | written_now(upper_column, cand_row_held, own_write_valid,
-                                  own_write_column, own_write_row, wb_write_valid,
-                                  wb_write_column, wb_write_row);
+                    | written_now(upper_column, cand_row_held);
   assign need = {cand_read_held & (cand_shift_held != 2'd0), cand_read_held};
   // A group that is not expected is an illegal reference even when written, since an early
   // write-back of a later CU must not change what a malformed stream reads.
@@ -492,12 +486,8 @@ module bandolier_engine (
   assign stall_load_residual = cand_residual_held;
   assign stall_load_order = cand_order_held;
 
-  assign stall_refresh[0] = written_now(stall_column_held, stall_row_held, own_write_valid,
-                                        own_write_column, own_write_row, wb_write_valid,
-                                        wb_write_column, wb_write_row);
-  assign stall_refresh[1] = written_now(stall_column_held + 5'd1, stall_row_held,
-                                        own_write_valid, own_write_column, own_write_row,
-                                        wb_write_valid, wb_write_column, wb_write_row);
+  assign stall_refresh[0] = written_now(stall_column_held, stall_row_held);
+  assign stall_refresh[1] = written_now(stall_column_held + 5'd1, stall_row_held);
 
   // The issue decision fans out to every stage enable here and to the eight window macros. The
   // window keeps its own copy of this stage, so that each copy drives only its own loads.
