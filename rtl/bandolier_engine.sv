@@ -45,7 +45,7 @@ module bandolier_engine (
   output logic [6:0]      release_ctu_y,
   input  logic            current_slot,
 
-  // window: the candidate for its copy of the issue stage, and the read words
+  // window read port and the candidate for the window's issue copy
   output logic            stall_load_valid,
   output logic [1:0]      stall_load_pending,
   output logic [7:0]      stall_load_request,
@@ -175,7 +175,7 @@ module bandolier_engine (
   assign release_ctu_x = seq_ctu_x;
   assign release_ctu_y = seq_ctu_y;
 
-  // A CU is prefetched only while earlier work is still ahead of it at the adder; otherwise it
+  // A CU is prefetched only while earlier work is still ahead of it at the adder. Otherwise it
   // runs directly behind the loop.
   assign earlier_pending = (|buffer_busy) | (palette_done_count != palette_count_held);
   assign choose_prefetch = cfg_prefetch & ~buffer_busy[alloc_buffer] & earlier_pending;
@@ -343,7 +343,8 @@ module bandolier_engine (
   logic        advance;
 
   // a region token never waits for the issue stage, since the groups ahead of it are looked up
-  assign token_apply = cand_valid_held & cand_token_held & (~cand_palette_held | palette_order_ready);
+  assign token_apply = cand_valid_held & cand_token_held
+                     & (~cand_palette_held | palette_order_ready);
   assign cand_free = ~cand_valid_held | (cand_token_held ? token_apply : advance);
 
   always_ff @(posedge clk) begin
@@ -627,7 +628,7 @@ module bandolier_engine (
     end
   end
 
-  // R1: row-phase select in each bank channel
+  // R1 row-phase select in each bank channel
 
   logic        issue_valid;
   logic        issue_read_even;
@@ -726,7 +727,7 @@ module bandolier_engine (
     r1_residual <= issue_residual;
   end
 
-  // R2: alignment
+  // R2 alignment
 
   logic [239:0] pair;
   logic [119:0] aligned;
@@ -888,7 +889,7 @@ module bandolier_engine (
     r2_residual <= residual_read ? residual_beat : 144'd0;
   end
 
-  // R3: residual add and clip
+  // R3 residual add and clip
 
   logic         output_next;
   logic [119:0] prediction;

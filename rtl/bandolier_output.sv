@@ -16,7 +16,7 @@ module bandolier_output (
   input  logic [12:0]     pal_group_y,
   input  logic            pal_group_last,
 
-  // engine groups: address one cycle ahead, then the group
+  // engine groups, with the address one cycle ahead of the group
   input  logic            ibc_next_valid,
   input  logic            ibc_next_slot,
   input  logic [3:0]      ibc_next_column,

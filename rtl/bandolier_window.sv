@@ -15,7 +15,7 @@ module bandolier_window (
   input  logic [3:0]     palette_done_count,
   input  logic           residual_present,
 
-  // read port: one even and one odd bank of one row phase
+  // read port, one even and one odd bank of one row phase
   input  logic [7:0]     read_even_word,
   input  logic [7:0]     read_odd_word,
   output logic [959:0]   read_data,
@@ -69,7 +69,7 @@ module bandolier_window (
     logic [127:0] bank_data;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // a write wins the bank; the engine never issues a read into a written bank
+    // a write wins the bank, and the issue stage never reads a bank that is written
     assign write_enable = own_write_enable[bank] | wb_write_enable[bank];
     assign enable = write_enable | read_enable[bank];
 

@@ -95,7 +95,7 @@ module bandolier_writer (
                             & (slot_ctu_y[slot] == in_ctu_y);
   end
 
-  // both slots can hold one CTU position across a picture start; the newer slot takes the beat
+  // across a picture start both slots can hold one CTU position, and the newer slot takes the beat
   assign in_hit = |slot_match;
   assign in_slot = slot_match[current_slot] ? current_slot : ~current_slot;
 
