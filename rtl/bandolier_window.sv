@@ -78,7 +78,9 @@ module bandolier_window (
                    : bank % 2 == 0 ? read_even_word
                    : read_odd_word;
 
-    assign write_group = own_write_enable[bank] ? own_write_data : wb_write_data;
+    // the two write ports never meet on one bank, and an idle bank sees zero data
+    assign write_group = (own_write_data & {120{own_write_enable[bank]}})
+                       | (wb_write_data & {120{wb_write_enable[bank]}});
     assign write_data = {8'd0, write_group};
 
     bandolier_sram_256x128 u_sram (
