@@ -39,6 +39,7 @@ package bandolier_model_pkg;
     logic [119:0] data;
     int cu;
     int ctu;
+    string source;
   } group_t;
 
   typedef struct {
@@ -295,8 +296,9 @@ package bandolier_model_pkg;
       return found;
     endfunction
 
-    function void push_group(int x, int y, logic [119:0] data, bit last);
+    function void push_group(int x, int y, logic [119:0] data, bit last, string source);
       group_t group;
+      group.source = source;
       group.x = x;
       group.y = y;
       group.data = data;
@@ -622,7 +624,8 @@ package bandolier_model_pkg;
             data[30 * k +: 30] = samples[y][x + k];
             write_pixel(palette_x + x + k, palette_y + y, samples[y][x + k]);
           end
-          push_group(palette_x + x, palette_y + y, data, y == palette_size - 1 && x == palette_size - 4);
+          push_group(palette_x + x, palette_y + y, data, y == palette_size - 1 && x == palette_size - 4,
+                     $sformatf("palette %0dx%0d %s", palette_size, palette_size, palette_vertical ? "vertical" : "horizontal"));
         end
       mark_decoded(palette_x, palette_y, palette_size, palette_size);
       cus_left++;
@@ -737,7 +740,8 @@ package bandolier_model_pkg;
           end
           data[30 * k +: 30] = sample;
         end
-        push_group(order[g].x, order[g].y, data, g == order.size() - 1);
+        push_group(order[g].x, order[g].y, data, g == order.size() - 1,
+                   $sformatf("IBC %0dx%0d at (%0d,%0d)", ibc_size, ibc_size, ibc_x, ibc_y));
         for (int k = 0; k < 4; k++) result.push_back(data[30 * k +: 30]);
       end
 

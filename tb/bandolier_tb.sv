@@ -31,8 +31,8 @@ module bandolier_tb;
   real period_ns;
   logic clk = 0;
   logic reg_clk = 0;
-  logic rst_n = 0;
-  logic reg_rst_n = 0;
+  logic rst_n = 1;
+  logic reg_rst_n = 1;
 
   logic se_valid = 0;
   wire se_ready;
@@ -178,6 +178,7 @@ module bandolier_tb;
   int toggle_cycle [int];
   int groups_transferred = 0;
   int mismatches = 0;
+  int mismatch_by_source [string];
   int cu_first [int];
   int cu_last [int];
 
@@ -374,6 +375,11 @@ module bandolier_tb;
     end
 
     if (cycle - progress_cycle > WATCHDOG_CYCLES) begin
+      if (stimulus.model.expected.size() > 0)
+        $display("waiting for group (%0d,%0d) of CU %0d, CTU %0d", stimulus.model.expected[0].x,
+                 stimulus.model.expected[0].y, stimulus.model.expected[0].cu, stimulus.model.expected[0].ctu);
+      foreach (writeback_outstanding[ctu])
+        if (writeback_outstanding[ctu] > 0) $display("CTU %0d has %0d write-back beats unsent", ctu, writeback_outstanding[ctu]);
       fail($sformatf("watchdog: no progress for %0d cycles (syntax %0d/%0d, residual %0d/%0d, groups left %0d, toggles %0d of %0d CTUs)",
                      WATCHDOG_CYCLES, syntax_next, stimulus.syntax.size(), residual_next, stimulus.residual.size(),
                      stimulus.model.expected.size(), toggles, stimulus.ctu_count));
@@ -398,9 +404,11 @@ module bandolier_tb;
                                              group.x, group.y, group.ctu));
     if (out_x != 13'(group.x) || out_y != 13'(group.y) || out_last != group.last || out_data != group.data) begin
       mismatches++;
+      if (!mismatch_by_source.exists(group.source)) mismatch_by_source[group.source] = 0;
+      mismatch_by_source[group.source]++;
       if (mismatches <= 8) begin
-        fail($sformatf("group %0d (CU %0d, CTU %0d): expected (%0d,%0d) last %0d data %h, got (%0d,%0d) last %0d data %h",
-                       groups_transferred - 1, group.cu, group.ctu, group.x, group.y, group.last, group.data,
+        fail($sformatf("group %0d (CU %0d, %s, CTU %0d): expected (%0d,%0d) last %0d data %h, got (%0d,%0d) last %0d data %h",
+                       groups_transferred - 1, group.cu, group.source, group.ctu, group.x, group.y, group.last, group.data,
                        out_x, out_y, out_last, out_data));
         for (int k = 0; k < 4; k++)
           if (out_data[30 * k +: 30] != group.data[30 * k +: 30])
@@ -433,6 +441,8 @@ module bandolier_tb;
   end
 
   task automatic finish_run();
+    foreach (mismatch_by_source[source])
+      $display("mismatching groups of %s: %0d", source, mismatch_by_source[source]);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL test=%s seed=%0d: %0d failures", test_name, seed, failures);
     $finish;
@@ -544,6 +554,9 @@ module bandolier_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    #0.1;
+    rst_n = 0;
+    reg_rst_n = 0;
     stimulus = new(seed);
     timing = new(seed + 1000);
     steps = new();

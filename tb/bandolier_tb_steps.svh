@@ -644,9 +644,9 @@
       stimulus.external_cu(0, 4, 2, mark_late);
       void'(ibc_copy(4, 4, 2, -32, -32, 1));
 
-      // CTU 1: the last CU reads the left CTU under back-pressure
+      // CTU 1: the last CU reads the left CTU under back-pressure, nothing reads the late CU
       stimulus.ctu_start(1, 0, 0);
-      stimulus.random_region(0, 0, 2, recipe);
+      stimulus.random_region(0, 0, 2, recipe_of(50, 0, 50));
       stimulus.external_cu(4, 0, 2);
       void'(stimulus.palette_cu(0, 4, 2));
       void'(ibc_copy(4, 4, 2, -96, -32, 1, mark_back_pressure));
