@@ -598,6 +598,9 @@ package bandolier_model_pkg;
       int escape_number = 0;
       logic [29:0] samples [32][32];
       logic [29:0] updated [$];
+      string source;
+      if (palette_vertical) source = $sformatf("palette %0dx%0d vertical", palette_size, palette_size);
+      else source = $sformatf("palette %0dx%0d horizontal", palette_size, palette_size);
       for (int position = 0; position < palette_size * palette_size; position++) begin
         int x;
         int y;
@@ -624,8 +627,7 @@ package bandolier_model_pkg;
             data[30 * k +: 30] = samples[y][x + k];
             write_pixel(palette_x + x + k, palette_y + y, samples[y][x + k]);
           end
-          push_group(palette_x + x, palette_y + y, data, y == palette_size - 1 && x == palette_size - 4,
-                     $sformatf("palette %0dx%0d %s", palette_size, palette_size, palette_vertical ? "vertical" : "horizontal"));
+          push_group(palette_x + x, palette_y + y, data, y == palette_size - 1 && x == palette_size - 4, source);
         end
       mark_decoded(palette_x, palette_y, palette_size, palette_size);
       cus_left++;
@@ -714,7 +716,7 @@ package bandolier_model_pkg;
         int unit = unit_of_group(ibc_x, ibc_y, ibc_units, order[g].x, order[g].y);
         logic [191:0] beat = '0;
         logic [119:0] data;
-        bit near = unit >= 0 && unit_is_near(ibc_x, ibc_y, ibc_units[unit]);
+        bit from_window = unit >= 0 && unit_is_near(ibc_x, ibc_y, ibc_units[unit]);
         bit legal = 1;
         if (ibc_residual) begin
           if (residual.size() == 0) begin
@@ -723,7 +725,7 @@ package bandolier_model_pkg;
           end
           beat = residual.pop_front();
         end
-        if (near) begin
+        if (from_window) begin
           for (int k = 0; k < 4; k++)
             if (!is_decoded(order[g].x + k + ibc_units[unit].bv_x, order[g].y + ibc_units[unit].bv_y)) legal = 0;
           if (!legal) flag(ERROR_REFERENCE);
@@ -731,7 +733,7 @@ package bandolier_model_pkg;
         for (int k = 0; k < 4; k++) begin
           logic [29:0] prediction = '0;
           logic [29:0] sample;
-          if (near && legal)
+          if (from_window && legal)
             prediction = read_pixel(order[g].x + k + ibc_units[unit].bv_x, order[g].y + ibc_units[unit].bv_y);
           for (int component = 0; component < 3; component++) begin
             int value = $signed(beat[48 * k + 16 * component +: 16]);

@@ -574,14 +574,14 @@ package bandolier_stimulus_pkg;
       return spec;
     endfunction
 
-    function logic [191:0] beat_of(int x, int y, ibc_spec spec, int unit, bit near);
+    function logic [191:0] beat_of(int x, int y, ibc_spec spec, int unit, bit from_window);
       logic [191:0] beat;
       int cu_x = 64 * model.ctu_x + 8 * spec.x8;
       int cu_y = 64 * model.ctu_y + 8 * spec.y8;
       logic [29:0] inter_prediction = random_pixel();
       for (int k = 0; k < 4; k++) begin
         logic [29:0] prediction = '0;
-        if (unit >= 0 && !near) begin
+        if (unit >= 0 && !from_window) begin
           if (spec.units[unit].inter) prediction = inter_prediction + 30'(k * 5);
           else prediction = model.read_pixel(x + k + spec.units[unit].bv_x, y + spec.units[unit].bv_y);
         end
@@ -594,7 +594,7 @@ package bandolier_stimulus_pkg;
       return beat;
     endfunction
 
-    function int ibc_emit(ibc_spec spec, int mark = 0, int hold_mark = -1);
+    function int ibc_emit(ibc_spec spec, int mark = 0, int hold_mark = -1, int wait_writeback = -1);
       logic [63:0] word = '0;
       int cu = model.cu_index;
       int size = 8 << spec.size_code;
@@ -612,8 +612,8 @@ package bandolier_stimulus_pkg;
         position_queue_t order = bandolier_model::residual_order(cu_x, cu_y, size, spec.trees);
         foreach (order[g]) begin
           int unit = model.unit_of_group(cu_x, cu_y, spec.units, order[g].x, order[g].y);
-          bit near = unit >= 0 && model.unit_is_near(cu_x, cu_y, spec.units[unit]);
-          logic [191:0] beat = beat_of(order[g].x, order[g].y, spec, unit, near);
+          bit from_window = unit >= 0 && model.unit_is_near(cu_x, cu_y, spec.units[unit]);
+          logic [191:0] beat = beat_of(order[g].x, order[g].y, spec, unit, from_window);
           residual.push_back(beat);
           model.residual.push_back(beat);
         end
@@ -625,7 +625,7 @@ package bandolier_stimulus_pkg;
       word[53:52] = spec.size_code;
       word[51] = spec.residual;
       word[49:48] = spec.units.size() - 1;
-      emit(word, mark);
+      emit(word, mark, wait_writeback);
       foreach (spec.units[k]) begin
         word = '0;
         word[63:60] = TYPE_PREDICTION_UNIT;

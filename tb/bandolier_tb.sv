@@ -181,6 +181,8 @@ module bandolier_tb;
   int mismatch_by_source [string];
   int cu_first [int];
   int cu_last [int];
+  int cu_done [int];
+  bit writeback_in_order = 0;
 
   int core_reset_edges = 0;
   int core_release_edges = 99;
@@ -275,7 +277,7 @@ module bandolier_tb;
       wb_y = 13'(item.y);
       wb_data = item.data;
     end else if (rst_n && writeback_pending.size() > 0 && timing.chance(writeback_rate)) begin
-      automatic int start = timing.range(0, writeback_pending.size() - 1);
+      automatic int start = writeback_in_order ? 0 : timing.range(0, writeback_pending.size() - 1);
       for (int k = 0; k < writeback_pending.size(); k++) begin
         automatic int slot = (start + k) % writeback_pending.size();
         automatic int index = writeback_pending[slot];
@@ -400,6 +402,7 @@ module bandolier_tb;
     group = stimulus.model.expected.pop_front();
     if (!cu_first.exists(group.cu)) cu_first[group.cu] = cycle;
     cu_last[group.cu] = cycle;
+    if (group.last) cu_done[group.cu] = cycle;
     if (group.ctu >= toggles) fail($sformatf("group (%0d,%0d) of CTU %0d left before the CTU's release toggle",
                                              group.x, group.y, group.ctu));
     if (out_x != 13'(group.x) || out_y != 13'(group.y) || out_last != group.last || out_data != group.data) begin

@@ -1162,8 +1162,203 @@
       read_expect(ADDRESS_STATUS, 32'h4, 32'h3F & ~32'h30, "STATUS after one CTU");
     endtask
 
+    // cases of the window ordering chapter, one picture each
+    task window_picture(string name, logic [31:0] value, int columns);
+      $display("window case %s", name);
+      write_config(value);
+      stimulus.picture_columns = columns;
+      stimulus.picture_rows = 1;
+      stimulus.ctu_start(0, 0, 1, 1);
+      stimulus.random_initializers(8);
+    endtask
+
+    task raise_mark_after_cu(int mark, int cu, int delay);
+      fork
+        begin
+          while (!cu_done.exists(cu)) @(posedge clk);
+          repeat (delay) @(posedge clk);
+          mark_cycle[mark] = cycle;
+          mark_seen[mark] = 1;
+        end
+      join_none
+    endtask
+
+    task test_release_palette_backpressure();
+      int mark = stimulus.new_mark();
+      window_picture("test_release_palette_backpressure", 32'h22, 3);
+      void'(stimulus.palette_cu(0, 0, 2));
+      stimulus.external_cu(4, 0, 2);
+      stimulus.external_cu(0, 4, 2);
+      void'(stimulus.palette_emit(stimulus.palette_random(4, 4, 2), mark));
+      stimulus.ctu_start(1, 0, 0);
+      stimulus.external_cu(0, 0, 3);
+      stimulus.ctu_start(2, 0, 0);
+      stimulus.external_cu(4, 4, 2);
+      void'(ibc_copy(0, 4, 2, 32, 0, 1));
+      fork
+        begin
+          while (!mark_seen.exists(mark)) @(posedge clk);
+          ready_mode = READY_LOW;
+          repeat (600) @(posedge clk);
+          ready_mode = READY_RANDOM;
+        end
+      join_none
+      phase_end("test_release_palette_backpressure");
+    endtask
+
+    task test_release_late_write_back();
+      int mark = stimulus.new_mark();
+      int last_cu;
+      int released;
+      window_picture("test_release_late_write_back", 32'h23, 3);
+      stimulus.external_cu(0, 0, 2, mark);
+      void'(stimulus.palette_cu(4, 0, 2));
+      void'(stimulus.palette_cu(0, 4, 2));
+      void'(stimulus.palette_cu(4, 4, 2));
+      stimulus.ctu_start(1, 0, 0);
+      void'(stimulus.palette_cu(0, 0, 2));
+      void'(ibc_copy(4, 0, 2, -32, 0, 1));
+      last_cu = stimulus.palette_cu(0, 4, 2);
+      stimulus.ctu_start(2, 0, 0);
+      released = stimulus.ctu_count - 1;
+      void'(stimulus.palette_cu(0, 0, 2));
+      void'(ibc_copy(4, 0, 2, -32, 0, 1));
+      raise_mark_after_cu(mark, last_cu, 100);
+      phase_end("test_release_late_write_back");
+      if (toggle_cycle[released] <= mark_cycle[mark]) fail("slot released before the late write-back was sent");
+    endtask
+
+    task test_write_back_before_announcement();
+      logic [63:0] word = '0;
+      window_picture("test_write_back_before_announcement", 32'h23, 1);
+      void'(stimulus.palette_cu(0, 0, 2));
+      word[63:60] = TYPE_EXTERNAL_CU;
+      word[59:57] = 4;
+      word[53:52] = 2;
+      stimulus.external_data(32, 0, 32, 32, -1);
+      stimulus.emit(word, 0, stimulus.ctu_count - 1);
+      void'(ibc_copy(0, 4, 2, 32, -32, 1));
+      void'(stimulus.palette_cu(4, 4, 2));
+      phase_end("test_write_back_before_announcement");
+    endtask
+
+    task test_external_only_ctus();
+      int groups_before;
+      window_picture("test_external_only_ctus", 32'h23, 5);
+      void'(stimulus.palette_cu(0, 0, 2));
+      stimulus.external_cu(4, 0, 2);
+      stimulus.ctu_start(1, 0, 0);
+      stimulus.external_cu(0, 0, 3);
+      stimulus.ctu_start(2, 0, 0);
+      stimulus.external_cu(0, 0, 2);
+      stimulus.external_cu(4, 4, 1);
+      stimulus.ctu_start(3, 0, 0);
+      stimulus.external_cu(4, 0, 2);
+      stimulus.ctu_start(4, 0, 0);
+      void'(ibc_copy(0, 0, 2, -32, 0, 1));
+      void'(stimulus.palette_cu(4, 0, 2));
+      phase_end("test_external_only_ctus");
+    endtask
+
+    task test_ibc_previous_cu(bit prefetch);
+      window_picture(prefetch ? "test_ibc_previous_cu_prefetch" : "test_ibc_previous_cu_direct",
+                     prefetch ? 32'h23 : 32'h22, 2);
+      stimulus.random_ctu(recipe_of(60, 10, 30));
+      stimulus.ctu_start(1, 0, 0);
+      void'(stimulus.palette_cu(0, 0, 2));
+      if (prefetch) begin
+        void'(ibc_copy(4, 0, 2, -32, 0, 1));
+        void'(stimulus.palette_cu(0, 4, 2));
+        void'(ibc_copy(4, 4, 1, -32, 0, 1));
+        void'(ibc_copy(6, 4, 1, -16, 0, 0));
+        void'(ibc_copy(4, 6, 1, 3, -16, 1));
+        void'(ibc_copy(6, 6, 1, -16, 0, 1));
+      end else begin
+        void'(stimulus.palette_cu(4, 0, 2));
+        void'(stimulus.palette_cu(0, 4, 1));
+        void'(ibc_copy(2, 4, 1, -18, -1, 1));
+        void'(ibc_copy(0, 6, 1, 3, -16, 1));
+        void'(ibc_copy(2, 6, 1, -16, 0, 0));
+        void'(ibc_copy(4, 4, 2, -34, -1, 1));
+      end
+      phase_end(prefetch ? "test_ibc_previous_cu_prefetch" : "test_ibc_previous_cu_direct");
+    endtask
+
+    task test_ibc_illegal_reference();
+      window_picture("test_ibc_illegal_reference", 32'h23, 2);
+      void'(stimulus.palette_cu(0, 0, 2));
+      void'(ibc_copy(4, 0, 1, -4, 0, 1));
+      void'(ibc_copy(6, 0, 1, -16, 16, 1));
+      void'(stimulus.palette_cu(4, 2, 1));
+      void'(stimulus.palette_cu(6, 2, 1));
+      phase_end("test_ibc_illegal_reference");
+      if (!stimulus.model.errors[ERROR_REFERENCE]) fail("the illegal references were not predicted as such");
+      clear_errors();
+
+      // the left slot is unowned after a reset of the core
+      core_reset_start();
+      repeat (4) @(negedge clk);
+      core_reset_clear();
+      stimulus.picture_columns = 2;
+      stimulus.picture_rows = 1;
+      stimulus.ctu_start(1, 0, 1, 1);
+      stimulus.random_initializers(4);
+      void'(ibc_copy(0, 0, 2, -64, 0, 1));
+      void'(stimulus.palette_cu(4, 0, 2));
+      core_reset_end();
+      phase_end("test_ibc_illegal_reference after reset");
+      if (!stimulus.model.errors[ERROR_REFERENCE]) fail("the reference into the unowned slot was not predicted as illegal");
+      clear_errors();
+    endtask
+
+    task test_ibc_reference_to_early_write_back();
+      ibc_spec spec = plain_ibc(4, 0, 2, 1);
+      window_picture("test_ibc_reference_to_early_write_back", 32'h23, 1);
+      void'(stimulus.palette_cu(0, 0, 2));
+      spec.units.push_back(make_unit(0, 0, 8, 8, 0, 32));
+      void'(stimulus.ibc_emit(spec, 0, -1, stimulus.ctu_count - 1));
+      stimulus.external_cu(4, 4, 2);
+      void'(ibc_copy(0, 4, 2, 32, 0, 1));
+      phase_end("test_ibc_reference_to_early_write_back");
+      if (!stimulus.model.errors[ERROR_REFERENCE]) fail("the reference to the later CU was not predicted as illegal");
+      clear_errors();
+    endtask
+
+    // write-back beats queued in pairs on one bank while block groups are written
+    task test_writer_slot_priority();
+      writeback_item_t paired [$];
+      int first;
+      window_picture("test_writer_slot_priority", 32'h22, 1);
+      first = stimulus.writeback.size();
+      stimulus.external_cu(4, 0, 2);
+      for (int row = 0; row < 32; row++)
+        for (int group = 0; group < 2; group++)
+          for (int pair = 0; pair < 4; pair += 2)
+            for (int k = 0; k < 2; k++)
+              paired.push_back(stimulus.writeback[first + 8 * row + group + 2 * (pair + k)]);
+      foreach (paired[k]) stimulus.writeback[first + k] = paired[k];
+      void'(stimulus.palette_cu(0, 0, 2));
+      void'(ibc_copy(0, 4, 2, 32, -32, 1));
+      void'(ibc_copy(4, 4, 2, -32, 0, 1));
+      writeback_in_order = 1;
+      timing_profile(0);
+      phase_end("test_writer_slot_priority");
+      writeback_in_order = 0;
+      timing_profile(1);
+    endtask
+
     task test_window();
-      test_random();
+      timing_profile(1);
+      test_release_palette_backpressure();
+      test_release_late_write_back();
+      test_write_back_before_announcement();
+      test_external_only_ctus();
+      test_ibc_previous_cu(0);
+      test_ibc_previous_cu(1);
+      test_ibc_illegal_reference();
+      test_ibc_reference_to_early_write_back();
+      test_writer_slot_priority();
+      write_config(32'h23);
     endtask
 
     // random pictures, configuration and timing
