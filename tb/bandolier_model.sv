@@ -309,20 +309,71 @@ package bandolier_model_pkg;
       groups_left++;
     endfunction
 
+    function bit starts_group(logic [3:0] kind);
+      return kind == TYPE_CTU_START || kind == TYPE_PALETTE_CU || kind == TYPE_IBC_CU || kind == TYPE_EXTERNAL_CU;
+    endfunction
+
+    // elements out of place inside a CU are ignored, the next element group ends the CU
     function void element(logic [63:0] word);
       logic [3:0] kind = word[63:60];
       current_word = word;
-      if (verbose) $display("model: element %h state %s values_component %0d new %0d", word, state.name(), values_component, palette_new);
-      close_if_done(kind);
-      case (state)
-        PARSE_REUSE: if (kind == TYPE_REUSE_FLAGS) begin reuse_flags(word); return; end
-        PARSE_VALUES: if (kind == TYPE_PALETTE_VALUES) begin palette_values(word); return; end
-        PARSE_RUNS: if (kind == TYPE_RUN) begin run(word); return; end
-        PARSE_ESCAPES: if (kind == TYPE_ESCAPE_VALUES) begin escape_values(word); return; end
-        PARSE_UNITS: if (kind == TYPE_PREDICTION_UNIT) begin prediction_unit(word); return; end
-        PARSE_TREES: if (kind == TYPE_TRANSFORM_TREE) begin transform_tree(word); return; end
-        default: ;
-      endcase
+      if (verbose) $display("model: element %h state %s", word, state.name());
+
+      if (state == PARSE_REUSE) begin
+        if (kind == TYPE_REUSE_FLAGS) begin
+          reuse_flags(word);
+          return;
+        end
+        if (kind == TYPE_PALETTE_VALUES || kind == TYPE_RUN || kind == TYPE_ESCAPE_VALUES || starts_group(kind))
+          state = PARSE_VALUES;
+      end
+      if (state == PARSE_VALUES) begin
+        if (kind == TYPE_PALETTE_VALUES) begin
+          palette_values(word);
+          return;
+        end
+        if (kind == TYPE_RUN || kind == TYPE_ESCAPE_VALUES || starts_group(kind)) begin
+          build_palette();
+          state = PARSE_RUNS;
+        end
+      end
+      if (state == PARSE_RUNS) begin
+        if (kind == TYPE_RUN) begin
+          run(word);
+          return;
+        end
+        if (kind == TYPE_ESCAPE_VALUES || starts_group(kind)) end_runs();
+      end
+      if (state == PARSE_ESCAPES) begin
+        if (kind == TYPE_ESCAPE_VALUES) begin
+          escape_values(word);
+          return;
+        end
+        if (starts_group(kind)) begin
+          for (int component = 0; component < 3; component++)
+            if (escape_count[component] < count_escapes()) flag(ERROR_ESCAPE);
+          finish_palette();
+        end
+      end
+      if (state == PARSE_UNITS) begin
+        if (kind == TYPE_PREDICTION_UNIT) begin
+          prediction_unit(word);
+          return;
+        end
+        if (starts_group(kind)) finish_ibc();
+      end
+      if (state == PARSE_TREES) begin
+        if (kind == TYPE_TRANSFORM_TREE) begin
+          transform_tree(word);
+          return;
+        end
+        if (starts_group(kind)) finish_ibc();
+      end
+      if (state != PARSE_IDLE) begin
+        flag(ERROR_ELEMENT);
+        return;
+      end
+
       if (kind != TYPE_PREDICTOR_PAIR && kind != TYPE_PREDICTOR_SINGLE) initializer_open = 0;
       case (kind)
         TYPE_CTU_START: ctu_start(word);
@@ -336,29 +387,6 @@ package bandolier_model_pkg;
         TYPE_EXTERNAL_CU: external_cu(word);
         default: flag(ERROR_ELEMENT);
       endcase
-    endfunction
-
-    // an element that does not continue the open CU ends it
-    function void close_if_done(logic [3:0] kind);
-      if (state == PARSE_REUSE && kind != TYPE_REUSE_FLAGS) begin
-        state = PARSE_VALUES;
-        if (palette_new == 0) begin
-          build_palette();
-          state = PARSE_RUNS;
-        end
-      end
-      if (state == PARSE_VALUES && kind != TYPE_PALETTE_VALUES) begin
-        build_palette();
-        state = PARSE_RUNS;
-      end
-      if (state == PARSE_RUNS && kind != TYPE_RUN) begin
-        end_runs();
-      end
-      if (state == PARSE_ESCAPES && kind != TYPE_ESCAPE_VALUES) begin
-        for (int component = 0; component < 3; component++)
-          if (escape_count[component] < count_escapes()) flag(ERROR_ESCAPE);
-        finish_palette();
-      end
     endfunction
 
     function void ctu_start(logic [63:0] word);
@@ -436,6 +464,10 @@ package bandolier_model_pkg;
 
     function void reuse_flags(logic [63:0] word);
       int base = 32 * word[59:58];
+      if (word[59:58] != palette_reuse_seen) begin
+        flag(ERROR_ELEMENT);
+        return;
+      end
       for (int k = 0; k < 32; k++) begin
         if (word[k]) begin
           if (base + k >= predictor.size()) flag(ERROR_REUSE);
@@ -672,6 +704,10 @@ package bandolier_model_pkg;
 
     function void transform_tree(logic [63:0] word);
       int quarter = word[59:58];
+      if (quarter != 2 * ibc_trees_seen) begin
+        flag(ERROR_ELEMENT);
+        return;
+      end
       ibc_trees[21 * quarter +: 21] = word[20:0];
       if (ibc_size == 64 && quarter < 3) ibc_trees[21 * (quarter + 1) +: 21] = word[41:21];
       ibc_trees_seen++;

@@ -122,6 +122,8 @@ package bandolier_stimulus_pkg;
     int last_cu_size;
     int picture_columns;
     int picture_rows;
+    int extra_after = -1;
+    logic [63:0] extra_word;
 
     function new(int seed);
       model = new();
@@ -155,6 +157,18 @@ package bandolier_stimulus_pkg;
       item.pause = pause;
       syntax.push_back(item);
       model.element(word);
+      if (extra_after == 0) begin
+        extra_after = -1;
+        emit(extra_word);
+      end else if (extra_after > 0) begin
+        extra_after--;
+      end
+    endfunction
+
+    // one element slipped in after the next count + 1 elements
+    function void insert_after(int count, logic [63:0] word);
+      extra_after = count;
+      extra_word = word;
     endfunction
 
     function logic [29:0] random_pixel();
@@ -181,7 +195,7 @@ package bandolier_stimulus_pkg;
       int k = 0;
       while (k < entries.size()) begin
         logic [63:0] word = '0;
-        if (k + 1 < entries.size()) begin
+        if (k + 1 < entries.size() && !random.chance(25)) begin
           word[63:60] = TYPE_PREDICTOR_PAIR;
           word[29:0] = entries[k];
           word[59:30] = entries[k + 1];

@@ -757,7 +757,7 @@
       logic [63:0] word;
       timing_profile(1);
       stimulus.picture_columns = 2;
-      stimulus.picture_rows = 2;
+      stimulus.picture_rows = 3;
       stimulus.ctu_start(0, 0, 1, 1);
       stimulus.random_initializers(40);
       error_phase("clean start", '0);
@@ -865,6 +865,46 @@
       void'(stimulus.palette_emit(spec));
       error_phase("element", 9'b1 << ERROR_ELEMENT);
 
+      // elements out of place inside a CU are ignored
+      spec = plain_palette(2, 0, 0, 0, 0, 2);
+      foreach (spec.map[y, x]) spec.map[y][x] = y / 4;
+      stimulus.palette_encode(spec);
+      stimulus.insert_after(4, 64'hE000_0000_0000_1234);
+      void'(stimulus.palette_emit(spec));
+      spec = plain_palette(3, 0, 0, 1, 0, 2);
+      foreach (spec.map[y, x]) spec.map[y][x] = x / 4;
+      stimulus.palette_encode(spec);
+      word = '0;
+      word[63:60] = TYPE_PREDICTION_UNIT;
+      word[51:48] = 1;
+      stimulus.insert_after(4, word);
+      void'(stimulus.palette_emit(spec));
+      spec = plain_palette(2, 1, 0, 0, 0, 1);
+      spec.reuse[0] = 1;
+      spec.reuse_words = 1;
+      spec.palette_count = 2;
+      stimulus.palette_random_map(spec, 0);
+      word = '0;
+      word[63:60] = TYPE_REUSE_FLAGS;
+      word[59:58] = 1;
+      word[0] = 1;
+      stimulus.insert_after(0, word);
+      void'(stimulus.palette_emit(spec));
+      spec = plain_palette(0, 2, 0, 1, 0, 2);
+      stimulus.palette_random_map(spec, 0);
+      word = '0;
+      word[63:60] = TYPE_PALETTE_VALUES;
+      word[13:0] = 99;
+      stimulus.insert_after(3, word);
+      void'(stimulus.palette_emit(spec));
+      word = '0;
+      word[63:60] = TYPE_PREDICTION_UNIT;
+      word[51:48] = 1;
+      word[47:44] = 1;
+      stimulus.insert_after(1, word);
+      void'(ibc_copy(1, 2, 0, -8, 0, 1));
+      error_phase("element in a CU", 9'b1 << ERROR_ELEMENT);
+
       // near reference to a group not yet written
       void'(ibc_copy(1, 1, 0, 16, 0, 1));
       error_phase("reference", 9'b1 << ERROR_REFERENCE);
@@ -886,8 +926,19 @@
       void'(stimulus.ibc_emit(unit_spec));
       error_phase("unit", 9'b1 << ERROR_UNIT);
 
-      // decoding goes on normally afterwards
+      // a transform tree of the wrong quarter
       stimulus.ctu_start(1, 1, 0);
+      void'(stimulus.palette_cu(0, 0, 2));
+      word = '0;
+      word[63:60] = TYPE_TRANSFORM_TREE;
+      word[59:58] = 2;
+      word[0] = 1;
+      stimulus.insert_after(1, word);
+      void'(ibc_copy(4, 0, 2, -32, 0, 1, 0, 84'h1));
+      error_phase("tree quarter", 9'b1 << ERROR_ELEMENT);
+
+      // decoding goes on normally afterwards
+      stimulus.ctu_start(0, 2, 0);
       stimulus.random_ctu(recipe_of(40, 40, 20));
       error_phase("after errors", '0);
     endtask
@@ -1363,7 +1414,7 @@
 
     // random pictures, configuration and timing
     task test_random();
-      for (int picture = 0; picture < 2; picture++) begin
+      for (int picture = 0; picture < 3; picture++) begin
         ctu_recipe recipe = recipe_of(stimulus.random.range(10, 60), stimulus.random.range(10, 60),
                                       stimulus.random.range(5, 40));
         recipe.escape_percent = stimulus.random.range(0, 80);
@@ -1372,7 +1423,7 @@
         recipe.inter_percent = stimulus.random.range(0, 20);
         timing_profile(3);
         write_config({25'd0, 3'(stimulus.random.range(1, 4)), 2'b00, 1'b1, 1'(stimulus.random.range(0, 1))});
-        random_picture(3, 2, recipe);
+        random_picture(picture == 1 ? 4 : 3, 2, recipe);
         phase_end($sformatf("random picture %0d", picture));
         clear_errors();
       end
