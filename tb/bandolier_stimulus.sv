@@ -602,6 +602,7 @@ package bandolier_stimulus_pkg;
         for (int component = 0; component < 3; component++) begin
           int value = spec.zero_residual ? 0 : random.range(-spec.residual_range, spec.residual_range);
           value += prediction[10 * component +: 10];
+          if (!spec.zero_residual && random.chance(2)) value = random.chance(50) ? 32767 : -32768;
           beat[48 * k + 16 * component +: 16] = 16'(value);
         end
       end

@@ -284,7 +284,7 @@ module bandolier_tb;
         if (writeback_available(index)) begin
           automatic writeback_item_t item = stimulus.writeback[index];
           wb_valid = 1;
-          wb_x = 13'(item.x);
+          wb_x = 13'(item.x) | 13'(timing.range(0, 3));
           wb_y = 13'(item.y);
           wb_data = item.data;
           writeback_pending.delete(slot);
