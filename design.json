@@ -66,8 +66,21 @@
       "tb"
     ],
     "data": [],
-    "seconds": null,
-    "plusargs": []
+    "seconds": 10,
+    "plusargs": [
+      "+test=palette +seed=1",
+      "+test=wpp +seed=2",
+      "+test=ibc +seed=3",
+      "+test=writeback +seed=5",
+      "+test=errors +seed=6",
+      "+test=registers +seed=7",
+      "+test=resets +seed=8",
+      "+test=window +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=13",
+      "+test=workload +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/bandolier_model.sv",

@@ -652,15 +652,23 @@ package bandolier_model_pkg;
         end
       end
 
-      for (int y = 0; y < palette_size; y++)
-        for (int x = 0; x < palette_size; x += 4) begin
-          logic [119:0] data;
-          for (int k = 0; k < 4; k++) begin
-            data[30 * k +: 30] = samples[y][x + k];
-            write_pixel(palette_x + x + k, palette_y + y, samples[y][x + k]);
-          end
-          push_group(palette_x + x, palette_y + y, data, y == palette_size - 1 && x == palette_size - 4, source);
+      for (int n = 0; n < palette_size * palette_size / 4; n++) begin
+        int x;
+        int y;
+        logic [119:0] data;
+        if (palette_vertical) begin
+          y = 4 * (n / palette_size) + (n % palette_size) % 4;
+          x = 4 * ((n % palette_size) / 4);
+        end else begin
+          y = n / (palette_size / 4);
+          x = 4 * (n % (palette_size / 4));
         end
+        for (int k = 0; k < 4; k++) begin
+          data[30 * k +: 30] = samples[y][x + k];
+          write_pixel(palette_x + x + k, palette_y + y, samples[y][x + k]);
+        end
+        push_group(palette_x + x, palette_y + y, data, n == palette_size * palette_size / 4 - 1, source);
+      end
       mark_decoded(palette_x, palette_y, palette_size, palette_size);
       cus_left++;
       cu_index++;

@@ -283,7 +283,7 @@
       selftest_expect(model, 4, 0, 2, 0, added, added, added, added);
       selftest_expect(model, 15, 4, 7, 1, added, added, added, added);
       selftest_expect(model, 16, 8, 0, 0, entry0, entry0, entry0, entry0);
-      selftest_expect(model, 20, 8, 2, 0, entry0, entry0, entry0, entry0);
+      selftest_expect(model, 20, 12, 0, 0, entry0, entry0, entry0, entry0);
       selftest_expect(model, 24, 8, 4, 0, entry0, entry1, entry1, entry1);
       selftest_expect(model, 31, 12, 7, 1, entry1, entry1, entry1, entry1);
       selftest_expect(model, 32, 16, 0, 0, pixel(1018, 0, 907), pixel(395, 495, 595), pixel(395, 495, 595),
