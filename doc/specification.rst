@@ -1,0 +1,258 @@
+Bandolier-SCC specification
+===========================
+
+Bandolier-SCC is the palette and intra-block-copy (IBC) reconstruction block of an HEVC
+screen-content decoder core. It works at 4:4:4 and 10 bits with 64x64 CTUs, reconstructs palette
+CUs of up to 32x32 and IBC CUs whose reference lies in a window of the current and the left CTU,
+and merges its output with the reconstruction that the rest of the core writes back. It is one
+flat block in ASAP7 with 16 SRAM macros, clocked at 1.02 GHz (``clk``, 0.980 ns) and raised to
+1.06 GHz (0.943 ns) by a timing ECO on the routed database. Each of the chip's eight decode cores
+carries one copy.
+
+The ports, syntax elements, registers, error policy and resets are specified in the Bandolier-SCC
+interface. The window ordering rules and their model checking are in the window ordering chapter.
+This document describes the architecture, floorplan, clocking, power and test structure.
+
+Data flow
+---------
+
+Syntax elements enter a four-entry FIFO and the CU dispatcher. Every CU of a CTU is announced in
+decoding order, including the CUs that the rest of the core reconstructs and writes back (external
+CUs). The dispatcher classifies each prediction unit of an IBC CU as near or upstream, by the
+window rule of the interface, and sends:
+
+- palette elements to the palette builder and the index-map decoder;
+- one in-order command for every CTU start and every CU to the block-vector engine's front end,
+  which orders the whole window: slot releases, the scoreboard, and the order in which palette and
+  IBC CUs leave.
+
+Palette and IBC CUs leave in decoding order through one output FIFO to ``out_``, and the same
+groups are written into the window. Write-back enters the window writer, which merges it with the
+block's own groups.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - unit
+     - instance
+     - function
+   * - dispatcher
+     - ``u_dispatch``
+     - syntax FIFO, element parser, PU classification, sequence stream
+   * - palette builder
+     - ``u_builder``
+     - predictor list in two ``fakeregfile_64x64``, CU palette, WPP snapshot
+   * - index-map decoder
+     - ``u_decoder``
+     - runs in scan-line coordinates, escape dequantizers, index-map and escape buffers
+   * - palette lanes
+     - ``u_lanes``
+     - four-port palette lookup, escape select, 4x4 transposer
+   * - block-vector engine
+     - ``u_engine``
+     - in-order front end, CU walker, prefetch and direct modes, prediction buffers, aligner, adder
+   * - scoreboard
+     - ``u_scoreboard``
+     - slot ownership, written and expected maps, release decision
+   * - window
+     - ``u_window``
+     - eight window banks with their row-phase select
+   * - writer
+     - ``u_writer``
+     - write-back queue, slot check, merge, bank arbitration
+   * - output
+     - ``u_output``
+     - output merge in decoding order, output FIFO, release toggles
+   * - registers
+     - ``u_registers``
+     - AXI4-Lite slave, configuration, error flags and counters
+   * - pass-through
+     - ``u_passthrough``
+     - two flop stages of the reference-fetch bus
+   * - reset synchronizers
+     - ``u_reset_core``, ``u_reset_reg``
+     - two-flop synchronizers, one per clock domain
+
+Palette path
+~~~~~~~~~~~~
+
+The predictor list holds up to 128 entries of 30 bits in two ``fakeregfile_64x64`` macros, two
+entries a word, used in turn. For each palette CU the builder reads the current list, keeps the
+entries whose reuse flags are set, appends the new entries, holds the CU's palette of up to 63
+entries in flops and writes the updated list into the other macro. With WPP, a 128 x 30 flop
+snapshot keeps the list after the second CTU of a row for the first CTU of the next row.
+
+The index-map decoder works in scan-line coordinates, so both traverse scans are the same to it,
+and keeps the previous scan line in flops for copy-above runs. It writes scan groups (four
+adjacent positions of one scan line in natural order, four 6-bit indices and four escape flags)
+into the CU's ``fakeram7_256x32`` index-map buffer. Each escape value is dequantized and clipped
+as it arrives, and the sample is placed into the CU's ``fakeram_256x128`` escape buffer by
+read-modify-write of its scan group's word, so the buffer holds 10-bit samples only. A CU's map is
+complete when its last escape sample is written, and its output starts only then. Index-map and
+escape buffers are used in turn by consecutive CUs, so CU n+1 is decoded while CU n leaves.
+
+The lanes read one scan group a cycle from both buffers. Each lane looks its index up in the
+palette, one read port per lane, or takes the escape sample. A CU in vertical traverse passes
+through a double-buffered 4x4 transposer and also leaves as horizontal groups. A 32x32 CU leaves
+in 1024 / ``LANES`` cycles.
+
+Block-vector engine
+~~~~~~~~~~~~~~~~~~~
+
+The engine walks an IBC CU in residual order (transform units in z-order, groups in raster order
+within each), and finds for each group the prediction unit that covers it. A group of a near PU
+is read from the window, one unaligned four-sample group a cycle. A group of an upstream PU is
+not read, and its prediction is zero.
+
+When CONFIG.PREFETCH is set, a prediction buffer is free, and the adder is still busy with an
+earlier CU or a palette CU is leaving, the engine runs the CU in prefetch mode: it reads the
+reference into one of the two ``fakeram_256x128`` prediction buffers while the adder works on
+earlier groups, and the adder later streams the buffer with the residual. A lone CU gains nothing
+from prefetch, since one single-port buffer can't be written and read in the same cycle, so every
+other CU runs in direct mode: reads wait for their residual beat and go straight to the adder. A
+direct-mode CU starts once every earlier CU has passed its last group to the writer stage.
+
+.. list-table:: Block-vector loop in direct mode
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - I
+     - hazard and bank decision, read issue to two banks
+   * - R1
+     - macro read data, 4:1 row-phase select in each bank channel, register (2 x 120 bits)
+   * - R2
+     - alignment shift by x[1:0], register (120 bits)
+   * - R3
+     - residual add and clip per sample, register
+   * - W
+     - window writer, write issue
+
+A read issued in cycle 0 is written by cycle 5, and nothing stalls after issue. A read issues only
+when its groups are written (or form an illegal reference), its banks are not written in that
+cycle, the output FIFO has a credit for it and, in direct mode, its residual beat is present.
+Every input of that decision is registered, and the stall is driven through duplicated flops to
+the eight window macros and the lane enables. These enables are plain flop enables, not clock
+gates, because a clock gate's enable setup and early clock would cost about 100 ps on this path.
+
+Window
+~~~~~~
+
+The window holds the current and the left CTU, 128 x 64 pixels, in eight ``fakeram_256x128``
+banks. Group g = x/4 in window coordinates (five bits, so g[4] is the slot) and row y select bank
+2 y[1:0] + g[0] and word {g[4], y[5:2], g[3:1]}. An unaligned read touches groups g and g+1,
+always one even and one odd bank of the same row phase, so it takes one cycle. Along a row the
+engine keeps the upper group of the last read, so a steady row needs one new bank a cycle. All
+writes are whole aligned groups.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.3:1 width to height, sized for 52% utilization of the first
+synthesis (standard cells and macros over the core area). Every macro column is two macros high.
+Macro pins lie on the left edge in M4, so a macro is only mirrored, never rotated, to face its
+logic. From west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - zone
+     - contents
+   * - F
+     - input FIFOs, dispatcher, palette builder with both predictor-list macros, index-map
+       decoder, registers
+   * - P
+     - escape and index-map buffer columns, pins facing east
+   * - L
+     - palette flops, lanes, transposer
+   * - WE
+     - even window banks: two columns facing a channel that holds their row-phase select
+   * - C
+     - block-vector engine, scoreboard, aligner, adders, writer, output merge
+   * - PB
+     - prediction buffer column, pins facing C
+   * - WO
+     - odd window banks, arranged like WE
+   * - O
+     - output FIFO, east pins, and the pass-through corridor
+
+The macro columns run north to south, parallel to the pass-through bus, so the bus crosses no
+macro. It runs on M5 and M7 in zone O, and its two stages are fenced within 15 um of the north and
+south pins. Syntax, residual, write-back, register, clock, reset and scan input pins are on the
+west edge, the output and scan output pins on the east edge.
+
+Clocking and reset
+------------------
+
+Both clocks come from the core's clock generator. ``reg_clk`` has twice the period of ``clk`` and
+rising edges aligned with it, so the two are timed together and need no synchronizer. The error
+flags and counters are ``clk`` flops read by the ``reg_clk`` path, because a one-cycle ``clk``
+event would be missed by a ``reg_clk`` flop half the time.
+
+The ``clk`` tree is built with the SRAM clock pins detached and hung on the register tree after
+the tree is built, so that macros and flops share one balanced tree. ``reg_clk`` has its own small
+tree, balanced against ``clk`` at the register boundary. Clock gates are ``ICGx*`` cells inferred
+per enable in synthesis, with their test enable on ``scan_en``.
+
+Each reset enters through a two-flop synchronizer of its own clock, asserted asynchronously and
+released synchronously. Every other flop has a synchronous reset, or none where it holds data only,
+so every flop can be a scan flop.
+
+Power
+-----
+
+The grid has M1 and M2 rails, vertical M5 straps over the logic and over every macro to reach the
+macros' M4 pins, and an M8 and M9 mesh. Signals use M2 to M7. The block is fed from bumps above
+it, each rail's bumps on a 50 um square grid with VSS offset by 25 um in both axes from VDD, and
+each bump is a 16 um pad given to sign-off as source points on the M9 straps under it. Macros are
+counted at 4 mW (256x128), 1.5 mW (256x32) and 2 mW (64x64). Static IR drop must stay within 3% of
+the supply per rail.
+
+Scan
+----
+
+Every flop but the reset synchronizers' is a scan flop ``SDFHx*``, swapped in after the floorplan.
+Sixteen chains are stitched by location after global placement, with the ``reg_clk`` flops on
+chains of their own. ASAP7's scan flop has only QN, so a chain inverts at every flop. ``scan_en``
+is held low by case analysis in the functional mode and high in the shift mode, where both clocks
+run at 10 ns.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 10 40
+
+   * - use
+     - macro
+     - count
+     - access
+   * - window banks
+     - ``fakeram_256x128``
+     - 8
+     - one read or one write a cycle each
+   * - escape buffers
+     - ``fakeram_256x128``
+     - 2
+     - in turn per palette CU
+   * - prediction buffers
+     - ``fakeram_256x128``
+     - 2
+     - in turn per prefetched IBC CU
+   * - index-map buffers
+     - ``fakeram7_256x32``
+     - 2
+     - in turn per palette CU
+   * - predictor list
+     - ``fakeregfile_64x64``
+     - 2
+     - one read and one write port, in turn per palette CU
+
+Each macro sits behind a wrapper module. The kit's model of ``fakeregfile_64x64`` has the wrong
+ports, so the project simulates all three macros with its own models, written from their LEF and
+Liberty views. Those views are abstract and have one timing corner only, so every timing and power
+figure that rests on them is an estimate, and the macros carry a 10% derate.
