@@ -463,8 +463,10 @@ module bandolier_decoder (
   assign intake_drop = intake_take && is_escape
                        && (intake_component == 2'd3 || intake_component < intake_last_component_q);
 
+  // a CU that completes on its own may leave extra values in the intake, and they must not reach
+  // the next CU's queue
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || map_done) begin
       intake_valid_q <= 1'b0;
       partial_valid_q <= 1'b0;
       product_valid_q <= 1'b0;
@@ -676,6 +678,10 @@ module bandolier_decoder (
   logic         drain_extra;
   logic         drain_next_pass;
   logic         pass_start;
+  logic         pass_finish;
+  logic         plain_done;
+  logic         escapes_done;
+  logic         intake_leftover;
 
   // samples of this pass at the head of the queue, and whether something else follows them
   always_comb begin
@@ -735,6 +741,7 @@ module bandolier_decoder (
   assign drain_next_pass = place_state_q == PLACE_DRAIN && head_present[0] && !head_marker[0]
                            && head_component[0] != pass_component_q;
   assign pass_start = decode_state_q == DECODE_RUNS && map_full && !run_active_q;
+  assign pass_finish = place_state_q == PLACE_GROUP && !next_valid_q && !search_active_q;
   assign search_restart = pass_start || drain_next_pass;
 
   // a missing value ends its pass, so the search stops there
@@ -742,7 +749,21 @@ module bandolier_decoder (
   // in the Cb and Cr passes the read waits for the escape buffer port while a write is pending
   assign next_take = place_state_q == PLACE_GROUP && next_valid_q
                      && !(escape_write_q && pass_component_q != 2'd0);
-  assign map_done = drain_marker;
+  // The end element comes only when the next group starts, so a CU does not wait for it. A map
+  // without escapes is done when it is full, and one with escapes when the Cr pass has placed every
+  // escape position (a short Y or Cb pass was already closed by the next component). The marker
+  // still closes a short map or a short Cr list.
+  assign plain_done = pass_start && !escape_any_q;
+  assign escapes_done = pass_finish && pass_component_q == 2'd2;
+  assign map_done = drain_marker || plain_done || escapes_done;
+
+  // values still in the intake when the Cr pass is done are extra
+  assign intake_leftover = intake_valid_q && !intake_marker_q
+                           || partial_valid_q && !partial_marker_q
+                           || product_valid_q && !product_marker_q
+                           || sample_valid_q && !sample_marker_q
+                           || head_present[0] && !head_marker[0]
+                           || intake_take && is_escape;
 
   always_comb begin
     if (place_write) begin
@@ -762,7 +783,9 @@ module bandolier_decoder (
         PLACE_GROUP: begin
           if (next_take) begin
             place_state_q <= PLACE_CAPTURE;
-          end else if (!next_valid_q && !search_active_q) begin
+          end else if (escapes_done) begin
+            place_state_q <= PLACE_OFF;
+          end else if (pass_finish) begin
             place_state_q <= PLACE_DRAIN;
           end
         end
@@ -782,7 +805,7 @@ module bandolier_decoder (
           end
         end
         default: begin
-          if (pass_start) begin
+          if (pass_start && escape_any_q) begin
             place_state_q <= PLACE_GROUP;
           end
         end
@@ -797,7 +820,7 @@ module bandolier_decoder (
     end else if (drain_next_pass) begin
       pass_component_q <= head_component[0];
       pass_complete_q <= 1'b0;
-    end else if (place_state_q == PLACE_GROUP && !next_valid_q && !search_active_q) begin
+    end else if (pass_finish) begin
       pass_complete_q <= 1'b1;
     end
   end
@@ -851,12 +874,16 @@ module bandolier_decoder (
           end
         end
         DECODE_RUNS: begin
-          if (pass_start) begin
+          if (plain_done) begin
+            decode_state_q <= DECODE_IDLE;
+          end else if (pass_start) begin
             decode_state_q <= DECODE_ESCAPES;
           end
         end
         DECODE_ESCAPES: begin
-          if (intake_marker) begin
+          if (escapes_done) begin
+            decode_state_q <= DECODE_IDLE;
+          end else if (intake_marker) begin
             decode_state_q <= DECODE_FINISH;
           end
         end
@@ -869,7 +896,8 @@ module bandolier_decoder (
     end
   end
 
-  // elements: headers wait for a free buffer, escape values for room in the intake
+  // elements: headers wait for a free buffer, escape values for room in the intake. Runs and escape
+  // values of a CU that completed on its own are dropped in the idle state.
   always_comb begin
     case (decode_state_q)
       DECODE_IDLE:    map_elem_ready = !is_header || !buffer_busy_q[decode_buffer_q];
@@ -963,9 +991,12 @@ module bandolier_decoder (
       error_run <= fill_start
                    || above_first_line
                    || run_active_q && map_full && !run_fill_q
-                   || element_take && is_run && decode_state_q == DECODE_ESCAPES;
+                   || element_take && is_run && decode_state_q == DECODE_ESCAPES
+                   || element_take && is_run && decode_state_q == DECODE_IDLE;
       error_index <= index_error || (fill_start || above_first_line) && zero_error_q;
       error_escape <= intake_drop
+                      || element_take && is_escape && decode_state_q == DECODE_IDLE
+                      || escapes_done && intake_leftover
                       || place_write && place_missing
                       || drain_extra
                       || drain_marker && escape_any_q && !(pass_component_q == 2'd2 && pass_complete_q)
@@ -973,5 +1004,9 @@ module bandolier_decoder (
                          && (!pass_complete_q || head_component[0] != pass_component_q + 2'd1);
     end
   end
+
+  // the previous CU's intake is empty when the next header is taken
+  intake_empty: assert property (@(posedge clk) disable iff (reset)
+    header_take |-> !(intake_valid_q || partial_valid_q || product_valid_q || sample_valid_q));
 
 endmodule

@@ -273,7 +273,7 @@ module bandolier_palette_tb;
   } fault_t;
 
   task automatic make_cu(int size_code, bit vertical, int count, bit escape_present, int escape_percent,
-                         int mean_run, fault_t fault, bit all_escape_first_last);
+                         int mean_run, fault_t fault, bit all_escape_first_last, bit end_element = 1'b1);
     int size;
     int total;
     int map_index [32][32];
@@ -497,7 +497,9 @@ module bandolier_palette_tb;
         end
       end
     end
-    elements.push_back('{2'd3, 60'd0, 7'(ctu_x), 7'(ctu_y)});
+    if (end_element) begin
+      elements.push_back('{2'd3, 60'd0, 7'(ctu_x), 7'(ctu_y)});
+    end
     sizes.push_back(7'(count));
     palettes.push_back(packed_palette);
     counts.push_back(7'(count));
@@ -627,6 +629,114 @@ module bandolier_palette_tb;
             || faults[f] == INDEX_HIGH && seen[1] == 0
             || (faults[f] inside {ESCAPE_FEW, ESCAPE_MANY, ESCAPE_ORDER}) && seen[2] == 0) begin
           $display("BENCH FAIL fault %s not flagged", faults[f].name());
+          failures++;
+        end
+      end
+    end else if (test == "tail") begin
+      // a CU followed by a pause in the stream leaves before its end element arrives
+      element_rate = 90;
+      ready_rate = 70;
+      for (int i = 0; i < 18; i++) begin
+        int kind;
+        kind = i % 3;
+        make_cu($urandom_range(2), 1'($urandom_range(1)), $urandom_range(63, 1), kind != 1,
+                (kind == 0) ? $urandom_range(40) : 0, $urandom_range(8, 1), CLEAN, kind == 0, 1'b0);
+        drain(100000);
+        elements.push_back('{2'd3, 60'd0, 7'd0, 7'd0});
+      end
+      make_cu(1, 1'b0, 8, 1'b1, 20, 4, CLEAN, 1'b1);
+      drain(100000);
+      if (run_errors + index_errors + escape_errors != 0) begin
+        $display("BENCH FAIL errors on clean CUs: run %0d index %0d escape %0d", run_errors, index_errors,
+                 escape_errors);
+        failures++;
+      end
+
+      // without the end element the next header closes a short map or a short list
+      for (int i = 0; i < 30; i++) begin
+        fault_t fault;
+        fault = ($urandom_range(2) == 0) ? fault_t'($urandom_range(7, 1)) : CLEAN;
+        make_cu($urandom_range(2), 1'($urandom_range(1)),
+                (fault == INDEX_HIGH) ? $urandom_range(40) : $urandom_range(63),
+                1'($urandom_range(1)) || fault inside {ESCAPE_FEW, ESCAPE_MANY, ESCAPE_ORDER},
+                $urandom_range(40), $urandom_range(8, 1), fault, 1'($urandom_range(3) == 0),
+                1'($urandom_range(1)));
+      end
+      elements.push_back('{2'd3, 60'd0, 7'd0, 7'd0});
+      drain(400000);
+    end else if (test == "late") begin
+      // runs and escape values that arrive after their CU has left are dropped
+      element_rate = 90;
+      ready_rate = 70;
+      for (int i = 0; i < 12; i++) begin
+        bit escapes;
+        int seen [3];
+        escapes = i % 2 == 0;
+        make_cu($urandom_range(2), 1'($urandom_range(1)), $urandom_range(63, 1), escapes,
+                escapes ? $urandom_range(40) : 0, $urandom_range(8, 1), CLEAN, escapes, 1'b0);
+        drain(100000);
+        run_errors = 0;
+        index_errors = 0;
+        escape_errors = 0;
+        for (int e = 0; e < 1 + i % 3; e++) begin
+          logic [59:0] data;
+          data = '0;
+          if (escapes) begin
+            data[59:58] = 2'd2;
+            data[57:56] = 2'(e);
+            data[13:0] = 14'd1023;
+            elements.push_back('{2'd2, data, 7'd0, 7'd0});
+          end else begin
+            data[57:48] = 10'(e);
+            data[5:0] = 6'(e);
+            elements.push_back('{2'd1, data, 7'd0, 7'd0});
+          end
+        end
+        elements.push_back('{2'd3, 60'd0, 7'd0, 7'd0});
+        make_cu($urandom_range(2), 1'($urandom_range(1)), $urandom_range(63, 1), 1'b1,
+                $urandom_range(30), $urandom_range(8, 1), CLEAN, 1'($urandom_range(1)));
+        drain(100000);
+        seen = '{run_errors, index_errors, escape_errors};
+        $display("late %s: run %0d index %0d escape %0d", escapes ? "escape values" : "runs", seen[0],
+                 seen[1], seen[2]);
+        if (escapes && (seen[2] == 0 || seen[0] != 0)
+            || !escapes && (seen[0] == 0 || seen[2] != 0)
+            || seen[1] != 0) begin
+          $display("BENCH FAIL late elements flagged wrongly");
+          failures++;
+        end
+      end
+      // extra values of the last CU, with no end element behind them
+      for (int i = 0; i < 4; i++) begin
+        escape_errors = 0;
+        make_cu($urandom_range(2), 1'($urandom_range(1)), $urandom_range(63, 1), 1'b1, 20, 4,
+                ESCAPE_MANY, 1'b1, 1'b0);
+        drain(100000);
+        $display("extra escape values at the end: escape %0d", escape_errors);
+        if (escape_errors == 0) begin
+          $display("BENCH FAIL extra escape values not flagged");
+          failures++;
+        end
+        elements.push_back('{2'd3, 60'd0, 7'd0, 7'd0});
+      end
+
+      // extra values at every distance from the completion, with the next header right behind them
+      element_rate = 100;
+      ready_rate = 100;
+      for (int gap = 0; gap < 16; gap++) begin
+        logic [59:0] data;
+        escape_errors = 0;
+        make_cu(0, 1'b0, 8, 1'b1, 0, 4, CLEAN, 1'b1, 1'b0);
+        wait (elements.size() == 0);
+        repeat (gap) @(posedge clk);
+        data = '0;
+        data[59:58] = 2'd2;
+        data[57:56] = 2'd3;
+        repeat (4) elements.push_back('{2'd2, data, 7'd0, 7'd0});
+        make_cu(0, 1'b0, 8, 1'b1, 30, 2, CLEAN, 1'b1);
+        drain(100000);
+        if (escape_errors == 0) begin
+          $display("BENCH FAIL extra escape values at distance %0d not flagged", gap);
           failures++;
         end
       end

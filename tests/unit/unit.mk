@@ -98,7 +98,8 @@ PALETTE_RTL := rtl/bandolier_dequantizer.sv rtl/bandolier_decoder.sv rtl/bandoli
 PALETTE_BENCH := tests/unit/bandolier_palette_tb.sv
 PALETTE_LANES := 4 3 2
 PALETTE_RUNS := +test=throughput +test=rate +test=clean +test=faults +test=faults,+verilator+seed+2 \
-	+test=random,+verilator+seed+1 +test=random,+verilator+seed+2 +test=random,+verilator+seed+3
+	+test=random,+verilator+seed+1 +test=random,+verilator+seed+2 +test=random,+verilator+seed+3 \
+	+test=tail +test=late
 
 unit-palette:
 	mkdir -p $(PALETTE_BUILD)
