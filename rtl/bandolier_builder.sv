@@ -625,7 +625,13 @@ module bandolier_builder (
     if ((state == STATE_IDLE) & build_take & (build_elem_kind == BUILD_HEADER)) begin
       flags <= '0;
     end else if (mask_valid) begin
-      flags[32*mask_word +: 32] <= mask_flags & in_list;
+      // one constant slice per word, because yosys writes a variable-base slice back as a
+      // part-select with a negative base, which verilator reads as base zero
+      for (int w = 0; w < 4; w++) begin
+        if (mask_word == 2'(w)) begin
+          flags[32*w +: 32] <= mask_flags & in_list;
+        end
+      end
     end else if ((state == STATE_READ) & word_valid) begin
       flags <= flags >> 2;
     end
