@@ -318,6 +318,7 @@ module bandolier_tb;
     if (!rst_n) begin
       core_reset_edges++;
       core_release_edges = 0;
+      if (se_valid && se_ready) fail($sformatf("syntax element accepted at edge %0d of a reset of the core", core_reset_edges));
       if (core_reset_edges >= 2) begin
         if (se_ready || res_ready) fail("se_ready or res_ready high during a reset of the core");
         if (out_valid) fail("out_valid high during a reset of the core");
@@ -438,6 +439,9 @@ module bandolier_tb;
   always @(posedge reg_clk) begin
     if (!reg_rst_n) reg_release_edges = 0;
     else if (reg_release_edges < 99) reg_release_edges++;
+    if (!reg_rst_n && ((axil_arvalid && axil_arready) || (axil_awvalid && axil_awready) || (axil_wvalid && axil_wready) ||
+                       (axil_bvalid && axil_bready) || (axil_rvalid && axil_rready)))
+      fail("AXI transfer completed while the register reset was asserted");
     if (reg_rst_n && reg_release_edges <= 2 &&
         ((axil_arvalid && axil_arready) || (axil_awvalid && axil_awready) || (axil_wvalid && axil_wready)))
       fail($sformatf("AXI transfer accepted at reg_clk edge %0d after the register reset ended", reg_release_edges));

@@ -1211,6 +1211,111 @@
       core_reset_end();
       phase_end("restore after reset");
       read_expect(ADDRESS_STATUS, 32'h4, 32'h3F & ~32'h30, "STATUS after one CTU");
+      register_reset_under_transfers();
+      core_reset_under_transfers();
+    endtask
+
+    // The monitors fail any handshake at a reg_clk edge while reg_rst_n is low. Each reset is
+    // asserted half a clk cycle before a reg_clk edge, in the register cycle whose valids and
+    // readies would otherwise complete a transfer at that edge.
+    task register_reset_pulse(string name);
+      @(negedge clk);
+      if (reg_clk) fail($sformatf("%s: reset not aligned to the second half of a register cycle", name));
+      reg_rst_n = 0;
+      repeat (3) @(posedge reg_clk);
+      @(negedge clk);
+      axil_awvalid = 0;
+      axil_wvalid = 0;
+      axil_arvalid = 0;
+      axil_bready = 0;
+      axil_rready = 0;
+      stimulus.model.reset_register();
+      while (!reg_clk) @(negedge clk);
+      reg_rst_n = 1;
+      repeat (4) @(posedge reg_clk);
+      read_expect(ADDRESS_CONFIG, 32'h23, '1, {name, ": CONFIG after the register reset"});
+      read_expect(ADDRESS_ID, 32'h4253_4301, '1, {name, ": ID after the register reset"});
+    endtask
+
+    task register_reset_under_transfers();
+      int edges = 0;
+      while (axi_requests.size() > 0 || axi_completed < axi_issued) @(posedge clk);
+
+      // write address, write data and read address offered to an idle slave
+      @(negedge clk);
+      while (!reg_clk) @(negedge clk);
+      axil_awaddr = ADDRESS_CONFIG;
+      axil_wdata = 32'h0;
+      axil_wstrb = 4'hF;
+      axil_araddr = ADDRESS_ID;
+      axil_awvalid = 1;
+      axil_wvalid = 1;
+      axil_arvalid = 1;
+      register_reset_pulse("reset under address and data");
+
+      // both responses pending, then taken in the cycle of the reset
+      @(negedge clk);
+      while (!reg_clk) @(negedge clk);
+      axil_awaddr = ADDRESS_CONFIG;
+      axil_wdata = 32'h23;
+      axil_wstrb = 4'hF;
+      axil_araddr = ADDRESS_ID;
+      axil_awvalid = 1;
+      axil_wvalid = 1;
+      axil_arvalid = 1;
+      while (axil_awvalid || axil_wvalid || axil_arvalid || !axil_bvalid || !axil_rvalid) begin
+        bit address_fire;
+        bit data_fire;
+        bit read_fire;
+        @(posedge reg_clk);
+        address_fire = axil_awvalid && axil_awready;
+        data_fire = axil_wvalid && axil_wready;
+        read_fire = axil_arvalid && axil_arready;
+        @(negedge clk);
+        if (address_fire) axil_awvalid = 0;
+        if (data_fire) axil_wvalid = 0;
+        if (read_fire) axil_arvalid = 0;
+        if (++edges > 40) begin
+          fail("write and read before the register reset did not complete");
+          break;
+        end
+      end
+      while (!reg_clk) @(negedge clk);
+      axil_bready = 1;
+      axil_rready = 1;
+      register_reset_pulse("reset under both responses");
+    endtask
+
+    // rst_n asserted between clk edges while a syntax element and a residual beat are offered
+    task core_reset_under_transfers();
+      ctu_recipe recipe = recipe_of(20, 70, 10);
+      bit offered = 0;
+      timing_profile(0);
+      write_config(32'h23);
+      stimulus.picture_columns = 2;
+      stimulus.picture_rows = 1;
+      random_picture(2, 1, recipe);
+      start_phase();
+      while (!offered) begin
+        @(negedge clk);
+        #(period_ns / 4.0);
+        offered = se_valid && res_valid && se_ready && res_ready && !syntax_taken && !residual_taken &&
+                  syntax_next > 20;
+        if (syntax_next >= stimulus.syntax.size() || residual_next >= stimulus.residual.size()) break;
+      end
+      if (!offered) fail("no cycle offered a syntax element and a residual beat together");
+      rst_n = 0;
+      @(negedge clk);
+      se_valid = 0;
+      res_valid = 0;
+      syntax_taken = 0;
+      residual_taken = 0;
+      repeat (4) @(negedge clk);
+      core_reset_clear();
+      random_picture(2, 1, recipe);
+      core_reset_end();
+      phase_end("after a reset under transfers");
+      timing_profile(1);
     endtask
 
     // cases of the window ordering chapter, one picture each
