@@ -549,6 +549,46 @@
       void'(stimulus.palette_emit(spec));
       phase_end("wpp off");
       write_config(32'h23);
+      snapshot_restored_twice();
+    endtask
+
+    // a 32x32 CU that reuses the given list positions and shows every palette index, in index order
+    function void reuse_and_show(int x8, int y8, int first, int count);
+      palette_spec spec = plain_palette(x8, y8, 2, 0, 0, 0);
+      for (int k = first; k < first + count; k++) spec.reuse[k] = 1;
+      spec.reuse_words = (first + count + 31) / 32;
+      spec.palette_count = count;
+      foreach (spec.map[y, x]) spec.map[y][x] = (2 * y + x / 16) % count;
+      stimulus.palette_encode(spec);
+      void'(stimulus.palette_emit(spec));
+    endfunction
+
+    // every entry of a full list, by position, after a restore
+    function void show_list();
+      reuse_and_show(0, 0, 0, 4);
+      reuse_and_show(4, 0, 0, 63);
+      reuse_and_show(0, 4, 63, 63);
+      reuse_and_show(4, 4, 126, 2);
+    endfunction
+
+    // one snapshot of 128 distinct entries restored in two rows, with no save in between
+    task snapshot_restored_twice();
+      logic [29:0] entries [$];
+      stimulus.picture_columns = 2;
+      stimulus.picture_rows = 3;
+      for (int k = 0; k < 128; k++) entries.push_back({10'(stimulus.random.next()), 10'(stimulus.random.next()), 10'(8 * k + 3)});
+      stimulus.ctu_start(0, 0, 1, 1);
+      stimulus.initializers(entries);
+      stimulus.external_cu(0, 0, 3);
+      stimulus.ctu_start(1, 0, 0, 0, 0, 1);
+      stimulus.external_cu(0, 0, 3);
+      for (int row = 1; row < 3; row++) begin
+        stimulus.ctu_start(0, row, 0, 0, 1, 0);
+        show_list();
+        stimulus.ctu_start(1, row, 0);
+        stimulus.external_cu(0, 0, 3);
+      end
+      phase_end("wpp snapshot restored twice");
     endtask
 
     // IBC content of one picture, run in either engine mode
