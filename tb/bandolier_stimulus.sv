@@ -79,6 +79,10 @@ package bandolier_stimulus_pkg;
     int residual_range;
     unit_t units [$];
     logic [83:0] trees;
+    // tree elements as sent, when they differ from the trees that the CU ends up with
+    int quarters [2] = '{0, 2};
+    bit sent_differs = 0;
+    logic [83:0] sent;
   endclass
 
   // region weights and options of a random CTU
@@ -654,18 +658,19 @@ package bandolier_stimulus_pkg;
         emit(word);
       end
       if (spec.residual) begin
+        logic [83:0] sent = spec.sent_differs ? spec.sent : spec.trees;
         word = '0;
         word[63:60] = TYPE_TRANSFORM_TREE;
-        word[59:58] = 0;
-        word[20:0] = spec.trees[20:0];
-        if (size == 64) word[41:21] = spec.trees[41:21];
+        word[59:58] = spec.quarters[0];
+        word[20:0] = sent[20:0];
+        if (size == 64) word[41:21] = sent[41:21];
         emit(word);
         if (size == 64) begin
           word = '0;
           word[63:60] = TYPE_TRANSFORM_TREE;
-          word[59:58] = 2;
-          word[20:0] = spec.trees[62:42];
-          word[41:21] = spec.trees[83:63];
+          word[59:58] = spec.quarters[1];
+          word[20:0] = sent[62:42];
+          word[41:21] = sent[83:63];
           emit(word);
         end
       end

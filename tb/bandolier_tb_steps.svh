@@ -977,10 +977,74 @@
       void'(ibc_copy(4, 0, 2, -32, 0, 1, 0, 84'h1));
       error_phase("tree quarter", 9'b1 << ERROR_ELEMENT);
 
+      reuse_beyond_list();
+      wrong_tree_quarters();
+
       // decoding goes on normally afterwards
       stimulus.ctu_start(0, 2, 0);
       stimulus.random_ctu(recipe_of(40, 40, 20));
       error_phase("after errors", '0);
+    endtask
+
+    // Reuse flags just beyond lists of 0 to 12 and of 30 to 34 entries, beside flags that are in the
+    // list, then every flag of all four words set over short lists. The map shows every palette
+    // index, so an extra entry taken in shifts the new entries.
+    task reuse_beyond_list();
+      int lengths [$];
+      int column = 0;
+      for (int length = 0; length <= 12; length++) lengths.push_back(length);
+      for (int length = 30; length <= 34; length++) lengths.push_back(length);
+      lengths.push_back(0);
+      lengths.push_back(9);
+      foreach (lengths[k]) begin
+        palette_spec spec = plain_palette(0, 0, 0, k % 2, 0, 2);
+        int length = lengths[k];
+        stimulus.ctu_start(column % 4, 3, 0, 1);
+        column++;
+        stimulus.random_initializers(length);
+        for (int entry = 0; entry < length; entry += 3) spec.reuse[entry] = 1;
+        spec.palette_count = 2 + (length + 2) / 3;
+        if (k < lengths.size() - 2) begin
+          spec.reuse[length] = 1;
+          spec.reuse_words = length / 32 + 1;
+        end else begin
+          for (int entry = length; entry < PREDICTOR_LIMIT; entry++) spec.reuse[entry] = 1;
+          spec.reuse_words = 4;
+        end
+        foreach (spec.map[y, x]) spec.map[y][x] = (8 * y + x) % spec.palette_count;
+        stimulus.palette_encode(spec);
+        void'(stimulus.palette_emit(spec));
+        error_phase($sformatf("reuse flag beyond %0d entries", length), 9'b1 << ERROR_REUSE);
+      end
+    endtask
+
+    // A 64x64 IBC CU whose second tree element names quarter 0, 1 or 3, or whose first names a
+    // quarter other than 0. Such an element is ignored, so the quarters that it would have set
+    // take no split, and the residual is sent in that order.
+    task wrong_tree_quarters();
+      int wrong [6] = '{0, 1, 3, 1, 2, 3};
+      for (int k = 0; k < 6; k++) begin
+        ibc_spec spec = plain_ibc(0, 0, 3, 1);
+        if (k % 3 == 0) begin
+          stimulus.ctu_start(0, 2 + k / 3, 0);
+          stimulus.external_cu(0, 0, 3);
+        end
+        stimulus.ctu_start(k % 3 + 1, 2 + k / 3, 0);
+        spec.units.push_back(make_unit(0, 0, 16, 16, -64, 0));
+        spec.sent_differs = 1;
+        spec.sent = {42'h3FF_FFFF_FFFF, 21'h1F, 21'h1};
+        if (k < 3) begin
+          spec.quarters[1] = wrong[k];
+          spec.trees = {42'd0, spec.sent[41:0]};
+        end else begin
+          spec.quarters[0] = wrong[k];
+          spec.trees = '0;
+        end
+        void'(stimulus.ibc_emit(spec));
+      end
+      stimulus.ctu_start(0, 1, 0);
+      stimulus.external_cu(0, 0, 3);
+      error_phase("tree quarters of a 64x64 CU", 9'b1 << ERROR_ELEMENT);
     endtask
 
     // register file, strobes, unmapped addresses and sampling of one-cycle events
