@@ -474,6 +474,71 @@
       timing_profile(2);
       random_picture(2, 1, recipe, 0);
       phase_end("palette bursts");
+
+      palette_stream();
+    endtask
+
+    // back-to-back palette CUs of mixed sizes, with and without escapes
+    function void palette_stream_ctu(int column, int row, bit only32, ref int cus [$]);
+      stimulus.ctu_start(column, row, 0);
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        int x8 = 4 * (quarter % 2);
+        int y8 = 4 * (quarter / 2);
+        if (only32) begin
+          palette_spec spec = stimulus.palette_random(x8, y8, 2, quarter % 2 == 0 ? 100 : 0, 30, 12);
+          foreach (spec.map[y, x]) spec.map[y][x] = (x / 8 + y / 8 + quarter) % spec.palette_count;
+          if (spec.escape)
+            for (int k = 0; k < 6; k++) spec.map[(7 * k + 3) % 32][(11 * k + 5) % 32] = spec.palette_count;
+          stimulus.palette_encode(spec);
+          cus.push_back(stimulus.palette_emit(spec));
+        end else begin
+          for (int k = 0; k < 4; k++) begin
+            int size_code = stimulus.random.range(0, 1);
+            if (size_code == 1) begin
+              cus.push_back(stimulus.palette_emit(stimulus.palette_random(x8 + 2 * (k % 2), y8 + 2 * (k / 2), 1, 40, 30, 8)));
+            end else begin
+              for (int j = 0; j < 4; j++)
+                cus.push_back(stimulus.palette_emit(stimulus.palette_random(x8 + 2 * (k % 2) + j % 2,
+                                                                            y8 + 2 * (k / 2) + j / 2, 0, 40, 30, 6)));
+            end
+          end
+        end
+      end
+    endfunction
+
+    // The two index-map and escape buffers let the decoder fill one while the lanes read the other,
+    // so with out_ready high a 32x32 CU whose map is complete follows the CU before it at the
+    // peak rate. The gap is measured between 32x32 CUs from the third on, whose map goes into
+    // the buffer that the CU two before it has left.
+    task palette_stream();
+      int cus32 [$];
+      int mixed [$];
+      int worst = 0;
+      int span;
+      timing_profile(0);
+      stimulus.picture_columns = 2;
+      stimulus.picture_rows = 2;
+      stimulus.ctu_start(0, 0, 1, 1);
+      stimulus.random_initializers(40);
+      void'(stimulus.palette_cu(0, 0, 2));
+      palette_stream_ctu(1, 0, 1, cus32);
+      palette_stream_ctu(0, 1, 1, cus32);
+      phase_end("palette stream");
+      for (int k = 2; k < cus32.size(); k++) begin
+        int gap = cu_first[cus32[k]] - cu_last[cus32[k - 1]] - 1;
+        if (gap > worst) worst = gap;
+      end
+      span = cu_last[cus32[cus32.size() - 1]] - cu_first[cus32[0]] + 1;
+      $display("palette stream: %0d CUs of 32x32 in %0d cycles, largest gap %0d cycles", cus32.size(), span, worst);
+      if (worst > PALETTE_STREAM_GAP)
+        fail($sformatf("a 32x32 palette CU followed the CU before it after %0d idle cycles", worst));
+
+      // mixed sizes under random back-pressure
+      timing_profile(1);
+      ready_percent = 50;
+      palette_stream_ctu(1, 1, 0, mixed);
+      palette_stream_ctu(0, 0, 0, mixed);
+      phase_end("palette stream back-pressure");
     endtask
 
     // WPP snapshot save and restore
