@@ -8,6 +8,7 @@ module bandolier_tb;
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int CYCLE_LIMIT = 400000;
   localparam int PALETTE_STREAM_GAP = 180;
+  localparam int RELEASE_HOLD = 60;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CONFIG = 12'h004;
@@ -163,6 +164,7 @@ module bandolier_tb;
   int writeback_outstanding [int];
   int writeback_last_cycle [int];
   int writeback_hold_delay = 0;
+  int writeback_pause_end = 0;
   writeback_item_t inject [$];
   int drops_expected = 0;
   logic [8:0] bench_errors = '0;
@@ -277,7 +279,7 @@ module bandolier_tb;
       wb_x = 13'(item.x);
       wb_y = 13'(item.y);
       wb_data = item.data;
-    end else if (rst_n && writeback_pending.size() > 0 && timing.chance(writeback_rate)) begin
+    end else if (rst_n && writeback_pending.size() > 0 && cycle >= writeback_pause_end && timing.chance(writeback_rate)) begin
       automatic int start = writeback_in_order ? 0 : timing.range(0, writeback_pending.size() - 1);
       for (int k = 0; k < writeback_pending.size(); k++) begin
         automatic int slot = (start + k) % writeback_pending.size();
