@@ -11,6 +11,7 @@
     "rtl/bandolier_dispatch_unit_check.sv",
     "rtl/bandolier_engine.sv",
     "rtl/bandolier_engine_walker.sv",
+    "rtl/bandolier_input_stage.sv",
     "rtl/bandolier_issue.sv",
     "rtl/bandolier_lanes.sv",
     "rtl/bandolier_output.sv",

@@ -78,6 +78,24 @@ module bandolier_scc #(
     .reset   (reg_reset)
   );
 
+  // residual port register
+  logic         residual_valid;
+  logic         residual_ready;
+  logic [191:0] residual_data;
+
+  bandolier_input_stage #(
+    .WIDTH (192)
+  ) u_residual_input (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (res_valid),
+    .in_ready  (res_ready),
+    .in_data   (res_data),
+    .out_valid (residual_valid),
+    .out_ready (residual_ready),
+    .out_data  (residual_data)
+  );
+
   // configuration, errors and events
   logic       picture_start;
   logic       cfg_prefetch;
@@ -418,9 +436,9 @@ module bandolier_scc #(
     .seq_pu_bv_x              (seq_pu_bv_x),
     .seq_pu_bv_y              (seq_pu_bv_y),
     .seq_tree                 (seq_tree),
-    .res_valid                (res_valid),
-    .res_ready                (res_ready),
-    .res_data                 (res_data),
+    .res_valid                (residual_valid),
+    .res_ready                (residual_ready),
+    .res_data                 (residual_data),
     .lookup_row               (lookup_row),
     .lookup_column            (lookup_column),
     .lookup_written           (lookup_written),
