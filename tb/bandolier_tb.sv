@@ -162,6 +162,7 @@ module bandolier_tb;
   int writeback_pending [$];
   bit writeback_sent [$];
   int writeback_outstanding [int];
+  int writeback_unsent = 0;
   int writeback_last_cycle [int];
   int writeback_hold_delay = 0;
   int writeback_pause_end = 0;
@@ -204,6 +205,7 @@ module bandolier_tb;
       writeback_sent.push_back(0);
       if (!writeback_outstanding.exists(ctu)) writeback_outstanding[ctu] = 0;
       writeback_outstanding[ctu]++;
+      writeback_unsent++;
     end
   endfunction
 
@@ -293,6 +295,7 @@ module bandolier_tb;
           writeback_pending.delete(slot);
           writeback_sent[index] = 1;
           writeback_outstanding[item.ctu]--;
+          writeback_unsent--;
           writeback_last_cycle[item.ctu] = cycle;
           progress_cycle = cycle;
           break;

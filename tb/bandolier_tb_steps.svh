@@ -57,8 +57,7 @@
     // phases
     function bit idle();
       account_writeback();
-      foreach (writeback_outstanding[ctu])
-        if (writeback_outstanding[ctu] > 0) return 0;
+      if (writeback_unsent > 0) return 0;
       return syntax_next == stimulus.syntax.size() && !se_valid && residual_next == stimulus.residual.size() &&
              !res_valid && stimulus.model.expected.size() == 0 && toggles == stimulus.ctu_count && inject.size() == 0;
     endfunction
@@ -108,6 +107,7 @@
       writeback_pending.delete();
       writeback_sent.delete();
       writeback_outstanding.delete();
+      writeback_unsent = 0;
       writeback_last_cycle.delete();
       inject.delete();
       toggles = 0;
