@@ -8,7 +8,7 @@ module bandolier_tb;
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int CYCLE_LIMIT = 400000;
   localparam int PALETTE_STREAM_GAP = 180;
-  localparam int RELEASE_HOLD = 60;
+  localparam int RELEASE_HOLD = 40;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CONFIG = 12'h004;

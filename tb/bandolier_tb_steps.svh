@@ -1672,78 +1672,60 @@
       timing_profile(1);
     endtask
 
-    // external CUs tiling a CTU, with the 8x8 CU at one block position held back
-    function void external_around(int block, int hold_mark);
-      int bx = block % 8;
-      int by = block / 8;
-      for (int quarter = 0; quarter < 4; quarter++) begin
-        int qx = 4 * (quarter % 2);
-        int qy = 4 * (quarter / 2);
-        if (bx / 4 * 4 != qx || by / 4 * 4 != qy) begin
-          stimulus.external_cu(qx, qy, 2);
-          continue;
-        end
-        for (int half = 0; half < 4; half++) begin
-          int hx = qx + 2 * (half % 2);
-          int hy = qy + 2 * (half / 2);
-          if (bx / 2 * 2 != hx || by / 2 * 2 != hy) begin
-            stimulus.external_cu(hx, hy, 1);
-            continue;
-          end
-          for (int k = 0; k < 4; k++)
-            stimulus.external_cu(hx + k % 2, hy + k / 2, 0, (hx + k % 2 == bx && hy + k / 2 == by) ? hold_mark : -1);
-        end
-      end
-    endfunction
-
-    // Every 8x8 block of both slots is, in one CTU, the last one written back. Its beats are held
-    // until the rest of the CTU is sent, the next CTU has its toggle and the CTU_START that takes
-    // the slot has been taken, so a release that ignores the block toggles before they are sent.
-    // Write-back pauses while they are held, because a beat on its way to the window holds back
-    // every release.
-    task test_release_every_block();
+    // Every group of both slots is, in one CTU, the last one written back. Each CTU holds one
+    // 8x8 external CU, and the beat of the chosen group is held until the rest is sent, the next
+    // CTU has its toggle and the CTU_START taking the slot has been taken. A release that ignores
+    // the group then toggles before the beat is sent. Write-back pauses meanwhile, because a beat
+    // on its way to the window holds back every release.
+    task test_release_every_group();
       int first = stimulus.ctu_count;
       int starts [$];
       int held [$];
       int earliest;
-      $display("window case test_release_every_block");
+      $display("window case test_release_every_group");
       timing_profile(0);
       write_config(32'h23);
       stimulus.picture_columns = 8;
       stimulus.picture_rows = 4;
-      for (int k = 0; k < 130; k++) begin
+      for (int k = 0; k < 2050; k++) begin
         int mark = stimulus.new_mark();
+        int column = (k / 2) % 16;
+        int row = k / 32;
+        int beat = stimulus.writeback.size();
         stimulus.ctu_start(k % 8, (k / 8) % 4, k % 32 == 0, 0, 0, 0, mark);
         starts.push_back(mark);
-        if (k < 128) begin
-          mark = stimulus.new_mark();
-          held.push_back(mark);
-          external_around(k / 2, mark);
-        end else begin
-          stimulus.external_cu(0, 0, 3);
+        if (k >= 2048) begin
+          stimulus.external_cu(0, 0, 0);
+          continue;
         end
+        mark = stimulus.new_mark();
+        held.push_back(mark);
+        stimulus.external_cu(column / 2, row / 8, 0);
+        for (int b = beat; b < stimulus.writeback.size(); b++)
+          if (stimulus.writeback[b].x % 64 == 4 * column && stimulus.writeback[b].y % 64 == row)
+            stimulus.writeback[b].hold_mark = mark;
       end
       writeback_hold_delay = RELEASE_HOLD;
       fork
-        for (int k = 0; k < 128; k++) begin
+        for (int k = 0; k < 2048; k++) begin
           while (!mark_seen.exists(starts[k + 2]) || toggles < first + k + 2 ||
-                 !writeback_outstanding.exists(first + k) || writeback_outstanding[first + k] > 16)
+                 !writeback_outstanding.exists(first + k) || writeback_outstanding[first + k] > 1)
             @(posedge clk);
           mark_cycle[held[k]] = cycle;
           mark_seen[held[k]] = 1;
           writeback_pause_end = cycle + RELEASE_HOLD;
         end
       join_none
-      phase_end("test_release_every_block");
+      phase_end("test_release_every_group");
       writeback_hold_delay = 0;
-      for (int k = 0; k < 128; k++) begin
+      for (int k = 0; k < 2048; k++) begin
         int wait_cycles = toggle_cycle[first + k + 2] - mark_cycle[held[k]];
         if (k == 0 || wait_cycles < earliest) earliest = wait_cycles;
         if (wait_cycles <= RELEASE_HOLD)
-          fail($sformatf("CTU %0d released %0d cycles after the hold of block %0d of CTU %0d began", first + k + 2,
-                         wait_cycles, k / 2, first + k));
+          fail($sformatf("CTU %0d released %0d cycles after the hold of group (%0d,%0d) of CTU %0d began",
+                         first + k + 2, wait_cycles, 4 * ((k / 2) % 16), k / 32, first + k));
       end
-      $display("held blocks: the earliest release came %0d cycles after its hold began", earliest);
+      $display("held groups: the earliest release came %0d cycles after its hold began", earliest);
       timing_profile(1);
     endtask
 
@@ -1758,7 +1740,7 @@
       test_ibc_illegal_reference();
       test_ibc_reference_to_early_write_back();
       test_writer_slot_priority();
-      test_release_every_block();
+      test_release_every_group();
       write_config(32'h23);
     endtask
 
