@@ -302,7 +302,6 @@ module bandolier_lanes #(
     end
   end
 
-  assign out_advance = !pal_group_valid || pal_group_ready;
   assign horizontal_load = group_valid && !lookup_vertical_q && transposer_empty && out_advance;
   assign group_take = lookup_vertical_q ? transposer_write_ready : horizontal_load;
   assign out_load = horizontal_load || transposer_read_valid && out_advance;
@@ -399,21 +398,65 @@ module bandolier_lanes #(
     end
   end
 
+  // Output skid of two entries behind a registered ready, so that the pipeline advances on a
+  // local flop and the output merge's ready only reaches the skid's pointers. While out_advance
+  // is high the entry at the write pointer is free and takes the next group unconditionally.
+  logic [1:0][119:0] skid_data_q;
+  logic [1:0][12:0]  skid_x_q;
+  logic [1:0][12:0]  skid_y_q;
+  logic [1:0]        skid_last_q;
+  logic [1:0]        skid_valid_q;
+  logic              skid_write_q;
+  logic              skid_read_q;
+  logic              skid_pop;
+  logic [1:0]        skid_count;
+  logic [1:0]        skid_count_next;
+
+  assign skid_pop = pal_group_valid && pal_group_ready;
+  assign skid_count = {1'b0, skid_valid_q[0]} + {1'b0, skid_valid_q[1]};
+  assign skid_count_next = skid_count + 2'(out_load) - 2'(skid_pop);
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      pal_group_valid <= 1'b0;
-    end else if (out_advance) begin
-      pal_group_valid <= out_load;
+    for (int e = 0; e < 2; e++) begin
+      if (out_advance && skid_write_q == 1'(e)) begin
+        skid_data_q[e] <= transposer_read_valid ? transposer_read_data : group_data;
+        skid_x_q[e] <= descriptor_x_q[descriptor_head_q] + {8'd0, offset_x};
+        skid_y_q[e] <= descriptor_y_q[descriptor_head_q] + {8'd0, offset_y};
+        skid_last_q[e] <= out_final;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      pal_group_data <= transposer_read_valid ? transposer_read_data : group_data;
-      pal_group_x <= descriptor_x_q[descriptor_head_q] + {8'd0, offset_x};
-      pal_group_y <= descriptor_y_q[descriptor_head_q] + {8'd0, offset_y};
-      pal_group_last <= out_final;
+    if (reset) begin
+      skid_valid_q <= '0;
+      skid_write_q <= 1'b0;
+      skid_read_q <= 1'b0;
+      out_advance <= 1'b0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (out_load && skid_write_q == 1'(e)) begin
+          skid_valid_q[e] <= 1'b1;
+        end else if (skid_pop && skid_read_q == 1'(e)) begin
+          skid_valid_q[e] <= 1'b0;
+        end
+      end
+      if (out_load) begin
+        skid_write_q <= !skid_write_q;
+      end
+      if (skid_pop) begin
+        skid_read_q <= !skid_read_q;
+      end
+      out_advance <= skid_count_next != 2'd2;
     end
   end
+
+  assign pal_group_valid = skid_valid_q[skid_read_q];
+  assign pal_group_data = skid_data_q[skid_read_q];
+  assign pal_group_x = skid_x_q[skid_read_q];
+  assign pal_group_y = skid_y_q[skid_read_q];
+  assign pal_group_last = skid_last_q[skid_read_q];
+
+  skid_free: assert property (@(posedge clk) disable iff (reset) !out_advance || !skid_valid_q[skid_write_q]);
 
 endmodule

@@ -149,14 +149,13 @@ module bandolier_output (
     end
   end
 
+  // the acceptance only qualifies accepted_valid, so that it does not fan out to the data flops
   always_ff @(posedge clk) begin
-    if (palette_accept) begin
-      accepted_data <= pal_group_data;
-      accepted_x <= pal_group_x;
-      accepted_y <= pal_group_y;
-      accepted_last <= pal_group_last;
-      accepted_slot <= order_slot[order_head];
-    end
+    accepted_data <= pal_group_data;
+    accepted_x <= pal_group_x;
+    accepted_y <= pal_group_y;
+    accepted_last <= pal_group_last;
+    accepted_slot <= order_slot[order_head];
   end
 
   always_ff @(posedge clk) begin
@@ -220,12 +219,33 @@ module bandolier_output (
     end
   end
 
-  assign out_valid = fifo_count != 4'd0;
-  assign out_data = fifo_data[fifo_head];
-  assign out_x = fifo_x[fifo_head];
-  assign out_y = fifo_y[fifo_head];
-  assign out_last = out_valid & fifo_last[fifo_head];
-  assign fifo_pop = out_valid & out_ready;
+  // output register
+  logic fifo_valid;
+  logic out_advance;
+  logic out_transfer;
+
+  assign fifo_valid = fifo_count != 4'd0;
+  assign out_advance = !out_valid || out_ready;
+  assign out_transfer = out_valid && out_ready;
+  assign fifo_pop = fifo_valid && out_advance;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      out_last <= 1'b0;
+    end else if (out_advance) begin
+      out_valid <= fifo_valid;
+      out_last <= fifo_valid && fifo_last[fifo_head];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      out_data <= fifo_data[fifo_head];
+      out_x <= fifo_x[fifo_head];
+      out_y <= fifo_y[fifo_head];
+    end
+  end
 
   // credits
   // A credit is taken when a group issues and returned when it leaves on out_. The engine's issue
@@ -233,7 +253,7 @@ module bandolier_output (
   logic [3:0] credit_count;
   logic [3:0] credit_base;
 
-  assign credit_base = credit_count + 4'(fifo_pop) - 4'(palette_accept);
+  assign credit_base = credit_count + 4'(out_transfer) - 4'(palette_accept);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -260,8 +280,8 @@ module bandolier_output (
       event_group <= 1'b0;
       event_cu_done <= 1'b0;
     end else begin
-      event_group <= fifo_pop;
-      event_cu_done <= fifo_pop & out_last;
+      event_group <= out_transfer;
+      event_cu_done <= out_transfer & out_last;
     end
   end
 
