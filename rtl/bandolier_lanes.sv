@@ -120,9 +120,21 @@ module bandolier_lanes #(
   assign map_release = read_landing_q && read_last_q;
 
   // fetch buffer behind the macro read
+  // Each position's index is kept decoded to one hot, so that the lookup stage holds only the
+  // AND-OR of the palette. An escape or index 63 selects no entry.
   logic [FETCH_DEPTH-1:0][31:0]  fetch_index_q;
   logic [FETCH_DEPTH-1:0][119:0] fetch_escape_q;
+  logic [FETCH_DEPTH-1:0][3:0][62:0] fetch_select_q;
+  logic [3:0][62:0] landing_select;
   logic [1:0]   fetch_kept;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int e = 0; e < 63; e++) begin
+        landing_select[p][e] = !map_index_data[24 + p] && map_index_data[6 * p +: 6] == 6'(e);
+      end
+    end
+  end
 
   assign fetch_kept = fetch_count_q - {1'b0, fetch_pop};
 
@@ -139,9 +151,11 @@ module bandolier_lanes #(
       if (read_landing_q && 2'(e) == fetch_kept) begin
         fetch_index_q[e] <= map_index_data;
         fetch_escape_q[e] <= map_escape_data;
+        fetch_select_q[e] <= landing_select;
       end else if (fetch_pop && e + 1 < FETCH_DEPTH) begin
         fetch_index_q[e] <= fetch_index_q[e + 1];
         fetch_escape_q[e] <= fetch_escape_q[e + 1];
+        fetch_select_q[e] <= fetch_select_q[e + 1];
       end
     end
   end
@@ -178,15 +192,13 @@ module bandolier_lanes #(
     assign phase = phase_q;
   end
 
-  // Each lane decodes its index to one hot and ORs the selected entry, or its escape sample, so
-  // that an entry's fanout to the lanes ends in one AND-OR level. Index 63 selects nothing and
-  // reads as a pixel of zero.
-  function automatic logic [29:0] palette_lookup(input logic [62:0][29:0] entries, input logic [5:0] index,
+  // each lane ORs its selected entry, or its escape sample
+  function automatic logic [29:0] palette_lookup(input logic [62:0][29:0] entries, input logic [62:0] select,
                                                  input logic escape, input logic [29:0] sample);
     logic [29:0] pixel;
     pixel = sample & {30{escape}};
     for (int e = 0; e < 63; e++) begin
-      pixel = pixel | (entries[e] & {30{!escape && index == 6'(e)}});
+      pixel = pixel | (entries[e] & {30{select[e]}});
     end
     return pixel;
   endfunction
@@ -211,16 +223,16 @@ module bandolier_lanes #(
     logic [2:0]   source;
     logic [31:0]  index_word;
     logic [119:0] escape_word;
-    logic [5:0]   index;
+    logic [62:0]  select;
 
     assign source = {1'b0, phase} + 3'(lane);
     assign index_word = source[2] ? fetch_index_q[1] : fetch_index_q[0];
     assign escape_word = source[2] ? fetch_escape_q[1] : fetch_escape_q[0];
-    assign index = index_word[6 * source[1:0] +: 6];
+    assign select = source[2] ? fetch_select_q[1][source[1:0]] : fetch_select_q[0][source[1:0]];
 
     always_ff @(posedge clk) begin
       if (lookup_advance) begin
-        lookup_pixel_q[lane] <= palette_lookup(palette_q, index, index_word[24 + 32'(source[1:0])],
+        lookup_pixel_q[lane] <= palette_lookup(palette_q, select, index_word[24 + 32'(source[1:0])],
                                                escape_word[30 * source[1:0] +: 30]);
       end
     end
