@@ -70,9 +70,12 @@ block's own groups.
    * - pass-through
      - ``u_passthrough``
      - two flop stages of the reference-fetch bus
+   * - residual input
+     - ``u_residual_input``
+     - two-entry register stage of the ``res_`` port
    * - reset synchronizers
-     - ``u_reset_core``, ``u_reset_reg``
-     - two-flop synchronizers, one per clock domain
+     - ``u_reset_core``, ``u_reset_reg``, ``u_reset_core_*``
+     - two-flop synchronizers, one per clock domain, and a follower flop for every ``clk`` unit
 
 Palette path
 ~~~~~~~~~~~~
@@ -198,8 +201,11 @@ tree, balanced against ``clk`` at the register boundary. Clock gates are ``ICGx*
 per enable in synthesis, with their test enable on ``scan_en``.
 
 Each reset enters through a two-flop synchronizer of its own clock, asserted asynchronously and
-released synchronously. Every other flop has a synchronous reset, or none where it holds data only,
-so every flop can be a scan flop.
+released synchronously. In the ``clk`` domain every unit takes its reset from a follower flop of its
+own (``u_reset_core_`` followed by the unit's name), asserted with ``rst_n`` and released one edge
+after ``u_reset_core``. No single net then carries the synchronous reset of the whole block, and all
+units leave reset in the same cycle. Every other flop has a synchronous reset, or none where it
+holds data only, so every such flop can be a scan flop.
 
 Power
 -----

@@ -78,6 +78,118 @@ module bandolier_scc #(
     .reset   (reg_reset)
   );
 
+  // a reset flop of its own for every unit, released together one edge after u_reset_core
+  logic reset_registers;
+  logic reset_residual_input;
+  logic reset_dispatch;
+  logic reset_builder;
+  logic reset_decoder;
+  logic reset_lanes;
+  logic reset_engine;
+  logic reset_scoreboard;
+  logic reset_window;
+  logic reset_writer;
+  logic reset_output;
+
+  bandolier_reset_sync #(
+    .FOLLOWER (1'b1)
+  ) u_reset_core_registers (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .leader  (reset),
+    .reset   (reset_registers)
+  );
+
+  bandolier_reset_sync #(
+    .FOLLOWER (1'b1)
+  ) u_reset_core_residual_input (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .leader  (reset),
+    .reset   (reset_residual_input)
+  );
+
+  bandolier_reset_sync #(
+    .FOLLOWER (1'b1)
+  ) u_reset_core_dispatch (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .leader  (reset),
+    .reset   (reset_dispatch)
+  );
+
+  bandolier_reset_sync #(
+    .FOLLOWER (1'b1)
+  ) u_reset_core_builder (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .leader  (reset),
+    .reset   (reset_builder)
+  );
+
+  bandolier_reset_sync #(
+    .FOLLOWER (1'b1)
+  ) u_reset_core_decoder (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .leader  (reset),
+    .reset   (reset_decoder)
+  );
+
+  bandolier_reset_sync #(
+    .FOLLOWER (1'b1)
+  ) u_reset_core_lanes (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .leader  (reset),
+    .reset   (reset_lanes)
+  );
+
+  bandolier_reset_sync #(
+    .FOLLOWER (1'b1)
+  ) u_reset_core_engine (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .leader  (reset),
+    .reset   (reset_engine)
+  );
+
+  bandolier_reset_sync #(
+    .FOLLOWER (1'b1)
+  ) u_reset_core_scoreboard (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .leader  (reset),
+    .reset   (reset_scoreboard)
+  );
+
+  bandolier_reset_sync #(
+    .FOLLOWER (1'b1)
+  ) u_reset_core_window (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .leader  (reset),
+    .reset   (reset_window)
+  );
+
+  bandolier_reset_sync #(
+    .FOLLOWER (1'b1)
+  ) u_reset_core_writer (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .leader  (reset),
+    .reset   (reset_writer)
+  );
+
+  bandolier_reset_sync #(
+    .FOLLOWER (1'b1)
+  ) u_reset_core_output (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .leader  (reset),
+    .reset   (reset_output)
+  );
+
   // residual port register
   logic         residual_valid;
   logic         residual_ready;
@@ -87,7 +199,7 @@ module bandolier_scc #(
     .WIDTH (192)
   ) u_residual_input (
     .clk       (clk),
-    .reset     (reset),
+    .reset     (reset_residual_input),
     .in_valid  (res_valid),
     .in_ready  (res_ready),
     .in_data   (res_data),
@@ -258,7 +370,7 @@ module bandolier_scc #(
 
   bandolier_registers u_registers (
     .clk               (clk),
-    .reset             (reset),
+    .reset             (reset_registers),
     .reg_clk           (reg_clk),
     .reg_reset         (reg_reset),
     .axil_awvalid      (axil_awvalid),
@@ -302,7 +414,7 @@ module bandolier_scc #(
 
   bandolier_dispatch u_dispatch (
     .clk              (clk),
-    .reset            (reset),
+    .reset            (reset_dispatch),
     .se_valid         (se_valid),
     .se_ready         (se_ready),
     .se_data          (se_data),
@@ -341,7 +453,7 @@ module bandolier_scc #(
 
   bandolier_builder u_builder (
     .clk                (clk),
-    .reset              (reset),
+    .reset              (reset_builder),
     .cfg_wpp            (cfg_wpp),
     .build_elem_valid   (build_elem_valid),
     .build_elem_ready   (build_elem_ready),
@@ -360,7 +472,7 @@ module bandolier_scc #(
 
   bandolier_decoder u_decoder (
     .clk                (clk),
-    .reset              (reset),
+    .reset              (reset_decoder),
     .map_elem_valid     (map_elem_valid),
     .map_elem_ready     (map_elem_ready),
     .map_elem_kind      (map_elem_kind),
@@ -390,7 +502,7 @@ module bandolier_scc #(
     .LANES (LANES)
   ) u_lanes (
     .clk              (clk),
-    .reset            (reset),
+    .reset            (reset_lanes),
     .map_valid        (map_valid),
     .map_ready        (map_ready),
     .map_x            (map_x),
@@ -416,7 +528,7 @@ module bandolier_scc #(
 
   bandolier_engine u_engine (
     .clk                      (clk),
-    .reset                    (reset),
+    .reset                    (reset_engine),
     .cfg_prefetch             (cfg_prefetch),
     .seq_valid                (seq_valid),
     .seq_ready                (seq_ready),
@@ -498,7 +610,7 @@ module bandolier_scc #(
 
   bandolier_scoreboard u_scoreboard (
     .clk                   (clk),
-    .reset                 (reset),
+    .reset                 (reset_scoreboard),
     .lookup_row            (lookup_row),
     .lookup_column         (lookup_column),
     .lookup_written        (lookup_written),
@@ -529,7 +641,7 @@ module bandolier_scc #(
 
   bandolier_window u_window (
     .clk                 (clk),
-    .reset               (reset),
+    .reset               (reset_window),
     .stall_load_valid    (stall_load_valid),
     .stall_load_pending  (stall_load_pending),
     .stall_load_request  (stall_load_request),
@@ -554,7 +666,7 @@ module bandolier_scc #(
 
   bandolier_writer u_writer (
     .clk               (clk),
-    .reset             (reset),
+    .reset             (reset_writer),
     .cfg_wb_stop       (cfg_wb_stop),
     .wb_valid          (wb_valid),
     .wb_data           (wb_data),
@@ -589,7 +701,7 @@ module bandolier_scc #(
 
   bandolier_output u_output (
     .clk                      (clk),
-    .reset                    (reset),
+    .reset                    (reset_output),
     .palette_order_valid      (palette_order_valid),
     .palette_order_ready      (palette_order_ready),
     .palette_order_slot       (palette_order_slot),
