@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is at the slow corner in the functional
+mode with the flow's SDC (``scan_en`` free) and ideal clocks, from placement-estimated
+parasitics. Hold is at the fast corner. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 14 10 12 10 10 8 16
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - r01
+     - a18ce9a
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12,725
+   * - r02
+     - a18ce9a
+     - global placement, stopped
+     - 
+     - 
+     - 
+     - 0.29
+     - 
+     - 
+   * - r03
+     - a18ce9a
+     - detailed placement
+     - -415.5
+     - -482.0
+     - -9.8
+     - 
+     - 
+     - 15,122
+
+Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst`` and
+``r03_trial_placement.rst``.
