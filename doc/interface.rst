@@ -185,6 +185,11 @@ At ``qP`` = 0 a value of 1636 gives 1023. After the CU the predictor list become
 palette, entries 0 to ``N`` - 1, followed by the old predictor entries whose reuse flag was clear,
 in order, cut at 128 entries.
 
+A CU's map is complete when every position is covered and, with E escape positions, E values
+of each component have been placed. A later CTU_START or CU element closes a map that is still
+short. Runs and escape values that arrive after the map is complete are dropped, with ERROR.RUN or
+ERROR.ESCAPE.
+
 A palette CU with ``vertical`` clear leaves as groups in raster order (rows top to bottom, groups
 left to right). A palette CU with ``vertical`` set leaves in 4x4 blocks: blocks in raster order,
 and the four groups of each block from top to bottom. A 32x32 CU leaves in 1024 / ``LANES`` cycles
@@ -239,8 +244,12 @@ slot that the previous CTU did not hold, and the first CTU after a reset of the 
 0. A slot passes to a new CTU (a release) only when:
 
 - every group of every CU of the slot's old CTU has been written into the window, whether by the
-  block (palette and IBC CUs) or by write-back (external CUs); and
+  block (palette and IBC CUs) or by write-back (external CUs), and no write-back beat for that
+  slot is still queued in the writer; and
 - every near read of the CUs of the CTU between them has been issued.
+
+While write-back beats arrive in every cycle, a release waits until they pause, because a beat
+that has just arrived may still belong to the old CTU.
 
 At a release ``out_release[slot]`` changes level, once, in the cycle after the release. The toggle
 is a registered output, independent of ``out_valid`` and ``out_ready``, and both bits are 0 after
@@ -322,7 +331,8 @@ time.
    * - 0x004
      - CONFIG
      - RW
-     - bit 0 PREFETCH (reset 1), bit 1 WPP (reset 1), bits 6:4 WB_STOP (reset 2)
+     - bit 0 PREFETCH (reset 1), bit 1 WPP (reset 1), bits 6:4 WB_STOP (reset 2; values above 4
+       act as 4)
    * - 0x008
      - STATUS
      - RO
