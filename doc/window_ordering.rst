@@ -40,7 +40,7 @@ Each slot has a written and an expected bitmap (16 groups by 64 rows).
 A group is written when any write of it (palette, IBC or write-back) reaches
 the window macros. It is expected when the front has passed the command of its
 CU: external and palette CUs when their command is passed, an IBC CU after its
-own last read has issued.
+own last read has been looked up.
 
 A near read of group G decides on the expected bit first.
 
@@ -65,22 +65,58 @@ A group that is written but not expected belongs to a CU later in decoding
 order whose write-back arrived early. It is an illegal reference like any
 other group that is not expected (finding 1).
 
-The decision uses registered inputs only. The map is looked up one stage
-before I, and at I the lookup is ORed with a match against the block's own
-write of the lookup cycle. A write-back write of the lookup cycle is not
-bypassed and is seen one cycle later, which costs a stall but never returns
-old data. The expected bits are not bypassed. Each IBC CU spends its first
-cycle on the mode decision without issuing a read, so the expected bits set by
-the command before it are in the map when its first lookup is made. The RTL
-must keep that cycle or bypass the expected bits.
+The decision uses registered inputs only. The map is looked up in two stages
+ahead of I, the candidate stage (C) and the lookup stage (L). For a read that
+issues in cycle t without waiting they work as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - lookup
+   * - C
+     - t-2
+     - A registered one-hot code of the read's row selects that row of the
+       written map and of the expected map, both slots wide. Both rows are
+       registered, and the written row is ORed with every write of that row
+       in this cycle. The capture does not wait for the issue decision.
+   * - L
+     - t-1
+     - The read's two groups are selected from the registered rows by a
+       registered one-hot code of its column and ORed with every write of
+       them in this cycle. The result is registered as the pending and
+       illegal bits of I.
+   * - I
+     - t
+     - issue decision
+
+Every write takes part in the bypass, from the block and from write-back
+alike. While a read waits in L, its rows are kept in a second register that
+takes the writes of its row in every cycle, and while it waits at I, a write
+of one of its groups clears that group's pending bit. The written bits used at
+I in cycle t therefore contain every write up to cycle t-1, as a lookup of the
+map at the start of cycle t would. A read never returns old data, and a
+dependent read can issue in the cycle after its group is written.
+
+The expected bits are not bypassed and are not looked up again while a read
+waits, so a read never sees the region of its own CU. Region tokens pass C in
+order with the reads and are applied there, and a read enters C only after
+the token ahead of it has been applied. The expected bits of the command
+before an IBC CU are therefore in the map when the first read of that CU is
+looked up. This needs no further cycle, but it holds only because the row
+lookup and the tokens share C. Moving the row lookup out of C would need a
+bypass of the expected bits.
 
 Loop and writer
 ---------------
 
-In direct mode a read issued at I in cycle t passes R1, R2 and R3 and reaches
-W in cycle t+4. The writer writes the window in that cycle, or in cycle t+5
-from the writer's slot after losing a bank conflict to the head of the
-write-back queue. The writer serves its requests in this order:
+A read passes C and L before I, and it waits in C or L only while the stage
+after it holds a read that waits. In direct mode a read issued at I in cycle
+t passes R1, R2 and R3 and reaches W in cycle t+4. The writer writes the
+window in that cycle, or in cycle t+5 from the writer's slot after losing a
+bank conflict to the head of the write-back queue. The writer serves its
+requests in this order:
 
 #. the group in the writer's slot, which always wins its bank (finding 2),
 #. the head of the write-back queue, if its bank is free,
@@ -150,8 +186,8 @@ failed compile or a missing ``No error found`` line fails the target.
        CTU n+1
      - finding 1
    * - ``window_loop``
-     - 352,943
-     - 44 s
+     - 392,813
+     - 80 s
      - an IBC CU's region is expected from its start: an illegal reference
        into its own region hangs (liveness)
      - finding 2
@@ -178,10 +214,10 @@ bank and wrap rules as the full window. The current CTU has three CUs (two
 groups, one group, one group) of every kind, with IBC references to the left
 CTU, to the CU right before, unaligned across the slot boundary, into the CU's
 own region and into a later CU. It has both modes with two prediction buffers,
-the lookup register with its bypass, the writer's slot, the eight-entry
-write-back queue with its stop level, a two-entry output FIFO with credits,
-one left-CTU group that may still be waiting for write-back, and up to three
-further write-back beats on any bank. It checks the value of every read, that
+the C and L lookup stages with their bypass of every write, the writer's slot,
+the eight-entry write-back queue with its stop level, a two-entry output FIFO
+with credits, one left-CTU group that may still be waiting for write-back, and
+up to three further write-back beats on any bank. It checks the value of every read, that
 a block group is written at most one cycle after W (so a direct-mode read at t
 is written by t+5), that the queue never overflows, and that every CU
 completes. It leaves out the release (the left slot keeps its owner), residual

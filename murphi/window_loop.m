@@ -51,6 +51,10 @@ var
   front: cu_pointer_t;
   read_index: index_t;
   mode: mode_t;
+  look: stage_t;
+  look_written: array[index_t] of boolean;
+  look_expected: array[index_t] of boolean;
+  hold: stage_t;
   lookup_written: array[index_t] of boolean;
   lookup_expected: array[index_t] of boolean;
 
@@ -180,7 +184,8 @@ end;
 
 function all_done(): boolean;
 begin
-  if front != CUS | r1.valid | r2.valid | r3.valid | w.valid | slot.valid | queue_count != 0 | fifo_count != 0 then
+  if front != CUS | look.valid | hold.valid | r1.valid | r2.valid | r3.valid | w.valid | slot.valid
+     | queue_count != 0 | fifo_count != 0 then
     return false;
   endif;
   for g: group_t do
@@ -267,6 +272,10 @@ startstate "scenario"
   front := 0;
   read_index := 0;
   mode := idle;
+  look := clear_stage();
+  undefine look_written;
+  undefine look_expected;
+  hold := clear_stage();
   undefine lookup_written;
   undefine lookup_expected;
   r1 := clear_stage();
@@ -293,9 +302,7 @@ rule "clock"
 var
   bank_busy: array[bank_t] of boolean;
   block_write: boolean;
-  block_group: group_t;
-  bypass_group: group_t;
-  bypass_valid: boolean;
+  wrote: array[group_t] of boolean;
   head_writes: boolean;
   stop: boolean;
   issue: boolean;
@@ -315,7 +322,6 @@ begin
   map_expected := expected;
   for b: bank_t do bank_busy[b] := false; endfor;
   block_write := false;
-  bypass_valid := false;
   head_writes := false;
   next_slot := clear_stage();
 
@@ -326,7 +332,6 @@ begin
     bank_busy[bank(g)] := true;
     window_write(g, slot.cu + 1);
     block_write := true;
-    block_group := g;
   elsif slot.valid then
     error "block group written more than one cycle after W";
   endif;
@@ -344,19 +349,15 @@ begin
     if !bank_busy[bank(g)] then
       bank_busy[bank(g)] := true;
       window_write(g, w.cu + 1);
-      if !block_write then
-        block_write := true;
-        block_group := g;
-      endif;
+      block_write := true;
     else
       assert !slot.valid | block_write "writer slot overflow";
       next_slot := w;
     endif;
     endif;
-  if block_write then
-    bypass_valid := true;
-    bypass_group := block_group;
-  endif;
+  for h: group_t do
+    wrote[h] := written[h] & !map_written[h];
+  endfor;
 
   -- write-back queue
   if head_writes then
@@ -413,9 +414,80 @@ begin
     passed[w.cu] := passed[w.cu] + 1;
   endif;
 
-  -- engine front
+  -- issue stage
   issue := false;
   to_r1 := clear_stage();
+  if hold.valid then
+    u := hold.cu;
+    illegal := !lookup_expected[0] | (unaligned[u] & !lookup_expected[1]);
+    if stop | (!hold.prefetch & fifo_count + reserved >= FIFO_DEPTH) then
+      issue := false;
+    elsif illegal then
+      assert !read_legal(u, hold.index) "legal read taken as an illegal reference";
+      reference_error := true;
+      issue := true;
+    elsif lookup_written[0] & (!unaligned[u] | lookup_written[1])
+          & !bank_busy[bank(read_group(u, hold.index, false))]
+          & !(unaligned[u] & bank_busy[bank(read_group(u, hold.index, true))]) then
+      assert read_legal(u, hold.index) "illegal read issued";
+      assert data[read_group(u, hold.index, false)] = group_value(read_group(u, hold.index, false))
+        "read does not return the latest write of its group";
+      if unaligned[u] then
+        assert data[read_group(u, hold.index, true)] = group_value(read_group(u, hold.index, true))
+          "read does not return the latest write of its group";
+      endif;
+      issue := true;
+    endif;
+    if issue then
+      to_r1 := make_stage(u, hold.index, hold.prefetch);
+      if !hold.prefetch then
+        reserved := reserved + 1;
+      endif;
+    endif;
+  endif;
+
+  -- pipeline registers
+  w := to_w;
+  r3 := to_r3;
+  r2 := r1;
+  r1 := to_r1;
+  slot := next_slot;
+
+  -- The lookup stage holds the next read with its map bits, which take every write while it
+  -- waits, and passes them to the issue stage with the writes of this cycle ORed in.
+  if !hold.valid | issue then
+    hold := look;
+    for i: index_t do
+      if look.valid & (i = 0 | unaligned[look.cu]) then
+        g := read_group(look.cu, look.index, i = 1);
+        lookup_written[i] := look_written[i] | wrote[g];
+        lookup_expected[i] := look_expected[i];
+      else
+        undefine lookup_written[i];
+        undefine lookup_expected[i];
+      endif;
+    endfor;
+    look := clear_stage();
+    undefine look_written;
+    undefine look_expected;
+  else
+    for i: index_t do
+      if i = 0 | unaligned[hold.cu] then
+        g := read_group(hold.cu, hold.index, i = 1);
+        lookup_written[i] := lookup_written[i] | wrote[g];
+      endif;
+    endfor;
+    if look.valid then
+      for i: index_t do
+        if i = 0 | unaligned[look.cu] then
+          g := read_group(look.cu, look.index, i = 1);
+          look_written[i] := look_written[i] | wrote[g];
+        endif;
+      endfor;
+    endif;
+  endif;
+
+  -- engine front, row lookup two stages ahead of issue
   if front < CUS & kind[front] != ibc then
     for i: index_t do
       if i < size(front) then
@@ -436,69 +508,32 @@ begin
         endif;
       endfor;
     endif;
-  elsif front < CUS then
+  elsif front < CUS & !look.valid then
     u := front;
-    illegal := !lookup_expected[0] | (unaligned[u] & !lookup_expected[1]);
-    if stop | (mode = direct & fifo_count + reserved >= FIFO_DEPTH) then
-      issue := false;
-    elsif illegal then
-      assert !read_legal(u, read_index) "legal read taken as an illegal reference";
-      reference_error := true;
-      issue := true;
-    elsif lookup_written[0] & (!unaligned[u] | lookup_written[1])
-          & !bank_busy[bank(read_group(u, read_index, false))]
-          & !(unaligned[u] & bank_busy[bank(read_group(u, read_index, true))]) then
-      assert read_legal(u, read_index) "illegal read issued";
-      assert data[read_group(u, read_index, false)] = group_value(read_group(u, read_index, false))
-        "read does not return the latest write of its group";
-      if unaligned[u] then
-        assert data[read_group(u, read_index, true)] = group_value(read_group(u, read_index, true))
-          "read does not return the latest write of its group";
-      endif;
-      issue := true;
-    endif;
-    if issue then
-      to_r1 := make_stage(u, read_index, mode = prefetch);
-      if mode != prefetch then
-        reserved := reserved + 1;
-      endif;
-      if read_index + 1 < size(u) then
-        read_index := read_index + 1;
-      else
-        for i: index_t do
-          if i < size(u) then
-            expected[region(u, i)] := true;
-          endif;
-        endfor;
-        read_index := 0;
-        mode := idle;
-        front := front + 1;
-      endif;
-    endif;
-  endif;
-
-  -- pipeline registers
-  w := to_w;
-  r3 := to_r3;
-  r2 := r1;
-  r1 := to_r1;
-  slot := next_slot;
-
-  -- lookup one stage ahead, with the block write of this cycle bypassed
-  if front < CUS & kind[front] = ibc then
+    look := make_stage(u, read_index, mode = prefetch);
     for i: index_t do
-      if i = 0 | unaligned[front] then
-        g := read_group(front, read_index, i = 1);
-        lookup_written[i] := map_written[g] | (bypass_valid & bypass_group = g);
-        lookup_expected[i] := map_expected[g];
+      if i = 0 | unaligned[u] then
+        g := read_group(u, read_index, i = 1);
+        look_written[i] := map_written[g] | wrote[g];
+        look_expected[i] := map_expected[g];
       else
-        undefine lookup_written[i];
-        undefine lookup_expected[i];
+        undefine look_written[i];
+        undefine look_expected[i];
       endif;
     endfor;
-  else
-    undefine lookup_written;
-    undefine lookup_expected;
+    if read_index + 1 < size(u) then
+      read_index := read_index + 1;
+    else
+      -- the CU's own region is expected only after its last lookup
+      for i: index_t do
+        if i < size(u) then
+          expected[region(u, i)] := true;
+        endif;
+      endfor;
+      read_index := 0;
+      mode := idle;
+      front := front + 1;
+    endif;
   endif;
 
   -- write-back arrives, never refused

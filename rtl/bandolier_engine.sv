@@ -29,8 +29,11 @@ module bandolier_engine (
   input  logic [191:0]    res_data,
 
   // scoreboard
+  output logic            lookup_load,
+  output logic [63:0]     lookup_row_select,
+  output logic [7:0]      lookup_block_select,
   output logic [5:0]      lookup_row,
-  output logic [4:0]      lookup_column,
+  output logic [31:0]     lookup_column_select,
   input  logic [1:0]      lookup_written,
   input  logic [1:0]      lookup_expected,
   output logic            announce_valid,
@@ -149,6 +152,7 @@ module bandolier_engine (
   logic        walker_step;
 
   logic        cand_valid_held;
+  logic        lookup_valid_held;
   logic        cand_free;
   logic        cand_load;
   logic        emit_group;
@@ -169,7 +173,7 @@ module bandolier_engine (
   assign unit_origin_column = {unit_held[0], 3'b000};
   assign unit_origin_row = {unit_held[1], 5'd0};
 
-  assign pipeline_empty = ~walker_active & ~cand_valid_held & ~stall_valid;
+  assign pipeline_empty = ~walker_active & ~cand_valid_held & ~lookup_valid_held & ~stall_valid;
   assign release_request = front_held == FRONT_IDLE & command & seq_kind == KIND_CTU_START
                          & pipeline_empty & release_ready;
   assign release_ctu_x = seq_ctu_x;
@@ -315,13 +319,15 @@ module bandolier_engine (
   assign reference_x = {current_slot, ctu_column, 2'b00} + bv_x[6:0];
   assign reference_y = ctu_row + bv_y[5:0];
 
-  // lookup stage
+  // candidate stage, row lookup
 
   logic        cand_token_held;
   logic        cand_palette_held;
   logic        cand_read_held;
   logic [4:0]  cand_column_held;
   logic [5:0]  cand_row_held;
+  logic [63:0] cand_row_select_held;
+  logic [7:0]  cand_block_select_held;
   logic [1:0]  cand_shift_held;
   logic        cand_slot_held;
   logic [3:0]  cand_out_column_held;
@@ -340,12 +346,13 @@ module bandolier_engine (
   logic [2:0]  cand_row_last_held;
 
   logic        token_apply;
+  logic        lookup_free;
   logic        advance;
 
   // a region token never waits for the issue stage, since the groups ahead of it are looked up
   assign token_apply = cand_valid_held & cand_token_held
                      & (~cand_palette_held | palette_order_ready);
-  assign cand_free = ~cand_valid_held | (cand_token_held ? token_apply : advance);
+  assign cand_free = ~cand_valid_held | (cand_token_held ? token_apply : lookup_free);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -364,6 +371,8 @@ module bandolier_engine (
       cand_read_held <= covered & near;
       cand_column_held <= reference_x[6:2];
       cand_row_held <= reference_y;
+      cand_row_select_held <= 64'(1) << reference_y;
+      cand_block_select_held <= 8'(1) << reference_y[5:3];
       cand_shift_held <= reference_x[1:0];
       cand_slot_held <= current_slot;
       cand_out_column_held <= ctu_column;
@@ -383,6 +392,63 @@ module bandolier_engine (
     end
   end
 
+  assign lookup_load = lookup_free;
+  assign lookup_row_select = cand_row_select_held;
+  assign lookup_block_select = cand_block_select_held;
+  assign lookup_row = cand_row_held;
+
+  // lookup stage, group select
+
+  logic        lookup_read_held;
+  logic [4:0]  lookup_column_held;
+  logic [4:0]  lookup_upper_column_held;
+  logic [31:0] lookup_column_select_held;
+  logic [5:0]  lookup_row_held;
+  logic [1:0]  lookup_shift_held;
+  logic        lookup_slot_held;
+  logic [3:0]  lookup_out_column_held;
+  logic [5:0]  lookup_out_row_held;
+  logic [7:0]  lookup_relative_held;
+  logic [7:0]  lookup_index_held;
+  logic        lookup_unit_last_held;
+  logic        lookup_cu_last_held;
+  logic        lookup_prefetch_held;
+  logic        lookup_buffer_held;
+  logic        lookup_residual_held;
+  logic [3:0]  lookup_order_held;
+
+  assign lookup_free = ~lookup_valid_held | advance;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_valid_held <= 1'b0;
+    end else if (lookup_free) begin
+      lookup_valid_held <= cand_valid_held & ~cand_token_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_free) begin
+      lookup_read_held <= cand_read_held;
+      lookup_column_held <= cand_column_held;
+      lookup_upper_column_held <= cand_column_held + 5'd1;
+      lookup_column_select_held <= 32'(1) << cand_column_held;
+      lookup_row_held <= cand_row_held;
+      lookup_shift_held <= cand_shift_held;
+      lookup_slot_held <= cand_slot_held;
+      lookup_out_column_held <= cand_out_column_held;
+      lookup_out_row_held <= cand_out_row_held;
+      lookup_relative_held <= cand_relative_held;
+      lookup_index_held <= cand_index_held;
+      lookup_unit_last_held <= cand_unit_last_held;
+      lookup_cu_last_held <= cand_cu_last_held;
+      lookup_prefetch_held <= cand_prefetch_held;
+      lookup_buffer_held <= cand_buffer_held;
+      lookup_residual_held <= cand_residual_held;
+      lookup_order_held <= cand_order_held;
+    end
+  end
+
   assign announce_valid = token_apply;
   assign announce_slot = cand_slot_held;
   assign announce_column_first = cand_column_first_held;
@@ -393,7 +459,7 @@ module bandolier_engine (
   assign palette_order_slot = cand_slot_held;
   assign palette_order_ibc_before = cand_order_held;
 
-  // map lookup
+  // group lookup, with the writes of this cycle bypassed
   logic [4:0] upper_column;
   logic [1:0] written;
   logic [1:0] need;
@@ -417,37 +483,36 @@ module bandolier_engine (
   logic [4:0] kept_odd_column_held;
   logic [5:0] kept_odd_row_held;
 
-  assign lookup_row = cand_row_held;
-  assign lookup_column = cand_column_held;
-  assign upper_column = cand_column_held + 5'd1;
+  assign lookup_column_select = lookup_column_select_held;
+  assign upper_column = lookup_upper_column_held;
 
   assign written[0] = lookup_written[0]
-                    | written_now(cand_column_held, cand_row_held);
+                    | written_now(lookup_column_held, lookup_row_held);
   assign written[1] = lookup_written[1]
-                    | written_now(upper_column, cand_row_held);
-  assign need = {cand_read_held & (cand_shift_held != 2'd0), cand_read_held};
+                    | written_now(upper_column, lookup_row_held);
+  assign need = {lookup_read_held & (lookup_shift_held != 2'd0), lookup_read_held};
   // A group that is not expected is an illegal reference even when written, since an early
   // write-back of a later CU must not change what a malformed stream reads.
   assign pending = need & ~written & lookup_expected;
   assign unknown = need & ~lookup_expected;
   assign illegal = |unknown;
-  assign does_read = cand_read_held & ~illegal;
+  assign does_read = lookup_read_held & ~illegal;
 
-  assign lower_odd = cand_column_held[0];
-  assign even_column = lower_odd ? upper_column : cand_column_held;
-  assign odd_column = lower_odd ? cand_column_held : upper_column;
+  assign lower_odd = lookup_column_held[0];
+  assign even_column = lower_odd ? upper_column : lookup_column_held;
+  assign odd_column = lower_odd ? lookup_column_held : upper_column;
   assign need_even = does_read & (lower_odd ? need[1] : need[0]);
   assign need_odd = does_read & (lower_odd ? need[0] : need[1]);
 
   // the channel register may still hold this group from the read before
   assign read_even = need_even
                    & ~(kept_even_valid_held & kept_even_column_held == even_column
-                       & kept_even_row_held == cand_row_held);
+                       & kept_even_row_held == lookup_row_held);
   assign read_odd = need_odd
                   & ~(kept_odd_valid_held & kept_odd_column_held == odd_column
-                      & kept_odd_row_held == cand_row_held);
-  assign request = (8'(read_even) << {cand_row_held[1:0], 1'b0})
-                 | (8'(read_odd) << {cand_row_held[1:0], 1'b1});
+                      & kept_odd_row_held == lookup_row_held);
+  assign request = (8'(read_even) << {lookup_row_held[1:0], 1'b0})
+                 | (8'(read_odd) << {lookup_row_held[1:0], 1'b1});
 
   // issue stage
 
@@ -475,17 +540,15 @@ module bandolier_engine (
   logic [7:0]  stall_read;
   logic        stall_output;
   logic        stall_residual;
-  logic        cand_to_stall;
 
   assign bank_busy = own_write_enable | wb_write_enable;
-  assign cand_to_stall = cand_valid_held & ~cand_token_held;
 
-  assign stall_load_valid = cand_to_stall;
+  assign stall_load_valid = lookup_valid_held;
   assign stall_load_pending = pending & {2{~illegal}};
   assign stall_load_request = request;
-  assign stall_load_output = ~cand_prefetch_held;
-  assign stall_load_residual = cand_residual_held;
-  assign stall_load_order = cand_order_held;
+  assign stall_load_output = ~lookup_prefetch_held;
+  assign stall_load_residual = lookup_residual_held;
+  assign stall_load_order = lookup_order_held;
 
   assign stall_refresh[0] = written_now(stall_column_held, stall_row_held);
   assign stall_refresh[1] = written_now(stall_column_held + 5'd1, stall_row_held);
@@ -518,23 +581,23 @@ module bandolier_engine (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      stall_column_held <= cand_column_held;
-      stall_row_held <= cand_row_held;
-      stall_even_word_held <= {even_column[4], cand_row_held[5:2], even_column[3:1]};
-      stall_odd_word_held <= {odd_column[4], cand_row_held[5:2], odd_column[3:1]};
-      stall_illegal_held <= cand_read_held & illegal;
+      stall_column_held <= lookup_column_held;
+      stall_row_held <= lookup_row_held;
+      stall_even_word_held <= {even_column[4], lookup_row_held[5:2], even_column[3:1]};
+      stall_odd_word_held <= {odd_column[4], lookup_row_held[5:2], odd_column[3:1]};
+      stall_illegal_held <= lookup_read_held & illegal;
       stall_zero_held <= ~does_read;
-      stall_shift_held <= cand_shift_held;
+      stall_shift_held <= lookup_shift_held;
       stall_lower_odd_held <= lower_odd;
-      stall_slot_held <= cand_slot_held;
-      stall_out_column_held <= cand_out_column_held;
-      stall_out_row_held <= cand_out_row_held;
-      stall_relative_held <= cand_relative_held;
-      stall_index_held <= cand_index_held;
-      stall_unit_last_held <= cand_unit_last_held;
-      stall_cu_last_held <= cand_cu_last_held;
-      stall_prefetch_held <= cand_prefetch_held;
-      stall_buffer_held <= cand_buffer_held;
+      stall_slot_held <= lookup_slot_held;
+      stall_out_column_held <= lookup_out_column_held;
+      stall_out_row_held <= lookup_out_row_held;
+      stall_relative_held <= lookup_relative_held;
+      stall_index_held <= lookup_index_held;
+      stall_unit_last_held <= lookup_unit_last_held;
+      stall_cu_last_held <= lookup_cu_last_held;
+      stall_prefetch_held <= lookup_prefetch_held;
+      stall_buffer_held <= lookup_buffer_held;
     end
   end
 
@@ -543,16 +606,16 @@ module bandolier_engine (
     if (reset || release_request) begin
       kept_even_valid_held <= 1'b0;
       kept_odd_valid_held <= 1'b0;
-    end else if (advance && cand_to_stall) begin
+    end else if (advance && lookup_valid_held) begin
       if (read_even) begin
         kept_even_valid_held <= 1'b1;
         kept_even_column_held <= even_column;
-        kept_even_row_held <= cand_row_held;
+        kept_even_row_held <= lookup_row_held;
       end
       if (read_odd) begin
         kept_odd_valid_held <= 1'b1;
         kept_odd_column_held <= odd_column;
-        kept_odd_row_held <= cand_row_held;
+        kept_odd_row_held <= lookup_row_held;
       end
     end
   end

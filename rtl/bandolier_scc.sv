@@ -293,20 +293,23 @@ module bandolier_scc #(
   logic         pal_group_last;
 
   // engine and scoreboard
-  logic [5:0] lookup_row;
-  logic [4:0] lookup_column;
-  logic [1:0] lookup_written;
-  logic [1:0] lookup_expected;
-  logic       announce_valid;
-  logic       announce_slot;
-  logic [2:0] announce_column_first;
-  logic [2:0] announce_column_last;
-  logic [2:0] announce_row_first;
-  logic [2:0] announce_row_last;
-  logic       release_ready;
-  logic       release_request;
-  logic [6:0] release_ctu_x;
-  logic [6:0] release_ctu_y;
+  logic        lookup_load;
+  logic [63:0] lookup_row_select;
+  logic [7:0]  lookup_block_select;
+  logic [5:0]  lookup_row;
+  logic [31:0] lookup_column_select;
+  logic [1:0]  lookup_written;
+  logic [1:0]  lookup_expected;
+  logic        announce_valid;
+  logic        announce_slot;
+  logic [2:0]  announce_column_first;
+  logic [2:0]  announce_column_last;
+  logic [2:0]  announce_row_first;
+  logic [2:0]  announce_row_last;
+  logic        release_ready;
+  logic        release_request;
+  logic [6:0]  release_ctu_x;
+  logic [6:0]  release_ctu_y;
 
   // slots
   logic            current_slot;
@@ -551,8 +554,11 @@ module bandolier_scc #(
     .res_valid                (residual_valid),
     .res_ready                (residual_ready),
     .res_data                 (residual_data),
+    .lookup_load              (lookup_load),
+    .lookup_row_select        (lookup_row_select),
+    .lookup_block_select      (lookup_block_select),
     .lookup_row               (lookup_row),
-    .lookup_column            (lookup_column),
+    .lookup_column_select     (lookup_column_select),
     .lookup_written           (lookup_written),
     .lookup_expected          (lookup_expected),
     .announce_valid           (announce_valid),
@@ -611,8 +617,11 @@ module bandolier_scc #(
   bandolier_scoreboard u_scoreboard (
     .clk                   (clk),
     .reset                 (reset_scoreboard),
+    .lookup_load           (lookup_load),
+    .lookup_row_select     (lookup_row_select),
+    .lookup_block_select   (lookup_block_select),
     .lookup_row            (lookup_row),
-    .lookup_column         (lookup_column),
+    .lookup_column_select  (lookup_column_select),
     .lookup_written        (lookup_written),
     .lookup_expected       (lookup_expected),
     .announce_valid        (announce_valid),

@@ -2,9 +2,12 @@ module bandolier_scoreboard (
   input  logic            clk,
   input  logic            reset,
 
-  // lookup of two adjacent groups of one window row
+  // lookup of two adjacent groups of one window row, row first
+  input  logic            lookup_load,
+  input  logic [63:0]     lookup_row_select,
+  input  logic [7:0]      lookup_block_select,
   input  logic [5:0]      lookup_row,
-  input  logic [4:0]      lookup_column,
+  input  logic [31:0]     lookup_column_select,
   output logic [1:0]      lookup_written,
   output logic [1:0]      lookup_expected,
 
@@ -44,17 +47,6 @@ module bandolier_scoreboard (
   logic [63:0][31:0] written;
   logic [7:0][15:0]  expected;
 
-  // lookup
-  logic [31:0] written_row;
-  logic [15:0] expected_row;
-  logic [4:0]  upper_column;
-
-  assign written_row = written[lookup_row];
-  assign expected_row = expected[lookup_row[5:3]];
-  assign upper_column = lookup_column + 5'd1;
-  assign lookup_written = {written_row[upper_column], written_row[lookup_column]};
-  assign lookup_expected = {expected_row[upper_column[4:1]], expected_row[lookup_column[4:1]]};
-
   // decoders
   logic [63:0] own_row_select;
   logic [31:0] own_column_select;
@@ -67,6 +59,85 @@ module bandolier_scoreboard (
   assign own_column_select = 32'(1) << own_write_column;
   assign wb_row_select = wb_write_valid ? 64'(1) << wb_write_row : 64'd0;
   assign wb_column_select = 32'(1) << wb_write_column;
+
+  // row lookup
+  // The row is selected by a registered one-hot code and captured in every cycle, so that the
+  // select reaches the 2048 map bits without a wide buffer tree and the capture does not wait
+  // for the issue decision. A row that waits in the lookup stage moves to a second register,
+  // which takes the writes of that row in every cycle.
+  logic [31:0] lookup_captured_written_held;
+  logic [15:0] lookup_captured_expected_held;
+  logic [31:0] lookup_waiting_written_held;
+  logic [15:0] lookup_waiting_expected_held;
+  logic        lookup_loaded_held;
+  logic [5:0]  lookup_row_held;
+  logic [31:0] selected_written;
+  logic [15:0] selected_expected;
+  logic [31:0] load_writes;
+  logic [31:0] held_writes;
+  logic [31:0] written_row;
+  logic [15:0] expected_row;
+
+  always_comb begin
+    selected_written = '0;
+    for (int row = 0; row < 64; row++) begin
+      selected_written = selected_written | (written[row] & {32{lookup_row_select[row]}});
+    end
+    selected_expected = '0;
+    for (int block = 0; block < 8; block++) begin
+      selected_expected = selected_expected | (expected[block] & {16{lookup_block_select[block]}});
+    end
+  end
+
+  assign load_writes = (own_column_select & {32{own_write_valid & own_write_row == lookup_row}})
+                     | (wb_column_select & {32{wb_write_valid & wb_write_row == lookup_row}});
+  assign held_writes = (own_column_select
+                        & {32{own_write_valid & own_write_row == lookup_row_held}})
+                     | (wb_column_select
+                        & {32{wb_write_valid & wb_write_row == lookup_row_held}});
+
+  always_ff @(posedge clk) begin
+    lookup_captured_written_held <= selected_written | load_writes;
+    lookup_captured_expected_held <= selected_expected;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_loaded_held <= 1'b0;
+    end else begin
+      lookup_loaded_held <= lookup_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_load) begin
+      lookup_row_held <= lookup_row;
+    end
+  end
+
+  assign written_row = lookup_loaded_held ? lookup_captured_written_held
+                                          : lookup_waiting_written_held;
+  assign expected_row = lookup_loaded_held ? lookup_captured_expected_held
+                                           : lookup_waiting_expected_held;
+
+  always_ff @(posedge clk) begin
+    lookup_waiting_written_held <= written_row | held_writes;
+    lookup_waiting_expected_held <= expected_row;
+  end
+
+  // group select, the upper group in the next column
+  logic [31:0] upper_column_select;
+  logic [31:0] expected_groups;
+
+  assign upper_column_select = {lookup_column_select[30:0], lookup_column_select[31]};
+  for (genvar column = 0; column < 32; column++) begin : g_expected_group
+    assign expected_groups[column] = expected_row[column / 2];
+  end
+
+  assign lookup_written = {|(written_row & upper_column_select),
+                           |(written_row & lookup_column_select)};
+  assign lookup_expected = {|(expected_groups & upper_column_select),
+                            |(expected_groups & lookup_column_select)};
 
   logic [7:0]  announce_mask;
 

@@ -91,8 +91,11 @@ module bandolier_engine_tb;
   logic [2:0]   cfg_wb_stop;
 
   // internal buses
+  logic            lookup_load;
+  logic [63:0]     lookup_row_select;
+  logic [7:0]      lookup_block_select;
   logic [5:0]      lookup_row;
-  logic [4:0]      lookup_column;
+  logic [31:0]     lookup_column_select;
   logic [1:0]      lookup_written;
   logic [1:0]      lookup_expected;
   logic            announce_valid;
@@ -183,8 +186,11 @@ module bandolier_engine_tb;
     .res_valid                (res_valid),
     .res_ready                (res_ready),
     .res_data                 (res_data),
+    .lookup_load              (lookup_load),
+    .lookup_row_select        (lookup_row_select),
+    .lookup_block_select      (lookup_block_select),
     .lookup_row               (lookup_row),
-    .lookup_column            (lookup_column),
+    .lookup_column_select     (lookup_column_select),
     .lookup_written           (lookup_written),
     .lookup_expected          (lookup_expected),
     .announce_valid           (announce_valid),
@@ -243,8 +249,11 @@ module bandolier_engine_tb;
   bandolier_scoreboard u_scoreboard (
     .clk                   (clk),
     .reset                 (reset),
+    .lookup_load           (lookup_load),
+    .lookup_row_select     (lookup_row_select),
+    .lookup_block_select   (lookup_block_select),
     .lookup_row            (lookup_row),
-    .lookup_column         (lookup_column),
+    .lookup_column_select  (lookup_column_select),
     .lookup_written        (lookup_written),
     .lookup_expected       (lookup_expected),
     .announce_valid        (announce_valid),
