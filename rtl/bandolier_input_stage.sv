@@ -24,6 +24,11 @@ module bandolier_input_stage #(
   logic                  pop;
   logic [1:0]            count;
   logic [1:0]            count_next;
+  logic                  ready_q;
+
+  // the reset is asserted asynchronously, so the ready drops with it and no beat is taken at
+  // the first edge of a reset
+  assign in_ready = ready_q & !reset;
 
   assign push = in_valid & in_ready;
   assign pop = out_valid & out_ready;
@@ -43,7 +48,7 @@ module bandolier_input_stage #(
       entry_valid <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      in_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       for (int e = 0; e < 2; e++) begin
         if (push && write_pointer == 1'(e)) begin
@@ -58,7 +63,7 @@ module bandolier_input_stage #(
       if (pop) begin
         read_pointer <= !read_pointer;
       end
-      in_ready <= count_next != 2'd2;
+      ready_q <= count_next != 2'd2;
     end
   end
 
