@@ -122,6 +122,12 @@ direct-mode CU starts once every earlier CU has passed its last group to the wri
 
    * - stage
      - work
+   * - C
+     - candidate read: reference position, one-hot row, capture of one row of the written and
+       expected maps
+   * - L
+     - lookup of the read's two groups in the captured rows, with every write since the capture
+       ORed in
    * - I
      - hazard and bank decision, read issue to two banks
    * - R1
@@ -133,12 +139,96 @@ direct-mode CU starts once every earlier CU has passed its last group to the wri
    * - W
      - window writer, write issue
 
-A read issued in cycle 0 is written by cycle 5, and nothing stalls after issue. A read issues only
+A read issued in cycle 0 is written by cycle 5, and nothing stalls after issue. The map lookup
+takes the two stages C and L ahead of I so that the 2,048-bit written map is never indexed by a
+wide fan-out in the same cycle as the issue decision. The window ordering chapter gives the
+bypass exactly. A read issues only
 when its groups are written (or form an illegal reference), its banks are not written in that
 cycle, the output FIFO has a credit for it and, in direct mode, its residual beat is present.
 Every input of that decision is registered, and the stall is driven through duplicated flops to
 the eight window macros and the lane enables. These enables are plain flop enables, not clock
 gates, because a clock gate's enable setup and early clock would cost about 100 ps on this path.
+
+Rates
+~~~~~
+
+A 32x32 palette CU leaves in 1024 / ``LANES`` cycles once its map is complete, 256 at ``LANES``
+= 4. The index-map decoder takes one cycle for every scan group that a run touches. Escape
+placement costs three cycles for each escape scan group in the Y pass and four in the Cb and Cr
+passes. The builder needs about 12 + max(L/2 + 3, P + V) + N/2 + 2 cycles for a palette CU with
+a predictor list of L entries, P reused entries, V value elements and N palette entries (109 at
+L = 128 and N = 63), and a WPP save or restore costs 64 cycles, once per CTU row.
+
+In direct mode an IBC read and the loop's own write four cycles earlier meet on one bank when
+the vertical block vector puts the reference in the row phase being written. A 32x32 CU of 256
+groups then takes these cycles, measured by the engine's unit bench with the reference already
+written and the residual always present; where two figures are given, the first is for
+``bv_x`` a multiple of 4:
+
+.. list-table:: Direct-mode cycles of a 32x32 IBC CU
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - TU width
+     - ``bv_y`` mod 4 = 0
+     - 1
+     - 2
+     - 3
+   * - 32
+     - 288
+     - 256
+     - 256
+     - 287
+   * - 16
+     - 256
+     - 256
+     - 256
+     - 319
+   * - 8
+     - 256
+     - 256
+     - 319 / 382
+     - 256
+   * - 4
+     - 256 / 319
+     - 256
+     - 256
+     - 256
+
+A read held at I with no hazard reads whichever of its two banks is free and the other one
+later, and the engine keeps the upper group of the last read along a row. The testbench's
+workload run measures the plan review's cases: the 16x16 CU at (16,32) with block vector
+(-18,-1) after the CU that it references takes 79 cycles for 64 groups, a 32x32 case 287 cycles,
+and a prefetched 16x16 CU behind a palette CU ends 66 cycles after the palette CU's last group.
+
+Buffers
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - buffer
+     - entries
+     - note
+   * - syntax FIFO
+     - 4 + 1
+     - registered head
+   * - residual input stage and FIFO
+     - 2 + 8
+     - residual clamped to 12 bits, which changes no output
+   * - write-back queue
+     - 8
+     - the block stops issuing above CONFIG.WB_STOP entries
+   * - output FIFO
+     - 8
+     - a credit is taken at issue and returned when the group leaves on ``out_``
+   * - palette order queue
+     - 8 CUs
+     - 
+   * - lanes output skid
+     - 2
+     - registered ready from the output merge
 
 Window
 ~~~~~~
