@@ -122,6 +122,13 @@ requests in this order:
 #. the head of the write-back queue, if its bank is free,
 #. the group in W, which moves to the writer's slot if its bank is taken.
 
+The block writes at most one of its own groups a cycle, so when the writer's
+slot is full the group in W always moves into it as the slot's group is
+written. The model checks the order above, and the RTL's slightly earlier
+move into the slot gives the same data and the same t+5 bound. A write-back
+beat is checked against the slot owners one cycle after it arrives, and a
+release waits until no accepted beat of that slot is left in the writer.
+
 The write-back queue has eight entries and never refuses a beat. The engine
 and the palette lanes issue nothing while it holds more than
 ``WB_STOP_LEVEL`` entries (reset value 2). A read issues only when its groups
