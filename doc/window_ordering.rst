@@ -124,8 +124,9 @@ requests in this order:
 
 The block writes at most one of its own groups a cycle, so when the writer's
 slot is full the group in W always moves into it as the slot's group is
-written. The model checks the order above, and the RTL's slightly earlier
-move into the slot gives the same data and the same t+5 bound. A write-back
+written. The model checks the order above, not this earlier move into the
+slot, which the engine's unit bench and the testbench check by their data
+only. A write-back
 beat is checked against the slot owners one cycle after it arrives, and a
 release waits until no accepted beat of that slot is left in the writer.
 
