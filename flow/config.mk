@@ -48,6 +48,9 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_check.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
+# One timing-driven pass: each runs the resizer over every net, which takes
+# minutes at this size.
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 30
 # Routability mode could not lower the congestion estimate at the macro pin
 # faces and spent most of the placement time reverting, so it is left out.
 export GPL_ROUTABILITY_DRIVEN = 0

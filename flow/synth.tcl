@@ -74,8 +74,31 @@ puts $constraints "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $constraints "set_load $::env(ABC_LOAD_IN_FF)"
 close $constraints
 set period [string trim [exec cat $::env(SDC_FILE_CLOCK_PERIOD)]]
-abc -script $::env(SCRIPTS_DIR)/abc_speed.script {*}$liberty_args {*}$dont_use_args \
-  -constr $::env(OBJECTS_DIR)/abc.constr -D $period
+set abc_args [list -script $::env(SCRIPTS_DIR)/abc_speed.script {*}$liberty_args {*}$dont_use_args \
+  -constr $::env(OBJECTS_DIR)/abc.constr -D $period]
+
+# ABC maps one unit at a time, so each unit is mapped in a process of its
+# own, as many at once as the flow has threads, and read back.
+set work $::env(OBJECTS_DIR)/units
+file mkdir $work
+write_rtlil $work/generic.il
+set scripts {}
+foreach {module instance} $units {
+  set script [open $work/$instance.ys w]
+  puts $script "read_rtlil $work/generic.il"
+  puts $script "abc [join $abc_args] $module"
+  puts $script "opt_clean -purge $module"
+  puts $script "select $module"
+  puts $script "write_rtlil -selected $work/$instance.il"
+  close $script
+  lappend scripts $work/$instance.ys
+}
+exec xargs -P $::env(NUM_CORES) -n 1 $::env(YOSYS_EXE) -q -s << [join $scripts "\n"]
+foreach {module instance} $units {
+  delete $module
+  read_rtlil $work/$instance.il
+}
+abc {*}$abc_args $top
 splitnets
 opt_clean -purge
 
@@ -85,15 +108,34 @@ proc count {selection} {
   return $number
 }
 
-proc unit_figures {selection liberty_args} {
-  set cells [count $selection/t:*_ASAP7_*]
-  set flops [count $selection/t:*DFF*_ASAP7_*]
-  set gates [count $selection/t:ICG*_ASAP7_*]
-  set macros [count $selection/t:fake*]
+# Liberty is parsed once for the areas of all modules, and the macros' own
+# areas are taken out by their count.
+set macro_area {}
+foreach lib $::env(LIB_FILES) {
+  if {[string match *fake* [file tail $lib]]} {
+    set text [exec cat $lib]
+    regexp {cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text -> macro
+    regexp {\n\s*area\s*:\s*([0-9.]+)} $text -> area
+    dict set macro_area $macro $area
+  }
+}
+set stat [tee -q -s result.string stat {*}$liberty_args]
+
+proc unit_figures {module} {
+  set cells [count $module/t:*_ASAP7_*]
+  set flops [count $module/t:*DFF*_ASAP7_*]
+  set gates [count $module/t:ICG*_ASAP7_*]
+  set macros 0
   set area 0.0
-  if {$cells > 0} {
-    set stat [tee -q -s result.string stat {*}$liberty_args $selection/t:*_ASAP7_*]
-    regexp {Chip area[^:]*:\s+([0-9.]+)} $stat -> area
+  set marker "Chip area for module '\\$module': "
+  set at [string first $marker $::stat]
+  if {$at >= 0} {
+    scan [string range $::stat [expr {$at + [string length $marker]}] end] %f area
+  }
+  dict for {macro macro_area} $::macro_area {
+    set placed [count $module/t:$macro]
+    incr macros $placed
+    set area [expr {$area - $placed * $macro_area}]
   }
   return [list $cells $flops $gates $macros $area]
 }
@@ -101,14 +143,11 @@ proc unit_figures {selection liberty_args} {
 set report [open $::env(REPORTS_DIR)/synth_units.txt w]
 puts $report [format "%-16s %8s %8s %8s %8s %12s" unit cells flops gates macros cell_um2]
 set totals {0 0 0 0 0.0}
-foreach {module instance} [lsort -stride 2 -index 1 $units] {
-  set figures [unit_figures $module $liberty_args]
+foreach {module instance} [concat [lsort -stride 2 -index 1 $units] [list $top (top)]] {
+  set figures [unit_figures $module]
   puts $report [format "%-16s %8d %8d %8d %8d %12.1f" $instance {*}$figures]
   set totals [lmap total $totals figure $figures {expr {$total + $figure}}]
 }
-set figures [unit_figures $top $liberty_args]
-puts $report [format "%-16s %8d %8d %8d %8d %12.1f" (top) {*}$figures]
-set totals [lmap total $totals figure $figures {expr {$total + $figure}}]
 puts $report [format "%-16s %8d %8d %8d %8d %12.1f" total {*}$totals]
 close $report
 

@@ -1,0 +1,126 @@
+FLOW_BUILD := build/flow
+FLOW_WORK := $(abspath $(FLOW_BUILD)/work)
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/bandolier_scc/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/bandolier_scc/base
+FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_THREADS := 8
+
+# sources
+FLOW_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard $(FLOW_BUILD)/stub/*.sv))
+FLOW_INCLUDE := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))'))
+FLOW_SDC ?= $(firstword $(wildcard constraints/flow.sdc) $(FLOW_BUILD)/provisional.sdc)
+
+# The platform sets its own list of cells to avoid, so the list is given on
+# the command line, with DFFHQx4 kept out because it has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+# The fast corner reads the macros' single view again, so it gets run-time
+# copies under library names of their own.
+FLOW_KIT := $(abspath $(FLOW_BUILD)/kit)
+FLOW_MACROS := fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
+FLOW_FAST_MACROS := $(foreach macro,$(FLOW_MACROS),$(FLOW_KIT)/$(macro)_fast.lib)
+
+$(FLOW_KIT)/%_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed -E 's/^(\s*library\s*\(\s*)([A-Za-z0-9_]+)/\1\2_fast/' $< > $@
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) FLOW_KIT=$(FLOW_KIT) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_RTL='$(abspath $(FLOW_RTL))' \
+  VERILOG_INCLUDE_DIRS='$(abspath $(FLOW_INCLUDE))' FLOW_SDC=$(abspath $(FLOW_SDC))
+
+# Placement repairs setup only, so it reads the slow corner alone, which
+# halves the resizer's time. Both corners come back at the clock tree.
+FLOW_PLACE_ORFS = $(FLOW_ORFS) CORNERS=
+
+# A stage runs again when the content of its inputs changes. Each stage keeps
+# the hashes of its inputs in a file that is rewritten only when they differ.
+define flow_inputs
+	@mkdir -p $(FLOW_BUILD)
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
+define flow_step
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: $(1) (log $(FLOW_LOGS)/$(1).log)"
+	@start=$$(date +%s); \
+	if $(or $(3),$(FLOW_ORFS)) $(2) > $(FLOW_LOGS)/$(1).log 2>&1; then \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/times.txt; \
+	  echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  grep -E "ERROR|Error" $(FLOW_LOGS)/$(1).log | tail -5; tail -5 $(FLOW_LOGS)/$(1).log; exit 1; \
+	fi
+endef
+
+FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(wildcard constraints/*.tcl) flow/synth.tcl
+FLOW_FLOORPLAN_INPUTS = flow/outline.tcl flow/zones.tcl flow/pins.tcl flow/scan_swap.tcl \
+  flow/macros.tcl flow/fences.tcl flow/pdn.tcl flow/pdn_check.tcl flow/layer_rc.tcl
+FLOW_PLACE_INPUTS = flow/flow.mk flow/place_setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout.tcl
+
+.PHONY: synth floorplan place ci-place flow-force
+flow-force:
+
+# Synthesis depends only on its own settings in the configuration.
+FLOW_SYNTH_SETTINGS = $(shell grep -E '^export (PLATFORM|DESIGN_NAME|VERILOG_|SYNTH_|ASAP7_USE_VT|ADDER_MAP_FILE|CORNER |MACRO_NAMES|ADDITIONAL_)' flow/config.mk)
+
+$(FLOW_BUILD)/synth.inputs: flow-force
+	$(call flow_inputs,$@,$(FLOW_SYNTH_INPUTS),$(FLOW_THREADS) $(FLOW_DONT_USE) $(FLOW_INCLUDE) $(FLOW_SYNTH_SETTINGS))
+
+$(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/synth.inputs flow-force
+	$(call flow_inputs,$@,$(FLOW_BUILD)/synth.inputs flow/config.mk $(FLOW_FLOORPLAN_INPUTS))
+
+$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/floorplan.inputs flow-force
+	$(call flow_inputs,$@,$(FLOW_BUILD)/floorplan.inputs $(FLOW_PLACE_INPUTS))
+
+# synthesis
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_BUILD)/synth.inputs $(FLOW_FAST_MACROS)
+	@rm -f $@
+	$(call flow_step,synth,do-yosys do-1_synth)
+	@cp $(FLOW_REPORTS)/synth_units.txt $(FLOW_BUILD)/synth_units.txt
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+# floorplan, macros, taps and power grid
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.inputs $(FLOW_RESULTS)/1_synth.odb
+	@rm -f $@
+	$(call flow_step,floorplan,do-floorplan)
+	@cp $(FLOW_REPORTS)/outline.txt $(FLOW_BUILD)/outline.txt
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+# global placement, with the scan chains stitched behind it
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_BUILD)/place.inputs $(FLOW_RESULTS)/2_floorplan.odb
+	@rm -f $@
+	$(call flow_step,global_place,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_PLACE_ORFS))
+	@cp $(FLOW_REPORTS)/scan_chains.txt $(FLOW_BUILD)/scan_chains.txt
+
+# repair and detailed placement
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	@rm -f $@
+	$(call flow_step,detail_place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_PLACE_ORFS))
+
+$(FLOW_BUILD)/stage_paths.txt: $(FLOW_RESULTS)/3_place.odb scripts/stage_paths.tcl
+	$(call flow_step,stage_paths,run RUN_SCRIPT=$(abspath scripts/stage_paths.tcl) RUN_LOG_NAME_STEM=stage_paths,$(FLOW_PLACE_ORFS))
+	@cp $(FLOW_REPORTS)/stage_paths.txt $@
+	@cat $@
+
+place: $(FLOW_BUILD)/stage_paths.txt
+
+# The check of each landing stops after global placement, in a variant of
+# its own that places by wire length alone: the resizer pass inside
+# timing-driven placement takes over ten minutes at this size.
+FLOW_CI_RESULTS := $(FLOW_WORK)/results/asap7/bandolier_scc/ci
+FLOW_CI_REPORTS := $(FLOW_WORK)/reports/asap7/bandolier_scc/ci
+CI_PLACED_ODB := $(FLOW_CI_RESULTS)/3_3_place_gp.odb
+FLOW_CI_ORFS = $(FLOW_PLACE_ORFS) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0
+
+$(CI_PLACED_ODB): $(FLOW_BUILD)/place.inputs $(FLOW_RESULTS)/2_floorplan.odb
+	@rm -f $@
+	@mkdir -p $(FLOW_CI_RESULTS)
+	@cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CI_RESULTS)/
+	$(call flow_step,ci_global_place,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_CI_ORFS))
+
+ci-place: $(CI_PLACED_ODB)
+	$(call flow_step,ci_checks,run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks,$(FLOW_CI_ORFS))
+	@cat $(FLOW_CI_REPORTS)/ci_checks.txt
