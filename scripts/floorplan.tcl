@@ -138,7 +138,13 @@ foreach macro $macros {
         }
     }
 }
-foreach inst [$block getInsts] {
+# Global placement leaves cells where the placer put them, keep-outs included, until legalization
+# moves them out, so cells are checked only in a legalized database.
+set legal [expr {!([info exists ::env(GLOBAL_PLACEMENT)] && $::env(GLOBAL_PLACEMENT))}]
+if {!$legal} {
+    puts "floorplan: cells in keep-outs not checked, the database is not legalized yet"
+}
+foreach inst [expr {$legal ? [$block getInsts] : {}}] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
         continue
     }
@@ -208,7 +214,21 @@ proc driver_of {net} {
 }
 
 # the scan flop, clock port or input port behind a net, through buffers, inverters and clock gates
+# Results are kept per net, because every flop of a clock net asks for the same source and the
+# clock net has thousands of pins.
+set ::sources [dict create]
 proc source_of {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set key [$net getName]
+    if {![dict exists $::sources $key]} {
+        dict set ::sources $key [trace_source $net]
+    }
+    return [dict get $::sources $key]
+}
+
+proc trace_source {net} {
     while {$net ne "NULL"} {
         set driver [driver_of $net]
         if {$driver eq ""} {

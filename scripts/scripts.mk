@@ -2,6 +2,7 @@ FLOW_RESULTS ?= build/flow/work/results/asap7/bandolier_scc/base
 PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 SYNTH_ODB ?= $(FLOW_RESULTS)/1_synth.odb
 CI_PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+GLOBAL_PLACEMENT ?= 0
 
 .PHONY: test-scripts check-placed ci-scripts
 
@@ -13,7 +14,7 @@ test-scripts:
 check-placed:
 	DESIGN=$(PLACED_ODB) scripts/check.sh slvt_share
 	DATABASE=$(PLACED_ODB) SYNTH_DATABASE=$(SYNTH_ODB) scripts/check.sh utilization
-	DATABASE=$(PLACED_ODB) FLOW_CONFIG=flow/config.mk scripts/check.sh floorplan
+	DATABASE=$(PLACED_ODB) FLOW_CONFIG=flow/config.mk GLOBAL_PLACEMENT=$(GLOBAL_PLACEMENT) scripts/check.sh floorplan
 
 ci-scripts: test-scripts ci-place
-	$(MAKE) check-placed PLACED_ODB=$(CI_PLACED_ODB)
+	$(MAKE) check-placed PLACED_ODB=$(CI_PLACED_ODB) GLOBAL_PLACEMENT=1
