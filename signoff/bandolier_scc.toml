@@ -70,4 +70,4 @@ reason = "scan shift keeps the synchronizers off the chains and adds no reset by
 
 # bump sources on the M9 straps follow once the grid is frozen
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=12"
