@@ -45,6 +45,15 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 
      - 
      - 15,122
+   * - r04
+     - fd95006
+     - detailed placement
+     - -664.2
+     - -1,570.5
+     - -9.7
+     - 
+     - 
+     - 16,234
 
-Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst`` and
-``r03_trial_placement.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst``,
+``r03_trial_placement.rst`` and ``r04_placement_after_rtl_fixes.rst``.
