@@ -43,8 +43,10 @@ Open, beyond the rows above:
   handshake, the engine's candidate load enable, ``scan_en`` in the flow's SDC) and their fixes;
 - timing-driven global placement stopped in its resizer pass (r02), so placement runs without it;
 - the cell count is 1.8 times the plan's estimate (r01 gives the reasons per unit);
-- the items in `signoff/pending`; mutation testing passes (29 of 30 over all modules, 20 of 20
-  in control logic), and the one survivor, the residual clamp limit, changes no output;
+- the items in `signoff/pending`. Mutation testing passes on the RTL of r04 (28 of 30 over all
+  modules, 20 of 20 in control logic). Of the two survivors, the residual clamp limit changes no
+  output, and `u_scoreboard.lookup_waiting_expected_held[0]` stuck at 1 (an expected bit of a read
+  that waits in the lookup stage) still needs a test;
 - the Murphi loop model does not cover the writer's early move of a group into its slot (the
   window ordering chapter says so).
 
