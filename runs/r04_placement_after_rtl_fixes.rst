@@ -1,7 +1,9 @@
 r04: placement after the first timing fixes
 ===========================================
 
-The same flow as r03 (global placement not timing driven), RTL at fd95006, which adds the two
+The flow of r03 (global placement not timing driven) with the placement hooks as they stood in
+the working tree during the run (parallel unit mapping and the zone changes, later committed in
+2d3d7dd and set back in cf06c35 after a CI failure), RTL at fd95006, which adds the two
 lookup stages ahead of the issue decision, the lanes' one-hot index, the registered output merge
 and lanes skid, the residual input stage and one reset follower per unit. Timing is with
 placement parasitics and ideal clocks at the slow corner, with the flow's SDC.
@@ -102,5 +104,5 @@ slack moved to paths that the new registers exposed (8,728 violating endpoints):
   only in the flow's SDC, where ``scan_en`` is free for hold repair of the shift paths; the
   sign-off modes hold it constant. The flow's SDC should give it a smaller budget.
 
-Placed timing is still not within 5% of the period. CI passed on the RTL of this run, on a clean
-clone, in about 25 minutes.
+Placed timing is still not within 5% of the period. CI passed on the RTL of this run with the
+hooks of 48d2059, on a clean clone, in about 25 minutes.

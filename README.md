@@ -32,8 +32,8 @@ routing, GDS and the whole sign-off run have not been run.
 | static IR drop 3% per rail | not run | |
 | DRC, LVS, antennas, routing | not run | |
 
-Figures of r01 and r03 come from RTL at commit a18ce9a and those of r04 from fd95006, each with
-the flow scripts of this repository. The bench figures come from `signoff run --only
+Figures of r01 and r03 come from RTL at commit a18ce9a and those of r04 from fd95006; the r04
+record says which placement hooks it used. The bench figures come from `signoff run --only
 lock,design,bench` on the RTL of r04. Every figure that rests on the SRAM macros' abstract views
 is an estimate. The outline follows the synthesized area until RTL freeze, which is not declared.
 
