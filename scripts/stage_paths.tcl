@@ -51,7 +51,7 @@ proc report_path {stage end} {
     [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
 }
 
-report_path worst [lindex [find_timing_paths -path_delay max {*}$corner -group_path_count 1] 0]
+report_path worst [lindex [find_timing_paths -path_delay max {*}$corner -sort_by_slack -group_path_count 1] 0]
 
 foreach {stage from through to} $stages {
   set arguments {}
