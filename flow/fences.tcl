@@ -33,9 +33,8 @@ proc fence {name cells bottom top} {
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round([dict get $::zone_left O] * $::dbu)}] [expr {round($bottom * $::dbu)}] \
     [expr {round($::zone_o_right * $::dbu)}] [expr {round($top * $::dbu)}]
-  set group [odb::dbGroup_create $region $name]
   foreach inst $cells {
-    $group addInst $inst
+    $region addInst $inst
   }
   set area 0.0
   foreach inst $cells {

@@ -172,20 +172,17 @@ foreach line [split [read $units_report] "\n"] {
 close $units_report
 
 set zone_units {
-  F {u_dispatch u_builder u_decoder u_registers u_residual_input u_reset_*}
+  F {u_dispatch u_builder u_decoder u_registers u_reset_core u_reset_reg}
   L {u_lanes}
   C {u_engine u_scoreboard u_writer (top)}
   O {u_output u_passthrough}
 }
 set zone_area {}
-foreach {zone patterns} $zone_units {
+foreach {zone units} $zone_units {
   set area 0.0
-  dict for {unit figure} $unit_area {
-    foreach pattern $patterns {
-      if {[string match $pattern $unit]} {
-        set area [expr {$area + $figure}]
-        break
-      }
+  foreach unit $units {
+    if {[dict exists $unit_area $unit]} {
+      set area [expr {$area + [dict get $unit_area $unit]}]
     }
   }
   dict set zone_area $zone $area
