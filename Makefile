@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 all: ci
 
 -include flow/flow.mk
--include tests/unit/unit.mk
+-include $(wildcard tests/*/*.mk)
 -include scripts/scripts.mk
 
 # model checking of the window ordering, outside CI

@@ -48,9 +48,10 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_check.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-# One timing-driven pass: each runs the resizer over every net, which takes
-# minutes at this size.
-export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 30
+# One timing-driven pass, once the cells have spread to 20% overflow. The
+# resizer inside each pass repairs every slew of the rough placement, which
+# took about 25 minutes at 30% overflow.
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 20
 # Routability mode could not lower the congestion estimate at the macro pin
 # faces and spent most of the placement time reverting, so it is left out.
 export GPL_ROUTABILITY_DRIVEN = 0

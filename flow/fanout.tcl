@@ -1,6 +1,5 @@
-# Nets of a high fanout are held out of timing-driven placement, because the
-# resizer rebuilds their buffer trees in quadratic time, and get trees by
-# location once the loads are placed.
+# Nets of a high fanout get buffer trees by location before timing-driven
+# placement, because the resizer rebuilds such trees in quadratic time.
 global fanout_limit fanout_per_buffer fanout_buffer
 set fanout_limit 256
 set fanout_per_buffer 24

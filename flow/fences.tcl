@@ -33,8 +33,9 @@ proc fence {name cells bottom top} {
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round([dict get $::zone_left O] * $::dbu)}] [expr {round($bottom * $::dbu)}] \
     [expr {round($::zone_o_right * $::dbu)}] [expr {round($top * $::dbu)}]
+  set group [odb::dbGroup_create $region $name]
   foreach inst $cells {
-    $region addInst $inst
+    $group addInst $inst
   }
   set area 0.0
   foreach inst $cells {

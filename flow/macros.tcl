@@ -21,29 +21,22 @@ place_column $prediction_column $prediction_x R0
 place_column $odd_west $odd_west_x MY
 place_column $odd_east $odd_east_x R0
 
-# The strip along each pin face is kept free of logic at global placement,
-# so that hold buffers on the macro inputs find room there later.
-proc reserve_hold_strip {insts side} {
-  set height [height_of $insts]
-  set width [snap [expr {max([hold_width $insts $height], $::site_width)}] $::site_width]
-  set box [[lindex $insts 0] getBBox]
-  set top [[lindex $insts end] getBBox]
-  if {$side eq "west"} {
-    set right [microns [$box xMin]]
-    set left [expr {$right - $width}]
-  } else {
-    set left [microns [$box xMax]]
-    set right [expr {$left + $width}]
+# Each macro keeps a halo as wide as the hold buffers on its inputs need. The
+# tap step cuts the rows along it, so the pin face gets a channel for its
+# fan-out and the buffers stand at its edge. It is set on both sides, since a
+# halo is not mirrored with its macro, and is never less than the row halo of
+# the configuration. A placement blockage would reserve the strip instead but
+# breaks the fences, because the placer counts every blockage as fixed area
+# inside each fence (GPL-0305).
+set row_halo_x $::env(MACRO_ROWS_HALO_X)
+set row_halo_y $::env(MACRO_ROWS_HALO_Y)
+foreach insts [list $list_column $index_column $escape_column $even_west $even_east \
+  $prediction_column $odd_west $odd_east] {
+  set width [snap [expr {max([hold_width $insts [height_of $insts]], $::site_width, $row_halo_x)}] $::site_width]
+  set x [expr {round($width * $dbu)}]
+  set y [expr {round($row_halo_y * $dbu)}]
+  foreach inst $insts {
+    odb::dbBox_create $inst $x $y $x $y
   }
-  set blockage [odb::dbBlockage_create $::block [expr {round($left * $::dbu)}] [$box yMin] \
-    [expr {round($right * $::dbu)}] [$top yMax]]
-  $blockage setSoft
-  return $width
-}
-
-foreach {insts side} [list $list_column west $index_column east $escape_column east \
-  $even_west east $even_east west $prediction_column west $odd_west east $odd_east west] {
-  set width [reserve_hold_strip $insts $side]
-  utl::info FLW 920 [format "%s column: hold strip %.2f um on its %s face" \
-    [[[lindex $insts 0] getMaster] getName] $width $side]
+  utl::info FLW 920 [format "%s column: halo %.2f x %.2f um" [[[lindex $insts 0] getMaster] getName] $width $row_halo_y]
 }

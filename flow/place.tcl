@@ -1,29 +1,12 @@
-source $::env(FLOW_SCRIPTS)/fanout.tcl
+# trees free for the resizer again
 foreach name $::fanout_nets {
+  if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+    utl::error FLW 958 "tree net $name was removed during placement"
+  }
   unset_dont_touch [get_nets $name]
 }
 
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
-
-# trees for the nets held out of placement
-set block [ord::get_db_block]
-set index 0
-foreach name $::fanout_nets {
-  set net [$block findNet $name]
-
-  # a port buffer added at placement leaves the loads on its output
-  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} {
-    set output [[[lindex [$net getITerms] 0] getInst] findITerm Y]
-    if {$output eq "NULL"} {
-      break
-    }
-    set net [$output getNet]
-  }
-  set loads [llength [$net getITerms]]
-  set levels [build_tree $net fanout_$index]
-  utl::info FLW 957 "tree for $name: $loads pins, $levels levels"
-  incr index
-}
 
 # buffers added at placement join the supplies
 global_connect

@@ -141,14 +141,14 @@ proc unit_figures {module} {
 }
 
 set report [open $::env(REPORTS_DIR)/synth_units.txt w]
-puts $report [format "%-16s %8s %8s %8s %8s %12s" unit cells flops gates macros cell_um2]
+puts $report [format "%-28s %8s %8s %8s %8s %12s" unit cells flops gates macros cell_um2]
 set totals {0 0 0 0 0.0}
 foreach {module instance} [concat [lsort -stride 2 -index 1 $units] [list $top (top)]] {
   set figures [unit_figures $module]
-  puts $report [format "%-16s %8d %8d %8d %8d %12.1f" $instance {*}$figures]
+  puts $report [format "%-28s %8d %8d %8d %8d %12.1f" $instance {*}$figures]
   set totals [lmap total $totals figure $figures {expr {$total + $figure}}]
 }
-puts $report [format "%-16s %8d %8d %8d %8d %12.1f" total {*}$totals]
+puts $report [format "%-28s %8d %8d %8d %8d %12.1f" total {*}$totals]
 close $report
 
 # Cells that synthesis named get their unit's prefix once flattened.

@@ -172,17 +172,20 @@ foreach line [split [read $units_report] "\n"] {
 close $units_report
 
 set zone_units {
-  F {u_dispatch u_builder u_decoder u_registers u_reset_core u_reset_reg}
+  F {u_dispatch u_builder u_decoder u_registers u_residual_input u_reset_*}
   L {u_lanes}
   C {u_engine u_scoreboard u_writer (top)}
   O {u_output u_passthrough}
 }
 set zone_area {}
-foreach {zone units} $zone_units {
+foreach {zone patterns} $zone_units {
   set area 0.0
-  foreach unit $units {
-    if {[dict exists $unit_area $unit]} {
-      set area [expr {$area + [dict get $unit_area $unit]}]
+  dict for {unit figure} $unit_area {
+    foreach pattern $patterns {
+      if {[string match $pattern $unit]} {
+        set area [expr {$area + $figure}]
+        break
+      }
     }
   }
   dict set zone_area $zone $area

@@ -109,6 +109,26 @@ if {[llength $misplaced]} {
 # macros: orientation and keep-out
 set halo_x [ord::microns_to_dbu [expr {[dict exists $settings MACRO_ROWS_HALO_X] ? [dict get $settings MACRO_ROWS_HALO_X] : 0}]]
 set halo_y [ord::microns_to_dbu [expr {[dict exists $settings MACRO_ROWS_HALO_Y] ? [dict get $settings MACRO_ROWS_HALO_Y] : 0}]]
+# a macro's own halo widens the keep-out of the configuration, never narrows it
+proc keepout_of {macro} {
+    set box [$macro getBBox]
+    set left $::halo_x
+    set bottom $::halo_y
+    set right $::halo_x
+    set top $::halo_y
+    set halo [$macro getHalo]
+    if {$halo ne "NULL"} {
+        set left [expr {max($left, [$halo xMin])}]
+        set bottom [expr {max($bottom, [$halo yMin])}]
+        set right [expr {max($right, [$halo xMax])}]
+        set top [expr {max($top, [$halo yMax])}]
+    }
+    set keepout [odb::Rect]
+    $keepout init [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
+        [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]
+    return $keepout
+}
+
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -125,10 +145,7 @@ foreach macro $macros {
     if {[$macro getOrient] ni {R0 MY}} {
         fail "macro $name is placed [$macro getOrient], which is rotated or flipped upside down"
     }
-    set box [$macro getBBox]
-    set keepout [odb::Rect]
-    $keepout init [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
-        [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]
+    set keepout [keepout_of $macro]
     foreach row [$block getRows] {
         set row_box [$row getBBox]
         if {[$row_box xMin] < [$keepout xMax] && [$row_box xMax] > [$keepout xMin] &&
@@ -144,15 +161,15 @@ set legal [expr {!([info exists ::env(GLOBAL_PLACEMENT)] && $::env(GLOBAL_PLACEM
 if {!$legal} {
     puts "floorplan: cells in keep-outs not checked, the database is not legalized yet"
 }
+set keepouts [lmap macro $macros {keepout_of $macro}]
 foreach inst [expr {$legal ? [$block getInsts] : {}}] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
         continue
     }
     set box [$inst getBBox]
-    foreach macro $macros {
-        set macro_box [$macro getBBox]
-        if {[$box xMin] < [$macro_box xMax] + $halo_x && [$box xMax] > [$macro_box xMin] - $halo_x &&
-            [$box yMin] < [$macro_box yMax] + $halo_y && [$box yMax] > [$macro_box yMin] - $halo_y} {
+    foreach macro $macros keepout $keepouts {
+        if {[$box xMin] < [$keepout xMax] && [$box xMax] > [$keepout xMin] &&
+            [$box yMin] < [$keepout yMax] && [$box yMax] > [$keepout yMin]} {
             fail "cell [$inst getName] lies in the keep-out of macro [$macro getName]"
         }
     }

@@ -11,7 +11,7 @@ set stages {
   {adder}          {get_cells -quiet {u_engine.r2_* u_engine.play_data*}} {} {get_cells -quiet u_engine.r3_data*}
   {lookup}         {get_cells -quiet {u_lanes.palette_q* u_lanes.fetch_*}} {} {get_cells -quiet u_lanes.lookup_pixel_q*}
   {hazard stall}   {get_cells -quiet u_engine.stall_*_held*}       {}       {get_pins -quiet u_window.g_bank*u_macro/*_in*}
-  {hazard stall}   {get_cells -quiet u_engine.stall_*_held*}       {}       {get_cells -quiet u_lanes.*}
+  {hazard stall}   {get_cells -quiet u_engine.stall_*_held*}       {}       {get_pins -quiet u_lanes.*_reg/D}
   {pass-through}   {get_ports -quiet ref_in*}                      {}       {get_cells -quiet u_passthrough.stage_one*}
   {pass-through}   {get_cells -quiet u_passthrough.stage_two*}     {}       {get_ports -quiet ref_out*}
   {AXI boundary}   {get_ports -quiet axil_*}                       {}       {get_cells -quiet u_registers.*}
@@ -40,6 +40,19 @@ puts $report [format "total negative slack     %8.1f ps" [total_negative_slack -
 puts $report ""
 puts $report [format "%-14s %9s %9s %9s %6s  %s" stage slack_ps stage_ps logic_ps cells "start -> end"]
 
+# The stage counts from the launching edge, with the clock to output or the
+# input delay, and the logic from the start point's output.
+proc report_path {stage end} {
+  set points [get_property $end points]
+  set launch [get_property [lindex $points 0] arrival]
+  set arrival [get_property [lindex $points end] arrival]
+  puts $::report [format "%-14s %9.1f %9.1f %9.1f %6d  %s -> %s" $stage [get_property $end slack] \
+    $arrival [expr {$arrival - $launch}] [expr {[llength $points] - 1}] \
+    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+}
+
+report_path worst [lindex [find_timing_paths -path_delay max {*}$corner -sort_by_slack -group_path_count 1] 0]
+
 foreach {stage from through to} $stages {
   set arguments {}
   foreach {option query} [list -from $from -through $through -to $to] {
@@ -56,13 +69,6 @@ foreach {stage from through to} $stages {
     puts $report [format "%-14s %9s" $stage "no path"]
     continue
   }
-  set end [lindex $ends 0]
-  set points [get_property $end points]
-  set launch [get_property [lindex $points 0] arrival]
-  set output [get_property [lindex $points [expr {[llength $points] > 1 ? 1 : 0}]] arrival]
-  set arrival [get_property [lindex $points end] arrival]
-  puts $report [format "%-14s %9.1f %9.1f %9.1f %6d  %s -> %s" $stage [get_property $end slack] \
-    [expr {$arrival - $launch}] [expr {$arrival - $output}] [expr {[llength $points] - 1}] \
-    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  report_path $stage [lindex $ends 0]
 }
 close $report

@@ -1,4 +1,4 @@
-include = "signoff/bandolier_scc.limits.toml"
+include = ["signoff/bandolier_scc.limits.toml", "signoff/coverage.toml", "signoff/power.toml"]
 design = "design.json"
 
 # the register clock is derived from the core clock with a fixed phase
@@ -67,7 +67,3 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "scan shift keeps the synchronizers off the chains and adds no reset bypass"
-
-# bump sources on the M9 straps follow once the grid is frozen
-[power]
-workload = "test=workload,seed=12"

@@ -1,0 +1,1 @@
+# lines and branches that no input of the interface reaches
