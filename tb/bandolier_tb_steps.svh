@@ -1636,6 +1636,26 @@
       clear_errors();
     endtask
 
+    // Illegal reads of the first block column of slot 0 under output back-pressure in direct mode.
+    // The issue stage waits for credits, so each read sits in the lookup stage for some cycles
+    // before it issues, and its expected bit comes from the waiting register.
+    task test_ibc_illegal_reference_waiting();
+      window_picture("test_ibc_illegal_reference_waiting", 32'h22, 2);
+      if (stimulus.ctu_count % 2 == 0) begin
+        stimulus.external_cu(0, 0, 3);
+        stimulus.ctu_start(1, 0, 0);
+      end
+      stimulus.external_cu(0, 0, 2);
+      void'(ibc_copy(4, 0, 2, -32, 32, 1));
+      void'(stimulus.palette_cu(0, 4, 2));
+      void'(stimulus.palette_cu(4, 4, 2));
+      ready_percent = 25;
+      phase_end("test_ibc_illegal_reference_waiting");
+      ready_percent = 70;
+      if (!stimulus.model.errors[ERROR_REFERENCE]) fail("the waiting reads were not predicted as illegal");
+      clear_errors();
+    endtask
+
     task test_ibc_reference_to_early_write_back();
       ibc_spec spec = plain_ibc(4, 0, 2, 1);
       window_picture("test_ibc_reference_to_early_write_back", 32'h23, 1);
@@ -1738,6 +1758,7 @@
       test_ibc_previous_cu(0);
       test_ibc_previous_cu(1);
       test_ibc_illegal_reference();
+      test_ibc_illegal_reference_waiting();
       test_ibc_reference_to_early_write_back();
       test_writer_slot_priority();
       test_release_every_group();
