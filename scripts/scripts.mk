@@ -18,3 +18,11 @@ check-placed:
 
 ci-scripts: test-scripts ci-place
 	$(MAKE) check-placed PLACED_ODB=$(CI_PLACED_ODB) GLOBAL_PLACEMENT=1
+
+BUMPS_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
+
+.PHONY: bumps
+
+# bump source points of the IR-drop check, from the grid's M8 and M9 straps
+bumps:
+	DATABASE=$(BUMPS_ODB) OUTPUT=signoff/power.toml openroad -no_init -no_splash -threads 1 -exit scripts/bumps.tcl
