@@ -19,9 +19,23 @@ check-placed:
 ci-scripts: test-scripts ci-place
 	$(MAKE) check-placed PLACED_ODB=$(CI_PLACED_ODB) GLOBAL_PLACEMENT=1
 
+CLOCK_TREE_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 BUMPS_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
 
-.PHONY: bumps
+.PHONY: clock-report bumps
+
+# skew and insertion delay of clk and reg_clk at both corners
+clock-report:
+	@mkdir -p build/scripts
+	@status=0; \
+	for corner in slow fast; do \
+	  report=build/scripts/clock_tree_$$corner.txt; \
+	  rm -f $$report; \
+	  DATABASE=$(CLOCK_TREE_ODB) CORNER=$$corner REPORT=$$report \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/clock_tree.tcl > build/scripts/clock_tree_$$corner.log 2>&1 || status=1; \
+	  if [[ -f $$report ]]; then cat $$report; else echo "FAIL clock_tree: stopped at the $$corner corner, see build/scripts/clock_tree_$$corner.log"; status=1; fi; \
+	done; \
+	exit $$status
 
 # bump source points of the IR-drop check, from the grid's M8 and M9 straps
 bumps:

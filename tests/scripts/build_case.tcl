@@ -101,6 +101,32 @@ if {$case eq "plain_flop"} {
     $inst setPlacementStatus PLACED
 }
 
+# one root buffer for each clock, the macro clocked, and paths both ways between the clocks
+if {$case eq "tree"} {
+    set centre [list [expr {round($die_width * 500)}] [expr {round($die_height * 500)}]]
+    foreach clock {clk reg_clk} {
+        set port_net [$block findNet $clock]
+        set root_net [odb::dbNet_create $block ${clock}_root]
+        foreach iterm [$port_net getITerms] {
+            $iterm disconnect
+            $iterm connect $root_net
+        }
+        set root [odb::dbInst_create $block [master BUFx4_ASAP7_75t_L] u_${clock}_root]
+        $root setLocation {*}$centre
+        $root setPlacementStatus PLACED
+        [$root findITerm A] connect $port_net
+        [$root findITerm Y] connect $root_net
+    }
+    foreach pin {rclk wclk} {
+        [[$block findInst u_list] findITerm $pin] connect [$block findNet clk_root]
+    }
+    foreach {capture launch} {u_ready_reg u_register_reg u_register_reg u_ready_reg} {
+        set data [[$block findInst $capture] findITerm D]
+        $data disconnect
+        $data connect [[[$block findInst $launch] findITerm QN] getNet]
+    }
+}
+
 # supply mesh on M8 and M9
 foreach {name type} {VDD POWER VSS GROUND} {
     set net [odb::dbNet_create $block $name]

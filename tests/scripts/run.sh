@@ -11,7 +11,7 @@ openroad_run() {
     openroad -no_init -no_splash -threads 1 -exit "$@"
 }
 
-for case in good utilization slvt rotated pin_side halo keepout chain plain_flop; do
+for case in good utilization slvt rotated pin_side halo keepout chain plain_flop tree; do
     if ! CASE=$case OUT=$out openroad_run tests/scripts/build_case.tcl > "$out/$case.build.log" 2>&1; then
         echo "FAIL building case $case (see $out/$case.build.log)"
         failed=$((failed + 1))
@@ -54,6 +54,13 @@ DATABASE=$out/chain.odb expect floorplan_chain floorplan 1 "FAIL floorplan: the 
 DATABASE=$out/plain_flop.odb expect floorplan_plain_flop floorplan 1 "are not scan flops: u_unscanned_reg"
 DATABASE=$out/good.odb FLOW_CONFIG=tests/cases/scripts/config_layers.mk \
     expect floorplan_layers floorplan 1 "FAIL floorplan: tests/cases/scripts/config_layers.mk sets MAX_ROUTING_LAYER to M8, not M7"
+
+clocks=tests/cases/scripts/clocks.sdc
+DATABASE=$out/tree.odb SDC=$clocks expect clock_tree_good clock_tree 0 "PASS clock_tree"
+DATABASE=$out/good.odb SDC=$clocks expect clock_tree_ideal clock_tree 1 \
+    "FAIL clock_tree: 6 of the 6 sinks of clk have no clock buffer between the clock source and them"
+DATABASE=$out/tree.odb SDC=tests/cases/scripts/no_clocks.sdc \
+    expect clock_tree_no_clock clock_tree 1 "FAIL clock_tree: tests/cases/scripts/no_clocks.sdc defines no clock"
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -1,0 +1,1 @@
+set_load 4 [all_outputs]
