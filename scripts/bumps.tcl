@@ -1,4 +1,5 @@
-# inputs: DATABASE (a database with the power grid), OUTPUT (the power table for signoff)
+# inputs: DATABASE (a database with the power grid), OUTPUT (the power table for signoff);
+# optional BUMP_PITCH (50 um) and PAD (16 um)
 
 set database $::env(DATABASE)
 set output $::env(OUTPUT)
@@ -25,18 +26,19 @@ proc straps {name layer} {
 }
 
 # bump array
-# Each rail's bumps sit on a 50 um grid, and the VSS grid is shifted by 25 um
-# in both axes. The two grids are placed half a shift either side of the die
-# centre, so that turning the die by 180 degrees maps VDD bumps onto VSS bumps.
-set pitch 50.0
-set pad 16.0
+# Each rail's bumps sit on a square grid, and the VSS grid is shifted by half
+# the pitch in both axes. The two grids are placed a quarter pitch either side
+# of the die centre, so that turning the die by 180 degrees maps VDD bumps
+# onto VSS bumps.
+set pitch [expr {[info exists ::env(BUMP_PITCH)] ? double($::env(BUMP_PITCH)) : 50.0}]
+set pad [expr {[info exists ::env(PAD)] ? double($::env(PAD)) : 16.0}]
 set half_pad [expr {$pad / 2}]
 set die [$block getDieArea]
 set die_box [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
 lassign $die_box die_left die_bottom die_right die_top
 set centre_x [expr {($die_left + $die_right) / 2}]
 set centre_y [expr {($die_bottom + $die_top) / 2}]
-set shift [dict create VDD -12.5 VSS 12.5]
+set shift [dict create VDD [expr {-$pitch / 4}] VSS [expr {$pitch / 4}]]
 
 # positions of pad centres along one axis whose pads lie inside the die
 proc positions {centre low high} {
@@ -92,6 +94,12 @@ foreach rail {VDD VSS} {
     }
 }
 
+foreach rail {VDD VSS} {
+    if {[lindex [dict get $counts $rail] 0] == 0 && ![llength $missing]} {
+        puts "FAIL bumps: no $rail pad lies wholly on the die"
+        exit 1
+    }
+}
 if {[llength $missing]} {
     puts "FAIL bumps: [llength $missing] pads have no M9 strap of their rail wholly under them and crossed by M8:"
     foreach bump $missing {

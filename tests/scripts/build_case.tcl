@@ -134,8 +134,13 @@ foreach {name type} {VDD POWER VSS GROUND} {
     $net setSigType $type
     set wire [odb::dbSWire_create $net ROUTED]
     set die [$block getDieArea]
-    set offset [expr {$name eq "VDD" ? 2000 : 6000}]
-    odb::dbSBox_create $wire [[ord::get_db_tech] findLayer M8] 0 $offset [$die xMax] [expr {$offset + 1600}] STRIPE
-    odb::dbSBox_create $wire [[ord::get_db_tech] findLayer M9] $offset 0 [expr {$offset + 1600}] [$die yMax] STRIPE
+    # the mesh case repeats the straps at the pitch of the flow's grid
+    set pitch [expr {$case eq "mesh" ? 10800 : 100000}]
+    for {set offset [expr {$name eq "VDD" ? 2000 : 6000}]} {$offset + 1600 < [$die xMax]} {incr offset $pitch} {
+        if {$offset + 1600 < [$die yMax]} {
+            odb::dbSBox_create $wire [[ord::get_db_tech] findLayer M8] 0 $offset [$die xMax] [expr {$offset + 1600}] STRIPE
+        }
+        odb::dbSBox_create $wire [[ord::get_db_tech] findLayer M9] $offset 0 [expr {$offset + 1600}] [$die yMax] STRIPE
+    }
 }
 odb::write_db $db $out/${case}.odb

@@ -11,7 +11,7 @@ openroad_run() {
     openroad -no_init -no_splash -threads 1 -exit "$@"
 }
 
-for case in good utilization slvt rotated pin_side halo keepout chain plain_flop tree; do
+for case in good utilization slvt rotated pin_side halo keepout chain plain_flop tree mesh; do
     if ! CASE=$case OUT=$out openroad_run tests/scripts/build_case.tcl > "$out/$case.build.log" 2>&1; then
         echo "FAIL building case $case (see $out/$case.build.log)"
         failed=$((failed + 1))
@@ -61,6 +61,10 @@ DATABASE=$out/good.odb SDC=$clocks expect clock_tree_ideal clock_tree 1 \
     "FAIL clock_tree: 6 of the 6 sinks of clk have no clock buffer between the clock source and them"
 DATABASE=$out/tree.odb SDC=tests/cases/scripts/no_clocks.sdc \
     expect clock_tree_no_clock clock_tree 1 "FAIL clock_tree: tests/cases/scripts/no_clocks.sdc defines no clock"
+
+DATABASE=$out/mesh.odb OUTPUT=$out/power.toml BUMP_PITCH=20 expect bumps_good bumps 0 "PASS bumps"
+DATABASE=$out/good.odb OUTPUT=$out/power.toml BUMP_PITCH=20 expect bumps_missing bumps 1 \
+    "FAIL bumps: 4 pads have no M9 strap of their rail wholly under them and crossed by M8"
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
