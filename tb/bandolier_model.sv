@@ -128,6 +128,7 @@ package bandolier_model_pkg;
     bit palette_escape;
     int palette_new;
     int palette_reuse_words;
+    bit palette_closed;
     int palette_reuse_seen;
     int palette_qp [3];
     bit reuse_flag [PREDICTOR_LIMIT];
@@ -229,6 +230,7 @@ package bandolier_model_pkg;
       expected.delete();
       residual.delete();
       state = PARSE_IDLE;
+      palette_closed = 0;
       foreach (decoded[y, x]) decoded[y][x] = 0;
     endfunction
 
@@ -324,8 +326,14 @@ package bandolier_model_pkg;
           reuse_flags(word);
           return;
         end
-        if (kind == TYPE_PALETTE_VALUES || kind == TYPE_RUN || kind == TYPE_ESCAPE_VALUES || starts_group(kind))
+        if (kind == TYPE_PALETTE_VALUES || kind == TYPE_RUN || kind == TYPE_ESCAPE_VALUES || starts_group(kind)) begin
+          flag(ERROR_ELEMENT);
           state = PARSE_VALUES;
+          if (palette_new == 0) begin
+            build_palette();
+            state = PARSE_RUNS;
+          end
+        end
       end
       if (state == PARSE_VALUES) begin
         if (kind == TYPE_PALETTE_VALUES) begin
@@ -333,6 +341,7 @@ package bandolier_model_pkg;
           return;
         end
         if (kind == TYPE_RUN || kind == TYPE_ESCAPE_VALUES || starts_group(kind)) begin
+          flag(ERROR_ELEMENT);
           build_palette();
           state = PARSE_RUNS;
         end
@@ -360,17 +369,34 @@ package bandolier_model_pkg;
           prediction_unit(word);
           return;
         end
-        if (starts_group(kind)) finish_ibc();
+        if (starts_group(kind)) begin
+          flag(ERROR_ELEMENT);
+          finish_ibc();
+        end
       end
       if (state == PARSE_TREES) begin
         if (kind == TYPE_TRANSFORM_TREE) begin
           transform_tree(word);
           return;
         end
-        if (starts_group(kind)) finish_ibc();
+        if (starts_group(kind)) begin
+          flag(ERROR_ELEMENT);
+          finish_ibc();
+        end
       end
       if (state != PARSE_IDLE) begin
         flag(ERROR_ELEMENT);
+        return;
+      end
+
+      // runs and escape values after a complete map are dropped until the next element group
+      if (starts_group(kind)) palette_closed = 0;
+      if (palette_closed && kind == TYPE_RUN) begin
+        flag(ERROR_RUN);
+        return;
+      end
+      if (palette_closed && kind == TYPE_ESCAPE_VALUES) begin
+        flag(ERROR_ESCAPE);
         return;
       end
 
@@ -439,6 +465,10 @@ package bandolier_model_pkg;
       palette_escape = word[50];
       palette_new = word[49:44];
       palette_reuse_words = word[43:41];
+      if (palette_reuse_words > 4) begin
+        flag(ERROR_ELEMENT);
+        palette_reuse_words = 4;
+      end
       palette_qp[0] = word[40:35];
       palette_qp[1] = word[34:29];
       palette_qp[2] = word[28:23];
@@ -679,6 +709,7 @@ package bandolier_model_pkg;
       while (updated.size() > PREDICTOR_LIMIT) void'(updated.pop_back());
       predictor = updated;
       state = PARSE_IDLE;
+      palette_closed = 1;
     endfunction
 
     function void ibc_cu(logic [63:0] word);

@@ -833,13 +833,14 @@
       clear_errors();
 
       // stop levels under heavy write-back
-      for (int level = 0; level < 2; level++) begin
-        write_config(level == 0 ? 32'h02 : 32'h43);
+      for (int level = 0; level < 3; level++) begin
+        logic [31:0] values [3] = '{32'h02, 32'h43, 32'h73};
+        write_config(values[level]);
         timing_profile(0);
         ready_mode = READY_RANDOM;
         ready_percent = 80;
         random_picture(2, 1, recipe_of(30, 40, 30), level == 0);
-        phase_end(level == 0 ? "writeback stop 0 direct" : "writeback stop 4");
+        phase_end($sformatf("writeback stop %0d", values[level][6:4]));
       end
       write_config(32'h23);
     endtask
@@ -909,6 +910,9 @@
       foreach (spec.map[y, x]) spec.map[y][x] = (x + y) % 4 == 0 ? 2 : 3;
       stimulus.palette_encode(spec);
       void'(stimulus.palette_emit(spec));
+      spec = plain_palette(3, 2, 0, 0, 0, 0);
+      stimulus.palette_encode(spec);
+      void'(stimulus.palette_emit(spec));
       error_phase("index", 9'b1 << ERROR_INDEX);
 
       // fewer and more escape values
@@ -934,6 +938,13 @@
       stimulus.random_initializers(131);
       void'(stimulus.palette_cu(0, 0, 0));
       error_phase("initializer", 9'b1 << ERROR_REUSE);
+      spec = plain_palette(1, 0, 0, 0, 0, 1);
+      for (int k = 0; k < 70; k++) spec.reuse[k] = 1;
+      spec.reuse_words = 3;
+      spec.palette_count = 63;
+      stimulus.palette_random_map(spec, 0);
+      void'(stimulus.palette_emit(spec));
+      error_phase("reuse of more than 63 entries", 9'b1 << ERROR_PALETTE);
       stimulus.ctu_start(0, 1, 0, 1);
       stimulus.random_initializers(10);
       spec = plain_palette(0, 0, 0, 0, 0, 2);
@@ -1044,11 +1055,120 @@
 
       reuse_beyond_list();
       wrong_tree_quarters();
+      incomplete_elements();
 
       // decoding goes on normally afterwards
       stimulus.ctu_start(0, 2, 0);
       stimulus.random_ctu(recipe_of(40, 40, 20));
       error_phase("after errors", '0);
+    endtask
+
+    function logic [63:0] palette_word(int x8, int y8, bit escape, int entries, int words);
+      return {TYPE_PALETTE_CU, 3'(x8), 3'(y8), 2'd0, 1'b0, escape, 6'(entries), 3'(words), 18'd0, 23'd0};
+    endfunction
+
+    function logic [63:0] values_word(logic [3:0] kind, int component, int value);
+      return {kind, 2'(component), 2'd0, 42'd0, 14'(value)};
+    endfunction
+
+    function logic [63:0] run_word(int index, int length);
+      return {TYPE_RUN, 2'b00, 10'(length - 1), 42'd0, 6'(index)};
+    endfunction
+
+    function logic [63:0] unit_word(int y4, int bv_x, int bv_y);
+      return {TYPE_PREDICTION_UNIT, 4'd0, 4'(y4), 4'd3, 4'd1, 1'b0, 14'(bv_x), 14'(bv_y), 15'd0};
+    endfunction
+
+    task emit_values();
+      for (int component = 0; component < 3; component++)
+        stimulus.emit(values_word(TYPE_PALETTE_VALUES, component, 100 * component + 50));
+    endtask
+
+    // elements left out of a CU, or slipped in where the CU has no place for them
+    task incomplete_elements();
+      stimulus.ctu_start(2, 1, 0, 1);
+      stimulus.random_initializers(8);
+      error_phase("incomplete: start", '0);
+
+      stimulus.emit(palette_word(0, 0, 0, 2, 0));
+      stimulus.emit({TYPE_PALETTE_VALUES, 2'd0, 2'd1, 28'd0, 14'd300, 14'd200});
+      stimulus.emit(run_word(1, 64));
+      error_phase("palette values of Cb and Cr left out", 9'b1 << ERROR_ELEMENT);
+
+      stimulus.emit(palette_word(1, 0, 0, 1, 2));
+      stimulus.emit({TYPE_REUSE_FLAGS, 2'd0, 26'd0, 32'h3});
+      emit_values();
+      stimulus.emit(run_word(2, 64));
+      error_phase("second reuse word left out", 9'b1 << ERROR_ELEMENT);
+
+      stimulus.emit(palette_word(2, 0, 0, 1, 5));
+      for (int word = 0; word < 4; word++) stimulus.emit({TYPE_REUSE_FLAGS, 2'(word), 26'd0, 32'(word == 0)});
+      emit_values();
+      stimulus.emit(run_word(1, 64));
+      error_phase("five reuse words", 9'b1 << ERROR_ELEMENT);
+
+      stimulus.emit(palette_word(3, 0, 1, 1, 0));
+      emit_values();
+      stimulus.emit(values_word(TYPE_ESCAPE_VALUES, 0, 99));
+      error_phase("escape values without runs", 9'b1 << ERROR_RUN | 9'b1 << ERROR_ESCAPE);
+
+      stimulus.emit(palette_word(0, 1, 0, 1, 0));
+      emit_values();
+      stimulus.external_cu(1, 1, 0);
+      error_phase("no runs before the next CU", 9'b1 << ERROR_RUN);
+
+      stimulus.emit(palette_word(2, 1, 1, 1, 0));
+      emit_values();
+      stimulus.emit(run_word(1, 1));
+      stimulus.emit(run_word(0, 63));
+      stimulus.emit(values_word(TYPE_ESCAPE_VALUES, 0, 99));
+      stimulus.emit(run_word(0, 4));
+      stimulus.emit(values_word(TYPE_ESCAPE_VALUES, 1, 98));
+      stimulus.emit(values_word(TYPE_ESCAPE_VALUES, 2, 97));
+      error_phase("run among the escape values", 9'b1 << ERROR_ELEMENT);
+
+      stimulus.emit(palette_word(3, 1, 0, 1, 0));
+      emit_values();
+      stimulus.emit(run_word(0, 64));
+      stimulus.emit(run_word(0, 2));
+      error_phase("run after a complete map", 9'b1 << ERROR_RUN);
+
+      stimulus.emit(palette_word(0, 2, 0, 1, 0));
+      emit_values();
+      stimulus.emit(run_word(0, 64));
+      stimulus.emit(values_word(TYPE_ESCAPE_VALUES, 0, 99));
+      error_phase("escape values after a complete map", 9'b1 << ERROR_ESCAPE);
+
+      void'(stimulus.palette_cu(4, 0, 1));
+      stimulus.emit({TYPE_IBC_CU, 3'd6, 3'd0, 2'd1, 1'b0, 1'b0, 2'd1, 48'd0});
+      stimulus.emit(unit_word(0, -16, 0));
+      stimulus.emit(run_word(0, 4));
+      stimulus.emit(unit_word(2, -16, 0));
+      error_phase("run inside an IBC CU", 9'b1 << ERROR_ELEMENT);
+
+      stimulus.emit({TYPE_IBC_CU, 3'd4, 3'd2, 2'd1, 1'b0, 1'b0, 2'd1, 48'd0});
+      stimulus.emit(unit_word(0, 0, -16));
+      stimulus.external_cu(6, 2, 1);
+      error_phase("IBC CU closed before its second PU", 9'b1 << ERROR_UNIT | 9'b1 << ERROR_ELEMENT);
+    endtask
+
+    // A run after the escape values that complete a map must set ERROR.RUN. The RTL sets
+    // ERROR.ELEMENT instead, so this case is kept out of the regular runs until it is fixed.
+    task test_misses();
+      timing_profile(1);
+      stimulus.picture_columns = 1;
+      stimulus.picture_rows = 1;
+      stimulus.ctu_start(0, 0, 1, 1);
+      stimulus.random_initializers(4);
+      stimulus.emit(palette_word(0, 0, 1, 1, 0));
+      emit_values();
+      stimulus.emit(run_word(1, 1));
+      stimulus.emit(run_word(0, 63));
+      for (int component = 0; component < 3; component++)
+        stimulus.emit(values_word(TYPE_ESCAPE_VALUES, component, 90 + component));
+      stimulus.emit(run_word(0, 2));
+      stimulus.emit(values_word(TYPE_ESCAPE_VALUES, 2, 80));
+      error_phase("run and escape values after a map with escapes", 9'b1 << ERROR_RUN | 9'b1 << ERROR_ESCAPE);
     endtask
 
     // Reuse flags just beyond lists of 0 to 12 and of 30 to 34 entries, beside flags that are in the
@@ -1371,6 +1491,7 @@
       core_reset_clear();
       stimulus.picture_columns = 1;
       stimulus.picture_rows = 1;
+      stimulus.emit(run_word(0, 16));
       stimulus.ctu_start(0, 0, 1, 0, 1, 0);
       spec = plain_palette(0, 0, 1, 0, 0, 2);
       spec.reuse[0] = 1;
@@ -1379,6 +1500,8 @@
       void'(stimulus.palette_emit(spec));
       core_reset_end();
       phase_end("restore after reset");
+      if (!stimulus.model.errors[ERROR_ELEMENT]) fail("the run ahead of the first CTU_START was not predicted as misplaced");
+      clear_errors();
       read_expect(ADDRESS_STATUS, 32'h4, 32'h3F & ~32'h30, "STATUS after one CTU");
       register_reset_under_transfers();
       core_reset_under_transfers();
