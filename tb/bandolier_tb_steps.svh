@@ -1090,10 +1090,18 @@
       stimulus.random_initializers(8);
       error_phase("incomplete: start", '0);
 
-      stimulus.emit(palette_word(0, 0, 0, 2, 0));
-      stimulus.emit({TYPE_PALETTE_VALUES, 2'd0, 2'd1, 28'd0, 14'd300, 14'd200});
-      stimulus.emit(run_word(1, 64));
+      stimulus.emit(palette_word(0, 0, 0, 6, 0));
+      stimulus.emit({TYPE_PALETTE_VALUES, 2'd0, 2'd3, 14'd500, 14'd400, 14'd300, 14'd200});
+      stimulus.emit({TYPE_PALETTE_VALUES, 2'd0, 2'd1, 28'd0, 14'd700, 14'd600});
+      stimulus.emit(run_word(5, 32));
+      stimulus.emit(run_word(1, 32));
       error_phase("palette values of Cb and Cr left out", 9'b1 << ERROR_ELEMENT);
+
+      stimulus.emit(palette_word(1, 3, 0, 1, 0));
+      emit_values();
+      stimulus.emit({TYPE_RUN, 2'b10, 10'd7, 42'd0, 6'd0});
+      stimulus.emit(run_word(0, 56));
+      error_phase("copy-above run over the first line", 9'b1 << ERROR_RUN);
 
       stimulus.emit(palette_word(1, 0, 0, 1, 2));
       stimulus.emit({TYPE_REUSE_FLAGS, 2'd0, 26'd0, 32'h3});
@@ -1150,6 +1158,20 @@
       stimulus.emit(unit_word(0, 0, -16));
       stimulus.external_cu(6, 2, 1);
       error_phase("IBC CU closed before its second PU", 9'b1 << ERROR_UNIT | 9'b1 << ERROR_ELEMENT);
+
+      // A tree ahead of the second PU is taken and ends the PUs. A tree of zero gives the order
+      // that the model keeps when it ignores the tree.
+      stimulus.emit({TYPE_IBC_CU, 3'd6, 3'd2, 2'd1, 1'b1, 1'b0, 2'd1, 48'd0});
+      stimulus.emit(unit_word(0, -16, 0));
+      stimulus.emit({TYPE_TRANSFORM_TREE, 60'd0});
+      for (int group = 0; group < 64; group++) begin
+        logic [191:0] beat;
+        for (int lane = 0; lane < 12; lane++) beat[16 * lane +: 16] = 16'(stimulus.random.range(-40, 40));
+        stimulus.residual.push_back(beat);
+        stimulus.model.residual.push_back(beat);
+      end
+      stimulus.external_cu(6, 4, 1);
+      error_phase("tree ahead of the second PU", 9'b1 << ERROR_UNIT | 9'b1 << ERROR_ELEMENT);
     endtask
 
     // A run after the escape values that complete a map must set ERROR.RUN. The RTL sets
