@@ -191,7 +191,7 @@ foreach name $clock_names {
     say [format "%-8s %-14s %s" $name "gate inputs" [summary $gate_values]]
 }
 
-# largest launch to capture skew over timed paths
+# largest launch to capture skew over timed paths, with uncertainty and CRPR
 say ""
 foreach check {setup hold} {
     sta::redirect_string_begin
@@ -201,12 +201,27 @@ foreach check {setup hold} {
         lappend failures "report_clock_skew -$check stopped: $message"
         continue
     }
+    set found [dict create]
+    set current ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^Clock (\S+)$} $line -> current]} {
+            continue
+        }
+        if {[regexp {^ *-?[0-9.]+ source latency (\S+)} $line -> pin]} {
+            dict set found $current source $pin
+        } elseif {[regexp {^ *-?[0-9.]+ target latency (\S+)} $line -> pin]} {
+            dict set found $current target $pin
+        } elseif {[regexp "^ *(-?\[0-9.\]+) $check skew" $line -> skew]} {
+            dict set found $current skew $skew
+        }
+    }
     foreach name $clock_names {
-        if {![regexp "Clock $name\n.*?\n *(-?\[0-9.\]+) $check skew" $text -> skew]} {
+        if {![dict exists $found $name skew] || ![dict exists $found $name source] || ![dict exists $found $name target]} {
             lappend failures "report_clock_skew -$check gave no skew for $name"
             continue
         }
-        say [format "%-8s largest %s skew over timed paths %8.1f ps (uncertainty and CRPR included)" $name $check $skew]
+        say [format "%-8s largest %s skew over timed paths %8.1f ps, from %s to %s" \
+            $name $check [dict get $found $name skew] [dict get $found $name source] [dict get $found $name target]]
     }
 }
 
