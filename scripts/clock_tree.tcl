@@ -126,10 +126,11 @@ proc summary {values} {
 say "clock_tree: $database with [file tail $sdc], corner $corner, parasitics $parasitics"
 say "insertion is the late arrival of the rising clock edge at each sink, in ps, with the SDC's derates"
 say ""
-say [format "%-8s %-14s %7s %8s %8s %8s %8s %s" clock sinks count min max mean skew levels]
+say [format "%-8s %-14s %7s %8s %8s %8s %8s %s" clock group count min max mean skew levels]
 
 set gates [get_cells -quiet -filter "is_clock_gate==1"]
-set gate_pins [expr {[llength $gates] ? [get_pins -quiet -of_objects $gates -filter "is_clock==1"] : {}}]
+set gate_inputs [expr {[llength $gates] ? [get_pins -quiet -of_objects $gates -filter "is_clock==1"] : {}}]
+set gate_outputs [expr {[llength $gates] ? [get_pins -quiet -of_objects $gates -filter "direction==output"] : {}}]
 
 # sinks: every register and macro clock pin of the clock
 set arrival [dict create]
@@ -181,14 +182,16 @@ foreach name $clock_names {
             [expr {$group eq "all" ? $level_range : ""}]]
     }
 
-    # clock gate inputs, which are not sinks
-    set gate_values {}
-    foreach pin $gate_pins {
-        if {$name in [lmap gate_clock [get_property $pin clocks] {get_name $gate_clock}]} {
-            lappend gate_values [get_property $pin arrival_max_rise]
+    # clock gates, which are not sinks
+    foreach {label pins} [list "gate inputs" $gate_inputs "gate outputs" $gate_outputs] {
+        set gate_values {}
+        foreach pin $pins {
+            if {$name in [lmap gate_clock [get_property $pin clocks] {get_name $gate_clock}]} {
+                lappend gate_values [get_property $pin arrival_max_rise]
+            }
         }
+        say [format "%-8s %-14s %s" $name $label [summary $gate_values]]
     }
-    say [format "%-8s %-14s %s" $name "gate inputs" [summary $gate_values]]
 }
 
 # largest launch to capture skew over timed paths, with uncertainty and CRPR
