@@ -182,7 +182,9 @@ def main():
     # scan enable of every scan flop and clock gate
     never = lambda cell: False
     enable_sources = {}
-    for name in scan_flops + [n for n, c in netlist.cells.items() if CLOCK_GATE.match(c)]:
+    clock_gates = sorted(name for name, cell in netlist.cells.items() if CLOCK_GATE.match(cell))
+    enabled = 0
+    for name in scan_flops + clock_gates:
         net = netlist.pins[name].get("SE")
         if net is None:
             failures.append(f"{name} has no SE connection")
@@ -193,6 +195,8 @@ def main():
         if kind != "port" or source != "scan_en" or inversions % 2:
             failures.append(f"SE of {name} ({netlist.cells[name]}) comes from {kind} {source}"
                             f" with {inversions} inversions, not from scan_en")
+        else:
+            enabled += 1
 
     # clock root and clock gates behind every scan flop
     clock_sources = {}
@@ -273,6 +277,7 @@ def main():
                          f"{'  BROKEN: ' + entry['problem'] if entry['problem'] else ''}\n")
         report.write(f"scan flops {len(scan_flops)}, on chains {len(on_chain)},"
                      f" other flops {len(other_flops)} ({', '.join(other_flops[:3])}{' ...' if len(other_flops) > 3 else ''})\n")
+        report.write(f"clock gates {len(clock_gates)}, SE pins on scan_en {enabled} of {len(scan_flops) + len(clock_gates)}\n")
         for failure in failures:
             report.write(f"FAIL {failure}\n")
 
