@@ -29,10 +29,13 @@ proc stage_cells {stage ports} {
 proc fence {name cells bottom top} {
   set bottom [expr {ceil($bottom / $::row_height) * $::row_height}]
   set top [expr {floor($top / $::row_height) * $::row_height}]
+  # on the site grid, or the legalizer may put a cell just outside the fence
+  set left [expr {ceil([dict get $::zone_left O] / $::site_width - 1e-6) * $::site_width}]
+  set right [expr {floor($::zone_o_right / $::site_width + 1e-6) * $::site_width}]
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {round([dict get $::zone_left O] * $::dbu)}] [expr {round($bottom * $::dbu)}] \
-    [expr {round($::zone_o_right * $::dbu)}] [expr {round($top * $::dbu)}]
+  odb::dbBox_create $region [expr {round($left * $::dbu)}] [expr {round($bottom * $::dbu)}] \
+    [expr {round($right * $::dbu)}] [expr {round($top * $::dbu)}]
   set group [odb::dbGroup_create $region $name]
   foreach inst $cells {
     $group addInst $inst
@@ -42,7 +45,7 @@ proc fence {name cells bottom top} {
     set master [$inst getMaster]
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  set fence_area [expr {($::zone_o_right - [dict get $::zone_left O]) * ($top - $bottom)}]
+  set fence_area [expr {($right - $left) * ($top - $bottom)}]
   utl::info FLW 930 [format "fence %s: %d cells, %.1f um2 in %.1f um2 (%.0f%%)" $name [llength $cells] \
     $area $fence_area [expr {100 * $area / $fence_area}]]
 }

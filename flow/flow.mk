@@ -56,9 +56,9 @@ endef
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(wildcard constraints/*.tcl) flow/synth.tcl
 FLOW_FLOORPLAN_INPUTS = flow/outline.tcl flow/zones.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/fences.tcl flow/pdn.tcl flow/pdn_check.tcl flow/layer_rc.tcl
-FLOW_PLACE_INPUTS = flow/flow.mk flow/place_setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout.tcl
+FLOW_PLACE_INPUTS = flow/place_setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout.tcl
 
-.PHONY: synth floorplan place ci-place flow-force
+.PHONY: synth floorplan place cts grt route finish ci-place flow-force
 flow-force:
 
 # Synthesis depends only on its own settings in the configuration.
@@ -71,7 +71,7 @@ $(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/synth.inputs flow-force
 	$(call flow_inputs,$@,$(FLOW_BUILD)/synth.inputs flow/config.mk $(FLOW_FLOORPLAN_INPUTS))
 
 $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/floorplan.inputs flow-force
-	$(call flow_inputs,$@,$(FLOW_BUILD)/floorplan.inputs $(FLOW_PLACE_INPUTS))
+	$(call flow_inputs,$@,$(FLOW_BUILD)/floorplan.inputs $(FLOW_PLACE_INPUTS),$(subst ',,$(FLOW_PLACE_ORFS)))
 
 # synthesis
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_BUILD)/synth.inputs $(FLOW_FAST_MACROS)
@@ -124,3 +124,38 @@ $(CI_PLACED_ODB): $(FLOW_BUILD)/place.inputs $(FLOW_RESULTS)/2_floorplan.odb
 ci-place: $(CI_PLACED_ODB)
 	$(call flow_step,ci_checks,run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks,$(FLOW_CI_ORFS))
 	@cat $(FLOW_CI_REPORTS)/ci_checks.txt
+
+# Clock tree, routing and finishing read the settings of flow/backend.mk, which
+# adds them to those of the earlier stages, and time both corners.
+FLOW_BACKEND_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(abspath flow/backend.mk)
+FLOW_CTS_INPUTS = flow/backend.mk flow/cts_setup.tcl flow/cts.tcl flow/layer_rc.tcl
+
+$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.inputs flow-force
+	$(call flow_inputs,$@,$(FLOW_BUILD)/place.inputs $(FLOW_CTS_INPUTS),$(subst ',,$(FLOW_BACKEND_ORFS)))
+
+# clock tree, SRAM clock pins on the register tree, then repair at both corners
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_BUILD)/cts.inputs $(FLOW_RESULTS)/3_place.odb
+	@rm -f $@
+	$(call flow_step,cts,do-4_1_cts do-4_cts,$(FLOW_BACKEND_ORFS))
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# global route with repair at its parasitics, and antenna repair
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	@rm -f $@
+	$(call flow_step,global_route,do-5_1_grt,$(FLOW_BACKEND_ORFS))
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	@rm -f $@
+	$(call flow_step,detail_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_BACKEND_ORFS))
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+# fill, final database and report, GDS
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	@rm -f $@
+	$(call flow_step,finish,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FLOW_BACKEND_ORFS))
+
+finish: $(FLOW_RESULTS)/6_final.gds
