@@ -54,6 +54,16 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 
      - 
      - 16,234
+   * - r05
+     - fd95006
+     - detailed placement
+     - -19.2
+     - -0.026
+     - 
+     - 
+     - 
+     - 15,676
 
 Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst``,
-``r03_trial_placement.rst`` and ``r04_placement_after_rtl_fixes.rst``.
+``r03_trial_placement.rst``, ``r04_placement_after_rtl_fixes.rst`` and
+``r05_timing_driven_placement.rst``.
