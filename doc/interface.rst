@@ -377,7 +377,9 @@ same cycle as its clear leaves the bit set.
    * - 1
      - RUN
      - a run past the end of the CU (cut at the end), a copy-above run in the first scan line (taken
-       as a copy-index run of index 0), or runs that end before the CU (the rest takes index 0)
+       as a copy-index run of index 0), runs that end before the CU (the rest takes index 0), a run
+       after the map is complete (ignored), or escape values with no runs before them (they close
+       the map, which takes index 0, and set ESCAPE too)
    * - 2
      - INDEX
      - an index above ``N`` - 1 that is not an escape: taken as ``N`` - 1, and as a pixel of zero
@@ -391,7 +393,10 @@ same cycle as its clear leaves the bit set.
    * - 5
      - ELEMENT
      - an element of a reserved type or out of its place (ignored), a palette CU of 64x64 (taken as
-       32x32), or PALETTE_VALUES of the wrong component (taken as the expected one)
+       32x32), PALETTE_VALUES of the wrong component (taken as the expected one), palette values,
+       reuse words, PUs or a transform tree left out (missing values are 0), or more than four
+       reuse words (the first four are kept). A transform tree that arrives before the last PU ends
+       the PU list there.
    * - 6
      - REFERENCE
      - an illegal near reference (prediction zero)
