@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/bandolier_scc.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: all ci model checks bench mutants early signoff clean
+.PHONY: all ci model checks bench mutants early signoff own-checks clean
 
 all: ci
 
@@ -32,8 +32,19 @@ ci:
 ci-early: ci-place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(CI_PLACED_ODB) --out build/signoff-early
 
-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+# from a clean checkout to GDS, then the whole sign-off and the own checks;
+# RECORD=--record renews runs/signoff.csv
+FINAL_ODB := build/flow/work/results/asap7/bandolier_scc/base/6_final.odb
+
+signoff: finish
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff-full
+	$(MAKE) own-checks
+
+own-checks:
+	$(MAKE) check-placed PLACED_ODB=$(FINAL_ODB)
+	$(MAKE) clock-report CLOCK_TREE_ODB=$(FINAL_ODB)
+	$(MAKE) scan-shift DATABASE=$(FINAL_ODB)
+	$(MAKE) fourstate
 
 clean:
 	rm -rf build/*

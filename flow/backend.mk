@@ -8,5 +8,13 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
+# global routing
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# detailed routing, bounded so that a run that does not converge still
+# writes its database and report
+export DETAILED_ROUTE_END_ITERATION = 30
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
