@@ -79,6 +79,11 @@ The block has one supply, VDD and VSS, fed from bumps above it through an M8 and
 IR-drop figure of the block counts only the drop inside it, so the chip's share of the 3% limit
 must leave room for it.
 
+The block's IR-drop analysis assumes each rail's bumps on a 50 um square grid centred on the die,
+VDD 12.5 um below and left of the centre and VSS 12.5 um above and right of it, each a 16 um pad
+over the M9 straps. ``make bumps`` writes the source points from the grid, and must be run again
+with the chip's bump map once it is known.
+
 Scan
 ----
 
