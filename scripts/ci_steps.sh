@@ -48,6 +48,8 @@ count "place ($((SECONDS - start)) s after the function checks)" $? build/ci-pla
 
 step early make ci-early GPL_TIMING_DRIVEN=0 SIGNOFF_CORES=8
 step scripts make ci-scripts GPL_TIMING_DRIVEN=0
+step fourstate make fourstate fourstate-selftest
+step scan make scan-shift scan-shift-selftest DATABASE=build/flow/work/results/asap7/bandolier_scc/ci/3_3_place_gp.odb SCAN_THREADS=8
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
