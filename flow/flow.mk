@@ -128,7 +128,7 @@ ci-place: $(CI_PLACED_ODB)
 # Clock tree, routing and finishing read the settings of flow/backend.mk, which
 # adds them to those of the earlier stages, and time both corners.
 FLOW_BACKEND_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(abspath flow/backend.mk)
-FLOW_CTS_INPUTS = flow/backend.mk flow/cts_setup.tcl flow/cts.tcl flow/layer_rc.tcl flow/fastroute.tcl
+FLOW_CTS_INPUTS = flow/backend.mk flow/cts_setup.tcl flow/cts.tcl flow/layer_rc.tcl flow/route_setup.tcl
 
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.inputs flow-force
 	$(call flow_inputs,$@,$(FLOW_BUILD)/place.inputs $(FLOW_CTS_INPUTS),$(subst ',,$(FLOW_BACKEND_ORFS)))
