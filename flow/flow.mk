@@ -58,7 +58,7 @@ FLOW_FLOORPLAN_INPUTS = flow/outline.tcl flow/zones.tcl flow/pins.tcl flow/scan_
   flow/macros.tcl flow/fences.tcl flow/pdn.tcl flow/pdn_check.tcl flow/layer_rc.tcl
 FLOW_PLACE_INPUTS = flow/place_setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout.tcl
 
-.PHONY: synth floorplan place cts grt route finish ci-place flow-force
+.PHONY: synth floorplan place cts grt route finish views ci-place flow-force
 flow-force:
 
 # Synthesis depends only on its own settings in the configuration.
@@ -147,9 +147,13 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
+# Detailed routing takes most of the run, so it gets 14 threads, a fixed count
+# of its own.
+FLOW_ROUTE_ORFS = $(FLOW_BACKEND_ORFS) NUM_CORES=14
+
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	@rm -f $@
-	$(call flow_step,detail_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_BACKEND_ORFS))
+	$(call flow_step,detail_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_ROUTE_ORFS))
 
 route: $(FLOW_RESULTS)/5_route.odb
 
@@ -159,3 +163,17 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(call flow_step,finish,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FLOW_BACKEND_ORFS))
 
 finish: $(FLOW_RESULTS)/6_final.gds
+
+# Hand-off views. Each corner's Liberty comes from a session with that corner
+# alone loaded, since with both loaded the fast view takes the slow delays.
+FLOW_VIEWS := $(FLOW_BUILD)/views
+
+views: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(FLOW_VIEWS)
+	@for corner in slow fast; do \
+	  $(FLOW_BACKEND_ORFS) do-generate_abstract CORNERS=$$corner > $(FLOW_LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	  cp $(FLOW_RESULTS)/bandolier_scc_$$corner.lib $(FLOW_VIEWS)/; \
+	done
+	cp $(FLOW_RESULTS)/bandolier_scc.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
+	  $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/
+	@ls -l $(FLOW_VIEWS)
