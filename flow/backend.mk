@@ -10,7 +10,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # detailed routing, bounded so that a run that does not converge still
 # writes its database and report
