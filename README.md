@@ -7,46 +7,61 @@ current and the left CTU. It is one flat ASAP7 block with 16 SRAM macros, target
 model and testbench, window-ordering models, constraints, flow scripts and sign-off
 configuration.
 
-![placed layout](runs/placement_r04.png)
+![placed layout](runs/placement_r05.png)
 
-The picture is the placement of run r04 (RTL fd95006): the macro columns run north to south,
+The picture is the placement of run r05 (RTL fd95006): the macro columns run north to south,
 with the pass-through corridor along the east edge.
 
 ## State
 
-The design is not signed off. The RTL is complete and passes its testbench; the flow reaches
-detailed placement on the designed floorplan, but placed timing misses the clock. Clock tree,
-routing, GDS and the whole sign-off run have not been run.
+The design is not signed off. The RTL is frozen at fd95006 (run record `runs/rtl_freeze.rst`).
+Placed timing meets the target of the trial netlist (r05). Run r06 takes the same placement
+through the clock tree, global and detailed routing to GDS and the whole sign-off run; its
+record `runs/r06_first_full_pass.rst` gives the stages reached and their figures.
 
 | target | measured | run |
 | --- | --- | --- |
-| `clk` 0.980 ns at SS in func, placed slack no worse than -49 ps | -664.2 ps (TNS -1,570 ns); every named stage positive | r04 |
-| at most 700 ps of logic a stage, 650 ps on the hazard stall | aligner 563 ps, adder 531, lookup 500, stall to macros 434 | r04 |
-| hold at FF | -9.7 ps before any hold repair | r04 |
+| `clk` 0.980 ns at SS in func, placed slack no worse than -49 ps | -19.2 ps (TNS -0.026 ns) | r05 |
+| at most 700 ps of logic a stage, 650 ps on the hazard stall | adder 566 ps, aligner 560, lookup 560, stall to macros 381 | r05 |
+| setup after the clock tree, SS, flow SDC | +5.0 ps after repair | r06 |
+| hold after the clock tree | -89.4 ps, 4,356 hold buffers, not closed | r06 |
+| clock skew at the registers, SS | clk 125.9 ps over 21,944 sinks, reg_clk 33.6 ps | r06 |
 | a 32x32 palette CU in at most 256 cycles | 256 | bench, workload run |
 | IBC direct mode, 16x16 CU at (16,32), block vector (-18,-1) | 79 cycles for 64 groups | bench, workload run |
-| about 50,000 cells at synthesis | 91,770 (`LANES` = 4), 89,669 (`LANES` = 2) in r01; 97,698 in r04 | r01, r04 |
-| outline 1.3:1 at 52% | 283.9 x 219.5 um die, 1.293:1, 51.97% | r04 |
-| SLVT at most 25% of cells | 12.8% | r04 |
-| sixteen scan chains | 16 chains of 92 to 1,461 flops | r04 |
-| static IR drop 3% per rail | not run | |
-| DRC, LVS, antennas, routing | not run | |
+| about 50,000 cells at synthesis | 91,770 (`LANES` = 4), 89,669 (`LANES` = 2) in r01; 99,221 placed in r05 | r01, r05 |
+| outline 1.3:1 at 52% | 283.932 x 219.510 um die (62,326 um2), 1.293:1, 51.97% | r05 |
+| SLVT at most 25% of cells | 12.5% | r05 |
+| sixteen scan chains | 15 `clk` chains of 1,461 flops, one `reg_clk` chain of 92 | r05 |
+| coverage at least 90% | 100% of lines, 99.8% of branches | signoff coverage, RTL fd95006 |
+| mutants | 29 of 30 over all modules, 20 of 20 in control | signoff mutants, RTL fd95006 |
+| static IR drop 3% per rail | see r06 | r06 |
+| DRC, LVS, antennas, routing | see r06 | r06 |
 
-Figures of r01 and r03 come from RTL at commit a18ce9a and those of r04 from fd95006; the r04
-record says which placement hooks it used. The bench figures come from `signoff run --only
-lock,design,bench` on the RTL of r04. Every figure that rests on the SRAM macros' abstract views
-is an estimate. The outline follows the synthesized area until RTL freeze, which is not declared.
+The bench, coverage and mutant figures come from `signoff run --only` on RTL fd95006 with the
+testbench of 3c3f703 and later. Every figure that rests on the SRAM macros' abstract views is an
+estimate. CI (`.ci/run`) passed all seven steps on a clean clone of 0399e8f.
 
 Open, beyond the rows above:
 
-- placed timing: the r04 record names the paths that fail now (the decoder-to-lanes start
-  handshake, the engine's candidate load enable, ``scan_en`` in the flow's SDC) and their fixes;
-- timing-driven global placement stopped in its resizer pass (r02), so placement runs without it;
-- the cell count is 1.8 times the plan's estimate (r01 gives the reasons per unit);
-- the items in `signoff/pending`. Mutation testing passes on the RTL of r04 (28 of 30 over all
-  modules, 20 of 20 in control logic). Of the two survivors, the residual clamp limit changes no
-  output, and `u_scoreboard.lookup_waiting_expected_held[0]` stuck at 1 (an expected bit of a read
-  that waits in the lookup stage) still needs a test;
+- the items in `signoff/pending`;
+- a RUN element that arrives after escape values have completed a map sets ERROR.ELEMENT, where
+  the interface specifies ERROR.RUN. The testbench run `+test=misses` fails on it and stays out
+  of the twelve sign-off runs as a listed miss (`make misses`). The fix is the first RTL change
+  after the freeze;
+- one mutant survives, the residual clamp limit, which changes no output. Two branches stay
+  uncovered (a full palette order queue in the engine, a size handed on while the previous one
+  waits in the builder) and are not excluded;
+- the block is 1.8 times the plan's cell estimate (r01 gives the reasons per unit);
+- twelve scan flops lost their register names in synthesis (for example `u_output.cell_3457`),
+  which the ECO's register correspondence must allow for;
+- the global route of r06 left overflow between the prediction column and the odd window banks
+  and south of the escape and index-map columns, where horizontal wires have only M6 over the
+  macros. The next floorplan needs a horizontal channel there;
+- a scratch analysis of the power grid (not sign-off) put the drop at about 6% beside the two
+  64x64 register files, which draw about 7.6 mW each through two M5 straps. A denser macro grid
+  over them is the next grid change;
+- the four-state simulation runs on the Verilog that Yosys writes from the RTL, because Icarus
+  13 cannot elaborate some of the RTL's constructs;
 - the Murphi loop model does not cover the writer's early move of a group into its slot (the
   window ordering chapter says so).
 
@@ -54,20 +69,23 @@ Open, beyond the rows above:
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks, mutants, flow through global placement, early sign-off and own checks |
+| `make ci` | the test command: function checks, mutants, flow through global placement, early sign-off, own checks, four-state and scan shift simulations |
 | `make checks` | `signoff run --only lock,design,bench` |
 | `make mutants` | `signoff run --only mutants` |
 | `make model` | the Murphi models of the window ordering (needs `rumur` from Debian) |
-| `make synth`, `make floorplan`, `make place` | the flow stages, under `build/flow/` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, under `build/flow/` |
+| `make views` | hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC |
 | `make check-placed` | SLVT share, outline utilization, floorplan and scan checks on the placed database |
-| `make signoff` | the whole sign-off run |
+| `make clock-report` | skew and insertion delay of both clocks at both corners |
+| `make fourstate`, `make scan-shift` | the four-state reset simulation and the scan shift simulation through every chain |
+| `make signoff` | the flow from a clean checkout to GDS, the whole sign-off run and the own checks (`RECORD=--record` renews `runs/signoff.csv`) |
 
 `build/` should be a link to a folder outside the checkout. Every stage redoes when the content
 of its inputs changes.
 
 The tools are the machine's: the `signoff` command (the project's sign-off; only its SIGNOFF
 PASS counts), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
-Verilator, KLayout and rumur.
+Verilator, Icarus Verilog, KLayout and rumur.
 
 ## Layout
 
