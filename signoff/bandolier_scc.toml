@@ -1,6 +1,9 @@
 include = ["signoff/bandolier_scc.limits.toml", "signoff/coverage.toml", "signoff/power.toml"]
 design = "design.json"
 
+# about 120,000 instances after routing: every tool gets three times its usual time
+patience = 3
+
 # the register clock is derived from the core clock with a fixed phase
 related_clocks = [["clk", "reg_clk"]]
 
