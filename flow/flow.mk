@@ -140,16 +140,16 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_BUILD)/cts.inputs $(FLOW_RESULTS)/3_place.odb
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-# global route with repair at its parasitics, and antenna repair
+# Routing takes most of the run, so global and detailed routing get 14
+# threads, a fixed count of their own.
+FLOW_ROUTE_ORFS = $(FLOW_BACKEND_ORFS) NUM_CORES=14
+
+# global route and antenna repair
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 	@rm -f $@
-	$(call flow_step,global_route,do-5_1_grt,$(FLOW_BACKEND_ORFS))
+	$(call flow_step,global_route,do-5_1_grt,$(FLOW_ROUTE_ORFS))
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
-
-# Detailed routing takes most of the run, so it gets 14 threads, a fixed count
-# of its own.
-FLOW_ROUTE_ORFS = $(FLOW_BACKEND_ORFS) NUM_CORES=14
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	@rm -f $@
