@@ -8,13 +8,6 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
-# global routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
-# Repair at global-route parasitics spent over 40 minutes in its incremental
-# reroute at this size, so timing is repaired after the tree and by ECO.
-export SKIP_INCREMENTAL_REPAIR = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
-
 # detailed routing, bounded so that a run that does not converge still
 # writes its database and report
 export DETAILED_ROUTE_END_ITERATION = 30

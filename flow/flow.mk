@@ -128,7 +128,8 @@ ci-place: $(CI_PLACED_ODB)
 # Clock tree, routing and finishing read the settings of flow/backend.mk, which
 # adds them to those of the earlier stages, and time both corners.
 FLOW_BACKEND_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(abspath flow/backend.mk)
-FLOW_CTS_INPUTS = flow/backend.mk flow/cts_setup.tcl flow/cts.tcl flow/layer_rc.tcl flow/route_setup.tcl
+FLOW_CTS_INPUTS = flow/backend.mk flow/cts_setup.tcl flow/cts.tcl flow/layer_rc.tcl flow/route_setup.tcl \
+  flow/global_route.tcl
 
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.inputs flow-force
 	$(call flow_inputs,$@,$(FLOW_BUILD)/place.inputs $(FLOW_CTS_INPUTS),$(subst ',,$(FLOW_BACKEND_ORFS)))
@@ -144,10 +145,10 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 # threads, a fixed count of their own.
 FLOW_ROUTE_ORFS = $(FLOW_BACKEND_ORFS) NUM_CORES=14
 
-# global route and antenna repair
+# global route, in the block's own script
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 	@rm -f $@
-	$(call flow_step,global_route,do-5_1_grt,$(FLOW_ROUTE_ORFS))
+	$(call flow_step,global_route,run RUN_SCRIPT=$(abspath flow/global_route.tcl) RUN_LOG_NAME_STEM=5_1_grt,$(FLOW_ROUTE_ORFS))
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
