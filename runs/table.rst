@@ -63,7 +63,19 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 
      - 
      - 15,676
+   * - r06
+     - fd95006
+     - global route (detailed routing running)
+     - -224.1
+     - -93.8
+     - -136.7
+     - 3,897
+     - 
+     - 
+
+Slack of r06 is at global-route parasitics with propagated clocks after the clock tree.
 
 Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst``,
-``r03_trial_placement.rst``, ``r04_placement_after_rtl_fixes.rst`` and
-``r05_timing_driven_placement.rst``.
+``r03_trial_placement.rst``, ``r04_placement_after_rtl_fixes.rst``,
+``r05_timing_driven_placement.rst`` and ``r06_first_full_pass.rst``. The RTL freeze is recorded in
+``rtl_freeze.rst``.

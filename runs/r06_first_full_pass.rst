@@ -1,0 +1,71 @@
+r06: first full pass, clock tree to GDS and the whole sign-off run
+==================================================================
+
+RTL at fd95006 (the frozen RTL), placement of r05, flow hooks at 432ccf4. The clock tree is built
+with the SRAM clock pins detached, which then hang on the nearest leaf of the register tree, and
+the ``reg_clk`` root is delayed to the mean ``clk`` arrival. Global routing runs in the block's own
+script and leaves its remaining overflow to the detailed router, which stops after 30
+iterations.
+
+Clock tree
+----------
+
+The tree builder kept the 300 clock gates on a tree of their own, balanced against the free
+registers' tree. The ``reg_clk`` tree (94 sinks) arrived 340 ps ahead of ``clk`` until its root got
+a chain of buffers. From ``make clock-report`` on ``4_cts.odb`` (placement parasitics, late edge
+with the SDC's derates):
+
+.. code-block:: text
+
+   clock    group            count      min      max     mean     skew levels
+   clk      all              21944    531.3    657.2    582.0    125.9 10-15
+   clk      free flops       10169    550.0    652.0    578.2    102.0
+   clk      gated flops      11759    531.3    650.7    585.2    119.3
+   clk      macros              16    561.2    657.2    605.7     96.0
+   reg_clk  all                 94    520.0    553.6    542.8     33.6 18-18
+   boundary clk to reg_clk: 1113 paths, launch minus capture arrival from 41.5 to 75.3 ps
+
+Setup after the tree was repaired to +5.0 ps at the slow corner in the flow's SDC (34 endpoints,
+25 cells resized). Hold was not closed: 11,461 endpoints missed at first, 4,356 hold buffers
+went in, and the repair stopped with RSZ-0064 at -89.4 ps (TNS -55.6 ns). The misses were not
+broken down for this run; on a trial tree over an earlier placement two thirds of them were scan
+inputs. The worst hold skew on a timed path is -217.8 ps (``u_scoreboard.started_reg`` to
+``u_scoreboard.written[725]_reg``).
+
+Global route
+------------
+
+The first attempts stopped in the stock stage. With a quarter of each layer held back the overflow
+did not fall, the router then dropped the tree's double-spaced rule net by net (61 of 657 nets in
+half an hour), and the incremental reroute after repair stopped on the remaining overflow
+(GRT-0116). The block now clears the rule, holds back 15% of each layer and routes in its own
+script. Final congestion of the global route:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1251653        399655           31.93%             4 /  0 / 379
+   M3             1667366        784049           47.02%             1 /  4 / 18
+   M4             1309949        350499           26.76%             6 /  0 / 1155
+   M5             1499515        561885           37.47%             2 /  1 / 61
+   M6             1280624        390434           30.49%             6 /  0 / 2260
+   M7             1314821        180302           13.71%             1 /  2 / 24
+   Total          8323928       2666824           32.04%            20 /  7 / 3897
+
+Two places hold the overflow (2,154 congested cells of the global grid). Most lie over and
+south of the index-map and escape columns (x 60 to 100 um, y 0 to 120 um): the index-map column
+faces the back of the escape column across a 1.9 um channel, and the decoder's logic south of
+the columns crowds the rest. The others lie between the prediction column and the odd window
+banks (x 200 to 240 um, y 100 to 140 um), where the two macros of each column abut and
+horizontal wires have only M6 over them. The next floorplan turns the index-map column to face
+west and opens a horizontal channel at mid-height in each macro column.
+
+At global-route parasitics the worst setup slack fell from +5.0 ps after the tree to -224.1 ps
+(TNS -93.8 ns) at the slow corner, and the worst hold slack is -136.7 ps. The route's detours
+around the overflow account for part of it; the paths were not yet broken down.
+
+Detailed routing
+----------------
+
+Detailed routing started from this global route with 14 threads and a bound of 30 iterations. Its
+first iteration reached 27,938 violations at half of the die.

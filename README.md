@@ -16,8 +16,9 @@ with the pass-through corridor along the east edge.
 
 The design is not signed off. The RTL is frozen at fd95006 (run record `runs/rtl_freeze.rst`).
 Placed timing meets the target of the trial netlist (r05). Run r06 takes the same placement
-through the clock tree, global and detailed routing to GDS and the whole sign-off run; its
-record `runs/r06_first_full_pass.rst` gives the stages reached and their figures.
+through the clock tree and global routing; at the time of writing its detailed routing runs, and
+GDS and the whole sign-off run follow it. Its record `runs/r06_first_full_pass.rst` gives the
+stages reached and their figures.
 
 | target | measured | run |
 | --- | --- | --- |
@@ -25,6 +26,8 @@ record `runs/r06_first_full_pass.rst` gives the stages reached and their figures
 | at most 700 ps of logic a stage, 650 ps on the hazard stall | adder 566 ps, aligner 560, lookup 560, stall to macros 381 | r05 |
 | setup after the clock tree, SS, flow SDC | +5.0 ps after repair | r06 |
 | hold after the clock tree | -89.4 ps, 4,356 hold buffers, not closed | r06 |
+| setup and hold at global route, SS and both corners | -224.1 ps (TNS -93.8 ns), hold -136.7 ps | r06 |
+| global route overflow | 3,897, over the index-map and escape columns and beside the odd banks | r06 |
 | clock skew at the registers, SS | clk 125.9 ps over 21,944 sinks, reg_clk 33.6 ps | r06 |
 | a 32x32 palette CU in at most 256 cycles | 256 | bench, workload run |
 | IBC direct mode, 16x16 CU at (16,32), block vector (-18,-1) | 79 cycles for 64 groups | bench, workload run |
