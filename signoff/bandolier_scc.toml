@@ -7,10 +7,14 @@ patience = 3
 # the register clock is derived from the core clock with a fixed phase
 related_clocks = [["clk", "reg_clk"]]
 
+# the flow variant whose final database is judged (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/work/results/asap7/bandolier_scc/base/1_2_yosys.v"
-odb = "build/flow/work/results/asap7/bandolier_scc/base/6_final.odb"
-gds = "build/flow/work/results/asap7/bandolier_scc/base/6_final.gds"
+odb = "build/flow/work/results/asap7/bandolier_scc/$variant/6_final.odb"
+gds = "build/flow/work/results/asap7/bandolier_scc/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
