@@ -58,7 +58,7 @@ FLOW_FLOORPLAN_INPUTS = flow/outline.tcl flow/zones.tcl flow/pins.tcl flow/scan_
   flow/macros.tcl flow/fences.tcl flow/pdn.tcl flow/pdn_check.tcl flow/layer_rc.tcl
 FLOW_PLACE_INPUTS = flow/place_setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout.tcl
 
-.PHONY: synth floorplan place cts grt route finish views ci-place flow-force
+.PHONY: synth floorplan place cts grt route finish views unrouted ci-place flow-force
 flow-force:
 
 # Synthesis depends only on its own settings in the configuration.
@@ -178,3 +178,14 @@ views: $(FLOW_RESULTS)/6_final.gds
 	cp $(FLOW_RESULTS)/bandolier_scc.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
 	  $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/
 	@ls -l $(FLOW_VIEWS)
+
+# The global-routed database taken to fill, final report and GDS without
+# detailed routing, in a variant of its own, so that every sign-off check can
+# run before detailed routing is done (signoff run ... -D variant=nodrt).
+FLOW_NODRT_RESULTS := $(FLOW_WORK)/results/asap7/bandolier_scc/nodrt
+FLOW_NODRT_ORFS = $(FLOW_BACKEND_ORFS) NUM_CORES=4 FLOW_VARIANT=nodrt SKIP_DETAILED_ROUTE=1
+
+unrouted: $(FLOW_RESULTS)/5_1_grt.odb
+	@mkdir -p $(FLOW_NODRT_RESULTS)
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/route.guide $(FLOW_NODRT_RESULTS)/
+	$(call flow_step,unrouted,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FLOW_NODRT_ORFS))
