@@ -1,4 +1,5 @@
-# macro clock pins on the register tree
+# Macro clock pins on the register tree. A leaf is searched only through the
+# tree's buffers: behind a clock gate it would take that gate's enable.
 proc tree_leaves {root} {
   set leaves {}
   set queue [list $root]
@@ -15,7 +16,10 @@ proc tree_leaves {root} {
       if {[$master isBlock]} {
         continue
       }
-      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      if {[string match ICG* [$master getName]]} {
+        continue
+      }
+      if {[$master isSequential]} {
         incr registers
         continue
       }
