@@ -68,4 +68,57 @@ Detailed routing
 ----------------
 
 Detailed routing started from this global route with 14 threads and a bound of 30 iterations. Its
-first iteration reached 27,938 violations at half of the die.
+first iteration had reached 73,909 violations over 90% of the die after 50 minutes, and the run
+was stopped there, since it could not end in time for a sign-off run. The routed database does not
+exist.
+
+Sign-off, whole, on the global-routed database
+----------------------------------------------
+
+So that every check ran once, the global-routed database was taken through fill, the final report
+and GDS without detailed routing (``make unrouted``, variant ``nodrt``), and the whole sign-off run
+judged it: ``signoff run signoff/bandolier_scc.toml -j 8 -D variant=nodrt --record``. Both modes
+were configured. The verdict is SIGNOFF FAIL, and ``runs/signoff.csv`` holds its figures (the wire
+length of 0 among them).
+
+.. code-block:: text
+
+   PASS  lock, design, bench, coverage (100% lines, 99.8% branches), mutants (29 of 30, 20 of 20),
+         size (95,465 cells at synthesis), goals
+   PASS  placement, macros, grid, antenna (each failed only on its stale pending row)
+   OPEN  gatesim      synthesized netlist: 12 of 12 runs from four starts; final netlist: stopped
+   OPEN  equiv, rtl, structure, crossings, power, ir
+                      yosys: "Cannot add cell reg_clk_delay_114104 because a signal with the same
+                      name was already created"
+   OPEN  routing, lvs 118,278 signal nets open (no detailed routing)
+   OPEN  drc          504 markers of M6.W.2 and 94 of V7.M7.EN.1 on 128 of 638 windows
+   OPEN  corners, parasitics, slack, clocks, electrical
+   ERROR sdc, constrained, exceptions
+                      "extraction found no routed net"
+
+The netlist checks stopped on a name: the clock tree stage named each ``reg_clk`` delay buffer and
+its output net alike, and the written netlist declared both. The flow names them apart since. The
+netlist checks then ran on a copy of the database with those 14 nets renamed (variant
+``nodrt_names``, ``--only rtl,structure,crossings,equiv,gatesim,power,ir``):
+
+- crossings passes: the reset followers and the two related clocks need no other scheme;
+- structure lists 2 constant outputs (``axil_bresp[0]``, ``axil_rresp[0]``) and 33 unread inputs
+  (the AXI protection inputs and unused write data), which need [[allow]] entries with reasons;
+- equiv found 8 of the 16 macros clocked from a leaf behind a clock gate (``u_window.g_bank[1]``,
+  ``u_decoder.g_index[0]``, both escape buffers, ``u_builder.g_list[1]`` and 3 more). The step that
+  hangs the macro clock pins searched past clock gates, so each of those macros would have taken
+  an unrelated enable. It searches only the tree's buffers since.
+
+The DRC markers are of rules that the supply via stacks between the M5 and M8 straps meet (an M6
+shape taller than 640 nm, V7 enclosure by M7); they were not yet traced to the grid. The sdc,
+constrained and exceptions checks could not read the modes without extraction, and stay off the
+pending list because the early run of each landing passes them.
+
+What was not run
+----------------
+
+Detailed routing to the end, extraction and timing at the slow and fast corners in both modes,
+power with the workload's activity and static IR drop, DRC over the signal wires and LVS of a
+routed GDS. The next pass needs the clock tree again (the two fixes above), a floorplan with the
+channels that the global route asked for, and a grid whose via stacks keep to M6.W.2 and
+V7.M7.EN.1.

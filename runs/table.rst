@@ -65,7 +65,7 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 15,676
    * - r06
      - fd95006
-     - global route (detailed routing running)
+     - global route, signed off unrouted
      - -224.1
      - -93.8
      - -136.7

@@ -14,11 +14,13 @@ with the pass-through corridor along the east edge.
 
 ## State
 
-The design is not signed off. The RTL is frozen at fd95006 (run record `runs/rtl_freeze.rst`).
-Placed timing meets the target of the trial netlist (r05). Run r06 takes the same placement
-through the clock tree and global routing; at the time of writing its detailed routing runs, and
-GDS and the whole sign-off run follow it. Its record `runs/r06_first_full_pass.rst` gives the
-stages reached and their figures.
+The design is not signed off. The RTL is frozen at fd95006 (`runs/rtl_freeze.rst`). Placed
+timing meets the target of the trial netlist (r05). Run r06 took that placement through the clock
+tree and global routing; detailed routing did not finish in the session, and the whole sign-off
+run judged the global-routed database taken to GDS without it (verdict SIGNOFF FAIL; every open
+check is in `signoff/pending`). The run found two flow bugs, both fixed in the clock tree stage
+after r06: eight macros hung behind clock gates, and a netlist name shared by a wire and a cell.
+`runs/r06_first_full_pass.rst` gives the stages, the figures and what was not run.
 
 | target | measured | run |
 | --- | --- | --- |
@@ -37,12 +39,15 @@ stages reached and their figures.
 | sixteen scan chains | 15 `clk` chains of 1,461 flops, one `reg_clk` chain of 92 | r05 |
 | coverage at least 90% | 100% of lines, 99.8% of branches | signoff coverage, RTL fd95006 |
 | mutants | 29 of 30 over all modules, 20 of 20 in control | signoff mutants, RTL fd95006 |
-| static IR drop 3% per rail | see r06 | r06 |
-| DRC, LVS, antennas, routing | see r06 | r06 |
+| static IR drop 3% per rail | not measured: the final netlist did not build | r06 |
+| routing, LVS | not detail routed: 118,278 signal nets open | r06 |
+| DRC | 504 markers of M6.W.2 and 94 of V7.M7.EN.1 (rules that the supply via stacks meet), on 128 of 638 windows | r06 |
+| antennas, placement, macros, power grid connectivity | pass | r06 |
 
 The bench, coverage and mutant figures come from `signoff run --only` on RTL fd95006 with the
 testbench of 3c3f703 and later. Every figure that rests on the SRAM macros' abstract views is an
-estimate. CI (`.ci/run`) passed all seven steps on a clean clone of 0399e8f.
+estimate. Sign-off figures come from the whole run of r06 (`runs/signoff.csv`). CI (`.ci/run`)
+passed all seven steps on a clean clone of 06fa6e6.
 
 Open, beyond the rows above:
 
@@ -57,9 +62,13 @@ Open, beyond the rows above:
 - the block is 1.8 times the plan's cell estimate (r01 gives the reasons per unit);
 - twelve scan flops lost their register names in synthesis (for example `u_output.cell_3457`),
   which the ECO's register correspondence must allow for;
+- r06 has no detailed routing, its clock tree carries the two bugs above, and the sdc,
+  constrained and exceptions checks could not read the modes without extraction. Hold after the
+  tree was not closed (-89.4 ps);
 - the global route of r06 left overflow between the prediction column and the odd window banks
   and south of the escape and index-map columns, where horizontal wires have only M6 over the
-  macros. The next floorplan needs a horizontal channel there;
+  macros, and where the index-map column faces the back of the escape column across 1.9 um. The
+  next floorplan turns that column and opens a horizontal channel in each macro column;
 - a scratch analysis of the power grid (not sign-off) put the drop at about 6% beside the two
   64x64 register files, which draw about 7.6 mW each through two M5 straps. A denser macro grid
   over them is the next grid change;
