@@ -62,6 +62,13 @@ logic after 40% of the cycle at the port). The named stages, from ``stage_paths.
    AXI boundary       979.6     166.4      68.6      5  u_registers.axil_rdata_q[30]_reg/QN -> axil_rdata[30]
 
 The report's second hazard-stall row (stall decision to the engine's candidate registers) found no
-path in this run because its end query named the lanes; it names the candidate registers from
-then on. Hold was not repaired at this stage. The SLVT share, utilization and floorplan checks
+path in this run because its end query named the lanes. With the query corrected, the same
+database gives:
+
+.. code-block:: text
+
+   hazard stall       200.7     725.2     651.7     31  u_engine.u_issue.stall_request_held[5]_reg/QN -> u_engine.cand_row_select_held[8]_reg/D
+
+That path has 651.7 ps of logic, 1.7 ps over the 650 ps allowed on the hazard stall, though its
+slack is positive. Hold was not repaired at this stage. The SLVT share, utilization and floorplan checks
 pass on the placed database.

@@ -10,8 +10,8 @@ set stages {
   {aligner}        {get_cells -quiet u_engine.r1_*}                {}       {get_cells -quiet u_engine.r2_data*}
   {adder}          {get_cells -quiet {u_engine.r2_* u_engine.play_data*}} {} {get_cells -quiet u_engine.r3_data*}
   {lookup}         {get_cells -quiet {u_lanes.palette_q* u_lanes.fetch_*}} {} {get_cells -quiet u_lanes.lookup_pixel_q*}
-  {hazard stall}   {get_cells -quiet u_engine.stall_*_held*}       {}       {get_pins -quiet u_window.g_bank*u_macro/*_in*}
-  {hazard stall}   {get_cells -quiet u_engine.stall_*_held*}       {}       {get_cells -quiet u_engine.cand_*_held*}
+  {hazard stall}   {get_cells -quiet {u_engine.stall_*_held* u_engine.u_issue.stall_*_held* u_window.u_issue.stall_*_held*}} {} {get_pins -quiet u_window.g_bank*u_macro/*_in*}
+  {hazard stall}   {get_cells -quiet {u_engine.stall_*_held* u_engine.u_issue.stall_*_held* u_window.u_issue.stall_*_held*}} {} {get_pins -quiet {u_engine.cand_*_held*/D u_engine.*/ENA}}
   {pass-through}   {get_ports -quiet ref_in*}                      {}       {get_cells -quiet u_passthrough.stage_one*}
   {pass-through}   {get_cells -quiet u_passthrough.stage_two*}     {}       {get_ports -quiet ref_out*}
   {AXI boundary}   {get_ports -quiet axil_*}                       {}       {get_cells -quiet u_registers.*}

@@ -25,7 +25,7 @@ after r06: eight macros hung behind clock gates, and a netlist name shared by a 
 | target | measured | run |
 | --- | --- | --- |
 | `clk` 0.980 ns at SS in func, placed slack no worse than -49 ps | -19.2 ps (TNS -0.026 ns) | r05 |
-| at most 700 ps of logic a stage, 650 ps on the hazard stall | adder 566 ps, aligner 560, lookup 560, stall to macros 381 | r05 |
+| at most 700 ps of logic a stage, 650 ps on the hazard stall | adder 566 ps, aligner 560, lookup 560, stall to macros 381; stall to the candidate registers 651.7, over by 1.7 | r05 |
 | setup after the clock tree, SS, flow SDC | +5.0 ps after repair | r06 |
 | hold after the clock tree | -89.4 ps, 4,356 hold buffers, not closed | r06 |
 | setup and hold at global route, SS and both corners | -224.1 ps (TNS -93.8 ns), hold -136.7 ps | r06 |
