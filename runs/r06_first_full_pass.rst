@@ -107,7 +107,9 @@ netlist checks then ran on a copy of the database with those 14 nets renamed (va
 - equiv found 8 of the 16 macros clocked from a leaf behind a clock gate (``u_window.g_bank[1]``,
   ``u_decoder.g_index[0]``, both escape buffers, ``u_builder.g_list[1]`` and 3 more). The step that
   hangs the macro clock pins searched past clock gates, so each of those macros would have taken
-  an unrelated enable. It searches only the tree's buffers since.
+  an unrelated enable. It searches only the tree's buffers since;
+- power and ir could not run: the workload fails on the final netlist at cycle 195 (the first IBC
+  group reads wrong window data), as the misclocked macros predict.
 
 The DRC markers are of rules that the supply via stacks between the M5 and M8 straps meet (an M6
 shape taller than 640 nm, V7 enclosure by M7); they were not yet traced to the grid. The sdc,
