@@ -108,8 +108,10 @@ netlist checks then ran on a copy of the database with those 14 nets renamed (va
   ``u_decoder.g_index[0]``, both escape buffers, ``u_builder.g_list[1]`` and 3 more). The step that
   hangs the macro clock pins searched past clock gates, so each of those macros would have taken
   an unrelated enable. It searches only the tree's buffers since;
-- power and ir could not run: the workload fails on the final netlist at cycle 195 (the first IBC
-  group reads wrong window data), as the misclocked macros predict.
+- gatesim: every one of the 12 runs fails on the final netlist from every start (palette groups
+  read wrong escape and index-map data, IBC groups wrong window data), while the synthesized
+  netlist passes all 12 from four starts. Power and ir could not run, since the workload fails at
+  cycle 195. Both follow from the misclocked macros.
 
 The DRC markers are of rules that the supply via stacks between the M5 and M8 straps meet (an M6
 shape taller than 640 nm, V7 enclosure by M7); they were not yet traced to the grid. The sdc,
