@@ -108,6 +108,10 @@ netlist checks then ran on a copy of the database with those 14 nets renamed (va
   ``u_decoder.g_index[0]``, both escape buffers, ``u_builder.g_list[1]`` and 3 more). The step that
   hangs the macro clock pins searched past clock gates, so each of those macros would have taken
   an unrelated enable. It searches only the tree's buffers since;
+- rtl: besides the 8 macro clocks, 2,071 of 22,104 registers differ in next state from the RTL,
+  and 545 registers of the final netlist (``u_builder.u_palette.entry[0][30]`` and more) and 32
+  of the RTL (``u_engine.buffer_count``) have no partner. Synthesis keeps register names only in
+  part, which the ECO's register correspondence needs first;
 - gatesim: every one of the 12 runs fails on the final netlist from every start (palette groups
   read wrong escape and index-map data, IBC groups wrong window data), while the synthesized
   netlist passes all 12 from four starts. Power and ir could not run, since the workload fails at
