@@ -47,7 +47,7 @@ after r06: eight macros hung behind clock gates, and a netlist name shared by a 
 The bench, coverage and mutant figures come from `signoff run --only` on RTL fd95006 with the
 testbench of 3c3f703 and later. Every figure that rests on the SRAM macros' abstract views is an
 estimate. Sign-off figures come from the whole run of r06 (`runs/signoff.csv`). CI (`.ci/run`)
-passed all seven steps on a clean clone of 06fa6e6.
+passed all seven steps on a clean clone of d72c280.
 
 Open, beyond the rows above:
 
