@@ -3,23 +3,29 @@ source $::env(FLOW_SCRIPTS)/zones.tcl
 # A column stands centred on the core, its macros a row apart from south to
 # north, since place_macro moves each onto the tracks of its pins. Pins are on
 # the west edge of the master, so MY turns them east.
-proc place_column {insts x orientation} {
-  set y [snap [expr {$::core_bottom + ($::core_height - [height_of $insts] - $::row_height) / 2}] $::row_height]
+#
+# Over a macro only M6 runs east to west, so the two SRAMs of a tall column
+# stand apart by a channel at mid-height, where M2 and M4 cross it too.
+set column_channel [snap $::env(MACRO_COLUMN_CHANNEL) $::row_height]
+
+proc place_column {insts x orientation {gap 0}} {
+  set gap [expr {max($gap, $::row_height)}]
+  set gaps [expr {([llength $insts] - 1) * $gap}]
+  set y [snap [expr {$::core_bottom + ($::core_height - [height_of $insts] - $gaps) / 2}] $::row_height]
   foreach inst $insts {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-    set y [expr {[microns [[$inst getBBox] yMax]] + $::row_height}]
+    set y [expr {[microns [[$inst getBBox] yMax]] + $gap}]
   }
 }
 
 place_column $list_column $list_x R0
-place_column $index_column $index_x MY
-place_column $escape_column $escape_x MY
-place_column $even_west $even_west_x MY
-place_column $even_east $even_east_x R0
-place_column $prediction_column $prediction_x R0
-place_column $odd_west $odd_west_x MY
-place_column $odd_east $odd_east_x R0
+place_column $escape_column $escape_x MY $column_channel
+place_column $even_west $even_west_x MY $column_channel
+place_column $even_east $even_east_x R0 $column_channel
+place_column $prediction_column $prediction_x R0 $column_channel
+place_column $odd_west $odd_west_x MY $column_channel
+place_column $odd_east $odd_east_x R0 $column_channel
 
 # Each macro keeps a halo as wide as the hold buffers on its inputs need. The
 # tap step cuts the rows along it, so the pin face gets a channel for its
@@ -30,7 +36,7 @@ place_column $odd_east $odd_east_x R0
 # inside each fence (GPL-0305).
 set row_halo_x $::env(MACRO_ROWS_HALO_X)
 set row_halo_y $::env(MACRO_ROWS_HALO_Y)
-foreach insts [list $list_column $index_column $escape_column $even_west $even_east \
+foreach insts [list $list_column $escape_column $even_west $even_east \
   $prediction_column $odd_west $odd_east] {
   set width [snap [expr {max([hold_width $insts [height_of $insts]], $::site_width, $row_halo_x)}] $::site_width]
   set x [expr {round($width * $dbu)}]

@@ -193,8 +193,9 @@ foreach {zone patterns} $zone_units {
 set window_area [expr {[dict exists $unit_area u_window] ? [dict get $unit_area u_window] : 0.0}]
 
 # columns
-set list_column [column $predictor_lists]
-set index_column [column $index_buffers]
+# The predictor lists and the index-map buffers share one column, since both
+# belong to the logic of zone F and their pins face it.
+set list_column [concat [column $predictor_lists] [column $index_buffers]]
 set escape_column [column $escape_buffers]
 set even_west [banks 0 {0 1}]
 set even_east [banks 0 {2 3}]
@@ -203,14 +204,12 @@ set odd_west [banks 1 {0 1}]
 set odd_east [banks 1 {2 3}]
 
 set list_face [pin_face_width $list_column]
-set index_face [pin_face_width $index_column]
 set escape_face [pin_face_width $escape_column]
 set prediction_face [pin_face_width $prediction_column]
 set even_channel [channel_width $even_west $even_east [expr {$window_area / 2}]]
 set odd_channel [channel_width $odd_west $odd_east [expr {$window_area / 2}]]
 
-set fixed_width [expr {[width_of $list_column] + $list_face + [width_of $index_column] + $index_face
-  + [width_of $escape_column] + $escape_face + [width_of $even_west] + $even_channel
+set fixed_width [expr {[width_of $list_column] + $list_face + [width_of $escape_column] + $escape_face + [width_of $even_west] + $even_channel
   + [width_of $even_east] + $prediction_face + [width_of $prediction_column] + [width_of $odd_west]
   + $odd_channel + [width_of $odd_east]}]
 
@@ -265,8 +264,6 @@ set x [expr {$x + [dict get $zone_width F] + $list_face}]
 set list_x $x
 set x [expr {$x + [width_of $list_column]}]
 dict set zone_left P $x
-set index_x $x
-set x [expr {$x + [width_of $index_column] + $index_face}]
 set escape_x $x
 set x [expr {$x + [width_of $escape_column] + $escape_face}]
 dict set zone_left L $x
@@ -291,5 +288,5 @@ set zone_o_right $core_right
 
 utl::info FLW 903 [format "zones F %.2f P %.2f L %.2f WE %.2f C %.2f PB %.2f WO %.2f O %.2f to %.2f um" \
   {*}[concat {*}[lmap zone {F P L WE C PB WO O} {dict get $zone_left $zone}]] $zone_o_right]
-utl::info FLW 904 [format "pin faces %.2f %.2f %.2f %.2f um, channels %.2f %.2f um, corridor %.2f um" \
-  $list_face $index_face $escape_face $prediction_face $even_channel $odd_channel $corridor]
+utl::info FLW 904 [format "pin faces %.2f %.2f %.2f um, channels %.2f %.2f um, corridor %.2f um" \
+  $list_face $escape_face $prediction_face $even_channel $odd_channel $corridor]
