@@ -74,3 +74,28 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "scan shift keeps the synchronizers off the chains and adds no reset bypass"
+
+# the register slave answers OKAY or SLVERR, never EXOKAY or DECERR
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY (00) or SLVERR (10) only, so bit 0 of each is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awprot", "axil_arprot"]
+reason = "the register slave ignores the protection type, as the register description states"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]",
+  "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]",
+  "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]",
+  "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]",
+  "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "the writable registers (CONFIG and ERROR) have no bits above bit 8, so the upper write data and its byte strobes are not used"
+
+[[allow]]
+what = "unread_input"
+names = ["wb_x[0]", "wb_x[1]"]
+reason = "a write-back beat covers a group of four samples, so bits 1:0 of its x position are ignored"
