@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/bandolier_scc.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: all ci model checks misses bench mutants early signoff own-checks clean
+.PHONY: all ci model checks bench mutants early signoff own-checks clean
 
 all: ci
 
@@ -17,10 +17,6 @@ model:
 # function checks on the RTL
 checks:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-function
-
-# the listed miss: a RUN after a complete map sets ERROR.ELEMENT, not ERROR.RUN
-misses: checks
-	build/signoff-function/bench/obj/bench +test=misses +seed=1 +period_ns=0.98
 
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff-mutants

@@ -188,7 +188,8 @@ in order, cut at 128 entries.
 A CU's map is complete when every position is covered and, with E escape positions, E values
 of each component have been placed. A later CTU_START or CU element closes a map that is still
 short. Runs and escape values that arrive after the map is complete are dropped, with ERROR.RUN or
-ERROR.ESCAPE.
+ERROR.ESCAPE. A run that arrives once every position is covered, but before the map is complete,
+is out of place and is dropped with ERROR.ELEMENT.
 
 A palette CU with ``vertical`` clear leaves as groups in raster order (rows top to bottom, groups
 left to right). A palette CU with ``vertical`` set leaves in 4x4 blocks: blocks in raster order,

@@ -92,7 +92,10 @@ adjacent positions of one scan line in natural order, four 6-bit indices and fou
 into the CU's ``fakeram7_256x32`` index-map buffer. Each escape value is dequantized and clipped
 as it arrives, and the sample is placed into the CU's ``fakeram_256x128`` escape buffer by
 read-modify-write of its scan group's word, so the buffer holds 10-bit samples only. A CU's map is
-complete when its last escape sample is written, and its output starts only then. Index-map and
+complete when its last escape sample is written, and its output starts only then. A run that
+follows a full map is held at the decoder's input until the escape values ahead of it are placed,
+or until placement waits for more, so the error that it sets depends on the element order alone.
+It is ERROR.RUN after a complete map and ERROR.ELEMENT among the escape values. Index-map and
 escape buffers are used in turn by consecutive CUs, so CU n+1 is decoded while CU n leaves.
 
 The lanes read one scan group a cycle from both buffers. Each lane looks its index up in the

@@ -27,7 +27,8 @@ module bandolier_decoder (
 
   output logic         error_run,
   output logic         error_index,
-  output logic         error_escape
+  output logic         error_escape,
+  output logic         error_element
 );
 
   localparam logic [1:0] ELEMENT_HEADER = 2'd0;
@@ -219,6 +220,7 @@ module bandolier_decoder (
   logic [2:0]  group_mask;
   logic [2:0]  position_group;
   logic        map_full;
+  logic        map_full_next;
 
   always_comb begin
     case (cu_size_q)
@@ -290,6 +292,15 @@ module bandolier_decoder (
   end
 
   assign position_after = position_q + {8'd0, segment_take};
+
+  always_comb begin
+    case (cu_size_q)
+      2'd0:    map_full_next = position_after[6];
+      2'd1:    map_full_next = position_after[8];
+      default: map_full_next = position_after[10];
+    endcase
+  end
+
   assign quad_done = segment_take != 3'd0 && position_after[1:0] == 2'd0;
   assign run_finishing = run_active_q && (map_full || run_remaining_q == {8'd0, segment_take});
   assign run_slot_free = !run_active_q || run_finishing;
@@ -682,6 +693,7 @@ module bandolier_decoder (
   logic         plain_done;
   logic         escapes_done;
   logic         intake_leftover;
+  logic         escapes_waiting;
 
   // samples of this pass at the head of the queue, and whether something else follows them
   always_comb begin
@@ -756,6 +768,11 @@ module bandolier_decoder (
   assign plain_done = pass_start && !escape_any_q;
   assign escapes_done = pass_finish && pass_component_q == 2'd2;
   assign map_done = drain_marker || plain_done || escapes_done;
+
+  // placement that can't go on without further escape values
+  assign escapes_waiting = !(intake_valid_q || partial_valid_q || product_valid_q || sample_valid_q)
+                           && (place_state_q == PLACE_MERGE && !place_write
+                               || place_state_q == PLACE_DRAIN && !head_present[0]);
 
   // values still in the intake when the Cr pass is done are extra
   assign intake_leftover = intake_valid_q && !intake_marker_q
@@ -898,11 +915,13 @@ module bandolier_decoder (
 
   // elements: headers wait for a free buffer, escape values for room in the intake. Runs and escape
   // values of a CU that completed on its own are dropped in the idle state.
+  // A run behind a full map waits until the escape values ahead of it are placed. It is then either
+  // after a complete map (idle state) or out of place among the escape values, whatever the timing.
   always_comb begin
     case (decode_state_q)
       DECODE_IDLE:    map_elem_ready = !is_header || !buffer_busy_q[decode_buffer_q];
-      DECODE_RUNS:    map_elem_ready = is_run && run_slot_free;
-      DECODE_ESCAPES: map_elem_ready = is_run || (intake_advance && !is_header);
+      DECODE_RUNS:    map_elem_ready = is_run && run_slot_free && !map_full_next;
+      DECODE_ESCAPES: map_elem_ready = is_run ? escapes_waiting : intake_advance && !is_header;
       default:        map_elem_ready = 1'b0;
     endcase
   end
@@ -987,11 +1006,11 @@ module bandolier_decoder (
       error_run <= 1'b0;
       error_index <= 1'b0;
       error_escape <= 1'b0;
+      error_element <= 1'b0;
     end else begin
       error_run <= fill_start
                    || above_first_line
                    || run_active_q && map_full && !run_fill_q
-                   || element_take && is_run && decode_state_q == DECODE_ESCAPES
                    || element_take && is_run && decode_state_q == DECODE_IDLE;
       error_index <= index_error || (fill_start || above_first_line) && zero_error_q;
       error_escape <= intake_drop
@@ -1002,6 +1021,7 @@ module bandolier_decoder (
                       || drain_marker && escape_any_q && !(pass_component_q == 2'd2 && pass_complete_q)
                       || drain_next_pass && escape_any_q
                          && (!pass_complete_q || head_component[0] != pass_component_q + 2'd1);
+      error_element <= element_take && is_run && decode_state_q == DECODE_ESCAPES;
     end
   end
 

@@ -89,8 +89,7 @@ module bandolier_dispatch (
   typedef enum logic [1:0] {
     PHASE_FLAGS,
     PHASE_VALUES,
-    PHASE_RUNS,
-    PHASE_ESCAPES
+    PHASE_RUNS
   } phase_t;
 
   // syntax fifo
@@ -331,10 +330,8 @@ module bandolier_dispatch (
             TYPE_RUN: begin
               if ((phase == PHASE_FLAGS) | (phase == PHASE_VALUES)) begin
                 close_definition = 1'b1;
-              end else if (phase == PHASE_RUNS) begin
-                push_run = map_room;
               end else begin
-                drop = 1'b1;
+                push_run = map_room;
               end
             end
             TYPE_ESCAPE_VALUES: begin
@@ -535,9 +532,6 @@ module bandolier_dispatch (
       end
       if (close_definition) begin
         phase <= PHASE_RUNS;
-      end
-      if (push_escape) begin
-        phase <= PHASE_ESCAPES;
       end
     end
   end

@@ -219,6 +219,8 @@ module bandolier_scc #(
   logic       error_escape;
   logic       error_reuse;
   logic       error_element;
+  logic       dispatch_error_element;
+  logic       decoder_error_element;
   logic       error_reference;
   logic       error_writeback;
   logic       error_unit;
@@ -450,7 +452,7 @@ module bandolier_scc #(
     .seq_pu_bv_x      (seq_pu_bv_x),
     .seq_pu_bv_y      (seq_pu_bv_y),
     .seq_tree         (seq_tree),
-    .error_element    (error_element),
+    .error_element    (dispatch_error_element),
     .error_unit       (error_unit)
   );
 
@@ -498,8 +500,11 @@ module bandolier_scc #(
     .map_release        (map_release),
     .error_run          (error_run),
     .error_index        (error_index),
-    .error_escape       (error_escape)
+    .error_escape       (error_escape),
+    .error_element      (decoder_error_element)
   );
+
+  assign error_element = dispatch_error_element | decoder_error_element;
 
   bandolier_lanes #(
     .LANES (LANES)

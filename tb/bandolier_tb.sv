@@ -592,7 +592,6 @@ module bandolier_tb;
       "resets": steps.test_resets();
       "window": steps.test_window();
       "workload": steps.test_workload();
-      "misses": steps.test_misses();
       default: steps.test_random();
     endcase
 

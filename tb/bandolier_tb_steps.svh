@@ -1135,6 +1135,25 @@
       stimulus.emit(values_word(TYPE_ESCAPE_VALUES, 2, 97));
       error_phase("run among the escape values", 9'b1 << ERROR_ELEMENT);
 
+      stimulus.emit(palette_word(2, 2, 1, 1, 0));
+      emit_values();
+      stimulus.emit(run_word(1, 1));
+      stimulus.emit(run_word(0, 63));
+      stimulus.emit(run_word(0, 2));
+      for (int component = 0; component < 3; component++)
+        stimulus.emit(values_word(TYPE_ESCAPE_VALUES, component, 90 + component));
+      error_phase("run behind a full map that waits for escape values", 9'b1 << ERROR_ELEMENT);
+
+      stimulus.emit(palette_word(1, 2, 1, 1, 0));
+      emit_values();
+      stimulus.emit(run_word(1, 1));
+      stimulus.emit(run_word(0, 63));
+      for (int component = 0; component < 3; component++)
+        stimulus.emit(values_word(TYPE_ESCAPE_VALUES, component, 90 + component));
+      stimulus.emit(run_word(0, 2));
+      stimulus.emit(values_word(TYPE_ESCAPE_VALUES, 2, 80));
+      error_phase("run and escape values after a map with escapes", 9'b1 << ERROR_RUN | 9'b1 << ERROR_ESCAPE);
+
       stimulus.emit(palette_word(3, 1, 0, 1, 0));
       emit_values();
       stimulus.emit(run_word(0, 64));
@@ -1172,25 +1191,6 @@
       end
       stimulus.external_cu(6, 4, 1);
       error_phase("tree ahead of the second PU", 9'b1 << ERROR_UNIT | 9'b1 << ERROR_ELEMENT);
-    endtask
-
-    // A run after the escape values that complete a map must set ERROR.RUN. The RTL sets
-    // ERROR.ELEMENT instead, so this case is kept out of the regular runs until it is fixed.
-    task test_misses();
-      timing_profile(1);
-      stimulus.picture_columns = 1;
-      stimulus.picture_rows = 1;
-      stimulus.ctu_start(0, 0, 1, 1);
-      stimulus.random_initializers(4);
-      stimulus.emit(palette_word(0, 0, 1, 1, 0));
-      emit_values();
-      stimulus.emit(run_word(1, 1));
-      stimulus.emit(run_word(0, 63));
-      for (int component = 0; component < 3; component++)
-        stimulus.emit(values_word(TYPE_ESCAPE_VALUES, component, 90 + component));
-      stimulus.emit(run_word(0, 2));
-      stimulus.emit(values_word(TYPE_ESCAPE_VALUES, 2, 80));
-      error_phase("run and escape values after a map with escapes", 9'b1 << ERROR_RUN | 9'b1 << ERROR_ESCAPE);
     endtask
 
     // Reuse flags just beyond lists of 0 to 12 and of 30 to 34 entries, beside flags that are in the

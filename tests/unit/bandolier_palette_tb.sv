@@ -30,6 +30,7 @@ module bandolier_palette_tb;
   logic          error_run;
   logic          error_index;
   logic          error_escape;
+  logic          error_element;
   logic          palette_valid;
   logic          palette_ready;
   logic [1889:0] palette_entries;
@@ -66,7 +67,8 @@ module bandolier_palette_tb;
     .map_release        (map_release),
     .error_run          (error_run),
     .error_index        (error_index),
-    .error_escape       (error_escape)
+    .error_escape       (error_escape),
+    .error_element      (error_element)
   );
 
   bandolier_lanes #(.LANES(LANES)) u_lanes (
@@ -129,6 +131,7 @@ module bandolier_palette_tb;
   int run_errors = 0;
   int index_errors = 0;
   int escape_errors = 0;
+  int element_errors = 0;
   int groups_seen = 0;
   int first_cycle = 0;
   bit measure = 1'b0;
@@ -249,6 +252,7 @@ module bandolier_palette_tb;
       run_errors += int'(error_run);
       index_errors += int'(error_index);
       escape_errors += int'(error_escape);
+      element_errors += int'(error_element);
     end
   end
 
@@ -606,9 +610,9 @@ module bandolier_palette_tb;
                 $urandom_range(30), $urandom_range(12, 1), CLEAN, 1'($urandom_range(3) == 0));
       end
       drain(400000);
-      if (run_errors + index_errors + escape_errors != 0) begin
-        $display("BENCH FAIL errors on clean CUs: run %0d index %0d escape %0d", run_errors, index_errors,
-                 escape_errors);
+      if (run_errors + index_errors + escape_errors + element_errors != 0) begin
+        $display("BENCH FAIL errors on clean CUs: run %0d index %0d escape %0d element %0d", run_errors,
+                 index_errors, escape_errors, element_errors);
         failures++;
       end
     end else if (test == "faults") begin
@@ -646,9 +650,9 @@ module bandolier_palette_tb;
       end
       make_cu(1, 1'b0, 8, 1'b1, 20, 4, CLEAN, 1'b1);
       drain(100000);
-      if (run_errors + index_errors + escape_errors != 0) begin
-        $display("BENCH FAIL errors on clean CUs: run %0d index %0d escape %0d", run_errors, index_errors,
-                 escape_errors);
+      if (run_errors + index_errors + escape_errors + element_errors != 0) begin
+        $display("BENCH FAIL errors on clean CUs: run %0d index %0d escape %0d element %0d", run_errors,
+                 index_errors, escape_errors, element_errors);
         failures++;
       end
 
@@ -670,7 +674,7 @@ module bandolier_palette_tb;
       ready_rate = 70;
       for (int i = 0; i < 12; i++) begin
         bit escapes;
-        int seen [3];
+        int seen [4];
         escapes = i % 2 == 0;
         make_cu($urandom_range(2), 1'($urandom_range(1)), $urandom_range(63, 1), escapes,
                 escapes ? $urandom_range(40) : 0, $urandom_range(8, 1), CLEAN, escapes, 1'b0);
@@ -678,6 +682,7 @@ module bandolier_palette_tb;
         run_errors = 0;
         index_errors = 0;
         escape_errors = 0;
+        element_errors = 0;
         for (int e = 0; e < 1 + i % 3; e++) begin
           logic [59:0] data;
           data = '0;
@@ -686,6 +691,9 @@ module bandolier_palette_tb;
             data[57:56] = 2'(e);
             data[13:0] = 14'd1023;
             elements.push_back('{2'd2, data, 7'd0, 7'd0});
+            if (e == i % 3) begin
+              elements.push_back('{2'd1, 60'd5, 7'd0, 7'd0});
+            end
           end else begin
             data[57:48] = 10'(e);
             data[5:0] = 6'(e);
@@ -696,12 +704,14 @@ module bandolier_palette_tb;
         make_cu($urandom_range(2), 1'($urandom_range(1)), $urandom_range(63, 1), 1'b1,
                 $urandom_range(30), $urandom_range(8, 1), CLEAN, 1'($urandom_range(1)));
         drain(100000);
-        seen = '{run_errors, index_errors, escape_errors};
-        $display("late %s: run %0d index %0d escape %0d", escapes ? "escape values" : "runs", seen[0],
-                 seen[1], seen[2]);
-        if (escapes && (seen[2] == 0 || seen[0] != 0)
-            || !escapes && (seen[0] == 0 || seen[2] != 0)
-            || seen[1] != 0) begin
+        seen = '{run_errors, index_errors, escape_errors, element_errors};
+        $display("late %s: run %0d index %0d escape %0d element %0d",
+                 escapes ? "escape values and a run" : "runs", seen[0], seen[1], seen[2], seen[3]);
+        if (seen[0] == 0
+            || escapes && seen[2] == 0
+            || !escapes && seen[2] != 0
+            || seen[1] != 0
+            || seen[3] != 0) begin
           $display("BENCH FAIL late elements flagged wrongly");
           failures++;
         end
