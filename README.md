@@ -14,7 +14,8 @@ with the pass-through corridor along the east edge.
 
 ## State
 
-The design is not signed off. The RTL is frozen at fd95006 (`runs/rtl_freeze.rst`). Placed
+The design is not signed off. The RTL was frozen at fd95006 and has one change since, in
+df6ef39 (`runs/rtl_freeze.rst`), which no flow run has taken in yet. Placed
 timing meets the target of the trial netlist (r05). Run r06 took that placement through the clock
 tree and global routing; detailed routing did not finish in the session, and the whole sign-off
 run judged the global-routed database taken to GDS without it (verdict SIGNOFF FAIL; every open
@@ -37,25 +38,23 @@ after r06: eight macros hung behind clock gates, and a netlist name shared by a 
 | outline 1.3:1 at 52% | 283.932 x 219.510 um die (62,326 um2), 1.293:1, 51.97% | r05 |
 | SLVT at most 25% of cells | 12.5% | r05 |
 | sixteen scan chains | 15 `clk` chains of 1,461 flops, one `reg_clk` chain of 92 | r05 |
-| coverage at least 90% | 100% of lines, 99.8% of branches | signoff coverage, RTL fd95006 |
-| mutants | 29 of 30 over all modules, 20 of 20 in control | signoff mutants, RTL fd95006 |
+| coverage at least 90% | 100% of lines, 99.8% of branches | signoff coverage, RTL df6ef39 |
+| mutants | 29 of 30 over all modules, 20 of 20 in control | signoff mutants, RTL df6ef39 |
 | static IR drop 3% per rail | not measured: the final netlist did not build | r06 |
 | routing, LVS | not detail routed: 118,278 signal nets open | r06 |
 | DRC | 504 markers of M6.W.2 and 94 of V7.M7.EN.1 (rules that the supply via stacks meet), on 128 of 638 windows | r06 |
 | antennas, placement, macros, power grid connectivity | pass | r06 |
 
-The bench, coverage and mutant figures come from `signoff run --only` on RTL fd95006 with the
-testbench of 3c3f703 and later. Every figure that rests on the SRAM macros' abstract views is an
-estimate. Sign-off figures come from the whole run of r06 (`runs/signoff.csv`). CI (`.ci/run`)
-passed all seven steps on a clean clone of d72c280.
+The bench, coverage and mutant figures come from `signoff run --only` on RTL and testbench
+df6ef39. Every figure that rests on the SRAM macros' abstract views is an estimate. Sign-off
+figures come from the whole run of r06 (`runs/signoff.csv`). CI (`.ci/run`) passed all seven
+steps on a clean clone of d72c280.
 
 Open, beyond the rows above:
 
 - the items in `signoff/pending`;
-- a RUN element that arrives after escape values have completed a map sets ERROR.ELEMENT, where
-  the interface specifies ERROR.RUN. The testbench run `+test=misses` fails on it and stays out
-  of the twelve sign-off runs as a listed miss (`make misses`). The fix is the first RTL change
-  after the freeze;
+- the RTL change of df6ef39 (the error of a run behind a full palette map) has not yet been
+  through synthesis, the flow, gate-level simulation or equivalence;
 - one mutant survives, the residual clamp limit, which changes no output. Two branches stay
   uncovered (a full palette order queue in the engine, a size handed on while the previous one
   waits in the builder) and are not excluded;
