@@ -41,6 +41,14 @@ foreach {module instance} $units {
   setattr -mod -set keep_hierarchy 1 $module
 }
 
+# Register arrays become flops here, one word each. Left to the generic
+# script, words read side by side merge into one wide word (64 predictor
+# words into one of 3,840 bits), and the flops lose the names of the RTL.
+yosys proc
+memory -nomap -nowiden
+memory_map
+opt_clean
+
 # generic synthesis
 synth -top $top -flatten -run :fine
 synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check
