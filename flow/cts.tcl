@@ -71,6 +71,8 @@ foreach entry $::macro_clock_pins {
 }
 utl::info FLW 971 "$hung of [llength $::macro_clock_pins] macro clock pins hang on register leaves"
 
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

@@ -127,9 +127,16 @@ ci-place: $(CI_PLACED_ODB)
 
 # Clock tree, routing and finishing read the settings of flow/backend.mk, which
 # adds them to those of the earlier stages, and time both corners.
-FLOW_BACKEND_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(abspath flow/backend.mk)
-FLOW_CTS_INPUTS = flow/backend.mk flow/cts_setup.tcl flow/cts.tcl flow/layer_rc.tcl flow/route_setup.tcl \
-  flow/global_route.tcl
+#
+# From the tree on, the delay cells (HB*xp67) are free for hold repair: with
+# plain buffers alone, repair after the tree stopped 89 ps short of closing hold.
+FLOW_XP_LOGIC := A2O1A1I A2O1A1O1I AOI21 AOI211 AOI22 AOI221 AOI222 AOI31 AOI311 AOI32 AOI321 AOI322 \
+  AOI33 AOI331 AOI332 AOI333 HA INV MAJI NAND2 NAND3 NAND4 NAND5 NOR2 NOR3 NOR4 NOR5 O2A1O1I OAI21 \
+  OAI211 OAI22 OAI221 OAI222 OAI31 OAI311 OAI32 OAI321 OAI322 OAI33 OAI331 OAI332 OAI333 XNOR2 XOR2
+FLOW_BACKEND_DONT_USE := *x1p*_ASAP7* $(foreach cell,$(FLOW_XP_LOGIC),$(cell)xp*_ASAP7*) DFFHQx4_ASAP7*
+FLOW_BACKEND_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(abspath flow/backend.mk) DONT_USE_CELLS='$(FLOW_BACKEND_DONT_USE)'
+FLOW_CTS_INPUTS = flow/backend.mk flow/cts_setup.tcl flow/cts.tcl flow/scan_reorder.tcl flow/layer_rc.tcl \
+  flow/route_setup.tcl flow/global_route.tcl
 
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.inputs flow-force
 	$(call flow_inputs,$@,$(FLOW_BUILD)/place.inputs $(FLOW_CTS_INPUTS),$(subst ',,$(FLOW_BACKEND_ORFS)))
