@@ -99,3 +99,11 @@ reason = "the writable registers (CONFIG and ERROR) have no bits above bit 8, so
 what = "unread_input"
 names = ["wb_x[0]", "wb_x[1]"]
 reason = "a write-back beat covers a group of four samples, so bits 1:0 of its x position are ignored"
+
+# Registers that synthesis recodes. The RTL leaves them unknown until their
+# first load, after which some bits never change, and some sum bits feed no
+# comparison.
+[[retimed]]
+registers = ["u_engine.buffer_count", "u_dispatch.u_unit_check.b_bottom", "u_dispatch.u_unit_check.b_right",
+  "u_dispatch.u_unit_check.c_ref_bottom", "u_dispatch.u_unit_check.c_ref_left", "u_dispatch.u_unit_check.c_ref_right"]
+reason = "synthesis ties the bits that every load sets to one value (the low four of buffer_count, the low two of b_bottom and b_right) to that value, and drops the reference sums' low bits and sign copies that the window comparisons do not read"
