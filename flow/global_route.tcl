@@ -1,16 +1,44 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(FLOW_SCRIPTS)/route_setup.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 
-# The stock stage reroutes incrementally after each repair and stops there on
-# any overflow that is left, so the block's global route is a stage of its own.
-# What overflow remains between the macro columns is left to the detailed
-# router.
+# The stock stage stops at the first incremental reroute that leaves any
+# overflow, so this one allows it and reports each step's congestion. What
+# remains is left to the detailed router.
+proc reroute {name} {
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt
+}
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 5 -allow_congestion -verbose
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair at global-route parasitics, both corners
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+reroute repair_design
+
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+reroute repair_timing
+
+# antennas
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
 estimate_parasitics -global_routing
 report_tns
 report_wns
