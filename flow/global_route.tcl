@@ -20,24 +20,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# repair at global-route parasitics, both corners
+# Setup repair at global-route parasitics, both corners. Slew and hold are
+# left to the routed database: at this size repair_design took 28 minutes and
+# hold repair 50 here. repair_antennas is not run, because the platform has
+# no diode cell and the command then drops the global routes.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-reroute repair_design
-
-estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
 reroute repair_timing
-
-# antennas
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 estimate_parasitics -global_routing
 report_tns
@@ -48,3 +40,6 @@ report_worst_slack -min
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+
+# antennas on the global route, for the report only
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
