@@ -72,10 +72,20 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 3,897
      - 
      - 
+   * - r07
+     - df6ef39
+     - global route
+     - -12.6
+     - -0.013
+     - -25.3
+     - 353
+     - 
+     - 
 
-Slack of r06 is at global-route parasitics with propagated clocks after the clock tree.
+Slack of r06 and r07 is at global-route parasitics with propagated clocks after the clock tree,
+for r07 after setup repair in its first global route, whose database was not written.
 
 Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst``,
 ``r03_trial_placement.rst``, ``r04_placement_after_rtl_fixes.rst``,
-``r05_timing_driven_placement.rst`` and ``r06_first_full_pass.rst``. The RTL freeze is recorded in
-``rtl_freeze.rst``.
+``r05_timing_driven_placement.rst``, ``r06_first_full_pass.rst`` and ``r07_routed_pass.rst``. The
+RTL freeze is recorded in ``rtl_freeze.rst``.

@@ -1,0 +1,108 @@
+r07: new floorplan, scan chains by clock leaf, full pass to a routed GDS
+======================================================================
+
+RTL at df6ef39 (the frozen RTL with its first change, the decoder's judgement of a run behind a
+full palette map), flow at 1c6cc7b. The run changes what r06 found in its way: the index-map
+buffers share a column with the predictor lists, each SRAM column opens a channel at mid-height,
+the supply via stacks keep two cuts, register arrays keep their word names through synthesis, and
+the scan chains are reordered by clock leaf after the tree.
+
+Floorplan and power grid
+------------------------
+
+The two index-map buffers stand in the column of the two predictor lists, all four facing zone F,
+where the decoder and builder logic sits. r06 had them in a column of their own whose pins faced
+the back of the escape column across 1.9 um. Each column of two 256x128 SRAMs stands apart by
+10.8 um at mid-height, since over a macro only M6 runs east to west.
+
+The M5-to-M8 supply stacks kept up to 21 rows of cuts in r06, which left M6 pads 1.536 um tall
+(rule M6.W.2 allows 640 nm) under every M8 strap and blocked those M6 tracks. With two cuts the
+pads are 54 x 132 nm. On the grid of this floorplan, streamed without cells and checked with the
+flow's KLayout deck from V3 to V9 and M4 to M9, the old grid gave 2,065 markers of M6.W.2 and the
+new one none. That check left 20 markers of V4.M5.AUX.2, V5.M6.AUX.2 and V7.M8.AUX.2, counted once
+for each via type, and did not reach the layers below V3. A scratch analysis of the grid with
+OpenROAD (42 bump points a rail, 55 mW of macros and an assumed 70 mW of cells spread over the tap
+cells) put the drop at 1.39% on VDD and 1.38% on VSS, against 0.85% and 1.04% for the old grid.
+
+The outline is 284.040 x 219.510 um, 0.108 um wider than the frozen one (283.932 x 219.510 um),
+because the outline step still derived the core from the synthesized area, which grew by 0.2%
+with the RTL change. The frozen core is pinned in the configuration after this run.
+
+Synthesis and placement
+-----------------------
+
+Register arrays are mapped to flops one word at a time before generic synthesis. Before, words
+read side by side merged into wide words (the 64 predictor snapshot words into one of 3,840 bits),
+and the RTL comparison paired 2,071 of 22,104 registers wrongly on the synthesized netlist. With
+the change it finds 30 that differ, every one through 32 RTL bits that synthesis ties to a constant
+or drops as unread; those are now listed under [[retimed]].
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r05 / r06
+     - r07
+   * - cells at synthesis
+     - 95,465
+     - 95,333
+   * - instances placed
+     - 99,221
+     - 108,270
+   * - placed setup slack, SS, func
+     - -19.2 ps
+     - -39.5 ps (one port path, ``out_ready``)
+   * - hazard stall, logic
+     - 651.7 ps
+     - 678.5 ps
+   * - global route overflow before the tree
+     - 
+     - 113
+
+From ``make place`` (``stage_paths.txt``):
+
+.. code-block:: text
+
+   worst              -39.5     967.4     477.4     19  out_ready -> u_output.event_cu_done_reg/D
+   adder              230.7     690.8     605.6     31  u_engine.r2_data[10]_reg/QN -> u_engine.r3_data[11]_reg/D
+   hazard stall       147.1     779.0     678.5     31  u_engine.u_issue.stall_pending_held[0]_reg/QN -> u_engine.cand_shift_held[0]_reg/D
+
+Clock tree
+----------
+
+The tree builder takes the 300 clock gates as macro sinks and, to offset the trees behind them,
+clocks their inputs over a 210 ps spread at the slow corner. Settings that cluster the gates within 40 um, buffer long
+tree wires, or drop the insertion-delay offset were tried on a trial tree over the same placement
+and left the spread as it was or made it worse, so the stock settings stay.
+
+What changed is the order of the scan chains. Ordered by location alone, a chain changed clock
+leaf 18,175 times over its flops, and on a trial tree hold repair inserted 12,016 buffers and still
+stopped at -96 ps, mostly on scan inputs. Each chain is now taken leaf by leaf once the tree is
+built, with 3,605 changes of leaf, and hold repair may use the HB delay cells. Hold repair then
+inserted 4,118 buffers and closed to its 10 ps margin. The scan shift simulation passes through all
+16 chains of the database after the tree, from four starts.
+
+From ``make clock-report`` on ``4_cts.odb`` (placement parasitics, SS, late edge):
+
+.. code-block:: text
+
+   clock    group            count      min      max     mean     skew levels
+   clk      all              21932    513.8    646.3    567.6    132.4 8-15
+   clk      free flops       10165    526.7    644.0    555.7    117.3
+   clk      gated flops      11751    513.8    641.6    577.9    127.8
+   clk      macros              16    556.3    646.3    583.8     90.0
+   clk      gate inputs        300    355.6    566.0    496.7    210.4
+   reg_clk  all                 94    513.8    531.1    523.4     17.3 17-18
+
+Global route
+------------
+
+The first global route of this database stopped after 80 minutes without writing it. Its steps
+read, before any repair, 353 overflow (24 on M2, 92 on M4, 237 on M6), setup at -172.0 ps and hold
+at -53.3 ps at global-route parasitics. repair_design then took 28 minutes for 496 slew and 3
+capacitance misses (855 buffers), setup repair brought the worst slack to -12.6 ps on two
+endpoints (``out_ready`` to ``u_output.event_cu_done_reg``), and hold repair ran 50 minutes to
+-25.3 ps. The antenna repair that followed found no diode cell in the platform, dropped the global
+routes, and the parasitics estimate after it stopped the script (EST-0005). The stage now repairs
+only setup, writes its database before the antenna check, and leaves slew and hold to the routed
+database.

@@ -7,70 +7,63 @@ current and the left CTU. It is one flat ASAP7 block with 16 SRAM macros, target
 model and testbench, window-ordering models, constraints, flow scripts and sign-off
 configuration.
 
-![placed layout](runs/placement_r05.png)
+![placed layout](runs/placement_r07.png)
 
-The picture is the placement of run r05 (RTL fd95006): the macro columns run north to south,
-with the pass-through corridor along the east edge.
+The picture is the placement of run r07 (RTL df6ef39): the SRAM columns run north to south, each
+with a channel at mid-height, the narrow column at the west holds the predictor lists and the
+index-map buffers, and the pass-through corridor runs along the east edge.
 
 ## State
 
-The design is not signed off. The RTL was frozen at fd95006 and has one change since, in
-df6ef39 (`runs/rtl_freeze.rst`), which no flow run has taken in yet. Placed
-timing meets the target of the trial netlist (r05). Run r06 took that placement through the clock
-tree and global routing; detailed routing did not finish in the session, and the whole sign-off
-run judged the global-routed database taken to GDS without it (verdict SIGNOFF FAIL; every open
-check is in `signoff/pending`). The run found two flow bugs, both fixed in the clock tree stage
-after r06: eight macros hung behind clock gates, and a netlist name shared by a wire and a cell.
-`runs/r06_first_full_pass.rst` gives the stages, the figures and what was not run.
+The design is not signed off. The RTL was frozen at fd95006 and has one change since, in df6ef39
+(`runs/rtl_freeze.rst`). Run r07 takes df6ef39 through a new floorplan, the clock tree with the
+scan chains reordered by clock leaf, and global routing (`runs/r07_routed_pass.rst`). Its first
+global route stopped before writing its database, and the stage was rerun with setup repair
+alone; detailed routing and the whole sign-off run of r07 follow from that database. The last
+whole sign-off run is r06's, on a global-routed database taken to GDS without detailed routing
+(verdict SIGNOFF FAIL; every open check is in `signoff/pending`).
 
 | target | measured | run |
 | --- | --- | --- |
-| `clk` 0.980 ns at SS in func, placed slack no worse than -49 ps | -19.2 ps (TNS -0.026 ns) | r05 |
-| at most 700 ps of logic a stage, 650 ps on the hazard stall | adder 566 ps, aligner 560, lookup 560, stall to macros 381; stall to the candidate registers 651.7, over by 1.7 | r05 |
-| setup after the clock tree, SS, flow SDC | +5.0 ps after repair | r06 |
-| hold after the clock tree | -89.4 ps, 4,356 hold buffers, not closed | r06 |
-| setup and hold at global route, SS and both corners | -224.1 ps (TNS -93.8 ns), hold -136.7 ps | r06 |
-| global route overflow | 3,897, over the index-map and escape columns and beside the odd banks | r06 |
-| clock skew at the registers, SS | clk 125.9 ps over 21,944 sinks, reg_clk 33.6 ps | r06 |
+| `clk` 0.980 ns at SS in func, placed slack no worse than -49 ps | -39.5 ps on one port path (`out_ready`), TNS -0.040 ns | r07 |
+| at most 700 ps of logic a stage, 650 ps on the hazard stall | adder 606 ps, aligner 522, lookup 513, stall to macros 344; stall to the candidate registers 678.5, over by 28.5 | r07 |
+| setup after the clock tree, SS, flow SDC | no violation after repair | r07 |
+| hold after the clock tree | +10.0 ps (the repair margin), 4,118 hold buffers | r07 |
+| setup and hold at global route, SS and both corners | before repair -172.0 ps and -53.3 ps; after setup repair -12.6 ps on two endpoints (first global route) | r07 |
+| global route overflow | 353 (24 on M2, 92 on M4, 237 on M6), against 3,897 in r06 | r07 |
+| clock skew at the registers, SS | clk 132.4 ps over 21,932 sinks, reg_clk 17.3 ps | r07 |
 | a 32x32 palette CU in at most 256 cycles | 256 | bench, workload run |
 | IBC direct mode, 16x16 CU at (16,32), block vector (-18,-1) | 79 cycles for 64 groups | bench, workload run |
-| about 50,000 cells at synthesis | 91,770 (`LANES` = 4), 89,669 (`LANES` = 2) in r01; 99,221 placed in r05 | r01, r05 |
-| outline 1.3:1 at 52% | 283.932 x 219.510 um die (62,326 um2), 1.293:1, 51.97% | r05 |
+| about 50,000 cells at synthesis | 95,333 (`LANES` = 4); 108,270 instances placed | r07 |
+| outline 1.3:1 at 52% | frozen at 283.932 x 219.510 um (62,326 um2), 1.293:1, 51.97%; r07 ran at 284.040 x 219.510 um | r05, r07 |
 | SLVT at most 25% of cells | 12.5% | r05 |
-| sixteen scan chains | 15 `clk` chains of 1,461 flops, one `reg_clk` chain of 92 | r05 |
+| sixteen scan chains | 15 `clk` chains of 1,460 or 1,461 flops and one `reg_clk` chain of 92, reordered by clock leaf after the tree; shift simulation passes on all 16 | r07 |
 | coverage at least 90% | 100% of lines, 99.8% of branches | signoff coverage, RTL df6ef39 |
 | mutants | 29 of 30 over all modules, 20 of 20 in control | signoff mutants, RTL df6ef39 |
-| static IR drop 3% per rail | not measured: the final netlist did not build | r06 |
-| routing, LVS | not detail routed: 118,278 signal nets open | r06 |
-| DRC | 504 markers of M6.W.2 and 94 of V7.M7.EN.1 (rules that the supply via stacks meet), on 128 of 638 windows | r06 |
+| static IR drop 3% per rail | 1.39% in a scratch grid analysis with assumed cell power (not sign-off); sign-off needs the routed netlist | floorplan of r07 |
+| routing, LVS, DRC | r06 only: not detail routed; 504 markers of M6.W.2 and 94 of V7.M7.EN.1 from the supply via stacks, which the r07 grid no longer has on M4 to M9 | r06, r07 |
 | antennas, placement, macros, power grid connectivity | pass | r06 |
 
 The bench, coverage and mutant figures come from `signoff run --only` on RTL and testbench
 df6ef39. Every figure that rests on the SRAM macros' abstract views is an estimate. Sign-off
-figures come from the whole run of r06 (`runs/signoff.csv`). CI (`.ci/run`) passed all seven
-steps on a clean clone of d72c280.
+figures in `runs/signoff.csv` come from the whole run of r06. CI (`.ci/run`) passed all seven
+steps on a clean clone of 1c6cc7b.
 
 Open, beyond the rows above:
 
 - the items in `signoff/pending`;
-- the RTL change of df6ef39 (the error of a run behind a full palette map) has not yet been
-  through synthesis, the flow, gate-level simulation or equivalence;
+- r07's outline is 0.108 um wider than the frozen one, because the outline step still derived the
+  core from the synthesized area; the configuration pins the frozen core from the next run;
+- hold and slew at global-route parasitics are left to the routed database, where an ECO stage
+  is still to be written; the port path from `out_ready` misses setup by 12.6 ps at global route;
 - one mutant survives, the residual clamp limit, which changes no output. Two branches stay
   uncovered (a full palette order queue in the engine, a size handed on while the previous one
   waits in the builder) and are not excluded;
-- the block is 1.8 times the plan's cell estimate (r01 gives the reasons per unit);
-- twelve scan flops lost their register names in synthesis (for example `u_output.cell_3457`),
-  which the ECO's register correspondence must allow for;
-- r06 has no detailed routing, its clock tree carries the two bugs above, and the sdc,
-  constrained and exceptions checks could not read the modes without extraction. Hold after the
-  tree was not closed (-89.4 ps);
-- the global route of r06 left overflow between the prediction column and the odd window banks
-  and south of the escape and index-map columns, where horizontal wires have only M6 over the
-  macros, and where the index-map column faces the back of the escape column across 1.9 um. The
-  next floorplan turns that column and opens a horizontal channel in each macro column;
-- a scratch analysis of the power grid (not sign-off) put the drop at about 6% beside the two
-  64x64 register files, which draw about 7.6 mW each through two M5 straps. A denser macro grid
-  over them is the next grid change;
+- the block is 1.9 times the plan's cell estimate (r01 gives the reasons per unit);
+- the tree builder clocks the 300 clock gates over a 210 ps spread to offset the trees behind
+  them; no setting tried on a trial tree narrowed it;
+- the power grid check of r07 covered the layers from V3 up only, and left 20 markers of the
+  AUX.2 rules on the grid's via types;
 - the four-state simulation runs on the Verilog that Yosys writes from the RTL, because Icarus
   13 cannot elaborate some of the RTL's constructs;
 - the Murphi loop model does not cover the writer's early move of a group into its slot (the
