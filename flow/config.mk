@@ -34,6 +34,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach macro,$(MACRO_NAMES),$(FL
 # floorplan
 export FLOOR_UTILIZATION = 0.52
 export FLOOR_ASPECT = 1.3
+# the core of the outline fixed at RTL freeze (a die of 283.932 x 219.510 um)
+export CORE_WIDTH = 279.612
+export CORE_HEIGHT = 215.190
 export FLOOR_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
