@@ -106,3 +106,18 @@ endpoints (``out_ready`` to ``u_output.event_cu_done_reg``), and hold repair ran
 routes, and the parasitics estimate after it stopped the script (EST-0005). The stage now repairs
 only setup, writes its database before the antenna check, and leaves slew and hold to the routed
 database.
+
+The rerun, from the same database and with the same router settings, gave the same 353 overflow.
+Setup repair then reported two endpoints left at -13.0 ps, but the estimate after its incremental
+reroute read 756 setup misses, worst -141.9 ps and TNS -43.1 ns, and hold at -53.3 ps. The worst
+path (``u_decoder.lane_buffer_q_reg`` to ``u_lanes.palette_q[1537]_reg``) loses 116 ps to clock
+skew, its launch leaf sitting behind a 110 ps tree wire, and 328 ps to one wire of the load
+enable that fans out to the 1,890 palette flops of the lanes:
+
+.. code-block:: text
+
+   8   38.3   68.9   42.0  517.8 ^ clkbuf_7_34_0_clk_regs/Y (BUFx8_ASAP7_75t_L)
+  11    8.4   25.3  110.4  628.2 ^ clkbuf_leaf_242_clk_regs/Y (BUFx12_ASAP7_75t_L)
+   9   52.7   98.0   47.2 1027.6 ^ place9294/Y (BUFx5_ASAP7_75t_L)
+  12    8.2   57.6  328.2 1355.8 ^ clone19483/Y (BUFx4_ASAP7_75t_R)
+                            -141.9   slack (VIOLATED)

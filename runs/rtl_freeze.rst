@@ -2,7 +2,10 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit fd95006 (files under ``rtl/`` and ``models/``, ``LANES`` = 4). The
-outline is fixed with it.
+outline is fixed with it. The configuration pins its core (``CORE_WIDTH``, ``CORE_HEIGHT``) since
+60424ee: until then the outline step derived the core from the synthesized area, so r07, whose
+netlist grew by 0.2% with the first change below, ran on a die of 284.040 x 219.510 um, 0.108 um
+wider than the frozen one.
 
 .. list-table::
    :header-rows: 1
@@ -111,3 +114,8 @@ run), nor did the decoder's rates in ``unit-palette`` at ``LANES`` = 4 (``decode
 1,028, ``decoder_escape_all_cycles`` 3,106). Not run on df6ef39: gate-level simulation,
 equivalence and the flow. The scan shift tests need a placed database, and r05 and r06 carry
 fd95006, so their netlists and figures predate this change until the next flow run.
+
+Run r07 takes df6ef39 through synthesis, placement, the clock tree and routing. Its synthesized
+netlist (95,333 cells) keeps the register names of the RTL word by word. The RTL comparison on it,
+run before the [[retimed]] entry was written, found 30 of 22,097 registers differing, each through
+the 32 RTL bits that the entry now lists.
