@@ -121,3 +121,21 @@ enable that fans out to the 1,890 palette flops of the lanes:
    9   52.7   98.0   47.2 1027.6 ^ place9294/Y (BUFx5_ASAP7_75t_L)
   12    8.2   57.6  328.2 1355.8 ^ clone19483/Y (BUFx4_ASAP7_75t_R)
                             -141.9   slack (VIOLATED)
+
+Detailed routing
+----------------
+
+Detailed routing started from this global route with 14 threads and a bound of 30 iterations.
+Its first iteration took 50 minutes and ended with 68,660 violations, against 73,909 at 90% of the
+same iteration in r06. They lie mostly on M2 and M3, in the cells' pin access, rather than over the
+macro columns:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing       80   1784      0   4339      0    948      0    118      0    194      0      8
+   Short                0   7189    470   3686     84   1690     65    755      5     91      7     14
+   eolKeepOut           0  17964      0   5322      0   4416      0    642      0     61      0     17
+
+The router peaked at 45 GB of the machine's 47, so nothing else ran beside it, and a swap file was
+added during the run. 

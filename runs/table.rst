@@ -74,16 +74,16 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 
    * - r07
      - df6ef39
-     - global route
-     - -12.6
-     - -0.013
-     - -25.3
+     - detailed route, first iteration
+     - -141.9
+     - -43.1
+     - -53.3
      - 353
      - 
      - 
 
 Slack of r06 and r07 is at global-route parasitics with propagated clocks after the clock tree,
-for r07 after setup repair in its first global route, whose database was not written.
+for r07 after setup repair and its reroute.
 
 Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst``,
 ``r03_trial_placement.rst``, ``r04_placement_after_rtl_fixes.rst``,

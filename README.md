@@ -17,11 +17,13 @@ index-map buffers, and the pass-through corridor runs along the east edge.
 
 The design is not signed off. The RTL was frozen at fd95006 and has one change since, in df6ef39
 (`runs/rtl_freeze.rst`). Run r07 takes df6ef39 through a new floorplan, the clock tree with the
-scan chains reordered by clock leaf, and global routing (`runs/r07_routed_pass.rst`). Its first
-global route stopped before writing its database, and the stage was rerun with setup repair
-alone; detailed routing and the whole sign-off run of r07 follow from that database. The last
-whole sign-off run is r06's, on a global-routed database taken to GDS without detailed routing
-(verdict SIGNOFF FAIL; every open check is in `signoff/pending`).
+scan chains reordered by clock leaf, and global routing (`runs/r07_routed_pass.rst`): the global
+route overflows by 353 against r06's 3,897, and hold closes after the tree. Its detailed routing
+ended the first iteration with 68,660 violations, mostly in the pin access on M2 and M3, and had
+not converged when these records were written, so r07 has no routed database, no GDS and no
+sign-off run yet. The last whole sign-off run is r06's, on a global-routed database taken to GDS
+without detailed routing (verdict SIGNOFF FAIL; every open check is in `signoff/pending`, whose
+reasons note what has been fixed since).
 
 | target | measured | run |
 | --- | --- | --- |
@@ -29,7 +31,7 @@ whole sign-off run is r06's, on a global-routed database taken to GDS without de
 | at most 700 ps of logic a stage, 650 ps on the hazard stall | adder 606 ps, aligner 522, lookup 513, stall to macros 344; stall to the candidate registers 678.5, over by 28.5 | r07 |
 | setup after the clock tree, SS, flow SDC | no violation after repair | r07 |
 | hold after the clock tree | +10.0 ps (the repair margin), 4,118 hold buffers | r07 |
-| setup and hold at global route, SS and both corners | before repair -172.0 ps and -53.3 ps; after setup repair -12.6 ps on two endpoints (first global route) | r07 |
+| setup and hold at global route, SS and both corners | before repair -172.0 ps and -53.3 ps; after setup repair and its reroute -141.9 ps (756 endpoints, TNS -43.1 ns), hold -53.3 ps | r07 |
 | global route overflow | 353 (24 on M2, 92 on M4, 237 on M6), against 3,897 in r06 | r07 |
 | clock skew at the registers, SS | clk 132.4 ps over 21,932 sinks, reg_clk 17.3 ps | r07 |
 | a 32x32 palette CU in at most 256 cycles | 256 | bench, workload run |
@@ -55,7 +57,11 @@ Open, beyond the rows above:
 - r07's outline is 0.108 um wider than the frozen one, because the outline step still derived the
   core from the synthesized area; the configuration pins the frozen core from the next run;
 - hold and slew at global-route parasitics are left to the routed database, where an ECO stage
-  is still to be written; the port path from `out_ready` misses setup by 12.6 ps at global route;
+  is still to be written. Setup at global route misses by up to 141.9 ps, mostly into the lanes'
+  palette register, whose paths lose up to 116 ps to clock skew and 328 ps to one wire of its
+  load enable;
+- detailed routing of r07 took 50 minutes and up to 45 GB for its first iteration, and most of
+  its violations are in the cells' pin access on M2 and M3;
 - one mutant survives, the residual clamp limit, which changes no output. Two branches stay
   uncovered (a full palette order queue in the engine, a size handed on while the previous one
   waits in the builder) and are not excluded;
