@@ -138,4 +138,11 @@ macro columns:
    eolKeepOut           0  17964      0   5322      0   4416      0    642      0     61      0     17
 
 The router peaked at 45 GB of the machine's 47, so nothing else ran beside it, and a swap file was
-added during the run. 
+added during the run. The second iteration had reached 10% after 6 minutes, so it would have taken
+about an hour like the first, and the run was stopped there: it could not converge in time for a
+sign-off run. The routed database does not exist.
+
+The global route held back 15% of every layer, less than the platform's 25%, and the violations
+sit where the cells' pins crowd M2 and M3. The next route holds back more of M2 and M3 than of the
+layers above, so that the global route spreads the wires that the detailed router cannot place
+there, and is judged by the first iteration's count.

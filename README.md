@@ -19,9 +19,9 @@ The design is not signed off. The RTL was frozen at fd95006 and has one change s
 (`runs/rtl_freeze.rst`). Run r07 takes df6ef39 through a new floorplan, the clock tree with the
 scan chains reordered by clock leaf, and global routing (`runs/r07_routed_pass.rst`): the global
 route overflows by 353 against r06's 3,897, and hold closes after the tree. Its detailed routing
-ended the first iteration with 68,660 violations, mostly in the pin access on M2 and M3, and had
-not converged when these records were written, so r07 has no routed database, no GDS and no
-sign-off run yet. The last whole sign-off run is r06's, on a global-routed database taken to GDS
+ended the first iteration with 68,660 violations, mostly in the pin access on M2 and M3, after 50
+minutes, and was stopped in the second, since it could not converge in time, so r07 has no routed
+database. The last whole sign-off run is r06's, on a global-routed database taken to GDS
 without detailed routing (verdict SIGNOFF FAIL; every open check is in `signoff/pending`, whose
 reasons note what has been fixed since).
 
