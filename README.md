@@ -49,7 +49,7 @@ reasons note what has been fixed since).
 The bench, coverage and mutant figures come from `signoff run --only` on RTL and testbench
 df6ef39. Every figure that rests on the SRAM macros' abstract views is an estimate. Sign-off
 figures in `runs/signoff.csv` come from the whole run of r06. CI (`.ci/run`) passed all seven
-steps on a clean clone of 1c6cc7b.
+steps on a clean clone of 9fb56c9.
 
 Open, beyond the rows above:
 
