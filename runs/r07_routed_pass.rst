@@ -146,3 +146,37 @@ The global route held back 15% of every layer, less than the platform's 25%, and
 sit where the cells' pins crowd M2 and M3. The next route holds back more of M2 and M3 than of the
 layers above, so that the global route spreads the wires that the detailed router cannot place
 there, and is judged by the first iteration's count.
+
+Sign-off, whole, on the global-routed database
+----------------------------------------------
+
+As in r06, the global-routed database was taken through fill, the final report and GDS without
+detailed routing (variant ``nodrt``), and the whole sign-off run judged it in both modes:
+``signoff run signoff/bandolier_scc.toml -j 8 -D variant=nodrt --record``. The verdict is SIGNOFF
+FAIL, and ``runs/signoff.csv`` holds its figures (the wire length of 0 among them).
+
+.. code-block:: text
+
+   PASS  lock, design, size (95,396 cells), bench (16 of 16), coverage, mutants, placement, grid,
+         macros, goals
+   PASS  gatesim (all 12 runs on the synthesized and the final netlist, from every start),
+         equiv, structure, crossings, drc (128 of 638 windows), each failing only on its r06
+         pending row, since removed
+   OPEN  rtl          14 of 22,082 registers differ (u_registers.error_q[7], u_dispatch.u_unit_check.near,
+                      the engine's play registers), see below
+   OPEN  routing, lvs 108,384 of 108,513 signal nets open (no detailed routing)
+   OPEN  power, ir, corners, parasitics, slack, clocks, electrical
+   ERROR sdc, constrained, exceptions
+                      "extraction found no routed net"
+
+Against r06, the fixes of the clock tree stage and of synthesis hold: the eight macros that hung
+behind clock gates are on the register tree, the final netlist simulates every run, equivalence
+with the synthesized netlist passes, and the netlist keeps the RTL's register names. The power
+grid shows no DRC marker in the windows drawn. The scan shift simulation passes through all 16
+chains of the final database from four starts (``make scan-shift`` on the ``nodrt`` database).
+
+In the RTL comparison, the [[retimed]] entry first named whole buses, which left the bits that
+synthesis keeps without a partner (``c_ref_bottom[14:6]`` and more), and with them the unit
+check's ``near`` flags that read them. The engine's play registers read ``buffer_count``, which
+the entry named whole as well. The write-back error bit (``error_q[7]``) differs, and was not yet
+traced. The entry now names only the 32 bits that synthesis removes.

@@ -100,10 +100,21 @@ what = "unread_input"
 names = ["wb_x[0]", "wb_x[1]"]
 reason = "a write-back beat covers a group of four samples, so bits 1:0 of its x position are ignored"
 
-# Registers that synthesis recodes. The RTL leaves them unknown until their
-# first load, after which some bits never change, and some sum bits feed no
+# Register bits that synthesis removes. The RTL leaves them unknown until their
+# first load, after which some never change, and some sum bits feed no
 # comparison.
 [[retimed]]
-registers = ["u_engine.buffer_count", "u_dispatch.u_unit_check.b_bottom", "u_dispatch.u_unit_check.b_right",
-  "u_dispatch.u_unit_check.c_ref_bottom", "u_dispatch.u_unit_check.c_ref_left", "u_dispatch.u_unit_check.c_ref_right"]
-reason = "synthesis ties the bits that every load sets to one value (the low four of buffer_count, the low two of b_bottom and b_right) to that value, and drops the reference sums' low bits and sign copies that the window comparisons do not read"
+registers = [
+  "u_engine.buffer_count[0][0]", "u_engine.buffer_count[0][1]", "u_engine.buffer_count[0][2]", "u_engine.buffer_count[0][3]",
+  "u_engine.buffer_count[1][0]", "u_engine.buffer_count[1][1]", "u_engine.buffer_count[1][2]", "u_engine.buffer_count[1][3]",
+  "u_dispatch.u_unit_check.b_bottom[0]", "u_dispatch.u_unit_check.b_bottom[1]",
+  "u_dispatch.u_unit_check.b_right[0]", "u_dispatch.u_unit_check.b_right[1]",
+  "u_dispatch.u_unit_check.c_ref_bottom[0]", "u_dispatch.u_unit_check.c_ref_bottom[1]", "u_dispatch.u_unit_check.c_ref_bottom[2]",
+  "u_dispatch.u_unit_check.c_ref_bottom[3]", "u_dispatch.u_unit_check.c_ref_bottom[4]", "u_dispatch.u_unit_check.c_ref_bottom[5]",
+  "u_dispatch.u_unit_check.c_ref_bottom[15]",
+  "u_dispatch.u_unit_check.c_ref_right[0]", "u_dispatch.u_unit_check.c_ref_right[1]", "u_dispatch.u_unit_check.c_ref_right[2]",
+  "u_dispatch.u_unit_check.c_ref_right[3]", "u_dispatch.u_unit_check.c_ref_right[4]", "u_dispatch.u_unit_check.c_ref_right[5]",
+  "u_dispatch.u_unit_check.c_ref_right[15]",
+  "u_dispatch.u_unit_check.c_ref_left[0]", "u_dispatch.u_unit_check.c_ref_left[1]", "u_dispatch.u_unit_check.c_ref_left[2]",
+  "u_dispatch.u_unit_check.c_ref_left[3]", "u_dispatch.u_unit_check.c_ref_left[4]", "u_dispatch.u_unit_check.c_ref_left[5]"]
+reason = "synthesis ties the bits that every load sets to one value (the low four of buffer_count, the low two of b_bottom and b_right) to that value, and drops the reference sums' low six bits and sign bits, which the window comparisons do not read"

@@ -21,9 +21,10 @@ scan chains reordered by clock leaf, and global routing (`runs/r07_routed_pass.r
 route overflows by 353 against r06's 3,897, and hold closes after the tree. Its detailed routing
 ended the first iteration with 68,660 violations, mostly in the pin access on M2 and M3, after 50
 minutes, and was stopped in the second, since it could not converge in time, so r07 has no routed
-database. The last whole sign-off run is r06's, on a global-routed database taken to GDS
-without detailed routing (verdict SIGNOFF FAIL; every open check is in `signoff/pending`, whose
-reasons note what has been fixed since).
+database. The global-routed database was taken to GDS without detailed routing, and the whole
+sign-off run judged it in both modes (verdict SIGNOFF FAIL): the final netlist now passes gate-level
+simulation, equivalence, structure and crossings, and the power grid passes DRC in the windows
+drawn. Every open check is in `signoff/pending`.
 
 | target | measured | run |
 | --- | --- | --- |
@@ -43,12 +44,15 @@ reasons note what has been fixed since).
 | coverage at least 90% | 100% of lines, 99.8% of branches | signoff coverage, RTL df6ef39 |
 | mutants | 29 of 30 over all modules, 20 of 20 in control | signoff mutants, RTL df6ef39 |
 | static IR drop 3% per rail | 1.39% in a scratch grid analysis with assumed cell power (not sign-off); sign-off needs the routed netlist | floorplan of r07 |
-| routing, LVS, DRC | r06 only: not detail routed; 504 markers of M6.W.2 and 94 of V7.M7.EN.1 from the supply via stacks, which the r07 grid no longer has on M4 to M9 | r06, r07 |
-| antennas, placement, macros, power grid connectivity | pass | r06 |
+| routing, LVS | not detail routed: 108,384 of 108,513 signal nets open | r07 |
+| DRC | pass on 128 of 638 windows, cells and power grid only (no signal wires) | r07 |
+| gate-level simulation, equivalence, structure, crossings | pass (all 12 runs on both netlists) | r07 |
+| RTL comparison | 14 of 22,082 registers differ, through a [[retimed]] entry that named whole buses, since narrowed; not rerun to the end | r07 |
+| placement, macros, power grid connectivity | pass; the kit has no antenna rules | r07 |
 
 The bench, coverage and mutant figures come from `signoff run --only` on RTL and testbench
 df6ef39. Every figure that rests on the SRAM macros' abstract views is an estimate. Sign-off
-figures in `runs/signoff.csv` come from the whole run of r06. CI (`.ci/run`) passed all seven
+figures in `runs/signoff.csv` come from the whole run of r07 on its global-routed database. CI (`.ci/run`) passed all seven
 steps on a clean clone of 9fb56c9.
 
 Open, beyond the rows above:
