@@ -163,7 +163,7 @@ FAIL, and ``runs/signoff.csv`` holds its figures (the wire length of 0 among the
          equiv, structure, crossings, drc (128 of 638 windows), each failing only on its r06
          pending row, since removed
    OPEN  rtl          14 of 22,082 registers differ (u_registers.error_q[7], u_dispatch.u_unit_check.near,
-                      the engine's play registers), see below
+                      the engine's play registers), see below; passes since on a narrower [[retimed]]
    OPEN  routing, lvs 108,384 of 108,513 signal nets open (no detailed routing)
    OPEN  power, ir, corners, parasitics, slack, clocks, electrical
    ERROR sdc, constrained, exceptions
@@ -178,5 +178,9 @@ chains of the final database from four starts (``make scan-shift`` on the ``nodr
 In the RTL comparison, the [[retimed]] entry first named whole buses, which left the bits that
 synthesis keeps without a partner (``c_ref_bottom[14:6]`` and more), and with them the unit
 check's ``near`` flags that read them. The engine's play registers read ``buffer_count``, which
-the entry named whole as well. The write-back error bit (``error_q[7]``) differs, and was not yet
-traced. The entry now names only the 32 bits that synthesis removes.
+the entry named whole as well. The write-back error bit (``error_q[7]``) differed as well. The entry now
+names only the 32 bits that synthesis removes, and the RTL comparison alone, rerun on the same
+database (``signoff run ... --only rtl -D variant=nodrt``), passes every item but its stale
+pending row, since removed. It is not a full proof: 85 of 68,626 compare points rest on 20,000
+random cycles, and 13 registers behind the [[retimed]] bits (the unit check's ``near`` flags,
+``u_engine.buffer_busy`` and 8 more) never changed in those cycles.

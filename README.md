@@ -23,8 +23,8 @@ ended the first iteration with 68,660 violations, mostly in the pin access on M2
 minutes, and was stopped in the second, since it could not converge in time, so r07 has no routed
 database. The global-routed database was taken to GDS without detailed routing, and the whole
 sign-off run judged it in both modes (verdict SIGNOFF FAIL): the final netlist now passes gate-level
-simulation, equivalence, structure and crossings, and the power grid passes DRC in the windows
-drawn. Every open check is in `signoff/pending`.
+simulation, equivalence, structure and crossings, the RTL comparison passes when rerun alone on a
+narrower [[retimed]] entry, and the power grid passes DRC in the windows drawn. Every open check is in `signoff/pending`.
 
 | target | measured | run |
 | --- | --- | --- |
@@ -47,13 +47,13 @@ drawn. Every open check is in `signoff/pending`.
 | routing, LVS | not detail routed: 108,384 of 108,513 signal nets open | r07 |
 | DRC | pass on 128 of 638 windows, cells and power grid only (no signal wires) | r07 |
 | gate-level simulation, equivalence, structure, crossings | pass (all 12 runs on both netlists) | r07 |
-| RTL comparison | 14 of 22,082 registers differ, through a [[retimed]] entry that named whole buses, since narrowed; not rerun to the end | r07 |
+| RTL comparison | pass with 32 removed bits under [[retimed]]; 85 of 68,626 points rest on random cycles, and 13 registers behind those bits never changed in them | r07, `--only rtl` |
 | placement, macros, power grid connectivity | pass; the kit has no antenna rules | r07 |
 
 The bench, coverage and mutant figures come from `signoff run --only` on RTL and testbench
 df6ef39. Every figure that rests on the SRAM macros' abstract views is an estimate. Sign-off
 figures in `runs/signoff.csv` come from the whole run of r07 on its global-routed database. CI (`.ci/run`) passed all seven
-steps on a clean clone of 9fb56c9.
+steps on a clean clone of c4e9615.
 
 Open, beyond the rows above:
 
