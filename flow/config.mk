@@ -51,6 +51,12 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_check.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# r07's first detailed-route iteration left 68,660 violations, most of them
+# M2 end-of-line keep-outs and shorts between the pins of abutting cells.
+# Standard cells fill 15,600 of the 42,200 um2 beside the macros, so every
+# cell gets a site of room on each side, in global and in detailed placement.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 # One timing-driven pass, once the cells have spread to 20% overflow. The
 # resizer inside each pass repairs every slew of the rough placement, which
