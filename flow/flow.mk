@@ -58,7 +58,7 @@ FLOW_FLOORPLAN_INPUTS = flow/outline.tcl flow/zones.tcl flow/pins.tcl flow/scan_
   flow/macros.tcl flow/fences.tcl flow/pdn.tcl flow/pdn_check.tcl flow/layer_rc.tcl
 FLOW_PLACE_INPUTS = flow/place_setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout.tcl
 
-.PHONY: synth floorplan place cts grt route finish views unrouted ci-place flow-force
+.PHONY: synth floorplan place cts grt route finish views unrouted eco ci-place flow-force
 flow-force:
 
 # Synthesis depends only on its own settings in the configuration.
@@ -196,3 +196,18 @@ unrouted: $(FLOW_RESULTS)/5_1_grt.odb
 	@mkdir -p $(FLOW_NODRT_RESULTS)
 	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/route.guide $(FLOW_NODRT_RESULTS)/
 	$(call flow_step,unrouted,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FLOW_NODRT_ORFS))
+
+# Timing ECO on the routed database, in a variant of its own: slew, hold and
+# setup repaired at extracted parasitics, then an incremental route of the
+# nets that the repair touched (flow/eco.tcl), fill, final report and GDS
+# (signoff run ... -D variant=eco).
+FLOW_ECO_RESULTS := $(FLOW_WORK)/results/asap7/bandolier_scc/eco
+FLOW_ECO_ORFS = $(FLOW_BACKEND_ORFS) NUM_CORES=14 FLOW_VARIANT=eco
+
+eco: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/eco_extract.tcl
+	@mkdir -p $(FLOW_ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_ECO_RESULTS)/5_2_drt.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ECO_RESULTS)/
+	$(call flow_step,eco_extract,run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_2_eco_extract,$(FLOW_ECO_ORFS))
+	$(call flow_step,eco,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco,$(FLOW_ECO_ORFS))
+	$(call flow_step,eco_finish,do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FLOW_ECO_ORFS))
