@@ -149,8 +149,11 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_BUILD)/cts.inputs $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 # Routing takes most of the run, so global and detailed routing get 14
-# threads, a fixed count of their own.
-FLOW_ROUTE_ORFS = $(FLOW_BACKEND_ORFS) NUM_CORES=14
+# threads, a fixed count of their own. In r08, detailed routing fell from
+# 38,349 violations after the first iteration to 74 after the sixth (end
+# iteration 5) in 1 h 41 min, then held at 73 while each iteration took 11
+# minutes on one thread, so it ends there; the rest is left to the ECO.
+FLOW_ROUTE_ORFS = $(FLOW_BACKEND_ORFS) NUM_CORES=14 DETAILED_ROUTE_END_ITERATION=5
 
 # global route, in the block's own script
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
