@@ -81,11 +81,22 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 353
      - 
      - 
+   * - r08
+     - df6ef39
+     - detailed route (5 iterations), GDS, whole sign-off
+     - -55.3
+     - -0.467
+     - -40.3
+     - 466
+     - 74
+     - 17,218
 
 Slack of r06 and r07 is at global-route parasitics with propagated clocks after the clock tree,
-for r07 after setup repair and its reroute.
+for r07 after setup repair and its reroute. Slack of r08 is sign-off's, at extracted parasitics on
+the routed database before any repair after routing (hold at the fast corner); its DRC column
+counts the detailed router's violations left.
 
 Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst``,
 ``r03_trial_placement.rst``, ``r04_placement_after_rtl_fixes.rst``,
-``r05_timing_driven_placement.rst``, ``r06_first_full_pass.rst`` and ``r07_routed_pass.rst``. The
-RTL freeze is recorded in ``rtl_freeze.rst``.
+``r05_timing_driven_placement.rst``, ``r06_first_full_pass.rst``, ``r07_routed_pass.rst`` and
+``r08_routed.rst``. The RTL freeze is recorded in ``rtl_freeze.rst``.
