@@ -54,11 +54,15 @@ yet run to the end.
 The bench, coverage and mutant figures come from `signoff run --only` on RTL and testbench
 df6ef39. Every figure that rests on the SRAM macros' abstract views is an estimate. Sign-off
 figures in `runs/signoff.csv` come from the whole run of r08 on its routed database. CI
-(`.ci/run`) passed all seven steps on a clean clone of c4e9615.
+(`.ci/run`) passed all seven steps on a clean clone of fbbcff6.
 
 Open, beyond the rows above:
 
 - the items in `signoff/pending`;
+- the own checks on r08's final database (`make own-checks`): the SLVT share (11.17%) and the
+  utilization pass, but the floorplan check had run for over 30 minutes on the database, which
+  holds 210,689 fillers, without ending when this was written, so the clock report, the scan
+  shift simulation and the four-state run have not run on r08;
 - the ECO stage's detailed route of the 3,366 nets that its repair changed on r08 was stopped at
   10% of its first iteration, for memory, with the sign-off run beside it;
 - the 74 routing violations sit where the global route overflows, between the west column and the
