@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 cells; ceiling at twice that
+# planned size: about 50,000 cells by the first estimate, about 100,000 since
+# the first synthesis (91,770 with LANES = 4)
 cells = 100000
 
 [limits]
@@ -83,6 +84,12 @@ output_pct = [0, 40]
 [[goal]]
 figure = "bench_palette32_cycles"
 max = 256
+
+# outline fixed at RTL freeze: die 283.932 x 219.510 um (1.293:1, 52% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 62325
+max = 62327
 
 # macro power estimates for the static IR drop
 [power]
