@@ -58,7 +58,7 @@ FLOW_FLOORPLAN_INPUTS = flow/outline.tcl flow/zones.tcl flow/pins.tcl flow/scan_
   flow/macros.tcl flow/fences.tcl flow/pdn.tcl flow/pdn_check.tcl flow/layer_rc.tcl
 FLOW_PLACE_INPUTS = flow/place_setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout.tcl
 
-.PHONY: synth floorplan place cts grt route finish views unrouted eco ci-place flow-force
+.PHONY: synth floorplan place cts grt route finish views unrouted ci-place flow-force
 flow-force:
 
 # Synthesis depends only on its own settings in the configuration.
@@ -148,12 +148,9 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_BUILD)/cts.inputs $(FLOW_RESULTS)/3_place.odb
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-# Routing takes most of the run, so global and detailed routing get 14
-# threads, a fixed count of their own. In r08, detailed routing fell from
-# 38,349 violations after the first iteration to 74 after the sixth (end
-# iteration 5) in 1 h 41 min, then held at 73 while each iteration took 11
-# minutes on one thread, so it ends there; the rest is left to the ECO.
-FLOW_ROUTE_ORFS = $(FLOW_BACKEND_ORFS) NUM_CORES=14 DETAILED_ROUTE_END_ITERATION=5
+# Routing takes most of the run, so global and detailed routing and the
+# repair after routing get 14 threads, a fixed count of their own.
+FLOW_ROUTE_ORFS = $(FLOW_BACKEND_ORFS) NUM_CORES=14
 
 # global route, in the block's own script
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
@@ -162,9 +159,28 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+# detailed route, kept as 5_2_drt.odb for the repair after it
+$(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	@rm -f $@
-	$(call flow_step,detail_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_ROUTE_ORFS))
+	$(call flow_step,detail_route,do-5_2_route,$(FLOW_ROUTE_ORFS))
+	@mv $(FLOW_RESULTS)/5_2_route.odb $@
+
+# Repair after routing: slew, capacitance, hold and setup at extracted
+# parasitics, then a detailed route of the nets that changed. Extraction runs
+# in a session of its own (flow/post_route_extract.tcl).
+FLOW_POST_ROUTE_INPUTS = flow/post_route.tcl flow/post_route_extract.tcl
+
+$(FLOW_BUILD)/post_route.inputs: $(FLOW_BUILD)/cts.inputs flow-force
+	$(call flow_inputs,$@,$(FLOW_BUILD)/cts.inputs $(FLOW_POST_ROUTE_INPUTS))
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_BUILD)/post_route.inputs
+	@rm -f $@
+	$(call flow_step,post_route_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_post_route_extract,$(FLOW_ROUTE_ORFS))
+	$(call flow_step,post_route,run RUN_SCRIPT=$(abspath flow/post_route.tcl) RUN_LOG_NAME_STEM=5_2_post_route,$(FLOW_ROUTE_ORFS))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+	@rm -f $@
+	$(call flow_step,fill_cells,do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_ROUTE_ORFS))
 
 route: $(FLOW_RESULTS)/5_route.odb
 
@@ -199,18 +215,3 @@ unrouted: $(FLOW_RESULTS)/5_1_grt.odb
 	@mkdir -p $(FLOW_NODRT_RESULTS)
 	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/route.guide $(FLOW_NODRT_RESULTS)/
 	$(call flow_step,unrouted,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FLOW_NODRT_ORFS))
-
-# Timing ECO on the routed database, in a variant of its own: slew, hold and
-# setup repaired at extracted parasitics, then an incremental route of the
-# nets that the repair touched (flow/eco.tcl), fill, final report and GDS
-# (signoff run ... -D variant=eco).
-FLOW_ECO_RESULTS := $(FLOW_WORK)/results/asap7/bandolier_scc/eco
-FLOW_ECO_ORFS = $(FLOW_BACKEND_ORFS) NUM_CORES=14 FLOW_VARIANT=eco
-
-eco: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/eco_extract.tcl
-	@mkdir -p $(FLOW_ECO_RESULTS)
-	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_ECO_RESULTS)/5_2_drt.odb
-	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ECO_RESULTS)/
-	$(call flow_step,eco_extract,run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_2_eco_extract,$(FLOW_ECO_ORFS))
-	$(call flow_step,eco,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco,$(FLOW_ECO_ORFS))
-	$(call flow_step,eco_finish,do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FLOW_ECO_ORFS))

@@ -8,10 +8,12 @@ source $::env(FLOW_SCRIPTS)/zones.tcl
 # stand apart by a channel at mid-height, where M2 and M4 cross it too.
 set column_channel [snap $::env(MACRO_COLUMN_CHANNEL) $::row_height]
 
-proc place_column {insts x orientation {gap 0}} {
+proc place_column {insts x orientation {gap 0} {y {}}} {
   set gap [expr {max($gap, $::row_height)}]
   set gaps [expr {([llength $insts] - 1) * $gap}]
-  set y [snap [expr {$::core_bottom + ($::core_height - [height_of $insts] - $gaps) / 2}] $::row_height]
+  if {$y eq {}} {
+    set y [snap [expr {$::core_bottom + ($::core_height - [height_of $insts] - $gaps) / 2}] $::row_height]
+  }
   foreach inst $insts {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
@@ -19,8 +21,18 @@ proc place_column {insts x orientation {gap 0}} {
   }
 }
 
-place_column $list_column $list_x R0
 place_column $escape_column $escape_x MY $column_channel
+
+# The list column stands back to back with the escape column, so it opens at
+# the same height. In r08 it was closed there, and 49 of the 74 routing
+# violations lay where the escape column's channel ended against it.
+set channel_bottom [microns [[[lindex $escape_column 0] getBBox] yMax]]
+set channel_top [microns [[[lindex $escape_column 1] getBBox] yMin]]
+set lower [column $predictor_lists]
+set upper [column $index_buffers]
+set lower_y [expr {floor(($channel_bottom - [height_of $lower] - ([llength $lower] - 1) * $row_height) / $row_height) * $row_height}]
+place_column $lower $list_x R0 0 $lower_y
+place_column $upper $list_x R0 0 [expr {ceil($channel_top / $row_height) * $row_height}]
 place_column $even_west $even_west_x MY $column_channel
 place_column $even_east $even_east_x R0 $column_channel
 place_column $prediction_column $prediction_x R0 $column_channel

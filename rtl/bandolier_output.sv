@@ -275,13 +275,23 @@ module bandolier_output (
   end
 
   // events
+  // A transfer is registered here, beside the port, and reaches the counters
+  // a cycle later. In r08 the path from out_ready to the counters' event flop
+  // crossed the die behind a half-cycle input budget and missed by 46.9 ps.
+  logic transfer_q;
+  logic transfer_last_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      transfer_q <= 1'b0;
+      transfer_last_q <= 1'b0;
       event_group <= 1'b0;
       event_cu_done <= 1'b0;
     end else begin
-      event_group <= out_transfer;
-      event_cu_done <= out_transfer & out_last;
+      transfer_q <= out_transfer;
+      transfer_last_q <= out_transfer & out_last;
+      event_group <= transfer_q;
+      event_cu_done <= transfer_last_q;
     end
   end
 

@@ -1,9 +1,8 @@
-# Timing ECO on the routed database: slew, capacitance, hold and setup are
-# repaired at extracted parasitics, the new and moved cells are legalized, and
-# only the nets that the repair touched are routed again, globally and then in
-# detail. It reads the detailed router's database (5_2_drt.odb) and writes the
-# stage's usual one (5_2_route.odb), so that filler placement follows as in
-# the stock flow.
+# Slew, capacitance, hold and setup are repaired at extracted parasitics on
+# the detailed router's database (5_2_drt.odb). Only new and resized cells are
+# legalized, and only the nets that the repair touched are routed again. The
+# result takes the stage's usual name (5_2_route.odb), so that filler
+# placement follows as in the stock flow.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_drt.odb 5_1_grt.sdc
 source $::env(FLOW_SCRIPTS)/route_setup.tcl
@@ -112,7 +111,7 @@ foreach net [$block getNets] {
   }
   incr touched
 }
-utl::info FLW 975 "ECO: [expr {[llength [$block getInsts]] - $instances_before}] instances added,\
+utl::info FLW 975 "repair after routing: [expr {[llength [$block getInsts]] - $instances_before}] instances added,\
   $touched nets to be routed again"
 
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
@@ -120,9 +119,14 @@ set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$arguments
 if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets."
+  error "repair after routing: the design has unrouted nets"
 }
-utl::info FLW 976 "ECO: [detailed_route_num_drvs] routing violations left"
+set violations [detailed_route_num_drvs]
+utl::info FLW 976 "repair after routing: $violations routing violations left"
+if {$violations > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_unclean.odb
+  error "repair after routing: $violations routing violations left"
+}
 
-# Timing after the ECO is read from the final report's extraction.
+# timing after the repair comes from the final report's extraction
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
