@@ -127,6 +127,83 @@ if {$gap > 0} {
 utl::info FLW 972 [format "reg_clk root delayed by %.1f ps, mean arrivals clk %.1f, reg_clk %.1f ps" \
   $gap [mean_clock_arrival clk slow] [mean_clock_arrival reg_clk slow]]
 
+# Port registers of clk must arrive within 49 ps of their mean. In r08 the
+# pass-through stages in the east corners came up to 55 ps after the mean at
+# the slow corner, while the residual and syntax buffers behind their gates
+# came 20 to 30 ps before it. The port registers of a leaf that arrive more
+# than 25 ps early get a buffer of their own, which raises the mean. Moving
+# late groups up to their leaf's parent net overloaded it and made them later
+# still.
+proc port_registers {} {
+  set registers {}
+  foreach port [get_ports {se_* res_* wb_* out_* ref_*}] {
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* $master]} {
+        dict set registers [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+proc balance_port_registers {limit} {
+  set block [ord::get_db_block]
+  set registers [port_registers]
+  set groups [dict create]
+  set total 0.0
+  foreach inst $registers {
+    set arrival [clock_arrival $inst]
+    set total [expr {$total + $arrival}]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst $arrival]
+  }
+  set mean [expr {$total / [llength $registers]}]
+  set buffered 0
+  dict for {leaf members} $groups {
+    set net [$block findNet $leaf]
+    set arrivals [lmap member $members {lindex $member 1}]
+    set group_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$group_mean < $mean - $limit} {
+      set x 0
+      set y 0
+      foreach member $members {
+        set location [[lindex $member 0] getLocation]
+        incr x [lindex $location 0]
+        incr y [lindex $location 1]
+      }
+      set name "port_delay_[llength [$block getInsts]]"
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+      $delay setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $delay setPlacementStatus PLACED
+      set output [odb::dbNet_create $block "${name}_net"]
+      $output setSigType CLOCK
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $output
+      foreach member $members {
+        set iterm [[lindex $member 0] findITerm CLK]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr buffered
+    }
+  }
+  utl::info FLW 973 [format "port registers: %d, mean clock arrival %.1f ps, %d early groups buffered" \
+    [llength $registers] $mean $buffered]
+}
+
+balance_port_registers 25
+estimate_parasitics -placement
+
 # port budgets follow the tree
 read_sdc $::env(FLOW_SDC)
 
