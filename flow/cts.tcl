@@ -73,7 +73,8 @@ utl::info FLW 971 "$hung of [llength $::macro_clock_pins] macro clock pins hang 
 
 # In r08 a gated group's leaf buffer stood at its branch point, 83 um from its
 # twelve registers, and their clock slew reached 189 ps at TT against 60.
-repair_clock_nets -max_wire_length 40
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
 
 source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 
