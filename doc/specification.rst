@@ -288,6 +288,11 @@ rising edges aligned with it, so the two are timed together and need no synchron
 flags and counters are ``clk`` flops read by the ``reg_clk`` path, because a one-cycle ``clk``
 event would be missed by a ``reg_clk`` flop half the time.
 
+A transfer on ``out_`` is registered beside the port before it becomes the group and CU events,
+so GROUP_COUNT and CU_COUNT take it in at the second ``clk`` edge after the edge that takes the
+group, one cycle later than a direct count. The extra register keeps ``out_ready``, which has half
+a cycle of input budget, off the path across the die to the counters.
+
 The ``clk`` tree is built with the SRAM clock pins detached and hung on the register tree after
 the tree is built, so that macros and flops share one balanced tree. ``reg_clk`` has its own small
 tree, balanced against ``clk`` at the register boundary. Clock gates are ``ICGx*`` cells inferred

@@ -26,7 +26,8 @@ module bandolier_tb;
     READY_HIGH,
     READY_LOW,
     READY_RANDOM,
-    READY_BURSTS
+    READY_BURSTS,
+    READY_STALLS
   } ready_mode_t;
 
   // clocks and resets
@@ -174,6 +175,12 @@ module bandolier_tb;
   int ready_percent = 70;
   int burst_left = 0;
 
+  // planned stalls: each entry holds a waiting group for that many cycles
+  int stall_plan [$];
+  int stall_left = 0;
+  int stall_spacing = 1;
+  int spacing_left = 0;
+
   bit mark_seen [int];
   int mark_cycle [int];
 
@@ -181,12 +188,19 @@ module bandolier_tb;
   logic [1:0] release_seen = '0;
   int toggle_cycle [int];
   int groups_transferred = 0;
+  int cus_transferred = 0;
   int mismatches = 0;
   int mismatch_by_source [string];
   int cu_first [int];
   int cu_last [int];
   int cu_done [int];
   bit writeback_in_order = 0;
+
+  bit out_waiting = 0;
+  logic [119:0] out_held_data;
+  logic [12:0] out_held_x;
+  logic [12:0] out_held_y;
+  logic out_held_last;
 
   int core_reset_edges = 0;
   int core_release_edges = 99;
@@ -307,6 +321,15 @@ module bandolier_tb;
       READY_HIGH: out_ready = 1;
       READY_LOW: out_ready = 0;
       READY_RANDOM: out_ready = timing.chance(ready_percent);
+      READY_STALLS: begin
+        if (stall_left == 0 && spacing_left > 0) spacing_left--;
+        if (stall_left == 0 && spacing_left == 0 && stall_plan.size() > 0 && out_valid) begin
+          stall_left = stall_plan.pop_front();
+          spacing_left = stall_spacing;
+        end
+        out_ready = stall_left == 0;
+        if (stall_left > 0 && out_valid) stall_left--;
+      end
       default: begin
         if (burst_left == 0) begin
           burst_left = timing.range(1, 40);
@@ -336,6 +359,8 @@ module bandolier_tb;
       if (core_release_edges < 99) core_release_edges++;
       if (core_release_edges <= 2 && ((se_valid && se_ready) || (res_valid && res_ready)))
         fail($sformatf("transfer accepted at edge %0d after the core reset ended", core_release_edges));
+      if (core_release_edges <= 2 && out_valid)
+        fail($sformatf("out_valid high at edge %0d after the core reset ended", core_release_edges));
     end
 
     if (rst_n && se_valid && se_ready && !syntax_taken) begin
@@ -381,8 +406,19 @@ module bandolier_tb;
     if (rst_n && out_valid && out_ready) begin
       progress_cycle = cycle;
       groups_transferred++;
+      if (out_last) cus_transferred++;
       if (checking) check_group();
     end
+
+    // a waiting group is held unchanged until it is taken
+    if (rst_n && out_waiting && (!out_valid || out_data != out_held_data || out_x != out_held_x ||
+                                 out_y != out_held_y || out_last != out_held_last))
+      fail($sformatf("group at (%0d,%0d) withdrawn or changed while out_ready was low", out_held_x, out_held_y));
+    out_waiting = rst_n && out_valid && !out_ready;
+    out_held_data = out_data;
+    out_held_x = out_x;
+    out_held_y = out_y;
+    out_held_last = out_last;
 
     if (cycle - progress_cycle > WATCHDOG_CYCLES) begin
       if (stimulus.model.expected.size() > 0)

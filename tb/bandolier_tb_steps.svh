@@ -79,6 +79,9 @@
       if (groups_transferred != stimulus.model.groups_left)
         fail($sformatf("%s: %0d groups transferred, model predicted %0d", phase, groups_transferred,
                        stimulus.model.groups_left));
+      if (cus_transferred != stimulus.model.cus_left)
+        fail($sformatf("%s: %0d CUs ended on out_, model predicted %0d", phase, cus_transferred,
+                       stimulus.model.cus_left));
       if (check_idle_status) begin
         expected_status = '0;
         expected_status[3:2] = toggles >= 2 ? 2'b11 : (toggles == 1 ? 2'b01 : 2'b00);
@@ -113,6 +116,7 @@
       toggles = 0;
       release_seen = '0;
       groups_transferred = 0;
+      cus_transferred = 0;
       drops_expected = 0;
       bench_errors = '0;
       mark_seen.delete();
@@ -1527,6 +1531,7 @@
       read_expect(ADDRESS_STATUS, 32'h4, 32'h3F & ~32'h30, "STATUS after one CTU");
       register_reset_under_transfers();
       core_reset_under_transfers();
+      output_stalls();
     endtask
 
     // The monitors fail any handshake at a reg_clk edge while reg_rst_n is low. Each reset is
@@ -1629,6 +1634,104 @@
       random_picture(2, 1, recipe);
       core_reset_end();
       phase_end("after a reset under transfers");
+      timing_profile(1);
+    endtask
+
+    // Stalls of 1 to 12 cycles on out_, four beyond the output FIFO's eight entries and its output
+    // register, so that the FIFO fills and the credits run out.
+    task plan_stalls(bit descending);
+      for (int length = 1; length <= 12; length++) stall_plan.push_back(descending ? 13 - length : length);
+    endtask
+
+    task stalls_end(string name);
+      phase_end(name);
+      if (stall_plan.size() > 0) fail($sformatf("%s: %0d planned stalls did not take place", name, stall_plan.size()));
+    endtask
+
+    // Both counters are read while a group waits on out_ for 120 cycles, so no transfer is still on
+    // its way to them.
+    task counters_in_stall(string name);
+      int start = cycle;
+      stall_plan.push_front(120);
+      while (stall_left <= 100 || stall_left > 116) begin
+        @(posedge clk);
+        if (cycle - start > 5000) begin
+          fail($sformatf("%s: the long stall did not start", name));
+          return;
+        end
+      end
+      read_expect(ADDRESS_GROUP_COUNT, groups_transferred, '1, {name, ": GROUP_COUNT in a stall"});
+      read_expect(ADDRESS_CU_COUNT, cus_transferred, '1, {name, ": CU_COUNT in a stall"});
+      if (stall_left == 0) fail($sformatf("%s: the stall ended before both counters were read", name));
+    endtask
+
+    // out_ready low from the first cycle after each reset, then planned stalls
+    task output_stalls();
+      ctu_recipe recipe = recipe_of(60, 30, 10);
+      timing_profile(0);
+      write_config(32'h23);
+
+      // after a reset of the core
+      core_reset_start();
+      ready_mode = READY_STALLS;
+      stall_spacing = 2;
+      spacing_left = 0;
+      stall_left = 5;
+      stall_plan.delete();
+      repeat (4) @(negedge clk);
+      core_reset_clear();
+      random_picture(2, 1, recipe);
+      plan_stalls(0);
+      core_reset_end();
+      while (groups_transferred < 200) @(posedge clk);
+      counters_in_stall("stalls after a core reset");
+      plan_stalls(1);
+      stalls_end("stalls after a core reset");
+
+      // across a reset of the register domain, with the core decoding
+      stall_spacing = 1;
+      random_picture(2, 1, recipe);
+      plan_stalls(0);
+      start_phase();
+      while (groups_transferred < 150) @(posedge clk);
+      while (axi_requests.size() > 0 || axi_completed < axi_issued) @(posedge clk);
+      @(negedge clk);
+      while (!reg_clk) @(negedge clk);
+      @(negedge clk);
+      reg_rst_n = 0;
+      repeat (3) @(posedge reg_clk);
+      @(negedge clk);
+      stimulus.model.reset_register();
+      while (!reg_clk) @(negedge clk);
+      reg_rst_n = 1;
+      stall_left = 7;
+      out_ready = 0;
+      counters_in_stall("stalls across a register reset");
+      plan_stalls(1);
+      stalls_end("stalls across a register reset");
+
+      // a reset of the core while a group waits, then a new picture
+      stall_spacing = 3;
+      random_picture(2, 1, recipe);
+      plan_stalls(1);
+      start_phase();
+      while (groups_transferred < 150) @(posedge clk);
+      stall_plan.push_front(40);
+      while (stall_left < 30) @(posedge clk);
+      if (!out_valid) fail("no group waiting on out_ when the core reset started");
+      core_reset_start();
+      stall_left = 3;
+      stall_plan.delete();
+      repeat (4) @(negedge clk);
+      read_expect(ADDRESS_GROUP_COUNT, 0, '1, "GROUP_COUNT in a reset during a stall");
+      read_expect(ADDRESS_CU_COUNT, 0, '1, "CU_COUNT in a reset during a stall");
+      core_reset_clear();
+      random_picture(2, 1, recipe);
+      plan_stalls(0);
+      core_reset_end();
+      while (groups_transferred < 200) @(posedge clk);
+      counters_in_stall("stalls after a reset during a stall");
+      stalls_end("stalls after a reset during a stall");
       timing_profile(1);
     endtask
 

@@ -1162,6 +1162,31 @@ module bandolier_engine_tb;
     end
   end
 
+  // counter events, registered twice after the out_ transfer
+  logic [1:0] transfer_history;
+  logic [1:0] transfer_last_history;
+  int group_events;
+  int cu_events;
+  int event_errors;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      transfer_history <= '0;
+      transfer_last_history <= '0;
+    end else begin
+      transfer_history <= {transfer_history[0], out_valid && out_ready};
+      transfer_last_history <= {transfer_last_history[0], out_valid && out_ready && out_last};
+      if (event_group) group_events <= group_events + 1;
+      if (event_cu_done) cu_events <= cu_events + 1;
+      if (event_group !== transfer_history[1] || event_cu_done !== transfer_last_history[1]) begin
+        if (event_errors < 5)
+          $display("BENCH FAIL events at cycle %0d: group %b cu_done %b, transfers two cycles before %b %b",
+                   cycles, event_group, event_cu_done, transfer_history[1], transfer_last_history[1]);
+        event_errors <= event_errors + 1;
+      end
+    end
+  end
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ctus_wide=%d", ctus_wide));
@@ -1225,6 +1250,8 @@ module bandolier_engine_tb;
     end
     $display("reference errors %0d of %0d, write-back errors %0d, drops %0d", reference_errors,
              errors_expected, writeback_errors, drops);
+    $display("group events %0d, CU events %0d", group_events, cu_events);
+    if (event_errors != 0 || group_events != received) errors++;
     if (reference_errors != errors_expected) errors++;
     if (writeback_errors != (test == "errors" ? 1 : 0) || drops != writeback_errors) errors++;
     if (errors == 0 && toggles == ctus_wide * ctus_high) begin
