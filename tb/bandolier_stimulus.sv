@@ -83,6 +83,9 @@ package bandolier_stimulus_pkg;
     int quarters [2] = '{0, 2};
     bit sent_differs = 0;
     logic [83:0] sent;
+    // residual samples taken in turn instead of random ones
+    int fixed_residual [$];
+    int fixed_next = 0;
   endclass
 
   // region weights and options of a random CTU
@@ -607,6 +610,10 @@ package bandolier_stimulus_pkg;
           int value = spec.zero_residual ? 0 : random.range(-spec.residual_range, spec.residual_range);
           value += prediction[10 * component +: 10];
           if (!spec.zero_residual && random.chance(2)) value = random.chance(50) ? 32767 : -32768;
+          if (spec.fixed_residual.size() > 0) begin
+            value = spec.fixed_residual[spec.fixed_next % spec.fixed_residual.size()];
+            spec.fixed_next++;
+          end
           beat[48 * k + 16 * component +: 16] = 16'(value);
         end
       end

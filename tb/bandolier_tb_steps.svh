@@ -719,6 +719,38 @@
       phase_end(prefetch ? "ibc prefetch" : "ibc direct");
     endtask
 
+    function void level_palette(int x8, int y8, int level);
+      palette_spec spec = plain_palette(x8, y8, 0, 0, 0, 1);
+      spec.new_entries[0] = pixel(level, level, level);
+      stimulus.palette_encode(spec);
+      void'(stimulus.palette_emit(spec));
+    endfunction
+
+    function void limit_copy(int x8, int y8, int bv_x, int bv_y, int values [$], int first);
+      ibc_spec spec = plain_ibc(x8, y8, 0, 1);
+      spec.units.push_back(make_unit(0, 0, 2, 2, bv_x, bv_y));
+      spec.fixed_residual = values;
+      spec.fixed_next = first;
+      void'(stimulus.ibc_emit(spec));
+    endfunction
+
+    // Residual samples at and around the clamp limits of -1024 and 1023, added to predictions of
+    // 0, 1023 and 512 that 8x8 IBC CUs copy from one-entry palette CUs.
+    task residual_limits();
+      int limits [$] = '{-32768, -2048, -1025, -1024, -1023, -1022, -1, 0, 1, 1022, 1023, 1024, 1025, 2047, 32767};
+      timing_profile(0);
+      stimulus.picture_columns = 1;
+      stimulus.picture_rows = 1;
+      stimulus.ctu_start(0, 0, 1, 1);
+      level_palette(0, 0, 0);
+      level_palette(1, 0, 1023);
+      limit_copy(0, 1, 0, -8, limits, 0);
+      limit_copy(1, 1, 0, -8, limits, 7);
+      level_palette(2, 0, 512);
+      limit_copy(3, 0, -8, 0, limits, 3);
+      phase_end("residual at the clamp limits");
+    endtask
+
     task test_ibc();
       timing_profile(1);
       ibc_picture(1);
@@ -727,6 +759,7 @@
       timing_profile(3);
       ibc_picture(1);
       write_config(32'h23);
+      residual_limits();
     endtask
 
     // write-back ordering around slot releases
