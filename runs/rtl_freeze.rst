@@ -119,3 +119,90 @@ Run r07 takes df6ef39 through synthesis, placement, the clock tree and routing. 
 netlist (95,333 cells) keeps the register names of the RTL word by word. The RTL comparison on it,
 run before the [[retimed]] entry was written, found 30 of 22,097 registers differing, each through
 the 32 RTL bits that the entry now lists.
+
+Output events registered beside the port (ef96756)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reason: the placed timing of r08 at SS in func. The path from the ``out_ready`` port to the flop
+of the CU event crossed the die behind the port's half-cycle input budget and missed setup by
+46.9 ps, with 483.8 ps of logic in 21 cells:
+
+.. code-block:: text
+
+   worst -46.9 973.8 483.8 21 out_ready -> u_output.event_cu_done_reg/D
+
+Fix: the output merge registers each ``out_`` transfer beside the port (``transfer_q``,
+``transfer_last_q``) and forms ``event_group`` and ``event_cu_done`` from those flops. GROUP_COUNT
+and CU_COUNT therefore take a transfer in at the second ``clk`` edge after it, one cycle later
+than before, as the specification's clocking chapter now states. No port changes. The reference
+model predicts the counters at the end of each phase and not by cycle, so it needed no change.
+
+Tests added with the change:
+
+- The resets run ends with three phases of planned stalls on ``out_``: after a reset of the core,
+  across a reset of the register domain while the core decodes, and after a reset of the core
+  asserted while a group waits. In each, ``out_ready`` is low from the first cycle after the
+  reset until the first group has waited, and stalls of every length from 1 to 12 cycles follow
+  (the output FIFO's eight entries with the output register need 10). Every group is checked
+  against the model in order, a waiting group must stay unchanged, and GROUP_COUNT and CU_COUNT
+  are read during a 120-cycle stall and at the end of each phase.
+- The ibc run ends with residual samples at and around the clamp limits (-32768, -2048, -1025 to
+  -1022, -1 to 1, 1022 to 1025, 2047, 32767) on predictions of 0, 512 and 1023, which 8x8 IBC
+  CUs copy from one-entry palette CUs.
+- The engine's unit bench checks ``event_group`` and ``event_cu_done`` in every cycle against the
+  ``out_`` transfers two cycles before.
+
+Each new check was seen to fail on scratch copies of the RTL built outside the repository: an
+output register that took a new group over a waiting one when seven were queued failed 10 of the
+12 runs, the resets run among them, with "withdrawn or changed while out_ready was low"; an event
+that counted every valid cycle failed the counter reads; the clamp limit of 1023 lowered to 1021
+gave 13 mismatching groups in the first clamp-limit CU; and the output merge of ef96756's parent,
+with one cycle of event latency, failed the unit bench's event check from the first transfer.
+
+The surviving mutant inverts bit 0 of the constant in ``$signed(value) < -16'sd1024`` and so
+clamps below -1023 instead of below -1024. The two differ only at -1024, where the clamp returns
+12'hc00 and the unchanged path returns the same low 12 bits, so no input can show it. The
+mutant check's proof of that did not finish in its time, and the clamp-limit phase passes on a
+scratch copy with the mutant. The two branches that were left uncovered cannot be reached from
+the ports, and ``signoff/coverage.toml`` now gives the reason for each: the palette order queue
+of eight entries never fills, since at most six palette CUs are past the dispatcher and not yet
+out, and the builder never reaches its size state while the decoder still has to take the
+previous size. A scratch run held ``out_ready`` low for 3,000 cycles behind 64 palette CUs of
+8x8, with and without an IBC CU waiting for its residual ahead of them, and saw at most three
+entries in the order queue and no wait in the size state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - ef96756, bench before
+     - ef96756, bench after
+   * - testbench runs
+     - 12 of 12
+     - 12 of 12
+   * - simulation time of all runs
+     - 5.65 s
+     - 8.19 s
+   * - coverage, lines
+     - 100% (2,256 of 2,256)
+     - 100% (2,250 of 2,250)
+   * - coverage, branches
+     - 99.8% (1,028 of 1,030)
+     - 100% (1,025 of 1,025), two more exclusions
+   * - mutants, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - unit benches (registers, engine, dispatch, builder, palette at ``LANES`` = 4, 3, 2)
+     - pass
+     - pass, engine with the event check
+   * - four-state simulation
+     - not run
+     - pass
+
+The figures come from ``signoff run --only coverage,mutants`` and ``--only bench`` on ef96756 before
+the bench changes, and from ``signoff run --only bench,coverage,mutants`` after them. The
+workload's figures did not move (256 cycles for a 32x32 palette CU, 17,688 for the run). The
+engine exclusion's text also matches the candidate stage's load, a line that the bench reaches,
+so one covered line point is left out with it. Not run on ef96756: gate-level simulation,
+equivalence, the scan shift simulation and the flow.
