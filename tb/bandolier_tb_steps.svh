@@ -79,6 +79,9 @@
       if (groups_transferred != stimulus.model.groups_left)
         fail($sformatf("%s: %0d groups transferred, model predicted %0d", phase, groups_transferred,
                        stimulus.model.groups_left));
+      if (cus_transferred != stimulus.model.cus_left)
+        fail($sformatf("%s: %0d CUs ended on out_, model predicted %0d", phase, cus_transferred,
+                       stimulus.model.cus_left));
       if (check_idle_status) begin
         expected_status = '0;
         expected_status[3:2] = toggles >= 2 ? 2'b11 : (toggles == 1 ? 2'b01 : 2'b00);
@@ -113,6 +116,7 @@
       toggles = 0;
       release_seen = '0;
       groups_transferred = 0;
+      cus_transferred = 0;
       drops_expected = 0;
       bench_errors = '0;
       mark_seen.delete();
@@ -715,6 +719,38 @@
       phase_end(prefetch ? "ibc prefetch" : "ibc direct");
     endtask
 
+    function void level_palette(int x8, int y8, int level);
+      palette_spec spec = plain_palette(x8, y8, 0, 0, 0, 1);
+      spec.new_entries[0] = pixel(level, level, level);
+      stimulus.palette_encode(spec);
+      void'(stimulus.palette_emit(spec));
+    endfunction
+
+    function void limit_copy(int x8, int y8, int bv_x, int bv_y, int values [$], int first);
+      ibc_spec spec = plain_ibc(x8, y8, 0, 1);
+      spec.units.push_back(make_unit(0, 0, 2, 2, bv_x, bv_y));
+      spec.fixed_residual = values;
+      spec.fixed_next = first;
+      void'(stimulus.ibc_emit(spec));
+    endfunction
+
+    // Residual samples at and around the clamp limits of -1024 and 1023, added to predictions of
+    // 0, 1023 and 512 that 8x8 IBC CUs copy from one-entry palette CUs.
+    task residual_limits();
+      int limits [$] = '{-32768, -2048, -1025, -1024, -1023, -1022, -1, 0, 1, 1022, 1023, 1024, 1025, 2047, 32767};
+      timing_profile(0);
+      stimulus.picture_columns = 1;
+      stimulus.picture_rows = 1;
+      stimulus.ctu_start(0, 0, 1, 1);
+      level_palette(0, 0, 0);
+      level_palette(1, 0, 1023);
+      limit_copy(0, 1, 0, -8, limits, 0);
+      limit_copy(1, 1, 0, -8, limits, 7);
+      level_palette(2, 0, 512);
+      limit_copy(3, 0, -8, 0, limits, 3);
+      phase_end("residual at the clamp limits");
+    endtask
+
     task test_ibc();
       timing_profile(1);
       ibc_picture(1);
@@ -723,6 +759,7 @@
       timing_profile(3);
       ibc_picture(1);
       write_config(32'h23);
+      residual_limits();
     endtask
 
     // write-back ordering around slot releases
@@ -1527,6 +1564,7 @@
       read_expect(ADDRESS_STATUS, 32'h4, 32'h3F & ~32'h30, "STATUS after one CTU");
       register_reset_under_transfers();
       core_reset_under_transfers();
+      output_stalls();
     endtask
 
     // The monitors fail any handshake at a reg_clk edge while reg_rst_n is low. Each reset is
@@ -1629,6 +1667,104 @@
       random_picture(2, 1, recipe);
       core_reset_end();
       phase_end("after a reset under transfers");
+      timing_profile(1);
+    endtask
+
+    // Stalls of 1 to 12 cycles on out_, four beyond the output FIFO's eight entries and its output
+    // register, so that the FIFO fills and the credits run out.
+    task plan_stalls(bit descending);
+      for (int length = 1; length <= 12; length++) stall_plan.push_back(descending ? 13 - length : length);
+    endtask
+
+    task stalls_end(string name);
+      phase_end(name);
+      if (stall_plan.size() > 0) fail($sformatf("%s: %0d planned stalls did not take place", name, stall_plan.size()));
+    endtask
+
+    // Both counters are read while a group waits on out_ for 120 cycles, so no transfer is still on
+    // its way to them.
+    task counters_in_stall(string name);
+      int start = cycle;
+      stall_plan.push_front(120);
+      while (stall_left <= 100 || stall_left > 116) begin
+        @(posedge clk);
+        if (cycle - start > 5000) begin
+          fail($sformatf("%s: the long stall did not start", name));
+          return;
+        end
+      end
+      read_expect(ADDRESS_GROUP_COUNT, groups_transferred, '1, {name, ": GROUP_COUNT in a stall"});
+      read_expect(ADDRESS_CU_COUNT, cus_transferred, '1, {name, ": CU_COUNT in a stall"});
+      if (stall_left == 0) fail($sformatf("%s: the stall ended before both counters were read", name));
+    endtask
+
+    // out_ready low from the first cycle after each reset, then planned stalls
+    task output_stalls();
+      ctu_recipe recipe = recipe_of(60, 30, 10);
+      timing_profile(0);
+      write_config(32'h23);
+
+      // after a reset of the core
+      core_reset_start();
+      ready_mode = READY_STALLS;
+      stall_spacing = 2;
+      spacing_left = 0;
+      stall_left = 5;
+      stall_plan.delete();
+      repeat (4) @(negedge clk);
+      core_reset_clear();
+      random_picture(2, 1, recipe);
+      plan_stalls(0);
+      core_reset_end();
+      while (groups_transferred < 200) @(posedge clk);
+      counters_in_stall("stalls after a core reset");
+      plan_stalls(1);
+      stalls_end("stalls after a core reset");
+
+      // across a reset of the register domain, with the core decoding
+      stall_spacing = 1;
+      random_picture(2, 1, recipe);
+      plan_stalls(0);
+      start_phase();
+      while (groups_transferred < 150) @(posedge clk);
+      while (axi_requests.size() > 0 || axi_completed < axi_issued) @(posedge clk);
+      @(negedge clk);
+      while (!reg_clk) @(negedge clk);
+      @(negedge clk);
+      reg_rst_n = 0;
+      repeat (3) @(posedge reg_clk);
+      @(negedge clk);
+      stimulus.model.reset_register();
+      while (!reg_clk) @(negedge clk);
+      reg_rst_n = 1;
+      stall_left = 7;
+      out_ready = 0;
+      counters_in_stall("stalls across a register reset");
+      plan_stalls(1);
+      stalls_end("stalls across a register reset");
+
+      // a reset of the core while a group waits, then a new picture
+      stall_spacing = 3;
+      random_picture(2, 1, recipe);
+      plan_stalls(1);
+      start_phase();
+      while (groups_transferred < 150) @(posedge clk);
+      stall_plan.push_front(40);
+      while (stall_left < 30) @(posedge clk);
+      if (!out_valid) fail("no group waiting on out_ when the core reset started");
+      core_reset_start();
+      stall_left = 3;
+      stall_plan.delete();
+      repeat (4) @(negedge clk);
+      read_expect(ADDRESS_GROUP_COUNT, 0, '1, "GROUP_COUNT in a reset during a stall");
+      read_expect(ADDRESS_CU_COUNT, 0, '1, "CU_COUNT in a reset during a stall");
+      core_reset_clear();
+      random_picture(2, 1, recipe);
+      plan_stalls(0);
+      core_reset_end();
+      while (groups_transferred < 200) @(posedge clk);
+      counters_in_stall("stalls after a reset during a stall");
+      stalls_end("stalls after a reset during a stall");
       timing_profile(1);
     endtask
 
