@@ -34,17 +34,31 @@ ci-early: ci-place
 
 # from a clean checkout to GDS, then the whole sign-off and the own checks;
 # RECORD=--record renews runs/signoff.csv
-FINAL_ODB := build/flow/work/results/asap7/bandolier_scc/base/6_final.odb
+# The own checks run after a failed sign-off run too, and make fails if either failed.
+FINAL_ODB ?= build/flow/work/results/asap7/bandolier_scc/base/6_final.odb
+FINAL_SPEF ?= $(FINAL_ODB:.odb=.spef)
+
+# failures are collected in a file, so that make -n runs no sign-off
+SIGNOFF_FAILED := build/signoff-failed.txt
 
 signoff: finish
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff-full
-	$(MAKE) own-checks
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff-full || echo "signoff run" >> $(SIGNOFF_FAILED)
+	$(MAKE) own-checks || echo "own checks" >> $(SIGNOFF_FAILED)
+	@if [[ -s $(SIGNOFF_FAILED) ]]; then echo "failed: $$(paste -s -d , $(SIGNOFF_FAILED))"; exit 1; fi
 
+# every check runs, whatever the one before it gave
 own-checks:
-	$(MAKE) check-placed PLACED_ODB=$(FINAL_ODB)
-	$(MAKE) clock-report CLOCK_TREE_ODB=$(FINAL_ODB)
-	$(MAKE) scan-shift DATABASE=$(FINAL_ODB)
-	$(MAKE) fourstate
+	@failed=""; \
+	for check in "check-placed PLACED_ODB=$(FINAL_ODB)" \
+	    "clock-report CLOCK_TREE_ODB=$(FINAL_ODB) CLOCK_TREE_SPEF=$(FINAL_SPEF)" \
+	    "scan-shift DATABASE=$(FINAL_ODB)" fourstate; do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$check; then result=pass; else result=fail; failed="$$failed $${check%% *}"; fi; \
+	  echo "own check $${check%% *}: $$result in $$((SECONDS - start)) s"; \
+	done; \
+	echo "own checks failed:$${failed:- none}"; \
+	[[ -z $$failed ]]
 
 clean:
 	rm -rf build/*

@@ -1,4 +1,4 @@
-# inputs: DATABASE (placed), FLOW_CONFIG (flow/config.mk); optional SCAN_CHAINS (16), SCAN_REQUIRED (1)
+# inputs: DATABASE (placed or routed), FLOW_CONFIG (flow/config.mk); optional SCAN_CHAINS (16), SCAN_REQUIRED (1)
 
 set failures {}
 proc fail {text} {
@@ -161,18 +161,33 @@ set legal [expr {!([info exists ::env(GLOBAL_PLACEMENT)] && $::env(GLOBAL_PLACEM
 if {!$legal} {
     puts "floorplan: cells in keep-outs not checked, the database is not legalized yet"
 }
-set keepouts [lmap macro $macros {keepout_of $macro}]
+# Keep-outs are held as plain numbers, because a routed database has over 300,000 instances
+# and a call into the database for every instance and macro takes minutes.
+set keepouts {}
+foreach macro $macros {
+    set keepout [keepout_of $macro]
+    lappend keepouts [list [$macro getName] [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
+}
+set cells_checked 0
 foreach inst [expr {$legal ? [$block getInsts] : {}}] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
         continue
     }
+    incr cells_checked
     set box [$inst getBBox]
-    foreach macro $macros keepout $keepouts {
-        if {[$box xMin] < [$keepout xMax] && [$box xMax] > [$keepout xMin] &&
-            [$box yMin] < [$keepout yMax] && [$box yMax] > [$keepout yMin]} {
-            fail "cell [$inst getName] lies in the keep-out of macro [$macro getName]"
+    set x_min [$box xMin]
+    set y_min [$box yMin]
+    set x_max [$box xMax]
+    set y_max [$box yMax]
+    foreach keepout $keepouts {
+        lassign $keepout name left bottom right top
+        if {$x_min < $right && $x_max > $left && $y_min < $top && $y_max > $bottom} {
+            fail "cell [$inst getName] lies in the keep-out of macro $name"
         }
     }
+}
+if {$legal} {
+    puts "floorplan: $cells_checked placed cells checked against [llength $keepouts] keep-outs"
 }
 
 # routing layers: signals on M2 to M7, the supply mesh on M8 and M9
@@ -183,6 +198,12 @@ foreach {getter wanted} {getMinRoutingLayer 2 getMaxRoutingLayer 7} {
     }
 }
 set supply_layers {}
+set routed_nets 0
+set decoder [odb::dbWireDecoder]
+set wire_end $odb::dbWireDecoder_END_DECODE
+# points and pins stay on the layer of the path, via or patch before them
+set layer_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         foreach swire [$net getSWires] {
@@ -195,17 +216,26 @@ foreach net [$block getNets] {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set decoder [odb::dbWireDecoder]
-        $decoder begin $wire
-        while {[set op [$decoder next]] != 8} {
-            set layer [$decoder getLayer]
-            if {$layer ne "NULL" && [$layer getRoutingLevel] > $signal_top} {
-                fail "signal net [$net getName] is routed on [$layer getName]"
-                break
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    incr routed_nets
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $wire_end} {
+        if {$op ni $layer_ops} {
+            continue
+        }
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $signal_top} {
+            fail "signal net [$net getName] is routed on [$layer getName]"
+            break
         }
     }
+}
+if {$routed_nets} {
+    puts "floorplan: $routed_nets routed signal nets checked for layers above M7"
+} else {
+    puts "floorplan: no signal net is routed yet, so only the database's routing layer range is checked"
 }
 foreach net {VDD VSS} {
     foreach layer {M8 M9} {
