@@ -161,8 +161,8 @@ set legal [expr {!([info exists ::env(GLOBAL_PLACEMENT)] && $::env(GLOBAL_PLACEM
 if {!$legal} {
     puts "floorplan: cells in keep-outs not checked, the database is not legalized yet"
 }
-# Keep-outs are held as plain numbers, because a routed database has over 300,000 instances
-# and a call into the database for every instance and macro takes minutes.
+# The keep-outs are held as plain numbers, so that each of the 330,000 cells of a routed
+# database costs one database call for its box, not four for every macro.
 set keepouts {}
 foreach macro $macros {
     set keepout [keepout_of $macro]
