@@ -48,3 +48,12 @@ own-checks:
 
 clean:
 	rm -rf build/*
+
+# the 1.06 GHz bin: the ECO on the base's final database, its sign-off and the own checks
+FAST_CONFIG := signoff/bandolier_scc_fast.toml
+
+.PHONY: signoff-fast
+
+signoff-fast: fast
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff-fast
+	$(MAKE) own-checks FINAL_ODB=$(FLOW_FAST_RESULTS)/6_final.odb

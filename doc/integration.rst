@@ -91,3 +91,33 @@ Scan
 west edge and ``scan_out[15:0]`` leave on the east edge. The chains invert at every flop, because
 ASAP7's scan flop has only an inverted output, so a pattern must allow for the parity of each
 chain's length.
+
+Databases and views
+-------------------
+
+The block is delivered as two databases with the same logic, pins, outline and power grid: the base
+for 1.02 GHz, and ``fast``, a timing ECO of the base for the 1.06 GHz bin, which is described in
+Bandolier-SCC timing ECO for the 1.06 GHz bin. Either fits the same place in the core. ``make
+views`` writes the hand-off set of each to ``build/flow/views/base`` and ``build/flow/views/fast``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - content
+   * - ``bandolier_scc.gds``
+     - layout, macros merged
+   * - ``bandolier_scc.lef``
+     - abstract with pins and obstructions
+   * - ``bandolier_scc_slow.lib``, ``bandolier_scc_fast.lib``
+     - timing model at SS and at FF, each written with that corner alone loaded
+   * - ``bandolier_scc.v``
+     - final netlist, without fill, decap and tap cells
+   * - ``bandolier_scc_slow.spef``, ``bandolier_scc_fast.spef``
+     - parasitics of the final layout. ASAP7 has one set of extraction rules, so both files hold
+       the same extraction
+   * - ``bandolier_scc_func.sdc``, ``bandolier_scc_shift.sdc``
+     - constraints of each mode at that database's clocks, written out flat, so that they read no
+       other file. Port delays refer to register clock pins inside the block
+       (``-reference_pin``), as the port budgets count from the mean clock arrival there

@@ -215,3 +215,86 @@ unrouted: $(FLOW_RESULTS)/5_1_grt.odb
 	@mkdir -p $(FLOW_NODRT_RESULTS)
 	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/route.guide $(FLOW_NODRT_RESULTS)/
 	$(call flow_step,unrouted,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FLOW_NODRT_ORFS))
+
+# The 1.06 GHz bin, a timing ECO on the base's final database in the variant
+# fast: each round extracts its start in a session of its own, repairs at
+# those parasitics, legalizes the changed cells and routes the changed nets
+# (flow/fast_eco.tcl). The last round's database then takes the stock fill
+# and finish steps. More rounds: make fast FAST_ROUNDS=2.
+FAST_ROUNDS ?= 1
+FAST_CHANGE_LIMIT_PCT := 8
+FLOW_FAST_RESULTS := $(FLOW_WORK)/results/asap7/bandolier_scc/fast
+FLOW_FAST_ORFS = $(FLOW_ROUTE_ORFS) FLOW_VARIANT=fast FAST_CHANGE_LIMIT_PCT=$(FAST_CHANGE_LIMIT_PCT)
+FLOW_FAST_INPUTS = flow/fast_eco.tcl flow/fast_extract.tcl constraints/flow_fast.sdc
+FLOW_FAST_FINAL := $(FLOW_FAST_RESULTS)/fast_round$(FAST_ROUNDS).odb
+
+.PHONY: fast fast-count
+
+$(FLOW_BUILD)/fast.inputs: $(FLOW_BUILD)/post_route.inputs flow-force
+	$(call flow_inputs,$@,$(FLOW_BUILD)/post_route.inputs $(FLOW_FAST_INPUTS),$(FAST_CHANGE_LIMIT_PCT))
+
+# round N starts from the base's final database (N = 1) or from round N - 1
+define flow_fast_round
+$(FLOW_FAST_RESULTS)/fast_round$(1).odb: $(if $(filter 1,$(1)),$(FLOW_RESULTS)/6_final.gds,$(FLOW_FAST_RESULTS)/fast_round$(shell expr $(1) - 1).odb) $(FLOW_BUILD)/fast.inputs
+	@rm -f $$@
+	@mkdir -p $(FLOW_FAST_RESULTS)
+	cp constraints/flow_fast.sdc $(FLOW_FAST_RESULTS)/fast.sdc
+	$$(call flow_step,fast_round$(1)_extract,run RUN_SCRIPT=$(abspath flow/fast_extract.tcl) RUN_LOG_NAME_STEM=fast_round$(1)_extract FAST_ROUND=$(1) FAST_START=$(2),$$(FLOW_FAST_ORFS))
+	$$(call flow_step,fast_round$(1),run RUN_SCRIPT=$(abspath flow/fast_eco.tcl) RUN_LOG_NAME_STEM=fast_round$(1) FAST_ROUND=$(1) FAST_START=$(2),$$(FLOW_FAST_ORFS))
+endef
+$(foreach round,$(shell seq 1 $(FAST_ROUNDS)),$(eval $(call flow_fast_round,$(round),$(if $(filter 1,$(round)),../base/6_final.odb,fast_round$(shell expr $(round) - 1).odb))))
+
+# the last round's database in the place of the detailed route, then fill, final database and GDS
+$(FLOW_FAST_RESULTS)/6_final.gds: $(FLOW_FAST_FINAL)
+	@rm -f $@
+	cp $(FLOW_FAST_FINAL) $(FLOW_FAST_RESULTS)/5_2_route.odb
+	cp $(FLOW_FAST_RESULTS)/fast_round$(FAST_ROUNDS).sdc $(FLOW_FAST_RESULTS)/5_1_grt.sdc
+	$(call flow_step,fast_finish,do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FLOW_FAST_ORFS))
+
+# changed instances against the base (at most 8%) and the supply wiring that [frozen] cannot hold
+FAST_COUNT := $(FLOW_BUILD)/fast/eco_count.txt
+
+$(FAST_COUNT): $(FLOW_FAST_RESULTS)/6_final.gds scripts/eco_count.tcl scripts/grid_frozen.tcl
+	@mkdir -p $(@D)
+	set -o pipefail; BASE=$(FLOW_RESULTS)/6_final.odb DATABASE=$(FLOW_FAST_RESULTS)/6_final.odb LIMIT_PCT=$(FAST_CHANGE_LIMIT_PCT) \
+	  REPORT=$(@D)/eco_changes.txt openroad -no_init -no_splash -threads 1 -exit scripts/eco_count.tcl | tee $@.new
+	set -o pipefail; BASE=$(FLOW_RESULTS)/6_final.odb DATABASE=$(FLOW_FAST_RESULTS)/6_final.odb \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/grid_frozen.tcl | tee -a $@.new
+	@mv $@.new $@
+
+fast-count: $(FAST_COUNT)
+
+fast: $(FAST_COUNT)
+
+# Hand-off views of both databases, in views/base and views/fast. Liberty
+# comes from a session for each corner. The kit has one set of extraction
+# rules, so the final report's SPEF serves as both corners'. Each mode's SDC
+# is written out flat from the final database, so that it reads no other file.
+define flow_views
+$(FLOW_VIEWS)/$(1)/bandolier_scc.gds: $(2)/6_final.gds flow/views_sdc.tcl $(3) $(4)
+	@rm -rf $$(@D)
+	@mkdir -p $$(@D) $$(FLOW_LOGS)
+	@for corner in slow fast; do \
+	  $$(FLOW_BACKEND_ORFS) NUM_CORES=4 FLOW_VARIANT=$(1) CORNERS=$$$$corner do-generate_abstract \
+	    > $$(FLOW_LOGS)/views_$(1)_$$$$corner.log 2>&1 || { tail -5 $$(FLOW_LOGS)/views_$(1)_$$$$corner.log; exit 1; }; \
+	  cp $(2)/bandolier_scc_$$$$corner.lib $$(@D)/; \
+	  cp $(2)/6_final.spef $$(@D)/bandolier_scc_$$$$corner.spef; \
+	done
+	cp $(2)/bandolier_scc.lef $$(@D)/
+	cp $(2)/6_final.v $$(@D)/bandolier_scc.v
+	@for mode in func:$(3) shift:$(4); do \
+	  name=$$$${mode%%:*}; \
+	  $$(FLOW_BACKEND_ORFS) NUM_CORES=4 FLOW_VARIANT=$(1) CORNERS=slow run RUN_SCRIPT=$(abspath flow/views_sdc.tcl) \
+	    RUN_LOG_NAME_STEM=views_sdc_$$$$name VIEWS_SDC=$(CURDIR)/$$$${mode#*:} VIEWS_OUT=$$(abspath $$(@D))/bandolier_scc_$$$$name.sdc \
+	    > $$(FLOW_LOGS)/views_$(1)_$$$$name.log 2>&1 || { tail -5 $$(FLOW_LOGS)/views_$(1)_$$$$name.log; exit 1; }; \
+	  if grep -nE '^[[:space:]]*(source|read_)' $$(@D)/bandolier_scc_$$$$name.sdc; then \
+	    echo "views: bandolier_scc_$$$$name.sdc of $(1) reads another file"; exit 1; \
+	  fi; \
+	done
+	cp $(2)/6_final.gds $$@
+	@ls -l $$(@D)
+endef
+$(eval $(call flow_views,base,$(FLOW_RESULTS),constraints/func.sdc,constraints/shift.sdc))
+$(eval $(call flow_views,fast,$(FLOW_FAST_RESULTS),constraints/func_fast.sdc,constraints/shift.sdc))
+
+views: $(FLOW_VIEWS)/base/bandolier_scc.gds $(FLOW_VIEWS)/fast/bandolier_scc.gds
