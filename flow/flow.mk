@@ -287,6 +287,7 @@ $(FLOW_VIEWS)/$(1)/bandolier_scc.gds: $(2)/6_final.gds flow/views_sdc.tcl $(3) $
 	  $$(FLOW_BACKEND_ORFS) NUM_CORES=4 FLOW_VARIANT=$(1) CORNERS=slow run RUN_SCRIPT=$(abspath flow/views_sdc.tcl) \
 	    RUN_LOG_NAME_STEM=views_sdc_$$$$name VIEWS_SDC=$(CURDIR)/$$$${mode#*:} VIEWS_OUT=$$(abspath $$(@D))/bandolier_scc_$$$$name.sdc \
 	    > $$(FLOW_LOGS)/views_$(1)_$$$$name.log 2>&1 || { tail -5 $$(FLOW_LOGS)/views_$(1)_$$$$name.log; exit 1; }; \
+	  test -s $$(@D)/bandolier_scc_$$$$name.sdc || { echo "views: no bandolier_scc_$$$$name.sdc for $(1)"; exit 1; }; \
 	  if grep -nE '^[[:space:]]*(source|read_)' $$(@D)/bandolier_scc_$$$$name.sdc; then \
 	    echo "views: bandolier_scc_$$$$name.sdc of $(1) reads another file"; exit 1; \
 	  fi; \

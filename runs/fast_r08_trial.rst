@@ -109,5 +109,14 @@ names the round's database and r08's, passed all 9 items (logic, ports, pins, pi
 V7, M8, V8, M9) and counted 1,649 cells added, 169 resized and 47 moved. The 47 are resized
 cells that legalization moved, which the change count lists as resized only.
 
-Not run: the detailed route, fill, the finish steps, the views and the whole sign-off of a
-``fast`` database.
+Finish steps
+------------
+
+The stock steps that ``make fast`` runs after the last round (fill cells, ``6_final``, the final
+report and the GDS) ran in a scratch variant on the stub's database, whose 3,561 changed nets had
+no wires, with ``5_1_grt.sdc`` written by ``write_sdc`` from ``constraints/flow_fast.sdc`` as the
+round does. They took 18 min 8 s and 4.5 GB, 16 min of it in the final report. The change count on
+the resulting ``6_final.odb`` was again 1,818 (1.66%), with the fill back in place, and the supply
+wiring was unchanged. Its ``6_final.sdc`` reads no other file.
+
+Not run: the detailed route, the views of a ``fast`` database, and the whole sign-off of one.
