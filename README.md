@@ -90,9 +90,11 @@ Open, beyond the rows above:
 | `make checks` | `signoff run --only lock,design,bench` |
 | `make mutants` | `signoff run --only mutants` |
 | `make model` | the Murphi models of the window ordering (needs `rumur` from Debian) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, under `build/flow/` |
-| `make eco` | the timing ECO on the routed database, in the flow variant `eco` (`signoff run ... -D variant=eco`) |
-| `make views` | hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, under `build/flow/`; `route` ends with the repair after routing |
+| `make fast` | the 1.06 GHz timing ECO on the base's final database, in the flow variant `fast`, with the change count against the base (at most 8%) |
+| `make signoff-fast` | the ECO, its sign-off run (`signoff/bandolier_scc_fast.toml`) and the own checks |
+| `make eco-checks-selftest` | the change count and grid comparison on good and bad databases |
+| `make views` | hand-off views of both databases: GDS, LEF, Liberty at both corners, netlist, SPEF and the SDC of each mode |
 | `make check-placed` | SLVT share, outline utilization, floorplan and scan checks on the placed database |
 | `make clock-report` | skew and insertion delay of both clocks at both corners |
 | `make fourstate`, `make scan-shift` | the four-state reset simulation and the scan shift simulation through every chain |
