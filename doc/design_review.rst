@@ -88,8 +88,8 @@ by their plusargs (``+test=NAME``), and the directed cases inside a run by their
        buffers that were not placed.
      - Cells are counted per unit, flow-added cells are budgeted apart, and the macro channels
        are sized for hold buffers.
-     - Cell count per unit at the first synthesis in its run record; the hold buffer count at the
-       first clock-tree run (not yet run)
+     - Cell count per unit at the first synthesis in its run record; the hold buffers of run r09
+       (50 after the tree, 91 more after routing, in ``runs/r09_routed.rst``)
    * - S1
      - high
      - A slot passes to CTU C while CTU A's last palette CU waits for ``out_ready``, and its groups

@@ -14,18 +14,16 @@ The picture is the routing of run r08 (RTL df6ef39) on M4 (blue), M5 (orange), M
 
 ## State
 
-The design is not signed off. The RTL was frozen at fd95006 and has one change since, in df6ef39
-(`runs/rtl_freeze.rst`). The outline is 283.932 x 219.510 um (62,326 um2). Run r08
-(`runs/r08_routed.rst`, flow at 7b06c9e) is the first to reach a detailed-routed GDS: cells
-padded by a site on each side, a global route that holds back more of M2 and M3, and detailed
-routing bounded at iteration 5, where 74 violations remain in one strip along the escape SRAM
-column. The whole sign-off run judged its GDS in both modes (verdict SIGNOFF FAIL): 19 checks
-pass, among them DRC of the GDS, gate-level simulation, equivalence, the RTL comparison, sdc,
-constrained and exceptions; power, corners and parasitics failed only on their stale pending rows,
-since removed; routing, lvs, ir, slack, clocks and electrical are open, each in `signoff/pending`
-with its figure and cause. The routed database had no repair after routing. The ECO stage that
-repairs it (`make eco`) is written, and its repair ran on r08, but its detailed route has not
-yet run to the end.
+The design is not signed off. The RTL was frozen at fd95006 and has two changes since, in
+df6ef39 and ef96756 (`runs/rtl_freeze.rst`); the second registers each `out_` transfer beside the
+port before it reaches the event counters. The outline is 283.932 x 219.510 um (62,326 um2).
+
+Run r09 (`runs/r09_routed.rst`, RTL ef96756, flow at 19dd5f0) is the first whose detailed route
+ends at zero violations: the west column now opens at the escape column's mid-height channel,
+which cut the global route's overflow from 466 to 100, and the router reached 0 after nine
+iterations (104 minutes). The base flow now repairs slew, capacitance, hold and setup after
+routing at extracted parasitics and routes the changed nets again; on r09 that repair added
+1,714 instances and sent 3,667 nets back to the router. SIGNOFF_STATE
 
 | target | measured | run |
 | --- | --- | --- |
