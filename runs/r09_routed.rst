@@ -82,3 +82,43 @@ two west columns opens into zone L) and 39 at x = 200 to 240 um around the predi
 channel (35 at y = 100 to 140 um). Both are mouths of mid-height channels, 10.8 um wide. At
 global-route parasitics setup read -85.7 ps before repair and +5.2 ps after it; hold read
 -44.2 ps. Detailed routing was started on this, with the two places named here.
+
+Detailed routing
+----------------
+
+Detailed routing ran with 14 threads and the stock bound of 30 iterations, and reached zero
+violations in its ninth iteration, after 104 minutes and a peak of 47.8 GB:
+
+.. code-block:: text
+
+   iteration      0       1      2     3    4    5    6    7    8
+   violations  39,016  7,174  6,270  354   38    8    7    7    0
+   minutes      32.8   35.8   20.2   8.8  1.8  1.8  0.4  0.3  2.0
+
+The first three iterations match r08's (38,349, 7,362 and 6,130), whose violations came from the
+pins' access everywhere; from the fourth on, where r08 held at 73 in the strip along the escape
+column, the count fell to zero.
+
+Repair after routing
+--------------------
+
+Extraction of the routed database took 3 minutes in a session of its own. At its parasitics the
+repair stage read setup -32.3 ps (TNS -0.377 ns) and hold -65.6 ps:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 445 slew violations.
+   [INFO RSZ-0039] Resized 133 instances.
+   [INFO RSZ-0038] Inserted 623 buffers in 445 nets.
+   [INFO RSZ-0046] Found 1614 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 91 hold buffers.
+   [INFO RSZ-0094] Found 42 endpoints with setup violations.
+   [INFO RSZ-0059] Removed 2 buffers.
+   [INFO RSZ-0051] Resized 11 instances: 0 up, 0 up match, 0 down, 11 VT
+   [INFO FLW-0975] repair after routing: 1714 instances added, 3667 nets to be routed again
+
+Hold repair ended at -1.4 ps on ``u_writer.in_data[9]_reg/D``, short of its 10 ps margin, and
+setup repair at +6.1 ps, with the changed nets estimated from their global route. The detailed
+route of the changed nets took 55 minutes: its first iteration reopened 23,598 violations around
+them, and the next fell to 1,701, 1,020, 42, 3, 3 and 0. The stage took 72 minutes in all.
