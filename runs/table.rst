@@ -90,13 +90,23 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 466
      - 74
      - 17,218
+   * - r09
+     - ef96756
+     - detailed route to 0, repair after routing, GDS, whole sign-off
+     - R09_SETUP
+     - R09_TNS
+     - R09_HOLD
+     - 100
+     - 0
+     - 17,426
 
 Slack of r06 and r07 is at global-route parasitics with propagated clocks after the clock tree,
 for r07 after setup repair and its reroute. Slack of r08 is sign-off's, at extracted parasitics on
 the routed database before any repair after routing (hold at the fast corner); its DRC column
-counts the detailed router's violations left.
+counts the detailed router's violations left. Slack of r09 is sign-off's, after the repair after
+routing.
 
 Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst``,
 ``r03_trial_placement.rst``, ``r04_placement_after_rtl_fixes.rst``,
-``r05_timing_driven_placement.rst``, ``r06_first_full_pass.rst``, ``r07_routed_pass.rst`` and
-``r08_routed.rst``. The RTL freeze is recorded in ``rtl_freeze.rst``.
+``r05_timing_driven_placement.rst``, ``r06_first_full_pass.rst``, ``r07_routed_pass.rst``,
+``r08_routed.rst`` and ``r09_routed.rst``. The RTL freeze is recorded in ``rtl_freeze.rst``.

@@ -7,10 +7,11 @@ current and the left CTU. It is one flat ASAP7 block with 16 SRAM macros, target
 model and testbench, window-ordering models, constraints, flow scripts and sign-off
 configuration.
 
-![routed layout](runs/routing_r08.png)
+![final layout](runs/layout_r09.png)
 
-The picture is the routing of run r08 (RTL df6ef39) on M4 (blue), M5 (orange), M6 (green) and M7
-(magenta), drawn by `scripts/layout_image.py` from the final DEF.
+The picture is the final layout of run r09 (RTL ef96756): the sixteen SRAM macros in their
+columns, with the west column opened at mid-height, drawn by `scripts/layout_image.py` from the
+final DEF.
 
 ## State
 
@@ -27,52 +28,57 @@ routing at extracted parasitics and routes the changed nets again; on r09 that r
 
 | target | measured | run |
 | --- | --- | --- |
-| `clk` 0.980 ns at SS in func, placed slack no worse than -49 ps | -46.9 ps on one port path (`out_ready`) | r08 |
-| at most 700 ps of logic a stage, 650 ps on the hazard stall | adder 555 ps, aligner 480, lookup 538; stall to the candidate registers 678.2, over by 28.2 | r08 |
-| hold after the clock tree | -1.7 ps after repair (margin 10 ps not reached) | r08 |
-| setup and hold at global route | setup -35.7 ps before repair, +5.2 ps after; hold -26.4 ps | r08 |
-| global route overflow | 466 (40 on M2, 124 on M4, 295 on M6), mostly at x = 40 to 80 um | r08 |
-| detailed routing | 74 violations after iteration 5 (38,349 after the first) | r08 |
-| setup and hold at sign-off, extracted | setup -55.3 ps (28 endpoints), hold -40.3 ps at FF (354 endpoints), no repair after routing | r08, signoff |
-| slew and capacitance | 2,628 pins over the slew limit at SS, one over capacitance | r08, signoff |
-| clocks | clk port skew 98.4 ps (at most 49), clock slew 189 ps at TT (at most 60) | r08, signoff |
-| static IR drop 3% per rail | 3.23% on VDD, 3.74% on VSS, at 145.4 mW | r08, signoff |
-| DRC, LVS | DRC passes; LVS finds 23 shorts, all among the routing violations | r08, signoff |
-| gate-level simulation, equivalence, structure, crossings, RTL comparison | pass (all 12 runs on both netlists) | r08, signoff |
+| `clk` 0.980 ns at SS in func, placed slack no worse than -49 ps | +15.8 ps, no negative endpoint | r09 |
+| at most 700 ps of logic a stage, 650 ps on the hazard stall | adder 563 ps, aligner 498, lookup 520; stall to the candidate registers 664.9, over by 14.9 | r09 |
+| hold after the clock tree | +4.0 ps after repair (margin 10 ps not reached) | r09 |
+| setup and hold at global route | setup -85.7 ps before repair, +5.2 ps after; hold -44.2 ps | r09 |
+| global route overflow | 100 (9 on M2, 32 on M4, 59 on M6), at the mouths of two mid-height channels | r09 |
+| detailed routing | 0 violations after nine iterations; 0 again after the repair's route | r09 |
+| setup and hold at sign-off, extracted | R_SLACK | r09, signoff |
+| slew and capacitance | R_ELECTRICAL | r09, signoff |
+| clocks | R_CLOCKS | r09, signoff |
+| static IR drop 3% per rail | R_IR | r09, signoff |
+| DRC, LVS | R_DRCLVS | r09, signoff |
+| gate-level simulation, equivalence, structure, crossings, RTL comparison | R_FUNC | r09, signoff |
 | a 32x32 palette CU in at most 256 cycles | 256 | bench, workload run |
 | IBC direct mode, 16x16 CU at (16,32), block vector (-18,-1) | 79 cycles for 64 groups | bench, workload run |
-| about 50,000 cells at synthesis | 95,396 (`LANES` = 4); 109,873 instances placed | r08, signoff |
-| outline 1.3:1 at 52% | 283.932 x 219.510 um (62,326 um2), 1.293:1, 52.01% | r08 |
-| SLVT at most 25% of cells | 11.17% | r08 |
-| sixteen scan chains | 15 `clk` chains of 1,460 or 1,461 flops and one `reg_clk` chain of 92, reordered by clock leaf after the tree (3,720 leaf changes) | r08 |
-| coverage at least 90% | 100% of lines, 99.8% of branches | signoff coverage, RTL df6ef39 |
-| mutants | 29 of 30 over all modules, 20 of 20 in control | signoff mutants, RTL df6ef39 |
-| placement, macros, power grid connectivity | pass; the kit has no antenna rules | r08, signoff |
+| about 50,000 cells at synthesis | 95,396 (`LANES` = 4) at r08; 111,050 cells in r09's final database, without fill, taps and edge cells | r08, r09 |
+| outline 1.3:1 at 52% | 283.932 x 219.510 um (62,326 um2), 1.293:1, 52.01% | r09 |
+| SLVT at most 25% of cells | R_SLVT | r09, own check |
+| sixteen scan chains | 15 `clk` chains and one `reg_clk` chain, reordered by clock leaf after the tree (3,742 leaf changes); R_SCAN | r09 |
+| coverage at least 90% | 100% of lines, 100% of branches, with two more branches excluded as unreachable | signoff coverage, RTL ef96756 |
+| mutants | 29 of 30 over all modules, 20 of 20 in control | signoff mutants, RTL ef96756 |
+| placement, macros, power grid connectivity | R_PLACE | r09, signoff |
 
 The bench, coverage and mutant figures come from `signoff run --only` on RTL and testbench
-df6ef39. Every figure that rests on the SRAM macros' abstract views is an estimate. Sign-off
-figures in `runs/signoff.csv` come from the whole run of r08 on its routed database. CI
-(`.ci/run`) passed all seven steps on a clean clone of fbbcff6.
+ef96756 with the tests of 07a0fbc and 64e64d1. Every figure that rests on the SRAM macros'
+abstract views is an estimate, and so is the power figure (R_POWER on the workload run
+`test=workload,seed=12`, with every pin's activity annotated from it; the macros count at their
+estimates). Sign-off figures in `runs/signoff.csv` come from the whole run of r09 on its routed
+database. CI (`.ci/run`) passed R_CI.
 
 Open, beyond the rows above:
 
 - the items in `signoff/pending`;
-- the own checks on r08's final database (`make own-checks`): the SLVT share (11.17%) and the
-  utilization pass, but the floorplan check had run for over 30 minutes on the database, which
-  holds 210,689 fillers, without ending when this was written, so the clock report, the scan
-  shift simulation and the four-state run have not run on r08;
-- the ECO stage's detailed route of the 3,366 nets that its repair changed on r08 was stopped at
-  10% of its first iteration, for memory, with the sign-off run beside it;
-- the 74 routing violations sit where the global route overflows, between the west column and the
-  escape SRAM column; the floorplan is to widen that channel;
-- hold repair after the tree stopped at -1.7 ps, short of its 10 ps margin, on an index-map
-  buffer's write data;
-- one mutant survives, the residual clamp limit, which changes no output. Two branches stay
-  uncovered (a full palette order queue in the engine, a size handed on while the previous one
-  waits in the builder) and are not excluded;
+- the repair after routing estimates the nets it changes from their global route; its detailed
+  route reopened 23,598 violations around them before it converged, and at the final extraction
+  setup came out about 58 ps worse than the repair's estimate;
+- hold repair stopped short of its 10 ps margin after the tree (+4.0 ps) and after routing
+  (-1.4 ps, `u_writer.in_data[9]`);
+- the pass-through stages in the east corners arrive last in the clock tree, and the port skew
+  is still over its limit after the early groups were buffered;
+- the hazard stall's logic is 14.9 ps over its 650 ps budget;
+- one mutant survives, the residual clamp limit. It changes `< -1024` to `< -1023` in the clamp,
+  and both give the same value at -1024, so no input can show it; the signoff mutants check
+  counts it as a survivor because its own proof ran out of time. A test of the clamp limits was
+  added (`+test=ibc`) and catches a moved upper limit;
+- the synthesis that keeps the state machines' RTL encoding (every flop keeps an RTL register
+  name, `runs/synthesis_register_names.rst`) landed after r09 and has not yet been through the
+  flow;
+- the 1.06 GHz ECO (`make fast`, variant `fast`) is written and its steps before detailed
+  routing ran on r08's database (`runs/fast_r08_trial.rst`); no `fast` database has been routed
+  or signed off;
 - the block is 1.9 times the plan's cell estimate (r01 gives the reasons per unit);
-- the tree builder clocks the 300 clock gates over a spread of about 210 ps (r07) to offset the
-  trees behind them; no setting tried on a trial tree narrowed it;
 - the power grid check of r07 covered the layers from V3 up only, and left 20 markers of the
   AUX.2 rules on the grid's via types;
 - the four-state simulation runs on the Verilog that Yosys writes from the RTL, because Icarus
