@@ -50,7 +50,9 @@ memory_map
 opt_clean
 
 # generic synthesis
-synth -top $top -flatten -run :fine
+# State machines keep the encoding of the RTL. Recoded one-hot, the five of
+# them took 30 flops instead of 15, and 16 of those had no RTL name.
+synth -top $top -flatten -nofsm -run :fine
 synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check
 chformal -remove
 delete t:\$print
