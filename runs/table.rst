@@ -99,4 +99,5 @@ counts the detailed router's violations left.
 Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst``,
 ``r03_trial_placement.rst``, ``r04_placement_after_rtl_fixes.rst``,
 ``r05_timing_driven_placement.rst``, ``r06_first_full_pass.rst``, ``r07_routed_pass.rst`` and
-``r08_routed.rst``. The RTL freeze is recorded in ``rtl_freeze.rst``.
+``r08_routed.rst``. The RTL freeze is recorded in ``rtl_freeze.rst``, and a synthesis that keeps
+the state machines' RTL encoding in ``synthesis_register_names.rst``.
