@@ -108,9 +108,12 @@ registers and found no difference in 64 random runs of 20,000 cycles. The 73 poi
 the random runs are of two kinds in its ``points.txt``. The registers that read the [[retimed]]
 bits (the unit check's ``c_ref_*[6]`` to ``[14]`` and ``near``, the engine's ``buffer_busy`` and
 play registers) are unmatched, and the rest (``u_output.fifo_x``, ``u_lanes.descriptor_x_q`` and
-more) are undecided by the prover. None of them is a flop without its RTL name. The last whole
-sign-off run, r08 on RTL df6ef39, had 85 of 68,626 points on random cycles. Its RTL is older, so
-the two figures are not a before and after of this change alone.
+more) are undecided by the prover. Every one of them has a flop of its RTL name. The 13 registers
+that the check notes as behind the [[retimed]] bits and never changed in the random cycles
+(``near[0]`` to ``near[3]``, ``u_engine.buffer_busy[0]`` and 8 more) are the same as in r07 and
+keep their names too. The RTL comparison recorded for r07 (RTL df6ef39) had 85 of 68,626 points on
+random cycles. Its RTL is older, so the two figures are not a before and after of this change
+alone.
 
 Not run: placement, timing and the scan and gate-level simulations with the binary-coded state
 machines. The next-state logic of the five state machines changes, so their paths need the next
