@@ -115,6 +115,7 @@ keep their names too. The RTL comparison recorded for r07 (RTL df6ef39) had 85 o
 random cycles. Its RTL is older, so the two figures are not a before and after of this change
 alone.
 
-Not run: placement, timing and the scan and gate-level simulations with the binary-coded state
-machines. The next-state logic of the five state machines changes, so their paths need the next
+Not run: the rtl check on the synthesis before the fix, which was started and stopped at once to
+leave the memory to a detailed route, and placement, timing and the scan and gate-level
+simulations with the binary-coded state machines. The next-state logic of the five state machines changes, so their paths need the next
 flow run to be timed.
