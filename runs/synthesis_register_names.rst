@@ -117,5 +117,5 @@ alone.
 
 Not run: the rtl check on the synthesis before the fix, which was started and stopped at once to
 leave the memory to a detailed route, and placement, timing and the scan and gate-level
-simulations with the binary-coded state machines. The next-state logic of the five state machines changes, so their paths need the next
-flow run to be timed.
+simulations with the binary-coded state machines. The next-state logic of the five state
+machines changes, so their paths need the next flow run to be timed.
