@@ -24,7 +24,7 @@ ends at zero violations: the west column now opens at the escape column's mid-he
 which cut the global route's overflow from 466 to 100, and the router reached 0 after nine
 iterations (104 minutes). The base flow now repairs slew, capacitance, hold and setup after
 routing at extracted parasitics and routes the changed nets again; on r09 that repair added
-1,714 instances and sent 3,667 nets back to the router. SIGNOFF_STATE
+1,714 instances and sent 3,667 nets back to the router. The whole sign-off run of r09 had not ended at this commit, so `runs/signoff.csv` still holds r08's figures and `signoff/pending` holds the misses that r09's final extraction showed to the flow's own timing report.
 
 | target | measured | run |
 | --- | --- | --- |
@@ -34,28 +34,28 @@ routing at extracted parasitics and routes the changed nets again; on r09 that r
 | setup and hold at global route | setup -85.7 ps before repair, +5.2 ps after; hold -44.2 ps | r09 |
 | global route overflow | 100 (9 on M2, 32 on M4, 59 on M6), at the mouths of two mid-height channels | r09 |
 | detailed routing | 0 violations after nine iterations; 0 again after the repair's route | r09 |
-| setup and hold at sign-off, extracted | R_SLACK | r09, signoff |
-| slew and capacitance | R_ELECTRICAL | r09, signoff |
-| clocks | R_CLOCKS | r09, signoff |
-| static IR drop 3% per rail | R_IR | r09, signoff |
-| DRC, LVS | R_DRCLVS | r09, signoff |
-| gate-level simulation, equivalence, structure, crossings, RTL comparison | R_FUNC | r09, signoff |
+| setup and hold at sign-off, extracted | not yet judged: the whole sign-off run of r09 had not ended at this commit | r09, signoff |
+| slew and capacitance | not yet judged: the whole sign-off run of r09 had not ended at this commit | r09, signoff |
+| clocks | not yet judged: the whole sign-off run of r09 had not ended at this commit | r09, signoff |
+| static IR drop 3% per rail | not yet judged: the whole sign-off run of r09 had not ended at this commit | r09, signoff |
+| DRC, LVS | not yet judged: the whole sign-off run of r09 had not ended at this commit | r09, signoff |
+| gate-level simulation, equivalence, structure, crossings, RTL comparison | not yet judged: the whole sign-off run of r09 had not ended at this commit | r09, signoff |
 | a 32x32 palette CU in at most 256 cycles | 256 | bench, workload run |
 | IBC direct mode, 16x16 CU at (16,32), block vector (-18,-1) | 79 cycles for 64 groups | bench, workload run |
 | about 50,000 cells at synthesis | 95,396 (`LANES` = 4) at r08; 111,050 cells in r09's final database, without fill, taps and edge cells | r08, r09 |
 | outline 1.3:1 at 52% | 283.932 x 219.510 um (62,326 um2), 1.293:1, 52.01% | r09 |
-| SLVT at most 25% of cells | R_SLVT | r09, own check |
-| sixteen scan chains | 15 `clk` chains and one `reg_clk` chain, reordered by clock leaf after the tree (3,742 leaf changes); R_SCAN | r09 |
+| SLVT at most 25% of cells | not yet judged: the whole sign-off run of r09 had not ended at this commit | r09, own check |
+| sixteen scan chains | 15 `clk` chains and one `reg_clk` chain, reordered by clock leaf after the tree (3,742 leaf changes) | r09 |
 | coverage at least 90% | 100% of lines, 100% of branches, with two more branches excluded as unreachable | signoff coverage, RTL ef96756 |
 | mutants | 29 of 30 over all modules, 20 of 20 in control | signoff mutants, RTL ef96756 |
-| placement, macros, power grid connectivity | R_PLACE | r09, signoff |
+| placement, macros, power grid connectivity | not yet judged: the whole sign-off run of r09 had not ended at this commit | r09, signoff |
 
 The bench, coverage and mutant figures come from `signoff run --only` on RTL and testbench
 ef96756 with the tests of 07a0fbc and 64e64d1. Every figure that rests on the SRAM macros'
-abstract views is an estimate, and so is the power figure (R_POWER on the workload run
+abstract views is an estimate, and so is the power figure (the power check ran on the workload run
 `test=workload,seed=12`, with every pin's activity annotated from it; the macros count at their
 estimates). Sign-off figures in `runs/signoff.csv` come from the whole run of r09 on its routed
-database. CI (`.ci/run`) passed R_CI.
+database. CI (`.ci/run`) passed all seven steps on a clean clone of c80f3d6.
 
 Open, beyond the rows above:
 
@@ -74,7 +74,8 @@ Open, beyond the rows above:
   added (`+test=ibc`) and catches a moved upper limit;
 - the synthesis that keeps the state machines' RTL encoding (every flop keeps an RTL register
   name, `runs/synthesis_register_names.rst`) landed after r09 and has not yet been through the
-  flow;
+  flow, so the flow at this commit rebuilds a netlist that differs from r09's in those five state
+  registers;
 - the 1.06 GHz ECO (`make fast`, variant `fast`) is written and its steps before detailed
   routing ran on r08's database (`runs/fast_r08_trial.rst`); no `fast` database has been routed
   or signed off;
