@@ -122,3 +122,94 @@ Hold repair ended at -1.4 ps on ``u_writer.in_data[9]_reg/D``, short of its 10 p
 setup repair at +6.1 ps, with the changed nets estimated from their global route. The detailed
 route of the changed nets took 55 minutes: its first iteration reopened 23,598 violations around
 them, and the next fell to 1,701, 1,020, 42, 3, 3 and 0. The stage took 72 minutes in all.
+
+Sign-off, whole, on the repaired database
+----------------------------------------
+
+Fill, the final report and GDS followed (``make signoff RECORD=--record SIGNOFF_CORES=12``), and
+the whole sign-off run judged the GDS in both modes. The verdict is SIGNOFF OPEN, and
+``runs/signoff.csv`` holds its figures (wire length 1.552 m, 145.4 mW, cell area 17,426 um2).
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, bench (16 of 16), placement, coverage, equiv, crossings,
+         grid, gatesim (24 of 24), lvs, macros, mutants, power, parasitics, corners, ir, drc,
+         routing, rtl, constrained, sdc, exceptions, goals
+   OPEN  slack        setup/func/SS -0.051755 ns, 12 of 46,110 endpoints, 0.2562 ns in all;
+                      hold/func/FF -0.002687 ns, wb_data[9] to u_writer.in_data[9]_reg/D
+   OPEN  clocks       port_skew/func/SS/clk 0.076203 ns (at most 0.049), 147 of 1,517 port
+                      registers; slew/func/TT 71.346 ps (at most 60), 5 of 22,012 pins
+   OPEN  electrical   slew/func/SS 87 pins over, worst u_builder.cell_4081/B2 0.4627 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r08
+     - r09
+   * - routing violations, shorts
+     - 74, 28
+     - 0, 0
+   * - LVS shorts
+     - 23
+     - 0
+   * - IR drop VDD, VSS
+     - 3.23%, 3.74%
+     - 2.08%, 1.61%
+   * - setup at SS
+     - -55.3 ps, 28 endpoints
+     - -51.8 ps, 12 endpoints
+   * - hold at FF
+     - -40.3 ps, 354 endpoints
+     - -2.7 ps, 1 endpoint
+   * - clk port skew at SS
+     - 98.4 ps, 170 registers over
+     - 76.2 ps, 147 registers over
+   * - clock slew at TT
+     - 189 ps, 204 pins over
+     - 71.3 ps, 5 pins over
+   * - slew pins over at SS
+     - 2,628
+     - 87
+   * - capacitance pins over
+     - 1
+     - 0
+
+The worst setup path runs from ``u_builder.palette_length[2]`` to ``list_write_data[16]``. A
+buffer with ten loads on long wires gives the far pins 100 ps of slew, one AO21 there takes
+229 ps, and a hold buffer (HB4xp67, 118 ps) sits on the same path; the launch clock also comes
+37 ps after the capture clock. Those far pins are the ones over the slew limit, on nets that the
+repair's own detailed route rerouted, so a second round of slew and setup repair at the final
+extraction is the next step. The one hold miss is the write-back port input ``wb_data[9]``, where
+hold repair ended 1.4 ps short at the repair's estimate.
+
+The port registers that arrive late are the output registers and the pass-through stages in the
+east corners; the early groups that got their own clock buffer are no longer the outliers. The
+clock slew left is on five registers of ``u_writer``.
+
+Not run on r09: the synthesis that keeps the state machines' encoding, which landed after this
+run, and the 1.06 GHz ECO.
+
+Own checks on the final database
+--------------------------------
+
+``make signoff`` ran the own checks on the same final database after the sign-off run. The
+clock report (``make clock-report``, SS, with the final SPEF) reads:
+
+.. code-block:: text
+
+   clock    group            count      min      max     mean     skew levels
+   clk      all              21934    530.0    738.7    595.1    208.7 13-19
+   clk      free flops       10167    530.0    649.8    566.6    119.8
+   clk      gated flops      11751    570.0    738.7    619.7    168.7
+   clk      macros              16    555.9    616.5    578.8     60.6
+   clk      gate inputs        300    355.7    608.0    539.7    252.4
+   reg_clk  all                 94    497.1    552.4    533.4     55.3 18-19
+   boundary clk to reg_clk: launch minus capture arrival on a path from 19.4 to 29.3 ps
+
+The gated flops arrive 53 ps after the free ones on average, and the clock gates' inputs still
+spread over 252 ps, which is where the port skew comes from.
+
+Every own check passed: check-placed in 79 s (SLVT share 11.12%, utilization 59.40% from 52.04%
+at the start, floorplan with 16 chains of 92 to 1,461 flops), the clock report in 257 s, the scan
+shift simulation through all sixteen chains in 313 s and the four-state run in 11 s.

@@ -93,9 +93,9 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
    * - r09
      - ef96756
      - detailed route to 0, repair after routing, GDS, whole sign-off
-     - R09_SETUP
-     - R09_TNS
-     - R09_HOLD
+     - -51.8
+     - -0.256
+     - -2.7
      - 100
      - 0
      - 17,426

@@ -24,7 +24,12 @@ ends at zero violations: the west column now opens at the escape column's mid-he
 which cut the global route's overflow from 466 to 100, and the router reached 0 after nine
 iterations (104 minutes). The base flow now repairs slew, capacitance, hold and setup after
 routing at extracted parasitics and routes the changed nets again; on r09 that repair added
-1,714 instances and sent 3,667 nets back to the router. The whole sign-off run of r09 had not ended at this commit, so `runs/signoff.csv` still holds r08's figures and `signoff/pending` holds the misses that r09's final extraction showed to the flow's own timing report.
+1,714 instances and sent 3,667 nets back to the router. The whole sign-off run
+judged r09's GDS in both modes with the verdict SIGNOFF OPEN: 25 checks pass, among them routing,
+DRC, LVS, the static IR drop (2.08% and 1.61%), power, equivalence, the RTL comparison and
+gate-level simulation, and three are open, each in `signoff/pending`: slack (setup -51.8 ps,
+hold -2.7 ps), clocks (port skew 76.2 ps, clock slew 71.3 ps on 5 pins) and electrical (87 slew
+pins). The own checks ran on the same final database within `make signoff`, and all pass: the SLVT share (11.12%), utilization (59.40%), the floorplan, the clock report, the scan shift simulation through all sixteen chains and the four-state run.
 
 | target | measured | run |
 | --- | --- | --- |
@@ -34,25 +39,25 @@ routing at extracted parasitics and routes the changed nets again; on r09 that r
 | setup and hold at global route | setup -85.7 ps before repair, +5.2 ps after; hold -44.2 ps | r09 |
 | global route overflow | 100 (9 on M2, 32 on M4, 59 on M6), at the mouths of two mid-height channels | r09 |
 | detailed routing | 0 violations after nine iterations; 0 again after the repair's route | r09 |
-| setup and hold at sign-off, extracted | not yet judged: the whole sign-off run of r09 had not ended at this commit | r09, signoff |
-| slew and capacitance | not yet judged: the whole sign-off run of r09 had not ended at this commit | r09, signoff |
-| clocks | not yet judged: the whole sign-off run of r09 had not ended at this commit | r09, signoff |
-| static IR drop 3% per rail | not yet judged: the whole sign-off run of r09 had not ended at this commit | r09, signoff |
-| DRC, LVS | not yet judged: the whole sign-off run of r09 had not ended at this commit | r09, signoff |
-| gate-level simulation, equivalence, structure, crossings, RTL comparison | not yet judged: the whole sign-off run of r09 had not ended at this commit | r09, signoff |
+| setup and hold at sign-off, extracted | setup -51.8 ps at SS (12 endpoints, TNS -0.256 ns), hold -2.7 ps at FF (one endpoint, `wb_data[9]`), after the repair after routing | r09, signoff |
+| slew and capacitance | 87 pins over the slew limit at SS (worst 0.463 ns, in `u_builder`), none over capacitance | r09, signoff |
+| clocks | clk port skew 76.2 ps at SS (at most 49; 147 of 1,517 port registers), clock slew 71.3 ps at TT on 5 pins (at most 60) | r09, signoff |
+| static IR drop 3% per rail | 2.08% on VDD, 1.61% on VSS, at 145.4 mW | r09, signoff |
+| DRC, LVS | pass (the kit's 258 rules on the GDS; no short, no missing label) | r09, signoff |
+| gate-level simulation, equivalence, structure, crossings, RTL comparison | pass (24 of 24 gate-level runs on both netlists) | r09, signoff |
 | a 32x32 palette CU in at most 256 cycles | 256 | bench, workload run |
 | IBC direct mode, 16x16 CU at (16,32), block vector (-18,-1) | 79 cycles for 64 groups | bench, workload run |
 | about 50,000 cells at synthesis | 95,396 (`LANES` = 4) at r08; 111,050 cells in r09's final database, without fill, taps and edge cells | r08, r09 |
 | outline 1.3:1 at 52% | 283.932 x 219.510 um (62,326 um2), 1.293:1, 52.01% | r09 |
-| SLVT at most 25% of cells | not yet judged: the whole sign-off run of r09 had not ended at this commit | r09, own check |
-| sixteen scan chains | 15 `clk` chains and one `reg_clk` chain, reordered by clock leaf after the tree (3,742 leaf changes) | r09 |
+| SLVT at most 25% of cells | 11.12% (12,350 of 111,050 cells) | r09, own check |
+| sixteen scan chains | 15 `clk` chains of 1,460 or 1,461 flops and one `reg_clk` chain of 92, reordered by clock leaf after the tree (3,742 leaf changes); the shift simulation passes through all of them | r09, own check |
 | coverage at least 90% | 100% of lines, 100% of branches, with two more branches excluded as unreachable | signoff coverage, RTL ef96756 |
 | mutants | 29 of 30 over all modules, 20 of 20 in control | signoff mutants, RTL ef96756 |
-| placement, macros, power grid connectivity | not yet judged: the whole sign-off run of r09 had not ended at this commit | r09, signoff |
+| placement, macros, power grid connectivity, routing | pass; 0 routing violations, opens or shorts; the kit has no antenna rules | r09, signoff |
 
 The bench, coverage and mutant figures come from `signoff run --only` on RTL and testbench
 ef96756 with the tests of 07a0fbc and 64e64d1. Every figure that rests on the SRAM macros'
-abstract views is an estimate, and so is the power figure (the power check ran on the workload run
+abstract views is an estimate, and so is the power figure (145.4 mW on the workload run
 `test=workload,seed=12`, with every pin's activity annotated from it; the macros count at their
 estimates). Sign-off figures in `runs/signoff.csv` come from the whole run of r09 on its routed
 database. CI (`.ci/run`) passed all seven steps on a clean clone of c80f3d6.
@@ -65,8 +70,10 @@ Open, beyond the rows above:
   setup came out about 58 ps worse than the repair's estimate;
 - hold repair stopped short of its 10 ps margin after the tree (+4.0 ps) and after routing
   (-1.4 ps, `u_writer.in_data[9]`);
-- the pass-through stages in the east corners arrive last in the clock tree, and the port skew
-  is still over its limit after the early groups were buffered;
+- the output registers and the pass-through stages in the east corners arrive last in the clock
+  tree, and the port skew is still over its limit after the early groups were buffered; the
+  gated flops arrive 53 ps after the free ones on average, and the 300 clock gates' inputs spread
+  over 252 ps (clock report of r09);
 - the hazard stall's logic is 14.9 ps over its 650 ps budget;
 - one mutant survives, the residual clamp limit. It changes `< -1024` to `< -1023` in the clamp,
   and both give the same value at -1024, so no input can show it; the signoff mutants check
@@ -79,6 +86,9 @@ Open, beyond the rows above:
 - the 1.06 GHz ECO (`make fast`, variant `fast`) is written and its steps before detailed
   routing ran on r08's database (`runs/fast_r08_trial.rst`); no `fast` database has been routed
   or signed off;
+- the fast ECO's round script repeats about 20 lines of the base's repair after routing (net
+  signatures and the legalization of new cells only); they are to move into one shared file once
+  both have run from it;
 - the block is 1.9 times the plan's cell estimate (r01 gives the reasons per unit);
 - the power grid check of r07 covered the layers from V3 up only, and left 20 markers of the
   AUX.2 rules on the grid's via types;
