@@ -23,13 +23,15 @@ Run r09 (`runs/r09_routed.rst`, RTL ef96756, flow at 19dd5f0) is the first whose
 ends at zero violations: the west column now opens at the escape column's mid-height channel,
 which cut the global route's overflow from 466 to 100, and the router reached 0 after nine
 iterations (104 minutes). The base flow now repairs slew, capacitance, hold and setup after
-routing at extracted parasitics and routes the changed nets again; on r09 that repair added
-1,714 instances and sent 3,667 nets back to the router. The whole sign-off run
-judged r09's GDS in both modes with the verdict SIGNOFF OPEN: 25 checks pass, among them routing,
-DRC, LVS, the static IR drop (2.08% and 1.61%), power, equivalence, the RTL comparison and
-gate-level simulation, and three are open, each in `signoff/pending`: slack (setup -51.8 ps,
-hold -2.7 ps), clocks (port skew 76.2 ps, clock slew 71.3 ps on 5 pins) and electrical (87 slew
-pins). The own checks ran on the same final database within `make signoff`, and all pass: the SLVT share (11.12%), utilization (59.40%), the floorplan, the clock report, the scan shift simulation through all sixteen chains and the four-state run.
+routing at extracted parasitics and routes the changed nets again; on r09 that repair added 1,714
+instances and sent 3,667 nets back to the router. The whole sign-off run judged r09's GDS in both
+modes with the verdict SIGNOFF OPEN: 25 checks pass, among them routing, DRC, LVS, the static IR
+drop (2.08% and 1.61%), power, equivalence, the RTL comparison and gate-level simulation, and
+three are open, each in `signoff/pending`: slack (setup -51.8 ps, hold -2.7 ps), clocks (port skew
+76.2 ps, clock slew 71.3 ps on 5 pins) and electrical (87 slew pins). The own checks ran on the
+same final database within `make signoff`, and all pass: the SLVT share (11.12%), utilization
+(59.40%), the floorplan, the clock report, the scan shift simulation through all sixteen chains
+and the four-state run.
 
 | target | measured | run |
 | --- | --- | --- |
