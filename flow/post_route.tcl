@@ -1,14 +1,26 @@
-# Slew, capacitance, hold and setup are repaired at extracted parasitics on
-# the detailed router's database (5_2_drt.odb). Only new and resized cells are
-# legalized, and only the nets that the repair touched are routed again. The
-# result takes the stage's usual name (5_2_route.odb), so that filler
-# placement follows as in the stock flow.
+# Slew, capacitance, hold and setup are repaired at extracted parasitics on a
+# detailed-routed database. Only new and resized cells are legalized, and only
+# the nets that the repair touched are routed again. The stage runs in two
+# rounds: the first on the detailed router's database (5_2_drt.odb), the
+# second on the first round's result at its own extraction, since in r09 the
+# nets that the first round rerouted came out longer than their global route
+# and left setup at -51.8 ps and 87 slew misses behind a repair that had read
+# +6.1 ps. The last round's result takes the stage's usual name
+# (5_2_route.odb), so that filler placement follows as in the stock flow.
+#
+#   POST_ROUTE_INPUT   database to repair, in the results folder
+#   POST_ROUTE_OUTPUT  database to write there
+#   POST_ROUTE_ROUND   1 or 2
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_drt.odb 5_1_grt.sdc
+set input $::env(POST_ROUTE_INPUT)
+set output $::env(POST_ROUTE_OUTPUT)
+set round $::env(POST_ROUTE_ROUND)
+load_design $input 5_1_grt.sdc
 source $::env(FLOW_SCRIPTS)/route_setup.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Parasitics of the routed wires, from the extraction step that ran before
 # this one in a session of its own: extraction in this session leaves wires
@@ -17,11 +29,18 @@ set block [ord::get_db_block]
 estimate_parasitics -global_routing
 if {[env_var_exists_and_non_empty CORNERS]} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_drt.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $input].spef
   }
 } else {
-  read_spef $::env(RESULTS_DIR)/5_2_drt.spef
+  read_spef $::env(RESULTS_DIR)/[file rootname $input].spef
 }
+
+# Rerouted nets come out longer than their global route, so slew and
+# capacitance are repaired to 80% of their limits and setup to a margin that
+# shrinks with the round, as fewer nets are rerouted.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+set ::env(SETUP_SLACK_MARGIN) [expr {$round == 1 ? 15 : 10}]
 
 # A net's pins, with each instance's master, place and orientation: a net
 # whose signature changes across the repair loses its wires.
@@ -87,12 +106,117 @@ proc legalize_new_cells {} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Clock pins' slew. The tree's leaf nets are routed by now, and in r09 five
+# clock pins behind one leaf came out at 71.3 ps at the typical corner against
+# 60. A leaf whose worst clock pin reads over 70 ps at the slow corner gets
+# its driver one size up, in up to three passes.
+set clock_sizes {
+  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+}
+proc larger_master {master} {
+  if {![regexp {^([A-Z]+x[0-9a-z]+)(_ASAP7_75t_[A-Z]+)$} $master -> size suffix]} {
+    return {}
+  }
+  foreach sizes $::clock_sizes {
+    set index [lsearch -exact $sizes $size]
+    if {$index >= 0 && $index + 1 < [llength $sizes]} {
+      return [lindex $sizes [expr {$index + 1}]]$suffix
+    }
+  }
+  return {}
+}
+proc clock_leaf_drivers {} {
+  set drivers [dict create]
+  foreach inst [$::block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set net [$clock getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] $net
+      }
+    }
+  }
+  return $drivers
+}
+proc worst_clock_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+set clock_slew_limit 70.0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set resized 0
+  dict for {name net} [clock_leaf_drivers] {
+    if {[worst_clock_slew $net] <= $clock_slew_limit} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set larger [larger_master [[$inst getMaster] getName]]
+    if {$larger eq {}} {
+      utl::warn FLW 977 "clock driver $name ([[$inst getMaster] getName]) has no larger size"
+      continue
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$larger] 0]
+    incr resized
+  }
+  utl::info FLW 978 "clock slew pass $pass: $resized leaf drivers one size up"
+  if {$resized == 0} {
+    break
+  }
+}
+
 foreach repair {{repair_design_helper} {repair_timing_helper -hold} {repair_timing_helper -setup}} {
   global_route -start_incremental
   {*}$repair
   legalize_new_cells
   global_route -end_incremental -allow_congestion
 }
+
+# Hold that the repair leaves (RSZ-0064, r09: -1.4 ps on u_writer.in_data[9])
+# gets a buffer ahead of the endpoint, where setup at that pin has 40 ps to
+# spare.
+set hold_master [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)]
+set leftovers 0
+global_route -start_incremental
+# the paths are read before the netlist changes under them
+set endpoints [lmap path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+  get_full_name [get_property $path endpoint]
+}]
+foreach name $endpoints {
+  set pin [get_pins $name]
+  if {[get_property $pin slack_max] < 40.0} {
+    utl::warn FLW 979 "hold at $name left: setup there has [get_property $pin slack_max] ps"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  incr leftovers
+  set buffer [odb::dbInst_create $block $hold_master hold_leftover_$leftovers]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block hold_leftover_net_$leftovers]
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $iterm connect $buffered
+}
+legalize_new_cells
+global_route -end_incremental -allow_congestion
+utl::info FLW 980 "hold left by the repair: $leftovers endpoints buffered"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance
 check_placement -verbose
 
 set after [signatures]
@@ -124,9 +248,9 @@ if {![design_is_routed]} {
 set violations [detailed_route_num_drvs]
 utl::info FLW 976 "repair after routing: $violations routing violations left"
 if {$violations > 0} {
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route_unclean.odb
+  orfs_write_db $::env(RESULTS_DIR)/[file rootname $output]_unclean.odb
   error "repair after routing: $violations routing violations left"
 }
 
 # timing after the repair comes from the final report's extraction
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$output

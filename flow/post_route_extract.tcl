@@ -2,6 +2,7 @@
 # After extraction in the repair's own session, the detailed router reads
 # wires as open (DRT-0206).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_drt.odb 5_1_grt.sdc
+set input $::env(POST_ROUTE_INPUT)
+load_design $input 5_1_grt.sdc
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_drt.spef
+write_spef $::env(RESULTS_DIR)/[file rootname $input].spef
