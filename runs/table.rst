@@ -99,6 +99,15 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 100
      - 0
      - 17,426
+   * - r10
+     - ef96756
+     - detailed route (36 violations after 11 iterations, still running when recorded)
+     - +5.0 (global route, after repair)
+     - 0.000
+     - -51.3 (global route)
+     - 430
+     - 36
+     - not read
 
 Slack of r06 and r07 is at global-route parasitics with propagated clocks after the clock tree,
 for r07 after setup repair and its reroute. Slack of r08 is sign-off's, at extracted parasitics on

@@ -33,6 +33,12 @@ same final database within `make signoff`, and all pass: the SLVT share (11.12%)
 (59.40%), the floorplan, the clock report, the scan shift simulation through all sixteen chains
 and the four-state run.
 
+Run r10 (`runs/r10_routed.rst`, RTL ef96756, synthesis of 1792f52, repair after routing of
+cd1a4da) was under way when this commit was made and has not been judged: its global route
+overflowed 430 times (r09: 100), over and below the lower escape SRAM, where `u_builder` and
+`u_lanes` now straddle the escape column, and its detailed route stood at 36 violations after 11
+iterations. The README's figures below are still r09's.
+
 | target | measured | run |
 | --- | --- | --- |
 | `clk` 0.980 ns at SS in func, placed slack no worse than -49 ps | +15.8 ps, no negative endpoint | r09 |
@@ -67,9 +73,17 @@ database. CI (`.ci/run`) passed all seven steps on a clean clone of c80f3d6.
 Open, beyond the rows above:
 
 - the items in `signoff/pending`;
-- the repair after routing estimates the nets it changes from their global route; its detailed
-  route reopened 23,598 violations around them before it converged, and at the final extraction
-  setup came out about 58 ps worse than the repair's estimate;
+- the repair after routing estimated the nets it changes from their global route; in r09 its
+  detailed route reopened 23,598 violations around them before it converged, and at the final
+  extraction setup came out about 58 ps worse than the repair's estimate. The stage now runs a
+  second round at the extraction of the first round's routes, repairs slew and capacitance to 80%
+  of their limits, sizes up clock leaf drivers over 70 ps at the slow corner and buffers hold
+  endpoints that the repair leaves (cd1a4da); those changes have not yet run on a routed
+  database;
+- the placement of `u_builder` and `u_lanes` is not held by the floorplan: with a netlist that
+  differs from r09's only in five state registers, both straddle the lower escape SRAM in r10, and
+  the global route's overflow rose from 100 to 430. A region for each unit on one side of the
+  escape column is the fix at the cause, and has not been tried;
 - hold repair stopped short of its 10 ps margin after the tree (+4.0 ps) and after routing
   (-1.4 ps, `u_writer.in_data[9]`);
 - the output registers and the pass-through stages in the east corners arrive last in the clock
@@ -82,9 +96,8 @@ Open, beyond the rows above:
   counts it as a survivor because its own proof ran out of time. A test of the clamp limits was
   added (`+test=ibc`) and catches a moved upper limit;
 - the synthesis that keeps the state machines' RTL encoding (every flop keeps an RTL register
-  name, `runs/synthesis_register_names.rst`) landed after r09 and has not yet been through the
-  flow, so the flow at this commit rebuilds a netlist that differs from r09's in those five state
-  registers;
+  name, `runs/synthesis_register_names.rst`) landed after r09; r10 is its first run through the
+  flow and had not reached a final database at this commit;
 - the 1.06 GHz ECO (`make fast`, variant `fast`) is written and its steps before detailed
   routing ran on r08's database (`runs/fast_r08_trial.rst`); no `fast` database has been routed
   or signed off;
