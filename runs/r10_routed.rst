@@ -54,13 +54,15 @@ it was not tried in this run.
 Detailed route
 --------------
 
-Violations after each iteration, read at 15:26 while the router went on:
+Violations after each iteration (``detail_route.log``); the router ran its 29 iterations in
+7,235 s and stopped with 19 violations left:
 
 .. code-block:: text
 
-   39077 7546 6512 342 77 60 60 39 39 37 36 36
+   39077 7546 6512 342 77 60 60 39 39 37 36 36 34 34 31 31 29 29 29 33 28 28 26 26 19 19 19 19 19
 
-r09 reached 0 after nine iterations from 100 overflow; r10 stood at 36 after eleven.
+r09 reached 0 after nine iterations from 100 overflow. The 19 are left to the detailed route of
+the repair after routing, which starts from this database with its violations.
 
 Repair after routing
 --------------------
@@ -75,3 +77,7 @@ sections ran once in a trial session on r10's global-route database (estimated p
 write): three passes resized 8, 7 and 3 leaf drivers, and the hold section buffered 200
 endpoints and legalized them (largest move 7.0 um). The whole stage had not run on a routed
 database when this record was written.
+
+First round, read at 16:25 from ``post_route.log`` while it went on: at the extraction of the
+detailed router's database, setup -41.09 ps and hold -69.58 ps before any repair; the clock slew
+passes resized 12, 12 and 8 leaf drivers.

@@ -101,12 +101,12 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 17,426
    * - r10
      - ef96756
-     - detailed route (36 violations after 11 iterations, still running when recorded)
+     - detailed route (19 violations after 29 iterations), repair after routing running when recorded
      - +5.0 (global route, after repair)
      - 0.000
      - -51.3 (global route)
      - 430
-     - 36
+     - 19
      - not read
 
 Slack of r06 and r07 is at global-route parasitics with propagated clocks after the clock tree,

@@ -36,8 +36,9 @@ and the four-state run.
 Run r10 (`runs/r10_routed.rst`, RTL ef96756, synthesis of 1792f52, repair after routing of
 cd1a4da) was under way when this commit was made and has not been judged: its global route
 overflowed 430 times (r09: 100), over and below the lower escape SRAM, where `u_builder` and
-`u_lanes` now straddle the escape column, and its detailed route stood at 36 violations after 11
-iterations. The README's figures below are still r09's.
+`u_lanes` now straddle the escape column, and its detailed route stopped with 19 violations after 29
+iterations; the repair after routing, whose detailed route starts from them, was running. The
+README's figures below are still r09's.
 
 | target | measured | run |
 | --- | --- | --- |
