@@ -280,6 +280,15 @@ macro. It runs on M5 and M7 in zone O, and its two stages are fenced within 15 u
 south pins. Syntax, residual, write-back, register, clock, reset and scan input pins are on the
 west edge, the output and scan output pins on the east edge.
 
+The palette's entry flops belong to ``u_builder`` but sit in zone L: each of them is copied into
+the lanes over a net of its own (1,891 nets), while the builder writes them over a shared bus.
+Zone widths follow the synthesized area of their units, with the palette cluster (the entry
+flops, their combinational fan-out cone inside the builder and the cells that feed only them)
+counted in zone L. Global placement holds the lanes and the palette cluster in zone L and the
+escape column's pin face by a fence, which is removed before the resizer's and the clock tree's
+buffers are placed; without it both units straddled the escape column and the global route
+overflowed 430 times (r10), with it 95 times (r11).
+
 Clocking and reset
 ------------------
 

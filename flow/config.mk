@@ -57,7 +57,17 @@ export PLACE_DENSITY = 0.60
 # cell gets a site of room on each side, in global and in detailed placement.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# The detailed placement optimizer swaps cells inside the pass-through
+# stages' fences without their padding, and the placement check then fails
+# (DPL-0011 on stage_one registers in r11's second placement, and in a trial
+# without the lanes fence); it gained 2% of wire length when it passed.
+export ENABLE_DPO = 0
 export GPL_TIMING_DRIVEN = 1
+# The buffers of the timing-driven placer's last repair would join no fence
+# group and be pushed out of the lanes fence (r11's first placement: 1,256 of
+# them on the escape face and in the even window channel), so they are
+# dropped, and the resizer after global placement buffers the nets again.
+export GPL_KEEP_OVERFLOW = 0
 # One timing-driven pass, once the cells have spread to 20% overflow. The
 # resizer inside each pass repairs every slew of the rough placement, which
 # took about 25 minutes at 30% overflow.

@@ -26,30 +26,6 @@ proc stage_cells {stage ports} {
   return $cells
 }
 
-proc fence {name cells bottom top} {
-  set bottom [expr {ceil($bottom / $::row_height) * $::row_height}]
-  set top [expr {floor($top / $::row_height) * $::row_height}]
-  # on the site grid, or the legalizer may put a cell just outside the fence
-  set left [expr {ceil([dict get $::zone_left O] / $::site_width - 1e-6) * $::site_width}]
-  set right [expr {floor($::zone_o_right / $::site_width + 1e-6) * $::site_width}]
-  set region [odb::dbRegion_create $::block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {round($left * $::dbu)}] [expr {round($bottom * $::dbu)}] \
-    [expr {round($right * $::dbu)}] [expr {round($top * $::dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $cells {
-    $group addInst $inst
-  }
-  set area 0.0
-  foreach inst $cells {
-    set master [$inst getMaster]
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  }
-  set fence_area [expr {($right - $left) * ($top - $bottom)}]
-  utl::info FLW 930 [format "fence %s: %d cells, %.1f um2 in %.1f um2 (%.0f%%)" $name [llength $cells] \
-    $area $fence_area [expr {100 * $area / $fence_area}]]
-}
-
 # Each pass-through stage is fenced in zone O within reach of its pins, so
 # that the pin-to-register paths keep their short wires.
 set first [stage_cells stage_one ref_in*]
@@ -57,5 +33,6 @@ set second [stage_cells stage_two ref_out*]
 if {[llength $first] < $bus_width || [llength $second] < $bus_width} {
   utl::error FLW 931 "pass-through stages not found: [llength $first] and [llength $second] cells"
 }
-fence stage_one $first [expr {$die_top - $reach + $row_height}] $core_top
-fence stage_two $second $core_bottom [expr {$die_bottom + $reach - $row_height}]
+set o_left [dict get $zone_left O]
+fence stage_one $first $o_left [expr {$die_top - $reach + $row_height}] $zone_o_right $core_top
+fence stage_two $second $o_left $core_bottom $zone_o_right [expr {$die_bottom + $reach - $row_height}]

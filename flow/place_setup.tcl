@@ -31,3 +31,61 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 956 "[llength $::fanout_nets] buffers in the trees of $index nets"
+
+# Global placement holds the lanes and the palette cluster, which talk over
+# one net for each palette flop, in zone L and the escape column's pin face,
+# between the escape column and the even window banks. Without it they straddled the escape column in r10, and
+# the global route overflowed over and below its lower macro. A tree buffer
+# whose loads all lie in the fence joins it. The fence is taken away again
+# after global placement (flow/place.tcl), so that repair and clock buffers
+# need no group.
+source $::env(FLOW_SCRIPTS)/zones.tcl
+set members {}
+foreach inst [$block getInsts] {
+  if {[string match u_lanes.* [$inst getName]]} {
+    dict set members $inst 1
+  }
+}
+foreach inst $palette_cells {
+  dict set members $inst 1
+}
+set tree_buffers 0
+foreach name $::fanout_nets {
+  set net [$block findNet $name]
+  set inside 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $members [$iterm getInst]]} {
+      set inside 0
+    }
+  }
+  if {$inside} {
+    dict set members [[$net getFirstOutput] getInst] 1
+    incr tree_buffers
+  }
+}
+# tree buffers that drive other tree buffers
+set added 1
+while {$added} {
+  set added 0
+  foreach name $::fanout_nets {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    if {[dict exists $members $driver]} {
+      continue
+    }
+    set inside 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $members [$iterm getInst]]} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      dict set members $driver 1
+      incr tree_buffers
+      set added 1
+    }
+  }
+}
+utl::info FLW 959 "lanes fence: $tree_buffers tree buffers join it"
+lassign [zone_l_bounds] left right
+fence lanes [dict keys $members] $left $core_bottom $right $core_top

@@ -193,6 +193,10 @@ set endpoints [lmap path [find_timing_paths -path_delay min -slack_max 0.0 -grou
   get_full_name [get_property $path endpoint]
 }]
 foreach name $endpoints {
+  if {[llength [get_ports -quiet $name]] > 0} {
+    utl::warn FLW 981 "hold at output port $name left: the repair buffers pins of cells only"
+    continue
+  }
   set pin [get_pins $name]
   if {[get_property $pin slack_max] < 40.0} {
     utl::warn FLW 979 "hold at $name left: setup there has [get_property $pin slack_max] ps"

@@ -2,6 +2,7 @@
 # share is global.
 global block tech dbu core_left core_bottom core_right core_top core_width core_height
 global site_width row_height window_banks vertical_tracks track_share channel_density
+global escape_column even_west escape_face palette_cells
 global hold_buffers_per_input hold_buffer_area zone_left zone_o_right reach
 
 set block [ord::get_db_block]
@@ -177,6 +178,84 @@ set zone_units {
   C {u_engine u_scoreboard u_writer (top)}
   O {u_output u_passthrough}
 }
+# The palette's entry flops are copied into the lanes over 1,891 nets, one for
+# each flop, and read by the builder's own multiplexer tree, while the builder
+# writes them over a shared bus. The palette cluster holds the entry flops,
+# their combinational fan-out cone inside u_builder (the inverters on their
+# outputs and the read multiplexers, up to the next register) and the cells
+# that feed only cluster cells. It belongs to zone L beside the lanes (the
+# plan's zone table), so its share of u_builder's area counts there.
+proc palette_cluster {} {
+  set members [dict create]
+  set frontier {}
+  foreach inst [$::block getInsts] {
+    if {[string match u_builder.u_palette.* [$inst getName]]} {
+      dict set members $inst 1
+      lappend frontier $inst
+    }
+  }
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set load [$other getInst]
+          set master [$load getMaster]
+          if {[dict exists $members $load] || ![$other isInputSignal] || [$master isSequential]
+              || [$master isBlock] || ![string match u_builder.* [$load getName]]} {
+            continue
+          }
+          dict set members $load 1
+          lappend next $load
+        }
+      }
+    }
+    set frontier $next
+  }
+  set feeders {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $members $inst] || ![string match u_builder.* [$inst getName]]
+        || [$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set outputs 0
+    set inside 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      incr outputs
+      if {[llength [$net getBTerms]] > 0} {
+        set inside 0
+      }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal] && ![dict exists $members [$other getInst]]} {
+          set inside 0
+        }
+      }
+    }
+    if {$outputs > 0 && $inside} {
+      lappend feeders $inst
+    }
+  }
+  return [concat [dict keys $members] $feeders]
+}
+
+proc area_of {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
 set zone_area {}
 foreach {zone patterns} $zone_units {
   set area 0.0
@@ -191,6 +270,26 @@ foreach {zone patterns} $zone_units {
   dict set zone_area $zone $area
 }
 set window_area [expr {[dict exists $unit_area u_window] ? [dict get $unit_area u_window] : 0.0}]
+
+# The palette cluster's share of u_builder's cells moves its share of the
+# synthesized area from zone F to zone L. Cell counts, unlike areas, stay the
+# same through the scan flop swap, so the pins and the macros see one set of
+# zones.
+set palette_cells [palette_cluster]
+set builder_count 0
+foreach inst [$block getInsts] {
+  if {[string match u_builder.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    incr builder_count
+  }
+}
+# Rounded to 25 um2, because the scan flop swap between the pin and the macro
+# placement changes the count a little.
+set palette_area [expr {25.0 * round([dict get $unit_area u_builder] * [llength $palette_cells] / double($builder_count) / 25.0)}]
+dict set zone_area F [expr {[dict get $zone_area F] - $palette_area}]
+dict set zone_area L [expr {[dict get $zone_area L] + $palette_area}]
+utl::info FLW 905 [format "palette cluster: %d cells, %.1f um2 of u_builder's synthesized area counted in zone L" \
+  [llength $palette_cells] $palette_area]
+
 
 # columns
 # The predictor lists and the index-map buffers share one column, since both
@@ -290,3 +389,56 @@ utl::info FLW 903 [format "zones F %.2f P %.2f L %.2f WE %.2f C %.2f PB %.2f WO 
   {*}[concat {*}[lmap zone {F P L WE C PB WO O} {dict get $zone_left $zone}]] $zone_o_right]
 utl::info FLW 904 [format "pin faces %.2f %.2f %.2f um, channels %.2f %.2f um, corridor %.2f um" \
   $list_face $escape_face $prediction_face $even_channel $odd_channel $corridor]
+
+# A fence is an exclusive region of whole rows and sites: its own cells stay
+# inside, every other cell outside.
+proc fence {name cells left bottom right top} {
+  set bottom [expr {ceil($bottom / $::row_height) * $::row_height}]
+  set top [expr {floor($top / $::row_height) * $::row_height}]
+  # on the site grid, or the legalizer may put a cell just outside the fence
+  set left [expr {ceil($left / $::site_width - 1e-6) * $::site_width}]
+  set right [expr {floor($right / $::site_width + 1e-6) * $::site_width}]
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $::dbu)}] [expr {round($bottom * $::dbu)}] \
+    [expr {round($right * $::dbu)}] [expr {round($top * $::dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  set area [area_of $cells]
+  set fence_area [expr {($right - $left) * ($top - $bottom)}]
+  utl::info FLW 930 [format "fence %s: %d cells, %.1f um2 in %.1f um2 (%.0f%%)" $name [llength $cells] \
+    $area $fence_area [expr {100 * $area / $fence_area}]]
+}
+
+proc remove_fence {name} {
+  set region [$::block findRegion $name]
+  if {$region eq "NULL"} {
+    utl::error FLW 932 "fence $name not found"
+  }
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+
+# Zone L as the placed macros bound it, with the escape column's pin face:
+# from the escape column to the even window banks. The zone edges above follow
+# the database's cell area, which changes after synthesis, so fences later
+# than the floorplan read the macros instead.
+proc zone_l_bounds {} {
+  set left -1e9
+  foreach inst $::escape_column {
+    set left [expr {max($left, [microns [[$inst getBBox] xMax]])}]
+  }
+  set right 1e9
+  foreach inst $::even_west {
+    set right [expr {min($right, [microns [[$inst getBBox] xMin]])}]
+  }
+  return [list $left $right]
+}

@@ -81,3 +81,10 @@ database when this record was written.
 First round, read at 16:25 from ``post_route.log`` while it went on: at the extraction of the
 detailed router's database, setup -41.09 ps and hold -69.58 ps before any repair; the clock slew
 passes resized 12, 12 and 8 leaf drivers.
+
+End of the run
+--------------
+
+The session ended while the first round was running, and the build folder did not survive to
+the next one, so r10 has no repaired database, no sign-off run and no log beyond the figures
+above. Its floorplan cause is taken up in r11.

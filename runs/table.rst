@@ -101,12 +101,21 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 17,426
    * - r10
      - ef96756
-     - detailed route (19 violations after 29 iterations), repair after routing running when recorded
+     - detailed route (19 violations after 29 iterations); no final database (the session ended in the repair after routing)
      - +5.0 (global route, after repair)
      - 0.000
      - -51.3 (global route)
      - 430
      - 19
+     - not read
+   * - r11
+     - ef96756
+     - global route; detailed route running when recorded
+     - +3.5 (global route, after repair)
+     - 0.000
+     - -8.4 (global route)
+     - 95
+     - 
      - not read
 
 Slack of r06 and r07 is at global-route parasitics with propagated clocks after the clock tree,
@@ -118,5 +127,5 @@ routing.
 Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst``,
 ``r03_trial_placement.rst``, ``r04_placement_after_rtl_fixes.rst``,
 ``r05_timing_driven_placement.rst``, ``r06_first_full_pass.rst``, ``r07_routed_pass.rst``,
-``r08_routed.rst`` and ``r09_routed.rst``. The RTL freeze is recorded in ``rtl_freeze.rst``, and a
-synthesis that keeps the state machines' RTL encoding in ``synthesis_register_names.rst``.
+``r08_routed.rst``, ``r09_routed.rst``, ``r10_routed.rst`` and ``r11_routed.rst``. The RTL
+freeze is recorded in ``rtl_freeze.rst``, and a synthesis that keeps the state machines' RTL encoding in ``synthesis_register_names.rst``.

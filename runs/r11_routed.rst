@@ -1,0 +1,109 @@
+r11: the lanes and the palette held in zone L during global placement
+====================================================================
+
+RTL at ef96756, synthesis as in r10 (``synth -nofsm``). The record is written while the run goes
+on; each section names what had been read when it was written. Figures come from
+``build/flow/logs/*.log``, the global router's congestion report and short scripts over the
+databases, run by hand in an OpenROAD session (their results are quoted, the scripts are not
+part of the flow).
+
+Cause taken up from r10
+-----------------------
+
+r10's global route overflowed 430 times over and below the lower escape SRAM, where
+``u_builder`` and ``u_lanes`` straddled the escape column. A count over the floorplan database
+shows why the placer pulls them together: 1,891 nets join ``u_builder`` and ``u_lanes``, more than
+any other pair of units (next: ``u_engine`` and ``u_window``, 992). Each of them runs from an
+inverter on the QN output of one palette entry flop (``u_builder.u_palette.entry[i][j]``) to one
+copy flop in the lanes (``u_lanes.palette_q[k]``). The plan's zone table puts the palette flops
+with the lanes in zone L, while the zone script counted all of ``u_builder`` in zone F, west of
+the macro columns, and nothing held either unit in its zone.
+
+Change (``flow/zones.tcl``, ``flow/place_setup.tcl``, ``flow/place.tcl``):
+
+- the palette cluster (the entry flops, their combinational fan-out cone inside ``u_builder`` up
+  to the next register, and the cells that feed only the cluster) counts its share of
+  ``u_builder``'s synthesized area in zone L, which widens zone L and moves the list and escape
+  columns west;
+- global placement runs with an exclusive fence over zone L and the escape column's pin face
+  (from the escape column to the even window banks) holding ``u_lanes``, the palette cluster and
+  the fan-out tree buffers whose loads all lie inside;
+- the fence is removed after global placement, so that the resizer's, the tree's and the
+  repairs' buffers need no group.
+
+First placement (r11a)
+----------------------
+
+The first cluster held the entry flops, the inverters on their outputs and the cells that feed
+only them (4,033 cells), and the fence covered zone L only:
+
+.. code-block:: text
+
+   [INFO FLW-0930] fence lanes: 23447 cells, 3830.8 um2 in 7065.1 um2 (54%)
+   [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+   Automatically adjusting to uniform density 0.7200.
+   [INFO FLW-0933] after global placement 18915 of 18915 lanes cells lie in zone L
+   [INFO FLW-0973] port registers: 1505, mean clock arrival 520.0 ps, 4 early groups buffered
+   worst slack min 10.00                  (after the tree: hold margin reached)
+
+   Layer   Usage    Overflow
+   M2      37.28%    14
+   M4      29.25%    53
+   M5      35.83%    26
+   M6      26.54%   135
+   M7      17.12%    20
+   Total   31.71%   249         (r10: 430, r09: 100)
+
+   worst slack max -73.99 before repair, hold -8.68 at global route
+
+116 of the 205 overflow in the congestion report lay at x = 110 to 120 um, y = 60 to 120 um, on
+the west edge of the even window banks, where only M6 runs east-west over the macros. The cells
+behind it had been pushed out of the fence to the nearest free rows: the builder's own
+multiplexers that read the palette entries were not in the cluster (``u_builder.cell_4294`` at
+x = 135.0 um reads entries at x = 99 um), and 1,256 buffers of the timing-driven placer's last
+repair, which join no group, stood in the even window channel (558) and on the escape column's
+face (698), among 2,292 builder and 1,047 buffer cells of the lanes' nets.
+
+A trial with the zone change but without the fence placed 8,079 of the 18,915 lanes cells in
+zone L after global placement; it stopped at detailed placement on the padding check below and
+was not carried on.
+
+Second placement (r11b, the run carried on)
+-------------------------------------------
+
+- The cluster holds the whole fan-out cone of the entry flops inside ``u_builder``: 6,405 cells,
+  975 um2 of synthesized area counted in zone L (zones F from 2.16 um, P from 53.02 um, L from
+  75.08 um to the even window banks at 111.37 um).
+- The fence takes in the escape column's pin face.
+- ``GPL_KEEP_OVERFLOW = 0``: the timing-driven placer's buffers are dropped, and the resizer
+  after global placement buffers the nets again (7,568 buffers in 2,866 nets).
+- ``ENABLE_DPO = 0``: the placement optimizer after legalization left two pass-through stage
+  registers without their padding, and the placement check stopped the stage (DPL-0011 on
+  ``u_passthrough.stage_one[12]_reg`` and ``[19]_reg``; the trial without the fence stopped the
+  same way).
+
+.. code-block:: text
+
+   [INFO FLW-0930] fence lanes: 25607 cells, 4084.5 um2 in 8936.4 um2 (46%)
+   Automatically adjusting to uniform density 0.6200.
+   [INFO FLW-0933] after global placement 18915 of 18915 lanes cells lie in zone L
+   [INFO FLW-0972] reg_clk root delayed by 291.3 ps, mean arrivals clk 467.5, reg_clk 471.7 ps
+   [INFO FLW-0973] port registers: 1505, mean clock arrival 507.6 ps, 10 early groups buffered
+   worst slack min -2.53                  (after the tree; margin 10 ps not reached)
+
+   Layer   Usage    Overflow
+   M4      29.36%    17
+   M5      33.94%    55
+   M6      22.62%    11
+   M7      13.55%    12
+   Total   30.06%    95          (r11a: 249, r10: 430, r09: 100)
+
+   [INFO GRT-0018] Total wirelength: 1605434 um      (r11a: 1681658 um)
+   worst slack max -92.92 before repair, +3.49 after; hold -8.44 at global route
+
+The first congestion report lists 19 of its overflow at x = 60 to 70 um, y = 60 to 100 um (the
+list and escape columns' lower macros) and one elsewhere. With the overflow at r09's level and
+setup met at global route, detailed routing started at 18:56 from this database.
+
+Stage times (15 cores; the flow's fixed thread counts): synthesis 138 s, floorplan 69 s, global
+placement 355 s, detailed placement 277 s, clock tree 364 s, global route 300 s.

@@ -33,12 +33,13 @@ same final database within `make signoff`, and all pass: the SLVT share (11.12%)
 (59.40%), the floorplan, the clock report, the scan shift simulation through all sixteen chains
 and the four-state run.
 
-Run r10 (`runs/r10_routed.rst`, RTL ef96756, synthesis of 1792f52, repair after routing of
-cd1a4da) was under way when this commit was made and has not been judged: its global route
-overflowed 430 times (r09: 100), over and below the lower escape SRAM, where `u_builder` and
-`u_lanes` now straddle the escape column, and its detailed route stopped with 19 violations after 29
-iterations; the repair after routing, whose detailed route starts from them, was running. The
-README's figures below are still r09's.
+Run r10 (`runs/r10_routed.rst`, RTL ef96756, synthesis of 1792f52) overflowed 430 times at
+global route, where `u_builder` and `u_lanes` straddled the escape column, and ended without a
+final database when its session stopped. Run r11 (`runs/r11_routed.rst`) holds the lanes and the
+palette flops with the builder's logic around them in zone L during global placement, as the
+plan's zone table has it: its global route overflowed 95 times with setup at +3.5 ps after
+repair, and its detailed route, the repair after routing in two rounds and the whole sign-off run
+were under way when this commit was made. The README's figures below are still r09's.
 
 | target | measured | run |
 | --- | --- | --- |
@@ -81,10 +82,9 @@ Open, beyond the rows above:
   of their limits, sizes up clock leaf drivers over 70 ps at the slow corner and buffers hold
   endpoints that the repair leaves (cd1a4da); those changes have not yet run on a routed
   database;
-- the placement of `u_builder` and `u_lanes` is not held by the floorplan: with a netlist that
-  differs from r09's only in five state registers, both straddle the lower escape SRAM in r10, and
-  the global route's overflow rose from 100 to 430. A region for each unit on one side of the
-  escape column is the fix at the cause, and has not been tried;
+- the lanes fence holds only during global placement; the pass-through stages' fences made
+  the placement optimizer after legalization fail its padding check twice, so it is off
+  (`ENABLE_DPO = 0`);
 - hold repair stopped short of its 10 ps margin after the tree (+4.0 ps) and after routing
   (-1.4 ps, `u_writer.in_data[9]`);
 - the output registers and the pass-through stages in the east corners arrive last in the clock
