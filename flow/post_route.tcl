@@ -26,14 +26,17 @@ set dbu [$block getDbUnitsPerMicron]
 # this one in a session of its own: extraction in this session leaves wires
 # that the detailed router then reads as open (DRT-0206). Nets that the repair
 # changes are estimated from their global route.
-estimate_parasitics -global_routing
-if {[env_var_exists_and_non_empty CORNERS]} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $input].spef
+proc read_parasitics {input} {
+  estimate_parasitics -global_routing
+  if {[env_var_exists_and_non_empty CORNERS]} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $input].spef
+    }
+  } else {
+    read_spef $::env(RESULTS_DIR)/[file rootname $input].spef
   }
-} else {
-  read_spef $::env(RESULTS_DIR)/[file rootname $input].spef
 }
+read_parasitics $input
 
 # Rerouted nets come out longer than their global route, so slew and
 # capacitance are repaired to 80% of their limits and setup to a margin that
@@ -107,10 +110,60 @@ proc legalize_new_cells {} {
   }
 }
 
+foreach repair {{repair_design_helper} {repair_timing_helper -hold} {repair_timing_helper -setup}} {
+  global_route -start_incremental
+  {*}$repair
+  legalize_new_cells
+  global_route -end_incremental -allow_congestion
+}
+
+# Hold that the repair leaves (RSZ-0064, r09: -1.4 ps on u_writer.in_data[9])
+# gets a buffer ahead of the endpoint, where setup at that pin has 40 ps to
+# spare.
+set hold_master [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)]
+set leftovers 0
+global_route -start_incremental
+# the paths are read before the netlist changes under them
+set endpoints [lmap path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+  get_full_name [get_property $path endpoint]
+}]
+foreach name $endpoints {
+  if {[llength [get_ports -quiet $name]] > 0} {
+    utl::warn FLW 981 "hold at output port $name left: the repair buffers pins of cells only"
+    continue
+  }
+  set pin [get_pins $name]
+  if {[get_property $pin slack_max] < 40.0} {
+    utl::warn FLW 979 "hold at $name left: setup there has [get_property $pin slack_max] ps"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  incr leftovers
+  set buffer [odb::dbInst_create $block $hold_master hold_leftover_$leftovers]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block hold_leftover_net_$leftovers]
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $iterm connect $buffered
+}
+legalize_new_cells
+global_route -end_incremental -allow_congestion
+utl::info FLW 980 "hold left by the repair: $leftovers endpoints buffered"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance
 # Clock pins' slew. The tree's leaf nets are routed by now, and in r09 five
 # clock pins behind one leaf came out at 71.3 ps at the typical corner against
 # 60. A leaf whose worst clock pin reads over 70 ps at the slow corner gets
-# its driver one size up, in up to three passes.
+# its driver one size up, in up to three passes. This runs after the repairs,
+# since a cell resized ahead of them left the parasitics read from the file
+# inconsistent for their incremental estimates (EST-0104 in r11's first try,
+# also with the resizing inside an incremental global route and the file read
+# again), and the resized drivers are legalized with the repairs' new cells.
 set clock_sizes {
   {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
@@ -174,53 +227,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 }
-
-foreach repair {{repair_design_helper} {repair_timing_helper -hold} {repair_timing_helper -setup}} {
-  global_route -start_incremental
-  {*}$repair
-  legalize_new_cells
-  global_route -end_incremental -allow_congestion
-}
-
-# Hold that the repair leaves (RSZ-0064, r09: -1.4 ps on u_writer.in_data[9])
-# gets a buffer ahead of the endpoint, where setup at that pin has 40 ps to
-# spare.
-set hold_master [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)]
-set leftovers 0
-global_route -start_incremental
-# the paths are read before the netlist changes under them
-set endpoints [lmap path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
-  get_full_name [get_property $path endpoint]
-}]
-foreach name $endpoints {
-  if {[llength [get_ports -quiet $name]] > 0} {
-    utl::warn FLW 981 "hold at output port $name left: the repair buffers pins of cells only"
-    continue
-  }
-  set pin [get_pins $name]
-  if {[get_property $pin slack_max] < 40.0} {
-    utl::warn FLW 979 "hold at $name left: setup there has [get_property $pin slack_max] ps"
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
-  incr leftovers
-  set buffer [odb::dbInst_create $block $hold_master hold_leftover_$leftovers]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set buffered [odb::dbNet_create $block hold_leftover_net_$leftovers]
-  $iterm disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
-  $iterm connect $buffered
-}
 legalize_new_cells
-global_route -end_incremental -allow_congestion
-utl::info FLW 980 "hold left by the repair: $leftovers endpoints buffered"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance
 check_placement -verbose
 
 set after [signatures]
