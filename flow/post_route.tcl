@@ -249,10 +249,84 @@ foreach net [$block getNets] {
 utl::info FLW 975 "repair after routing: [expr {[llength [$block getInsts]] - $instances_before}] instances added,\
   $touched nets to be routed again"
 
+# The router found no access point on an unchanged pin beside the new cells
+# (DRT-1231 on u_lanes.palette_q[59]_reg/SI in r11's first try), so the nets
+# of every instance within a micron of a new, moved or resized one are routed
+# again as well.
+proc destroy_wires {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    return 1
+  }
+  return 0
+}
+set bucket_size 5.0
+set buckets [dict create]
+set changed {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set key [list [expr {int([$box xMin] / $dbu / $bucket_size)}] [expr {int([$box yMin] / $dbu / $bucket_size)}]]
+  dict lappend buckets $key $inst
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] ne [instance_place $inst]} {
+    lappend changed $inst
+  }
+}
+set margin [expr {round(1.0 * $dbu)}]
+set neighbour_nets 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set bx [expr {int($x0 / $dbu / $bucket_size) - 1}]} {$bx <= int($x1 / $dbu / $bucket_size)} {incr bx} {
+    for {set by [expr {int($y0 / $dbu / $bucket_size) - 1}]} {$by <= int($y1 / $dbu / $bucket_size)} {incr by} {
+      if {![dict exists $buckets [list $bx $by]]} {
+        continue
+      }
+      foreach other [dict get $buckets [list $bx $by]] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            incr neighbour_nets [destroy_wires $net]
+          }
+        }
+      }
+    }
+  }
+}
+utl::info FLW 982 "[llength $changed] new, moved or resized instances; $neighbour_nets more nets of their neighbours to be routed again"
+
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$arguments
+# A pin that still has no access point gets its instance's nets routed again,
+# and the router starts once more, up to four times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$arguments} message]} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error $message
+  }
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      destroy_wires $net
+    }
+  }
+  utl::warn FLW 983 "no access point on $pin: its instance's nets are routed again (attempt $attempt)"
+}
 if {![design_is_routed]} {
   error "repair after routing: the design has unrouted nets"
 }
