@@ -119,6 +119,8 @@ $(CI_PLACED_ODB): $(FLOW_BUILD)/place.inputs $(FLOW_RESULTS)/2_floorplan.odb
 	@rm -f $@
 	@mkdir -p $(FLOW_CI_RESULTS)
 	@cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CI_RESULTS)/
+	@mkdir -p $(FLOW_CI_REPORTS)
+	@cp $(FLOW_REPORTS)/synth_units.txt $(FLOW_CI_REPORTS)/
 	$(call flow_step,ci_global_place,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_CI_ORFS))
 
 ci-place: $(CI_PLACED_ODB)

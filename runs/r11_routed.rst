@@ -107,3 +107,34 @@ setup met at global route, detailed routing started at 18:56 from this database.
 
 Stage times (15 cores; the flow's fixed thread counts): synthesis 138 s, floorplan 69 s, global
 placement 355 s, detailed placement 277 s, clock tree 364 s, global route 300 s.
+
+Detailed route
+--------------
+
+Violations after each iteration (``detail_route.log``); the router reached zero after eleven
+iterations in 2,970 s, with about 45 GB in use at 14 threads:
+
+.. code-block:: text
+
+   38935 8452 7129 480 95 76 43 43 2 1 1 0
+
+Repair after routing, first tries
+---------------------------------
+
+At the extraction of the detailed router's database (``5_2_drt.spef``), before any repair:
+setup -54.36 ps (TNS -0.775 ns), hold -11.82 ps, one pin over the slew limit in the report
+(``scan_out_buffer_11/A``, 431.8 ps against 250 ps).
+
+- First try: the clock leaf drivers were sized up (three passes: 3, 3 and 2 drivers), and the
+  first repair then stopped with EST-0104 (inconsistent parasitics state). A trial session on
+  the same database repaired slew without the resizing and failed the same way with it, also
+  with the resizing inside an incremental global route and the extraction read again. The
+  resizing now runs after the repairs (24e008d).
+- Second try: the repairs ran (slew and capacitance: 846 and 2 violations, 1,063 buffers in 654
+  nets and 405 cells resized; then hold and setup), leaving setup +15.6 ps and hold -15.15 ps
+  at the estimate; 9 hold endpoints got a buffer of their own, and the clock passes resized 3, 3
+  and 2 drivers again. 1,612 instances were added and 4,048 nets sent back to the router, which
+  stopped in its first iteration with DRT-1231 (no access point on
+  ``u_lanes.palette_q[59]_reg/SI``). The nets of every instance within a micron of a new, moved
+  or resized one are now routed again too, and a pin without access point gets its instance's
+  nets rerouted and the router started again, up to four times (6aa4ae3).
