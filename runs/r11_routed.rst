@@ -138,3 +138,33 @@ setup -54.36 ps (TNS -0.775 ns), hold -11.82 ps, one pin over the slew limit in 
   ``u_lanes.palette_q[59]_reg/SI``). The nets of every instance within a micron of a new, moved
   or resized one are now routed again too, and a pin without access point gets its instance's
   nets rerouted and the router started again, up to four times (6aa4ae3).
+
+Repair after routing, the round that stands
+-------------------------------------------
+
+Third try (6aa4ae3): the repairs as in the second try (hold: 628 endpoints, 382 hold buffers,
+RSZ-0064 left some; setup: 145 endpoints, 16 buffers, 144 cells resized, 134 of them by
+threshold voltage), 9 hold endpoints buffered, clock passes 3, 3 and 2 drivers. 2,165 new,
+moved or resized instances; with their neighbours' nets 4,048 + 47,057 nets went back to the
+router, which reached zero in nine iterations and 50 minutes:
+
+.. code-block:: text
+
+   61108 6835 4207 391 89 11 8 8 0
+   [INFO FLW-0976] repair after routing: 0 routing violations left
+
+At the extraction of this round's routes (read from the second round's log, before its first
+repair), against -54.36 ps and -11.82 ps before the round:
+
+.. code-block:: text
+
+   worst slack max -6.09       (TNS -0.0104 ns)
+   worst slack min -17.53
+   max slew: scan_out_buffer_8/A 274.04 ps against 250 ps
+
+The second round stopped in its first repair with RSZ-0074 (the global route of a net that the
+first round's router had rerouted reached 10 of its 11 pins), and a second round's detailed
+route would have taken about as long as the first's. The flow now runs one round
+(``flow/flow.mk``); this run's ``5_2_route.odb`` is the first round's result, copied under the
+stage's name, which is what the one-round rule writes. The header of ``flow/post_route.tcl``
+still describes two rounds; the script was not edited while this run used it.

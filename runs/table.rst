@@ -110,12 +110,12 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - not read
    * - r11
      - ef96756
-     - global route; detailed route running when recorded
-     - +3.5 (global route, after repair)
-     - 0.000
-     - -8.4 (global route)
+     - repair after routing (one round, 0 violations); sign-off running when recorded
+     - -6.1 (extracted, after the repair after routing)
+     - 0.010
+     - -17.5 (extracted)
      - 95
-     - 
+     - 0
      - not read
 
 Slack of r06 and r07 is at global-route parasitics with propagated clocks after the clock tree,

@@ -38,8 +38,10 @@ global route, where `u_builder` and `u_lanes` straddled the escape column, and e
 final database when its session stopped. Run r11 (`runs/r11_routed.rst`) holds the lanes and the
 palette flops with the builder's logic around them in zone L during global placement, as the
 plan's zone table has it: its global route overflowed 95 times with setup at +3.5 ps after
-repair, and its detailed route, the repair after routing in two rounds and the whole sign-off run
-were under way when this commit was made. The README's figures below are still r09's.
+repair, the detailed route reached zero violations after eleven iterations, and the repair after
+routing (one round) ended at zero violations with setup -6.1 ps and hold -17.5 ps at its own
+extraction (r09: -51.8 ps at sign-off). Its whole sign-off run was under way when this commit was
+made. The README's figures below are still r09's.
 
 | target | measured | run |
 | --- | --- | --- |
@@ -75,13 +77,12 @@ database. CI (`.ci/run`) passed all seven steps on a clean clone of c80f3d6.
 Open, beyond the rows above:
 
 - the items in `signoff/pending`;
-- the repair after routing estimated the nets it changes from their global route; in r09 its
-  detailed route reopened 23,598 violations around them before it converged, and at the final
-  extraction setup came out about 58 ps worse than the repair's estimate. The stage now runs a
-  second round at the extraction of the first round's routes, repairs slew and capacitance to 80%
-  of their limits, sizes up clock leaf drivers over 70 ps at the slow corner and buffers hold
-  endpoints that the repair leaves (cd1a4da); those changes have not yet run on a routed
-  database;
+- the repair after routing runs one round: a second round at the extraction of the first one's
+  routes stopped with RSZ-0074 in r11 (a rerouted net's global route no longer reached all its
+  pins), and its detailed route would double the stage's time, since the first round also
+  reroutes the nets of every instance within a micron of a changed one (47,057 in r11, after
+  DRT-1231 stopped the router on a pin without access point); the script's header still
+  describes two rounds;
 - the lanes fence holds only during global placement; the pass-through stages' fences made
   the placement optimizer after legalization fail its padding check twice, so it is off
   (`ENABLE_DPO = 0`);
