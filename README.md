@@ -35,13 +35,16 @@ and the four-state run.
 
 Run r10 (`runs/r10_routed.rst`, RTL ef96756, synthesis of 1792f52) overflowed 430 times at
 global route, where `u_builder` and `u_lanes` straddled the escape column, and ended without a
-final database when its session stopped. Run r11 (`runs/r11_routed.rst`) holds the lanes and the
-palette flops with the builder's logic around them in zone L during global placement, as the
-plan's zone table has it: its global route overflowed 95 times with setup at +3.5 ps after
-repair, the detailed route reached zero violations after eleven iterations, and the repair after
-routing (one round) ended at zero violations with setup -6.1 ps and hold -17.5 ps at its own
-extraction (r09: -51.8 ps at sign-off). Its whole sign-off run was under way when this commit was
-made. The README's figures below are still r09's.
+final database when its session stopped. Run r11 (`runs/r11_routed.rst`, RTL ef96756, flow at
+6c8e77e) holds the lanes and the palette flops with the builder's logic around them in zone L
+during global placement, as the plan's zone table has it: its global route overflowed 95 times,
+the detailed route reached zero violations after eleven iterations, and the repair after routing
+(one round) ended at zero violations. The whole sign-off run on r11's GDS had judged 22 checks
+when this commit was made, with the rest (among them DRC and the gate-level simulations) still
+running: slack, clocks and electrical are open with much smaller misses than r09's (setup -6.1 ps
+on 3 endpoints, hold -17.5 ps on 4, port skew 77.6 ps on 11 registers, clock slew 61.8 ps on 4
+pins, 2 slew pins), and the rest of what had run passes, LVS and the static IR drop (2.09% and
+1.71%) among them. Rows below name the run of each figure.
 
 | target | measured | run |
 | --- | --- | --- |
@@ -49,12 +52,12 @@ made. The README's figures below are still r09's.
 | at most 700 ps of logic a stage, 650 ps on the hazard stall | adder 563 ps, aligner 498, lookup 520; stall to the candidate registers 664.9, over by 14.9 | r09 |
 | hold after the clock tree | +4.0 ps after repair (margin 10 ps not reached) | r09 |
 | setup and hold at global route | setup -85.7 ps before repair, +5.2 ps after; hold -44.2 ps | r09 |
-| global route overflow | 100 (9 on M2, 32 on M4, 59 on M6), at the mouths of two mid-height channels | r09 |
-| detailed routing | 0 violations after nine iterations; 0 again after the repair's route | r09 |
-| setup and hold at sign-off, extracted | setup -51.8 ps at SS (12 endpoints, TNS -0.256 ns), hold -2.7 ps at FF (one endpoint, `wb_data[9]`), after the repair after routing | r09, signoff |
-| slew and capacitance | 87 pins over the slew limit at SS (worst 0.463 ns, in `u_builder`), none over capacitance | r09, signoff |
-| clocks | clk port skew 76.2 ps at SS (at most 49; 147 of 1,517 port registers), clock slew 71.3 ps at TT on 5 pins (at most 60) | r09, signoff |
-| static IR drop 3% per rail | 2.08% on VDD, 1.61% on VSS, at 145.4 mW | r09, signoff |
+| global route overflow | 95 (17 on M4, 55 on M5, 11 on M6, 12 on M7) | r11 |
+| detailed routing | 0 violations after eleven iterations; 0 again after the repair's route (nine iterations) | r11 |
+| setup and hold at sign-off, extracted | setup -6.1 ps at SS (3 endpoints, TNS -0.010 ns), hold -17.5 ps at FF (4 endpoints, an SRAM address input), after one round of repair after routing | r11, signoff |
+| slew and capacitance | 2 pins over the slew limit at SS (worst `scan_out_buffer_8/A` 0.274 ns), none over capacitance | r11, signoff |
+| clocks | clk port skew 77.6 ps at SS (at most 49; 11 of 1,514 port registers), clock slew 61.8 ps at TT on 4 pins (at most 60) | r11, signoff |
+| static IR drop 3% per rail | 2.09% on VDD, 1.71% on VSS | r11, signoff |
 | DRC, LVS | pass (the kit's 258 rules on the GDS; no short, no missing label) | r09, signoff |
 | gate-level simulation, equivalence, structure, crossings, RTL comparison | pass (24 of 24 gate-level runs on both netlists) | r09, signoff |
 | a 32x32 palette CU in at most 256 cycles | 256 | bench, workload run |
@@ -72,7 +75,7 @@ ef96756 with the tests of 07a0fbc and 64e64d1. Every figure that rests on the SR
 abstract views is an estimate, and so is the power figure (145.4 mW on the workload run
 `test=workload,seed=12`, with every pin's activity annotated from it; the macros count at their
 estimates). Sign-off figures in `runs/signoff.csv` come from the whole run of r09 on its routed
-database. CI (`.ci/run`) passed all seven steps on a clean clone of c80f3d6.
+database. CI (`.ci/run`) passed all seven steps on a clean clone of 6c8e77e.
 
 Open, beyond the rows above:
 
