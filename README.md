@@ -7,11 +7,11 @@ current and the left CTU. It is one flat ASAP7 block with 16 SRAM macros, target
 model and testbench, window-ordering models, constraints, flow scripts and sign-off
 configuration.
 
-![final layout](runs/layout_r09.png)
+![final layout](runs/layout_r11.png)
 
-The picture is the final layout of run r09 (RTL ef96756): the sixteen SRAM macros in their
-columns, with the west column opened at mid-height, drawn by `scripts/layout_image.py` from the
-final DEF.
+The picture is the final layout of run r11 (RTL ef96756, flow at 6c8e77e): the sixteen SRAM
+macros in their columns, with the west column opened at mid-height, drawn by
+`scripts/layout_image.py` from the final DEF.
 
 ## State
 
