@@ -82,7 +82,7 @@ by their plusargs (``+test=NAME``), and the directed cases inside a run by their
      - Bumps are 16 um pads given as source points over the pad, and the grid is sized for the
        summed power.
      - Sign-off ``ir`` on the routed database: 3.23% on VDD and 3.74% on VSS in r08, 2.08% and
-       1.61% in r09 with the M8 and M9 straps at twice the density
+       1.61% in r09 with the M8 and M9 straps at twice the density, 2.09% and 1.71% in r11
    * - R10
      - medium
      - The unit budgets sum to 42,000 cells, not 50,000, and about 2,000 macro inputs need hold

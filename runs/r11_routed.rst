@@ -168,3 +168,90 @@ route would have taken about as long as the first's. The flow now runs one round
 (``flow/flow.mk``); this run's ``5_2_route.odb`` is the first round's result, copied under the
 stage's name, which is what the one-round rule writes. The header of ``flow/post_route.tcl``
 still describes two rounds; the script was not edited while this run used it.
+
+Sign-off
+--------
+
+``make signoff`` (flow at 6c8e77e, the one-round rule with the first round's database as
+described above), whole run of ``signoff/bandolier_scc.toml`` on r11's GDS at ``-j 4``
+(2,940 s):
+
+.. code-block:: text
+
+   SIGNOFF FAIL bandolier_scc (not signed off): 25 passed; failed: record; open: slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   fail setup/func/SS: -0.006086 ns, u_builder.state[0]_reg/QN to u_builder.cell_11580/ENA;
+        3 of 46080 endpoints miss, by 0.01039 ns in all
+   fail hold/func/FF: -0.017533 ns, u_writer.own_write_word[0]_reg/QN to
+        u_window.g_bank[5].u_sram.u_macro/addr_in[0]; 4 of 46080 endpoints miss, by 0.03512 ns
+   fail slew/func/SS: 2 pins over; worst scan_out_buffer_8/A 0.274 ns, wire20530/A 0.2511 ns
+   fail port_skew/func/SS/clk: 0.077646 ns, u_registers.stall_count_q[4]_reg/CLK at 0.5628,
+        mean 0.4852; 11 of 1514 port registers over (TT: 59.7 ps and FF: 49.7 ps, that
+        register alone)
+   fail slew/func/TT: 61.794 ps, u_builder.value_hits[2]_reg/CLK; 4 of 21997 pins over
+   fail cell_area_um2: 17934, recorded as 17426 (within 349)
+   fail setup_slack_ns: -0.006086, recorded as -0.051755 (within 0.0196)
+   fail wire_length_um: 1.377e+06, recorded as 1.5524e+06 (within 3.1e+04)
+
+The shift mode reads the same misses. ``record`` compares the run's figures with
+``runs/signoff.csv``, which still held r09's: setup and wire length moved because the run is
+better, and cell area grew by 2.9%. The same run with ``--record`` was started at 23:11 to
+renew the file. Everything else passes: LVS, DRC (the kit's rules on 128 of the die's 638
+windows), routing, IR drop (2.09% on VDD, 1.71% on VSS), power (144.98 mW), equivalence, the
+RTL comparison, 24 of 24 gate-level runs, coverage and mutants.
+
+Own checks on the same final database (``make own-checks`` within ``make signoff``): all pass.
+SLVT share 11.39% (12,485 of 109,582 cells), utilization 60.24%, the floorplan check, the clock
+report at both corners, the scan shift simulation and the four-state run. Clock report, slow
+corner:
+
+.. code-block:: text
+
+   clock    group            count      min      max     mean     skew levels
+   clk      all              21919    472.5    607.4    516.8    134.9 11-16
+   clk      free flops       10152    497.1    597.6    521.1    100.5
+   clk      gated flops      11751    472.5    607.4    513.0    134.9
+   clk      macros              16    520.1    590.2    551.8     70.2
+   clk      gate inputs        300    303.5    519.1    448.3    215.7
+   reg_clk  all                 94    473.2    501.8    492.2     28.5 17-17
+
+Against r09 (sign-off after its repair after routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r09
+     - r11
+   * - global route overflow
+     - 100
+     - 95
+   * - setup at SS
+     - -51.8 ps, 12 endpoints
+     - -6.1 ps, 3 endpoints
+   * - hold at FF
+     - -2.7 ps, 1 endpoint
+     - -17.5 ps, 4 endpoints
+   * - pins over the slew limit at SS
+     - 87
+     - 2
+   * - clk port skew at SS
+     - 76.2 ps, 147 registers
+     - 77.6 ps, 11 registers
+   * - clock slew at TT
+     - 71.3 ps, 5 pins
+     - 61.8 ps, 4 pins
+   * - IR drop VDD, VSS
+     - 2.08%, 1.61%
+     - 2.09%, 1.71%
+   * - SLVT share
+     - 11.12%
+     - 11.39%
+
+What is left and its cause, as read from the reports: the hold misses sit on SRAM inputs
+(``addr_in`` of window bank 5), which need about 50 ps of hold, after the router's second
+pass lengthened nets that the repair had judged at their estimate; the setup misses end on a
+clock gate's enable in ``u_builder``; the port skew's worst register, ``u_registers.stall_count_q[4]``,
+arrives 78 ps after the mean at SS, and ten more are over at SS only; the two slew pins are a
+scan output's port buffer and one repair buffer, on nets rerouted by the repair's detailed route.
