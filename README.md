@@ -39,43 +39,46 @@ final database when its session stopped. Run r11 (`runs/r11_routed.rst`, RTL ef9
 6c8e77e) holds the lanes and the palette flops with the builder's logic around them in zone L
 during global placement, as the plan's zone table has it: its global route overflowed 95 times,
 the detailed route reached zero violations after eleven iterations, and the repair after routing
-(one round) ended at zero violations. The whole sign-off run on r11's GDS had judged 22 checks
-when this commit was made, with the rest (among them DRC and the gate-level simulations) still
-running: slack, clocks and electrical are open with much smaller misses than r09's (setup -6.1 ps
-on 3 endpoints, hold -17.5 ps on 4, port skew 77.6 ps on 11 registers, clock slew 61.8 ps on 4
-pins, 2 slew pins), and the rest of what had run passes, LVS and the static IR drop (2.09% and
-1.71%) among them. Rows below name the run of each figure.
+(one round) ended at zero violations. The whole sign-off run on r11's GDS gave SIGNOFF FAIL:
+25 checks pass, among them DRC, LVS, routing, IR drop (2.09% and 1.71%), equivalence and all 24
+gate-level runs; slack, clocks and electrical are open with much smaller misses than r09's
+(setup -6.1 ps on 3 endpoints, hold -17.5 ps on 4, port skew 77.6 ps on 11 registers, clock
+slew 61.8 ps on 4 pins, 2 slew pins), each in `signoff/pending`; and `record` failed because
+`runs/signoff.csv` still held r09's figures (setup, wire length and cell area moved by more than
+2%). A run with `--record` to renew the file had not ended when this commit was made. The own
+checks ran on r11's final database within `make signoff`, and all pass. Rows below name the run
+of each figure; the rows of placement and synthesis are r09's.
 
 | target | measured | run |
 | --- | --- | --- |
 | `clk` 0.980 ns at SS in func, placed slack no worse than -49 ps | +15.8 ps, no negative endpoint | r09 |
 | at most 700 ps of logic a stage, 650 ps on the hazard stall | adder 563 ps, aligner 498, lookup 520; stall to the candidate registers 664.9, over by 14.9 | r09 |
-| hold after the clock tree | +4.0 ps after repair (margin 10 ps not reached) | r09 |
-| setup and hold at global route | setup -85.7 ps before repair, +5.2 ps after; hold -44.2 ps | r09 |
+| hold after the clock tree | -2.5 ps after repair (margin 10 ps not reached) | r11 |
+| setup and hold at global route | setup -92.9 ps before repair, +3.5 ps after; hold -8.4 ps | r11 |
 | global route overflow | 95 (17 on M4, 55 on M5, 11 on M6, 12 on M7) | r11 |
 | detailed routing | 0 violations after eleven iterations; 0 again after the repair's route (nine iterations) | r11 |
 | setup and hold at sign-off, extracted | setup -6.1 ps at SS (3 endpoints, TNS -0.010 ns), hold -17.5 ps at FF (4 endpoints, an SRAM address input), after one round of repair after routing | r11, signoff |
 | slew and capacitance | 2 pins over the slew limit at SS (worst `scan_out_buffer_8/A` 0.274 ns), none over capacitance | r11, signoff |
 | clocks | clk port skew 77.6 ps at SS (at most 49; 11 of 1,514 port registers), clock slew 61.8 ps at TT on 4 pins (at most 60) | r11, signoff |
 | static IR drop 3% per rail | 2.09% on VDD, 1.71% on VSS | r11, signoff |
-| DRC, LVS | pass (the kit's 258 rules on the GDS; no short, no missing label) | r09, signoff |
-| gate-level simulation, equivalence, structure, crossings, RTL comparison | pass (24 of 24 gate-level runs on both netlists) | r09, signoff |
+| DRC, LVS | pass (the kit's rules on 128 of the die's 638 windows; no short, no missing label) | r11, signoff |
+| gate-level simulation, equivalence, structure, crossings, RTL comparison | pass (24 of 24 gate-level runs on both netlists) | r11, signoff |
 | a 32x32 palette CU in at most 256 cycles | 256 | bench, workload run |
 | IBC direct mode, 16x16 CU at (16,32), block vector (-18,-1) | 79 cycles for 64 groups | bench, workload run |
 | about 50,000 cells at synthesis | 95,396 (`LANES` = 4) at r08; 111,050 cells in r09's final database, without fill, taps and edge cells | r08, r09 |
 | outline 1.3:1 at 52% | 283.932 x 219.510 um (62,326 um2), 1.293:1, 52.01% | r09 |
-| SLVT at most 25% of cells | 11.12% (12,350 of 111,050 cells) | r09, own check |
+| SLVT at most 25% of cells | 11.39% (12,485 of 109,582 cells) | r11, own check |
 | sixteen scan chains | 15 `clk` chains of 1,460 or 1,461 flops and one `reg_clk` chain of 92, reordered by clock leaf after the tree (3,742 leaf changes); the shift simulation passes through all of them | r09, own check |
 | coverage at least 90% | 100% of lines, 100% of branches, with two more branches excluded as unreachable | signoff coverage, RTL ef96756 |
 | mutants | 29 of 30 over all modules, 20 of 20 in control | signoff mutants, RTL ef96756 |
-| placement, macros, power grid connectivity, routing | pass; 0 routing violations, opens or shorts; the kit has no antenna rules | r09, signoff |
+| placement, macros, power grid connectivity, routing | pass; 0 routing violations, opens or shorts; the kit has no antenna rules | r11, signoff |
 
 The bench, coverage and mutant figures come from `signoff run --only` on RTL and testbench
 ef96756 with the tests of 07a0fbc and 64e64d1. Every figure that rests on the SRAM macros'
 abstract views is an estimate, and so is the power figure (145.4 mW on the workload run
 `test=workload,seed=12`, with every pin's activity annotated from it; the macros count at their
 estimates). Sign-off figures in `runs/signoff.csv` come from the whole run of r09 on its routed
-database. CI (`.ci/run`) passed all seven steps on a clean clone of 6c8e77e.
+database; r11's whole run differs from them (see above). CI (`.ci/run`) passed all seven steps on a clean clone of 6c8e77e.
 
 Open, beyond the rows above:
 
