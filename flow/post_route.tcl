@@ -1,11 +1,11 @@
 # Slew, capacitance, hold and setup are repaired at extracted parasitics on a
 # detailed-routed database. Only new and resized cells are legalized, and only
-# the nets that the repair touched are routed again. The stage runs in two
-# rounds: the first on the detailed router's database (5_2_drt.odb), the
-# second on the first round's result at its own extraction, since in r09 the
-# nets that the first round rerouted came out longer than their global route
-# and left setup at -51.8 ps and 87 slew misses behind a repair that had read
-# +6.1 ps. The last round's result takes the stage's usual name
+# the nets that the repair touched, with those of their neighbours, are routed
+# again. The script can run a second round on the first one's result at its
+# own extraction (POST_ROUTE_ROUND=2), since in r09 the rerouted nets came out
+# longer than their global route; the flow runs one round (flow/flow.mk),
+# because in r11 the second stopped with RSZ-0074 and the first one's detailed
+# route took most of an hour. The result takes the stage's usual name
 # (5_2_route.odb), so that filler placement follows as in the stock flow.
 #
 #   POST_ROUTE_INPUT   database to repair, in the results folder

@@ -167,7 +167,7 @@ first round's router had rerouted reached 10 of its 11 pins), and a second round
 route would have taken about as long as the first's. The flow now runs one round
 (``flow/flow.mk``); this run's ``5_2_route.odb`` is the first round's result, copied under the
 stage's name, which is what the one-round rule writes. The header of ``flow/post_route.tcl``
-still describes two rounds; the script was not edited while this run used it.
+still described two rounds while this run used it, and was corrected after the sign-off run.
 
 Sign-off
 --------

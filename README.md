@@ -87,8 +87,7 @@ Open, beyond the rows above:
   routes stopped with RSZ-0074 in r11 (a rerouted net's global route no longer reached all its
   pins), and its detailed route would double the stage's time, since the first round also
   reroutes the nets of every instance within a micron of a changed one (47,057 in r11, after
-  DRT-1231 stopped the router on a pin without access point); the script's header still
-  describes two rounds;
+  DRT-1231 stopped the router on a pin without access point);
 - the lanes fence holds only during global placement; the pass-through stages' fences made
   the placement optimizer after legalization fail its padding check twice, so it is off
   (`ENABLE_DPO = 0`);
