@@ -250,8 +250,13 @@ Against r09 (sign-off after its repair after routing):
      - 11.39%
 
 What is left and its cause, as read from the reports: the hold misses sit on SRAM inputs
-(``addr_in`` of window bank 5), which need about 50 ps of hold, after the router's second
-pass lengthened nets that the repair had judged at their estimate; the setup misses end on a
+(``addr_in`` of window bank 5). In the worst path (``timing/func/FF/hold.rpt``) the launching
+flop behind a ``u_writer`` clock gate is clocked at 283.9 ps and the SRAM at 352.0 ps, on a
+leaf of ten pins (``clkbuf_leaf_550_clk_regs``), so the 50 ps library hold and 68 ps of clock
+skew stand against 106 ps of data path, which already holds the one buffer that the repair's
+leftover step put there (``hold_leftover_1``, 15.7 ps); the macros' clock pins arrive 35 ps
+after the flops' mean at SS (clock report), so the leaf that each SRAM clock pin joins is the
+cause to take up; the setup misses end on a
 clock gate's enable in ``u_builder``; the port skew's worst register, ``u_registers.stall_count_q[4]``,
 arrives 78 ps after the mean at SS, and ten more are over at SS only; the two slew pins are a
 scan output's port buffer and one repair buffer, on nets rerouted by the repair's detailed route.
