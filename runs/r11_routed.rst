@@ -196,8 +196,9 @@ described above), whole run of ``signoff/bandolier_scc.toml`` on r11's GDS at ``
 
 The shift mode reads the same misses. ``record`` compares the run's figures with
 ``runs/signoff.csv``, which still held r09's: setup and wire length moved because the run is
-better, and cell area grew by 2.9%. The same run with ``--record`` was started at 23:11 to
-renew the file. Everything else passes: LVS, DRC (the kit's rules on 128 of the die's 638
+better, and cell area grew by 2.9%. The same run with ``--record`` (``-j 8``, about 42 minutes) then
+renewed the file with the same figures and gave SIGNOFF OPEN (25 passed; open: slack, clocks,
+electrical). Everything else passes: LVS, DRC (the kit's rules on 128 of the die's 638
 windows), routing, IR drop (2.09% on VDD, 1.71% on VSS), power (144.98 mW), equivalence, the
 RTL comparison, 24 of 24 gate-level runs, coverage and mutants.
 

@@ -110,10 +110,10 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - not read
    * - r11
      - ef96756
-     - repair after routing (one round, 0 violations); sign-off running when recorded
-     - -6.1 (extracted, after the repair after routing)
+     - whole sign-off run (SIGNOFF OPEN: slack, clocks, electrical)
+     - -6.1 (sign-off)
      - 0.010
-     - -17.5 (extracted)
+     - -17.5 (sign-off)
      - 95
      - 0
      - not read

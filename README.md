@@ -39,15 +39,15 @@ final database when its session stopped. Run r11 (`runs/r11_routed.rst`, RTL ef9
 6c8e77e) holds the lanes and the palette flops with the builder's logic around them in zone L
 during global placement, as the plan's zone table has it: its global route overflowed 95 times,
 the detailed route reached zero violations after eleven iterations, and the repair after routing
-(one round) ended at zero violations. The whole sign-off run on r11's GDS gave SIGNOFF FAIL:
+(one round) ended at zero violations. The whole sign-off run on r11's GDS (`make signoff`) gave SIGNOFF FAIL:
 25 checks pass, among them DRC, LVS, routing, IR drop (2.09% and 1.71%), equivalence and all 24
 gate-level runs; slack, clocks and electrical are open with much smaller misses than r09's
 (setup -6.1 ps on 3 endpoints, hold -17.5 ps on 4, port skew 77.6 ps on 11 registers, clock
 slew 61.8 ps on 4 pins, 2 slew pins), each in `signoff/pending`; and `record` failed because
-`runs/signoff.csv` still held r09's figures (setup, wire length and cell area moved by more than
-2%). A run with `--record` to renew the file had not ended when this commit was made. The own
-checks ran on r11's final database within `make signoff`, and all pass. Rows below name the run
-of each figure; the rows of placement and synthesis are r09's.
+`runs/signoff.csv` still held r09's figures. The same run with `--record` then renewed the file
+with the same figures and gave SIGNOFF OPEN (25 pass; slack, clocks and electrical open). The
+own checks ran on r11's final database within `make signoff`, and all pass. Rows below name the
+run of each figure; the rows of placement and synthesis are r09's.
 
 | target | measured | run |
 | --- | --- | --- |
@@ -75,10 +75,10 @@ of each figure; the rows of placement and synthesis are r09's.
 
 The bench, coverage and mutant figures come from `signoff run --only` on RTL and testbench
 ef96756 with the tests of 07a0fbc and 64e64d1. Every figure that rests on the SRAM macros'
-abstract views is an estimate, and so is the power figure (145.4 mW on the workload run
+abstract views is an estimate, and so is the power figure (144.98 mW in r11 on the workload run
 `test=workload,seed=12`, with every pin's activity annotated from it; the macros count at their
-estimates). Sign-off figures in `runs/signoff.csv` come from the whole run of r09 on its routed
-database; r11's whole run differs from them (see above). CI (`.ci/run`) passed all seven steps on a clean clone of 6c8e77e.
+estimates). Sign-off figures in `runs/signoff.csv` come from the whole run of r11 on its routed
+database (with `--record`). CI (`.ci/run`) passed all seven steps on a clean clone of 6c8e77e.
 
 Open, beyond the rows above:
 
