@@ -32,16 +32,31 @@ ci:
 ci-early: ci-place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(CI_PLACED_ODB) --out build/signoff-early
 
-# from a clean checkout to GDS, then the whole sign-off and the own checks;
-# RECORD=--record renews runs/signoff.csv
-# The own checks run after a failed sign-off run too, and make fails if either failed.
+# From a clean checkout to both databases (the base and the 1.06 GHz ECO
+# on it), then the whole sign-off of each, side by side, and the own checks
+# on each final database; RECORD=--record renews runs/signoff.csv. The own
+# checks run after a failed sign-off run too, and make fails if any failed.
 FINAL_ODB ?= build/flow/work/results/asap7/bandolier_scc/base/6_final.odb
 FINAL_SPEF ?= $(FINAL_ODB:.odb=.spef)
+FAST_CONFIG := signoff/bandolier_scc_fast.toml
+FAST_FINAL_ODB := build/flow/work/results/asap7/bandolier_scc/fast/6_final.odb
 
 # failures are collected in a file, so that make -n runs no sign-off
 SIGNOFF_FAILED := build/signoff-failed.txt
 
-signoff: finish
+signoff: finish fast
+	@rm -f $(SIGNOFF_FAILED)
+	@signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff-full > build/signoff-full.log 2>&1 & base=$$!; \
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff-fast > build/signoff-fast.log 2>&1 & fast=$$!; \
+	wait $$base || echo "signoff run base" >> $(SIGNOFF_FAILED); \
+	wait $$fast || echo "signoff run fast" >> $(SIGNOFF_FAILED); \
+	tail -3 build/signoff-full.log build/signoff-fast.log
+	$(MAKE) own-checks || echo "own checks base" >> $(SIGNOFF_FAILED)
+	$(MAKE) own-checks FINAL_ODB=$(FAST_FINAL_ODB) || echo "own checks fast" >> $(SIGNOFF_FAILED)
+	@if [[ -s $(SIGNOFF_FAILED) ]]; then echo "failed: $$(paste -s -d , $(SIGNOFF_FAILED))"; exit 1; fi
+
+# the base alone: its database, sign-off and own checks
+signoff-base: finish
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff-full || echo "signoff run" >> $(SIGNOFF_FAILED)
 	$(MAKE) own-checks || echo "own checks" >> $(SIGNOFF_FAILED)
@@ -63,11 +78,11 @@ own-checks:
 clean:
 	rm -rf build/*
 
-# the 1.06 GHz bin: the ECO on the base's final database, its sign-off and the own checks
-FAST_CONFIG := signoff/bandolier_scc_fast.toml
-
-.PHONY: signoff-fast
+# the 1.06 GHz bin alone: the ECO on the base's final database, its sign-off and the own checks
+.PHONY: signoff-base signoff-fast
 
 signoff-fast: fast
-	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff-fast
-	$(MAKE) own-checks FINAL_ODB=$(FLOW_FAST_RESULTS)/6_final.odb
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff-fast || echo "signoff run" >> $(SIGNOFF_FAILED)
+	$(MAKE) own-checks FINAL_ODB=$(FAST_FINAL_ODB) || echo "own checks" >> $(SIGNOFF_FAILED)
+	@if [[ -s $(SIGNOFF_FAILED) ]]; then echo "failed: $$(paste -s -d , $(SIGNOFF_FAILED))"; exit 1; fi

@@ -105,13 +105,24 @@ The second session (``flow/fast_eco.tcl``) does the following:
 #. Every repair runs inside an incremental global route. After each, only new and changed cells
    are legalized, with the unchanged ones locked, and the change count against the base is
    checked. The round stops with an error when it passes 8%.
-#. It destroys the wires of every net whose pins changed or moved, runs the detailed router, and
-   stops with an error if a net is left unrouted or any violation remains.
+#. Hold that the repair leaves (RSZ-0064) gets a buffer ahead of each endpoint under 3 ps of
+   slack whose setup has 40 ps to spare, in up to four passes, as in the base's repair after
+   routing; the change count is checked again.
+#. It destroys the wires of every net whose pins changed or moved, and those of the cells that
+   stand in the same row within 0.5 um of a changed cell, whose pins the router may otherwise
+   find without an access point (DRT-1231). It runs the detailed router; where the router still
+   stops with DRT-1231, that pin's instance has its nets routed again and the router starts once
+   more, up to four times. The round stops with an error if a net is left unrouted or any
+   violation remains.
 #. It writes ``fast_roundN.odb`` and, with every constraint written out flat,
    ``fast_roundN.sdc``.
 
-Pin swaps, gate cloning and buffer removal are switched off in every repair, because they are not
-among the changes that the ECO allows. The last round's database then takes the stock steps of the
+Slew and capacitance are repaired to 70% of their limits and setup to a margin of 25 ps, since
+rerouted nets come out longer after detailed routing than their global route. The procedures that
+patch a routed database (net signatures, legalization of changed cells, the hold leftovers, the
+wires to destroy and the detailed route with its restarts) are shared with the base's repair after
+routing in ``flow/route_patch.tcl``. Pin swaps, gate cloning and buffer removal are switched off in
+every repair, because they are not among the changes that the ECO allows. The last round's database then takes the stock steps of the
 flow in the variant ``fast``: fill cells, ``6_final.odb``, the final report and the GDS.
 
 What is frozen
@@ -246,7 +257,10 @@ Hand-off views
 
 ``make views`` writes the views of each database to ``build/flow/views/base`` and
 ``build/flow/views/fast``: the GDS, the abstract LEF, the Liberty of the slow and of the fast
-corner, each from a session with that corner alone, the final netlist, the SPEF, and the SDC of
-each mode. The kit has one set of extraction rules, so the slow and the fast SPEF are the same
+corner, each from a session with that corner alone (``flow/views.tcl``), the final netlist, the
+SPEF, and the SDC of each mode. The Liberty is written from the functional mode's SDC without its
+``set_driving_cell``, because ``write_timing_model`` would count the driving cell into every arc
+from an input, the clock port's included, and so report hold at the top better than flat timing
+does. The kit has one set of extraction rules, so the slow and the fast SPEF are the same
 extraction under two names. Each SDC is written out flat from a session of its own on the final
 database, with the clock tree's reference pins in place, and reads no other file.

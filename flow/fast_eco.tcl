@@ -6,6 +6,7 @@ source $::env(FLOW_SCRIPTS)/route_setup.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+source $::env(FLOW_SCRIPTS)/route_patch.tcl
 set round $::env(FAST_ROUND)
 set limit_pct $::env(FAST_CHANGE_LIMIT_PCT)
 
@@ -15,10 +16,6 @@ remove_fillers
 # Fill, decap and taps are not counted as instances of the design.
 proc counted {inst} {
   return [expr {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}}]
-}
-
-proc instance_place {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
 # The base's instances, written in round 1 and read in later rounds, so that
@@ -40,7 +37,7 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
-proc changed_instances {} {
+proc changed_against_base {} {
   set changed 0
   set present 0
   foreach inst [$::block getInsts] {
@@ -61,7 +58,7 @@ proc changed_instances {} {
 }
 
 proc check_budget {step} {
-  set changed [changed_instances]
+  set changed [changed_against_base]
   set share [expr {100.0 * $changed / [dict size $::base]}]
   utl::info FLW 980 [format "fast round %d, %s: %d changed instances against the base, %.2f%% of %d (limit %g%%)" \
     $::round $step $changed $share [dict size $::base] $::limit_pct]
@@ -82,57 +79,18 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# A net's pins, with each instance's master, place and orientation: a net
-# whose signature changes in the round loses its wires.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[instance_place $inst]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [list [$bterm getName]]
-  }
-  return [lsort $pins]
-}
-
-proc signatures {} {
-  set result [dict create]
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    dict set result [$net getName] [net_signature $net]
-  }
-  return $result
-}
+# Changed nets come out longer after their detailed route than their global
+# route: slew and capacitance are repaired to 70% of their limits and setup
+# to 25 ps, as in the base's repair after routing (flow/post_route.tcl).
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 30
+set ::env(SETUP_SLACK_MARGIN) 25
 
 set before [signatures]
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [instance_place $inst]
-}
+set places [instance_places]
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-
-# Cells that kept their master and place are locked around legalization, so
-# only new and resized cells move.
-proc legalize_changed_cells {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::places $name]
-        && [dict get $::places $name] eq [instance_place $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
 
 # Slew and capacitance first, then setup by sizing and threshold swaps alone,
 # then setup with buffering where a long wire or a weak driver remains, then
@@ -147,50 +105,34 @@ set repairs [list \
 foreach {step repair} $repairs {
   global_route -start_incremental
   {*}$repair
-  legalize_changed_cells
+  legalize_changed_cells $places
   global_route -end_incremental -allow_congestion
   report_worst_slack -max
   report_worst_slack -min
   check_budget $step
 }
+# Hold that the repair leaves (RSZ-0064; -17.3 ps in the trial on r08) gets
+# buffers ahead of the endpoint where setup has 40 ps to spare, in up to four
+# passes (flow/route_patch.tcl).
+repair_hold_leftovers fast_hold_leftover $places 3.0 40.0 4
+report_worst_slack -max
+report_worst_slack -min
+check_budget hold_leftovers
 check_placement -verbose
 global_connect
 
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# wires of every net whose pins changed or moved
-set after [signatures]
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
-}
-utl::info FLW 981 "fast round $round: $touched nets to be routed again"
+# Wires of every net whose pins changed or moved, and of the cells in the same
+# row within 0.5 um of a changed one, as in the repair after routing.
+set touched [destroy_changed_wires $before]
+set changed [changed_instances $places]
+utl::info FLW 985 "fast round $round: [llength $changed] new, moved or resized instances, $touched nets to be routed again"
+set neighbour_nets [destroy_row_neighbour_wires $changed 0.5]
+utl::info FLW 984 "fast round $round: $neighbour_nets more nets of row neighbours to be routed again"
 
-set arguments [list -output_drc $::env(REPORTS_DIR)/fast_round${round}_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/fast_round${round}_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$arguments
-if {![design_is_routed]} {
-  error "fast round $round: the design has unrouted nets"
-}
-set violations [detailed_route_num_drvs]
-utl::info FLW 982 "fast round $round: $violations routing violations left"
-if {$violations > 0} {
-  write_db $::env(RESULTS_DIR)/fast_round${round}_unclean.odb
-  error "fast round $round: $violations routing violations left"
-}
+route_patch fast_round$round $::env(REPORTS_DIR)/fast_round${round}_drc.rpt
 
 write_db $::env(RESULTS_DIR)/fast_round$round.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/fast_round$round.sdc

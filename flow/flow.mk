@@ -174,7 +174,7 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # (POST_ROUTE_ROUND=2); the flow runs one, because in r11 the first round's
 # detailed route, with the nets of the changed cells' neighbours rerouted,
 # took most of an hour, and a second round would double it.
-FLOW_POST_ROUTE_INPUTS = flow/post_route.tcl flow/post_route_extract.tcl
+FLOW_POST_ROUTE_INPUTS = flow/post_route.tcl flow/post_route_extract.tcl flow/route_patch.tcl
 
 $(FLOW_BUILD)/post_route.inputs: $(FLOW_BUILD)/cts.inputs flow-force
 	$(call flow_inputs,$@,$(FLOW_BUILD)/cts.inputs $(FLOW_POST_ROUTE_INPUTS))
@@ -196,20 +196,6 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(call flow_step,finish,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FLOW_BACKEND_ORFS))
 
 finish: $(FLOW_RESULTS)/6_final.gds
-
-# Hand-off views. Each corner's Liberty comes from a session with that corner
-# alone loaded, since with both loaded the fast view takes the slow delays.
-FLOW_VIEWS := $(FLOW_BUILD)/views
-
-views: $(FLOW_RESULTS)/6_final.gds
-	@mkdir -p $(FLOW_VIEWS)
-	@for corner in slow fast; do \
-	  $(FLOW_BACKEND_ORFS) do-generate_abstract CORNERS=$$corner > $(FLOW_LOGS)/views_$$corner.log 2>&1 || exit 1; \
-	  cp $(FLOW_RESULTS)/bandolier_scc_$$corner.lib $(FLOW_VIEWS)/; \
-	done
-	cp $(FLOW_RESULTS)/bandolier_scc.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
-	  $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/
-	@ls -l $(FLOW_VIEWS)
 
 # The global-routed database taken to fill, final report and GDS without
 # detailed routing, in a variant of its own, so that every sign-off check can
@@ -273,20 +259,24 @@ fast-count: $(FAST_COUNT)
 fast: $(FAST_COUNT)
 
 # Hand-off views of both databases, in views/base and views/fast. Liberty
-# comes from a session for each corner. The kit has one set of extraction
+# comes from a session for each corner, with the func mode's SDC less its
+# driving cells (flow/views.tcl). The kit has one set of extraction
 # rules, so the final report's SPEF serves as both corners'. Each mode's SDC
 # is written out flat from the final database, so that it reads no other file.
 define flow_views
-$(FLOW_VIEWS)/$(1)/bandolier_scc.gds: $(2)/6_final.gds flow/views_sdc.tcl $(3) $(4)
+$(FLOW_VIEWS)/$(1)/bandolier_scc.gds: $(2)/6_final.gds flow/views.tcl flow/views_sdc.tcl $(3) $(4)
 	@rm -rf $$(@D)
 	@mkdir -p $$(@D) $$(FLOW_LOGS)
 	@for corner in slow fast; do \
-	  $$(FLOW_BACKEND_ORFS) NUM_CORES=4 FLOW_VARIANT=$(1) CORNERS=$$$$corner do-generate_abstract \
+	  $$(FLOW_BACKEND_ORFS) NUM_CORES=4 FLOW_VARIANT=$(1) CORNERS=$$$$corner run RUN_SCRIPT=$(abspath flow/views.tcl) \
+	    RUN_LOG_NAME_STEM=views_$$$$corner VIEWS_CORNER=$$$$corner VIEWS_SDC=$(CURDIR)/$(3) \
+	    VIEWS_LIB=$$(abspath $$(@D))/bandolier_scc_$$$$corner.lib \
+	    VIEWS_LEF=$$$$( [ $$$$corner = slow ] && echo $$(abspath $$(@D))/bandolier_scc.lef ) \
 	    > $$(FLOW_LOGS)/views_$(1)_$$$$corner.log 2>&1 || { tail -5 $$(FLOW_LOGS)/views_$(1)_$$$$corner.log; exit 1; }; \
-	  cp $(2)/bandolier_scc_$$$$corner.lib $$(@D)/; \
+	  test -s $$(@D)/bandolier_scc_$$$$corner.lib || { echo "views: no bandolier_scc_$$$$corner.lib for $(1)"; exit 1; }; \
 	  cp $(2)/6_final.spef $$(@D)/bandolier_scc_$$$$corner.spef; \
 	done
-	cp $(2)/bandolier_scc.lef $$(@D)/
+	test -s $$(@D)/bandolier_scc.lef
 	cp $(2)/6_final.v $$(@D)/bandolier_scc.v
 	@for mode in func:$(3) shift:$(4); do \
 	  name=$$$${mode%%:*}; \

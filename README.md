@@ -85,9 +85,10 @@ Open, beyond the rows above:
 - the items in `signoff/pending`;
 - the repair after routing runs one round: a second round at the extraction of the first one's
   routes stopped with RSZ-0074 in r11 (a rerouted net's global route no longer reached all its
-  pins), and its detailed route would double the stage's time, since the first round also
-  reroutes the nets of every instance within a micron of a changed one (47,057 in r11, after
-  DRT-1231 stopped the router on a pin without access point);
+  pins). r11's round rerouted the nets of every instance within a micron of a changed one
+  (47,057, after DRT-1231 stopped the router on a pin without access point); the script now
+  reroutes only those of the cells in the same row within 0.5 um, and restarts the router on a
+  pin without access point, and r12 is its first run;
 - the lanes fence holds only during global placement; the pass-through stages' fences made
   the placement optimizer after legalization fail its padding check twice, so it is off
   (`ENABLE_DPO = 0`);
@@ -108,9 +109,6 @@ Open, beyond the rows above:
 - the 1.06 GHz ECO (`make fast`, variant `fast`) is written and its steps before detailed
   routing ran on r08's database (`runs/fast_r08_trial.rst`); no `fast` database has been routed
   or signed off;
-- the fast ECO's round script repeats about 20 lines of the base's repair after routing (net
-  signatures and the legalization of new cells only); they are to move into one shared file once
-  both have run from it;
 - the block is 1.9 times the plan's cell estimate (r01 gives the reasons per unit);
 - the power grid check of r07 covered the layers from V3 up only, and left 20 markers of the
   AUX.2 rules on the grid's via types;
