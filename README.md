@@ -127,13 +127,13 @@ Open, beyond the rows above:
 | `make model` | the Murphi models of the window ordering (needs `rumur` from Debian) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, under `build/flow/`; `route` ends with the repair after routing |
 | `make fast` | the 1.06 GHz timing ECO on the base's final database, in the flow variant `fast`, with the change count against the base (at most 8%) |
-| `make signoff-fast` | the ECO, its sign-off run (`signoff/bandolier_scc_fast.toml`) and the own checks |
+| `make signoff-base`, `make signoff-fast` | one database alone: its flow, its sign-off run (`signoff/bandolier_scc.toml` or `signoff/bandolier_scc_fast.toml`) and the own checks on it |
 | `make eco-checks-selftest` | the change count and grid comparison on good and bad databases |
 | `make views` | hand-off views of both databases: GDS, LEF, Liberty at both corners, netlist, SPEF and the SDC of each mode |
 | `make check-placed` | SLVT share, outline utilization, floorplan and scan checks on the placed database |
 | `make clock-report` | skew and insertion delay of both clocks at both corners |
 | `make fourstate`, `make scan-shift` | the four-state reset simulation and the scan shift simulation through every chain |
-| `make signoff` | the flow from a clean checkout to GDS, the whole sign-off run and the own checks (`RECORD=--record` renews `runs/signoff.csv`) |
+| `make signoff` | from a clean checkout both databases (the base and the ECO on it), the whole sign-off run of each configuration, side by side, and the own checks on each final database (`RECORD=--record` renews `runs/signoff.csv`) |
 
 `build/` should be a link to a folder outside the checkout. Every stage redoes when the content
 of its inputs changes.
