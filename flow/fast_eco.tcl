@@ -124,13 +124,14 @@ global_connect
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# Wires of every net whose pins changed or moved, and of the cells in the same
-# row within 0.5 um of a changed one, as in the repair after routing.
+# Wires of every net whose pins changed or moved, and of the cells within 0.5
+# um of a changed one in its row and the rows above and below, as in the
+# repair after routing.
 set touched [destroy_changed_wires $before]
 set changed [changed_instances $places]
 utl::info FLW 985 "fast round $round: [llength $changed] new, moved or resized instances, $touched nets to be routed again"
-set neighbour_nets [destroy_row_neighbour_wires $changed 0.5]
-utl::info FLW 984 "fast round $round: $neighbour_nets more nets of row neighbours to be routed again"
+set neighbour_nets [destroy_neighbour_wires $changed 0.5 1]
+utl::info FLW 984 "fast round $round: $neighbour_nets more nets of neighbours within 0.5 um, in their row and the rows above and below, to be routed again"
 
 route_patch fast_round$round $::env(REPORTS_DIR)/fast_round${round}_drc.rpt
 

@@ -1,8 +1,8 @@
 # Slew, capacitance, hold and setup are repaired at extracted parasitics on a
 # detailed-routed database. Only new and resized cells are legalized, and only
 # the nets that the repair touched, with those of their neighbours in the same
-# row, are routed again (procedures in flow/route_patch.tcl, which the 1.06 GHz
-# ECO shares). The script can run a second round on the first one's result at its
+# and the adjacent rows, are routed again (procedures in flow/route_patch.tcl,
+# which the 1.06 GHz ECO shares). The script can run a second round on the first one's result at its
 # own extraction (POST_ROUTE_ROUND=2), since in r09 the rerouted nets came out
 # longer than their global route; the flow runs one round (flow/flow.mk),
 # because in r11 the second stopped with RSZ-0074 and the first one's detailed
@@ -363,8 +363,8 @@ set touched [destroy_changed_wires $before]
 set changed [changed_instances $places]
 utl::info FLW 975 "repair after routing: [expr {[llength [$block getInsts]] - $instances_before}] instances added,\
   [llength $changed] new, moved or resized, $touched nets to be routed again"
-set neighbour_nets [destroy_row_neighbour_wires $changed 0.5]
-utl::info FLW 982 "$neighbour_nets more nets of row neighbours within 0.5 um to be routed again"
+set neighbour_nets [destroy_neighbour_wires $changed 0.5 1]
+utl::info FLW 982 "$neighbour_nets more nets of neighbours within 0.5 um, in their row and the rows above and below, to be routed again"
 
 route_patch [file rootname $output] $::env(REPORTS_DIR)/5_route_drc.rpt
 

@@ -97,13 +97,15 @@ proc changed_instances {places} {
 }
 
 # The router found no access point on an unchanged pin beside new cells
-# (DRT-1231 on u_lanes.palette_q[59]_reg/SI in r11's first try). The nets of
-# the cells that stand in the same row as a changed one, within margin_um of
-# it, are routed again as well. r11 took every instance within a micron in
-# both directions, which reaches four rows up and down, and rerouted 47,057
-# nets for 2,165 changed instances.
-proc destroy_row_neighbour_wires {changed margin_um} {
+# (DRT-1231 on u_lanes.palette_q[59]_reg/SI in r11's first try and in r12's).
+# The nets of the cells that stand within margin_um of a changed one in x,
+# in its row and in the given number of rows above and below it, are routed
+# again as well. r11 took every instance within a micron in both directions
+# (four rows up and down) and rerouted 47,057 nets for 2,165 changed
+# instances; r12's first try took the same row alone and met DRT-1231 again.
+proc destroy_neighbour_wires {changed margin_um rows} {
   set dbu [$::block getDbUnitsPerMicron]
+  set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
   set bucket [expr {5 * $dbu}]
   set buckets [dict create]
   foreach inst [$::block getInsts] {
@@ -116,8 +118,8 @@ proc destroy_row_neighbour_wires {changed margin_um} {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $margin}]
     set x1 [expr {[$box xMax] + $margin}]
-    set y0 [$box yMin]
-    set y1 [$box yMax]
+    set y0 [expr {[$box yMin] - $rows * $row_height}]
+    set y1 [expr {[$box yMax] + $rows * $row_height}]
     for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
       for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
         if {![dict exists $buckets [list $bx $by]]} {
@@ -125,7 +127,7 @@ proc destroy_row_neighbour_wires {changed margin_um} {
         }
         foreach other [dict get $buckets [list $bx $by]] {
           set obox [$other getBBox]
-          # the same row: the boxes overlap in y, not only touch
+          # rows that overlap the band, not only touch it
           if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] <= $y0 || [$obox yMin] >= $y1} {
             continue
           }
@@ -200,32 +202,47 @@ proc repair_hold_leftovers {prefix places slack_target setup_reserve passes} {
   return $total
 }
 
-# Detailed route of the wires that a patch destroyed. A pin that still has no
-# access point gets its instance's nets routed again, and the router starts
-# once more, up to four times. Routing violations left are an error, after
-# the database is written as NAME_unclean.odb.
+# Detailed route of the wires that a patch destroyed. Where the router stops
+# on a pin without access point (DRT-1231), the nets of that pin's instance
+# and of every instance within a micron of it, four rows up and down, are
+# routed again and the router starts once more, up to four times. The error
+# names only its code, so the pin is read from this session's log. Routing
+# violations left are an error, after the database is written as
+# NAME_unclean.odb.
+proc access_point_pin {} {
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  if {![file readable $log]} {
+    return {}
+  }
+  set stream [open $log]
+  set pin {}
+  while {[gets $stream line] >= 0} {
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+  }
+  close $stream
+  return $pin
+}
+
 proc route_patch {name drc_report} {
   set arguments [list -output_drc $drc_report \
     -output_maze $::env(RESULTS_DIR)/${name}_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  set seen {}
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route {*}$arguments} message]} {
       break
     }
-    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
       error $message
     }
+    set pin [access_point_pin]
     set inst [$::block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error $message
+    if {$pin eq {} || $inst eq "NULL" || $pin in $seen} {
+      error "$message: no access point on '$pin', and its neighbours' nets were routed again already or it names no instance"
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        destroy_wires $net
-      }
-    }
-    utl::warn FLW 983 "no access point on $pin: its instance's nets are routed again (attempt $attempt)"
+    lappend seen $pin
+    set destroyed [destroy_neighbour_wires [list $inst] 1.0 4]
+    utl::warn FLW 983 "no access point on $pin: $destroyed nets of its instance and its neighbours are routed again (attempt $attempt)"
   }
   if {![design_is_routed]} {
     error "$name: the design has unrouted nets"

@@ -87,8 +87,8 @@ Open, beyond the rows above:
   routes stopped with RSZ-0074 in r11 (a rerouted net's global route no longer reached all its
   pins). r11's round rerouted the nets of every instance within a micron of a changed one
   (47,057, after DRT-1231 stopped the router on a pin without access point); the script now
-  reroutes only those of the cells in the same row within 0.5 um, and restarts the router on a
-  pin without access point, and r12 is its first run;
+  reroutes those of the cells within 0.5 um in the same and the adjacent rows, and restarts the
+  router on a pin without access point with that cell's neighbours rerouted;
 - the lanes fence holds only during global placement; the pass-through stages' fences made
   the placement optimizer after legalization fail its padding check twice, so it is off
   (`ENABLE_DPO = 0`);
