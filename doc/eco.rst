@@ -106,15 +106,13 @@ The second session (``flow/fast_eco.tcl``) does the following:
    are legalized, with the unchanged ones locked, and the change count against the base is
    checked. The round stops with an error when it passes 8%.
 #. Hold that the repair leaves (RSZ-0064) gets a buffer ahead of each endpoint under 3 ps of
-   slack whose setup has 40 ps to spare, in up to four passes, as in the base's repair after
+   slack whose setup has 40 ps to spare, in up to eight passes, as in the base's repair after
    routing; the change count is checked again.
 #. It destroys the wires of every net whose pins changed or moved, and those of the cells that
-   stand within 0.5 um of a changed cell in its row and the rows above and below, whose pins the
-   router may otherwise find without an access point (DRT-1231). It runs the detailed router;
-   where the router still stops with DRT-1231, the nets of that pin's instance and of every cell
-   within a micron of it, four rows up and down, are routed again and the router starts once
-   more, up to four times. The round stops with an error if a net is left unrouted or any
-   violation remains.
+   stand within a micron of a changed cell, four rows up and down, whose pins the router may
+   otherwise find without an access point (DRT-1231, met in the base's repair after routing with
+   narrower neighbourhoods). It runs the detailed router once, and stops with an error if a net
+   is left unrouted or any violation remains.
 #. It writes ``fast_roundN.odb`` and, with every constraint written out flat,
    ``fast_roundN.sdc``.
 

@@ -77,7 +77,11 @@ Power
 
 The block has one supply, VDD and VSS, fed from bumps above it through an M8 and M9 mesh. The
 IR-drop figure of the block counts only the drop inside it, so the chip's share of the 3% limit
-must leave room for it.
+must leave room for it. The static drop inside the block is about 2.1% on VDD and 1.7% on VSS at
+the workload's activity (run r11, whole sign-off run), so the package, bumps and the chip's grid
+above M9 may take at most about 0.9% of the supply on VDD and 1.3% on VSS at the block's bumps.
+The grid was sized on 125 mW and the block draws about 145 mW at 1.02 GHz on that workload; the
+1.06 GHz bin draws more in proportion to its clock.
 
 The block's IR-drop analysis assumes each rail's bumps on a 50 um square grid centred on the die,
 VDD 12.5 um below and left of the centre and VSS 12.5 um above and right of it, each a 16 um pad
@@ -92,13 +96,25 @@ west edge and ``scan_out[15:0]`` leave on the east edge. The chains invert at ev
 ASAP7's scan flop has only an inverted output, so a pattern must allow for the parity of each
 chain's length.
 
+Figures that rest on the SRAM macros' views
+-------------------------------------------
+
+The sixteen SRAMs are the kit's example macros, with abstract LEF, a single Liberty view and no
+layout beyond their pins and obstructions. Every figure that they enter is therefore an estimate:
+the clock-to-output and setup and hold times of their pins (the Liberty gives one view, which the
+flow reads at both corners), their power (a fixed figure from the Liberty, no activity), their
+IR-drop contribution, and the DRC and LVS of the area under them, which the merged GDS holds as
+abstracts. The timing models of the block carry the same estimates into the chip's timing.
+
 Databases and views
 -------------------
 
 The block is delivered as two databases with the same logic, pins, outline and power grid: the base
 for 1.02 GHz, and ``fast``, a timing ECO of the base for the 1.06 GHz bin, which is described in
-Bandolier-SCC timing ECO for the 1.06 GHz bin. Either fits the same place in the core. ``make
-views`` writes the hand-off set of each to ``build/flow/views/base`` and ``build/flow/views/fast``.
+Bandolier-SCC timing ECO for the 1.06 GHz bin. Either fits the same place in the core: parts of
+the 1.06 GHz bin take ``fast``, parts of the 1.02 GHz bin take the base. ``make views`` writes the
+hand-off set of each to ``build/flow/views/base`` and ``build/flow/views/fast``. The README states
+which checks each database passed and which stay open.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +127,9 @@ views`` writes the hand-off set of each to ``build/flow/views/base`` and ``build
    * - ``bandolier_scc.lef``
      - abstract with pins and obstructions
    * - ``bandolier_scc_slow.lib``, ``bandolier_scc_fast.lib``
-     - timing model at SS and at FF, each written with that corner alone loaded
+     - timing model at SS and at FF, each written with that corner alone loaded, from the
+       functional mode's constraints without their driving cells, so that no arc counts an
+       outside driver; the chip's own drivers come in at the top
    * - ``bandolier_scc.v``
      - final netlist, without fill, decap and tap cells
    * - ``bandolier_scc_slow.spef``, ``bandolier_scc_fast.spef``

@@ -112,9 +112,9 @@ foreach {step repair} $repairs {
   check_budget $step
 }
 # Hold that the repair leaves (RSZ-0064; -17.3 ps in the trial on r08) gets
-# buffers ahead of the endpoint where setup has 40 ps to spare, in up to four
+# buffers ahead of the endpoint where setup has 40 ps to spare, in up to eight
 # passes (flow/route_patch.tcl).
-repair_hold_leftovers fast_hold_leftover $places 3.0 40.0 4
+repair_hold_leftovers fast_hold_leftover $places 3.0 40.0 8
 report_worst_slack -max
 report_worst_slack -min
 check_budget hold_leftovers
@@ -124,14 +124,14 @@ global_connect
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# Wires of every net whose pins changed or moved, and of the cells within 0.5
-# um of a changed one in its row and the rows above and below, as in the
-# repair after routing.
+# Wires of every net whose pins changed or moved, and of the cells within a
+# micron of a changed one, four rows up and down, as in the repair after
+# routing.
 set touched [destroy_changed_wires $before]
 set changed [changed_instances $places]
 utl::info FLW 985 "fast round $round: [llength $changed] new, moved or resized instances, $touched nets to be routed again"
-set neighbour_nets [destroy_neighbour_wires $changed 0.5 1]
-utl::info FLW 984 "fast round $round: $neighbour_nets more nets of neighbours within 0.5 um, in their row and the rows above and below, to be routed again"
+set neighbour_nets [destroy_neighbour_wires $changed 1.0 4]
+utl::info FLW 984 "fast round $round: $neighbour_nets more nets of neighbours within a micron, four rows up and down, to be routed again"
 
 route_patch fast_round$round $::env(REPORTS_DIR)/fast_round${round}_drc.rpt
 

@@ -1,7 +1,7 @@
 # Slew, capacitance, hold and setup are repaired at extracted parasitics on a
 # detailed-routed database. Only new and resized cells are legalized, and only
-# the nets that the repair touched, with those of their neighbours in the same
-# and the adjacent rows, are routed again (procedures in flow/route_patch.tcl,
+# the nets that the repair touched, with those of their neighbours within a
+# micron, are routed again (procedures in flow/route_patch.tcl,
 # which the 1.06 GHz ECO shares). The script can run a second round on the first one's result at its
 # own extraction (POST_ROUTE_ROUND=2), since in r09 the rerouted nets came out
 # longer than their global route; the flow runs one round (flow/flow.mk),
@@ -274,9 +274,9 @@ global_route -end_incremental -allow_congestion
 
 # Hold that the repair leaves (RSZ-0064, r09: -1.4 ps on u_writer.in_data[9];
 # r11: -17.5 ps on an SRAM address input after one buffer) gets buffers ahead
-# of the endpoint, where setup at that pin has 40 ps to spare, in up to four
-# passes, down to 3 ps of slack.
-set leftovers [repair_hold_leftovers hold_leftover $places 3.0 40.0 4]
+# of the endpoint, where setup at that pin has 40 ps to spare, in up to eight
+# passes, down to 3 ps of slack (four passes left -18.3 ps in r12's tries).
+set leftovers [repair_hold_leftovers hold_leftover $places 3.0 40.0 8]
 utl::info FLW 980 "hold left by the repair: $leftovers buffers ahead of endpoints"
 report_worst_slack -max
 report_worst_slack -min
@@ -363,8 +363,8 @@ set touched [destroy_changed_wires $before]
 set changed [changed_instances $places]
 utl::info FLW 975 "repair after routing: [expr {[llength [$block getInsts]] - $instances_before}] instances added,\
   [llength $changed] new, moved or resized, $touched nets to be routed again"
-set neighbour_nets [destroy_neighbour_wires $changed 0.5 1]
-utl::info FLW 982 "$neighbour_nets more nets of neighbours within 0.5 um, in their row and the rows above and below, to be routed again"
+set neighbour_nets [destroy_neighbour_wires $changed 1.0 4]
+utl::info FLW 982 "$neighbour_nets more nets of neighbours within a micron, four rows up and down, to be routed again"
 
 route_patch [file rootname $output] $::env(REPORTS_DIR)/5_route_drc.rpt
 

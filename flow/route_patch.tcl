@@ -97,12 +97,12 @@ proc changed_instances {places} {
 }
 
 # The router found no access point on an unchanged pin beside new cells
-# (DRT-1231 on u_lanes.palette_q[59]_reg/SI in r11's first try and in r12's).
-# The nets of the cells that stand within margin_um of a changed one in x,
-# in its row and in the given number of rows above and below it, are routed
-# again as well. r11 took every instance within a micron in both directions
-# (four rows up and down) and rerouted 47,057 nets for 2,165 changed
-# instances; r12's first try took the same row alone and met DRT-1231 again.
+# (DRT-1231 on u_lanes.palette_q[59]_reg/SI in r11's first try and in both of
+# r12's). The nets of the cells that stand within margin_um of a changed one
+# in x, in its row and in the given number of rows above and below it, are
+# routed again as well. Only a micron and four rows, as in r11, routed clean:
+# r12 tried the same row alone, and then one row up and down, and both met
+# DRT-1231 on the same pin.
 proc destroy_neighbour_wires {changed margin_um rows} {
   set dbu [$::block getDbUnitsPerMicron]
   set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
@@ -202,48 +202,15 @@ proc repair_hold_leftovers {prefix places slack_target setup_reserve passes} {
   return $total
 }
 
-# Detailed route of the wires that a patch destroyed. Where the router stops
-# on a pin without access point (DRT-1231), the nets of that pin's instance
-# and of every instance within a micron of it, four rows up and down, are
-# routed again and the router starts once more, up to four times. The error
-# names only its code, so the pin is read from this session's log. Routing
-# violations left are an error, after the database is written as
-# NAME_unclean.odb.
-proc access_point_pin {} {
-  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  if {![file readable $log]} {
-    return {}
-  }
-  set stream [open $log]
-  set pin {}
-  while {[gets $stream line] >= 0} {
-    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-  }
-  close $stream
-  return $pin
-}
-
+# Detailed route of the wires that a patch destroyed. Routing violations left
+# are an error, after the database is written as NAME_unclean.odb. The router
+# is not started a second time in the same session: in r12's second try it
+# did so after DRT-1231, and the second start kept 44,328 violations through
+# every iteration without working on them.
 proc route_patch {name drc_report} {
-  set arguments [list -output_drc $drc_report \
+  detailed_route -output_drc $drc_report \
     -output_maze $::env(RESULTS_DIR)/${name}_maze.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  set seen {}
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$arguments} message]} {
-      break
-    }
-    if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set pin [access_point_pin]
-    set inst [$::block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$pin eq {} || $inst eq "NULL" || $pin in $seen} {
-      error "$message: no access point on '$pin', and its neighbours' nets were routed again already or it names no instance"
-    }
-    lappend seen $pin
-    set destroyed [destroy_neighbour_wires [list $inst] 1.0 4]
-    utl::warn FLW 983 "no access point on $pin: $destroyed nets of its instance and its neighbours are routed again (attempt $attempt)"
-  }
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   if {![design_is_routed]} {
     error "$name: the design has unrouted nets"
   }

@@ -1,0 +1,91 @@
+r12: r11's detailed route with a narrower and more targeted repair after routing
+===============================================================================
+
+RTL at ef96756, flow up to the detailed route as in r11 (the stages before the repair after
+routing kept r11's databases, since their inputs' content did not change). Only the repair after
+routing changed (flow at 5bd9e8a: ``flow/post_route.tcl`` and ``flow/route_patch.tcl``, which the
+1.06 GHz ECO now shares). Figures come from ``build/flow/logs/post_route.log`` and the later logs
+named in each section. The record is written while the run goes on; each section names what had
+been read when it was written.
+
+Causes taken up from r11
+------------------------
+
+Read from r11's sign-off report and from an OpenROAD session on r11's final database with its
+SPEF at both corners (a script run by hand; its results are quoted):
+
+- port skew 77.6 ps at SS on 11 of 1,514 port registers. The worst,
+  ``u_registers.stall_count_q[4]``, heads a scan chain: ``scan_in[2]`` makes it a port register.
+  The flow's own balancing after the tree (``flow/cts.tcl``) counted only the functional ports'
+  registers, and against their own mean, while sign-off counts every register of ``clk``;
+- clock slew 61.8 ps at TT on the four registers of one leaf (``clknet_3_6__leaf__12187_``,
+  BUFx12, eight loads), 72.5 ps at SS after the detailed route; the repair's resizing of leaf
+  drivers started at 70 ps at SS and read this leaf under it before the route;
+- hold -17.5 ps at FF at an SRAM address input with one leftover buffer ahead of it;
+- setup -6.1 ps after the route, where the repair had left +15.6 ps at a margin of 15 ps;
+- two slew pins after the route, where the repair had met 80% of the limit;
+- 47,057 nets rerouted for 2,165 changed instances, because every instance within a micron in
+  both directions (four rows up and down) had its nets rerouted.
+
+Changes
+-------
+
+- Slew and capacitance are repaired to 70% of their limits, setup to a margin of 25 ps.
+- After the repairs, a port register of ``clk`` that arrives more than 42 ps after the mean of all
+  ``clk`` registers (late arrivals at SS, which read that mean at 516.5 ps where sign-off reads
+  485.2) moves to a net of its own clock tree (under the same gate or the port) within 30 um whose
+  loads arrive nearest the mean, a leaf or a net above the leaves, at most four registers a net,
+  if setup at its inputs has the earlier capture to spare. The scan enable is left out of the
+  ports, since it is held by case analysis in the functional mode and would make every scan flop
+  a port register.
+- Hold that the repair leaves gets a buffer ahead of each endpoint under 3 ps of slack with 40 ps
+  of setup to spare, in up to four passes (r11: one pass below 0 ps).
+- Leaf drivers are resized from 60 ps of clock slew at SS (r11: 70 ps).
+- The nets of cells within 0.5 um of a changed cell in its row and the rows above and below are
+  rerouted. On DRT-1231 the pin is read from the session's log, the nets of its instance and of
+  every cell within a micron of it, four rows up and down, are rerouted, and the router starts
+  again, up to four times.
+
+First try: the same row only
+----------------------------
+
+The first try rerouted the nets of cells in the same row within 0.5 um only (9,872 nets beside
+the 5,628 changed ones). Its detailed route stopped at 70% of its first iteration, about nine
+minutes in, with ``[ERROR DRT-1231] Pin u_lanes.palette_q\[59\]_reg/SI does not have access
+point``, the pin of r11's first try. The restart loop did not catch it, because the Tcl error
+carries only the code; the loop now reads the pin from the log, and the neighbour rule takes the
+adjacent rows too.
+
+Repair (second try)
+-------------------
+
+.. code-block:: text
+
+   worst slack max -54.36          (at 5_2_drt's extraction, before the repair)
+   worst slack min -11.82
+   [INFO RSZ-0034] Found 1349 slew violations.
+   [INFO RSZ-0039] Resized 767 instances.
+   [INFO RSZ-0038] Inserted 1524 buffers in 894 nets.
+   [INFO RSZ-0046] Found 630 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 465 hold buffers.
+   [INFO RSZ-0094] Found 558 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 108 instances: 24 up, 0 up match, 0 down, 84 VT
+   [INFO FLW-0967] clk: mean register clock arrival 516.6 ps, 1525 port registers, 155 late, 30 moved
+   [INFO FLW-0980] hold leftovers, pass 1: 17 endpoints under 3.0 ps buffered
+   [INFO FLW-0980] hold leftovers, pass 2: 10 endpoints under 3.0 ps buffered
+   [INFO FLW-0980] hold leftovers, pass 3: 5 endpoints under 3.0 ps buffered
+   [INFO FLW-0980] hold leftovers, pass 4: 2 endpoints under 3.0 ps buffered
+   worst slack max 24.25
+   worst slack min -18.26
+   [INFO FLW-0978] clock slew pass 1: 4 leaf drivers one size up
+   [INFO FLW-0978] clock slew pass 2: 4 leaf drivers one size up
+   [INFO FLW-0978] clock slew pass 3: 3 leaf drivers one size up
+   [INFO FLW-0975] repair after routing: 2152 instances added, 3026 new, moved or resized, 5628 nets to be routed again
+   [INFO FLW-0982] 25556 more nets of neighbours within 0.5 um, in their row and the rows above and below, to be routed again
+
+Of the 155 late port registers, 30 moved, among them ``u_registers.stall_count_q[4]`` (+81.6 ps,
+to a leaf 45.7 ps earlier) and ``u_builder.flags[83]`` (+50.4 ps, 79.2 ps earlier). 125 stayed
+(FLW-0970: no clock net of their tree within 30 um nearer the mean), most of them the output
+registers behind ``u_output``'s gate at +42 to +47 ps here, about +40 to +44 ps at sign-off's
+measure. Hold stayed at -18.26 ps after the four passes.

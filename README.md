@@ -85,10 +85,9 @@ Open, beyond the rows above:
 - the items in `signoff/pending`;
 - the repair after routing runs one round: a second round at the extraction of the first one's
   routes stopped with RSZ-0074 in r11 (a rerouted net's global route no longer reached all its
-  pins). r11's round rerouted the nets of every instance within a micron of a changed one
-  (47,057, after DRT-1231 stopped the router on a pin without access point); the script now
-  reroutes those of the cells within 0.5 um in the same and the adjacent rows, and restarts the
-  router on a pin without access point with that cell's neighbours rerouted;
+  pins), and the round reroutes the nets of every instance within a micron of a changed one
+  (47,057 in r11), since narrower neighbourhoods (the same row, then the adjacent rows too) met
+  DRT-1231 on one pin in r12's first two tries;
 - the lanes fence holds only during global placement; the pass-through stages' fences made
   the placement optimizer after legalization fail its padding check twice, so it is off
   (`ENABLE_DPO = 0`);
