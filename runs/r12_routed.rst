@@ -41,10 +41,8 @@ Changes
 - Hold that the repair leaves gets a buffer ahead of each endpoint under 3 ps of slack with 40 ps
   of setup to spare, in up to four passes (r11: one pass below 0 ps).
 - Leaf drivers are resized from 60 ps of clock slew at SS (r11: 70 ps).
-- The nets of cells within 0.5 um of a changed cell in its row and the rows above and below are
-  rerouted. On DRT-1231 the pin is read from the session's log, the nets of its instance and of
-  every cell within a micron of it, four rows up and down, are rerouted, and the router starts
-  again, up to four times.
+- The nets of the changed cells' neighbours are rerouted in a narrower neighbourhood than r11's
+  (see the tries below); the third try went back to r11's.
 
 First try: the same row only
 ----------------------------
@@ -53,11 +51,30 @@ The first try rerouted the nets of cells in the same row within 0.5 um only (9,8
 the 5,628 changed ones). Its detailed route stopped at 70% of its first iteration, about nine
 minutes in, with ``[ERROR DRT-1231] Pin u_lanes.palette_q\[59\]_reg/SI does not have access
 point``, the pin of r11's first try. The restart loop did not catch it, because the Tcl error
-carries only the code; the loop now reads the pin from the log, and the neighbour rule takes the
-adjacent rows too.
+carries only the code.
 
-Repair (second try)
--------------------
+Second try: the adjacent rows too, and a restart
+------------------------------------------------
+
+The second try rerouted the nets of cells within 0.5 um in the same and the adjacent rows, and
+on DRT-1231 read the pin from the session's log, rerouted the nets of its instance and of every
+cell within a micron of it, four rows up and down, and started the router again. Its repair gave
+the figures below (the same as the first try's, which the fixed thread count repeats). The router
+stopped on the same pin after about nine minutes, rerouted 46 nets around it and started again:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_lanes.palette_q\[59\]_reg/SI does not have access point
+   [WARNING FLW-0983] no access point on u_lanes.palette_q\[59\]_reg/SI: 46 nets of its instance and its neighbours are routed again (attempt 1)
+   [INFO DRT-0199]   Number of violations = 120712.
+   [INFO DRT-0199]   Number of violations = 53063.
+   ...
+   [INFO DRT-0199]   Number of violations = 44328.    (iterations 3 to 21, none of them longer than 10 s)
+
+From the third iteration on, every iteration kept 44,328 violations (shorts on M2 to M7) and took
+seconds: the second start in the same session did not work on them. The run was stopped in the
+21st iteration. The script now runs the router once a session and takes r11's neighbourhood (a
+micron, four rows up and down), the only one seen to route clean; the restart is gone.
 
 .. code-block:: text
 
@@ -88,4 +105,4 @@ Of the 155 late port registers, 30 moved, among them ``u_registers.stall_count_q
 to a leaf 45.7 ps earlier) and ``u_builder.flags[83]`` (+50.4 ps, 79.2 ps earlier). 125 stayed
 (FLW-0970: no clock net of their tree within 30 um nearer the mean), most of them the output
 registers behind ``u_output``'s gate at +42 to +47 ps here, about +40 to +44 ps at sign-off's
-measure. Hold stayed at -18.26 ps after the four passes.
+measure. Hold stayed at -18.26 ps after the four passes; the third try runs up to eight.
