@@ -106,3 +106,22 @@ to a leaf 45.7 ps earlier) and ``u_builder.flags[83]`` (+50.4 ps, 79.2 ps earlie
 (FLW-0970: no clock net of their tree within 30 um nearer the mean), most of them the output
 registers behind ``u_output``'s gate at +42 to +47 ps here, about +40 to +44 ps at sign-off's
 measure. Hold stayed at -18.26 ps after the four passes; the third try runs up to eight.
+
+Third try: r11's neighbourhood, eight hold passes
+-------------------------------------------------
+
+The repair repeated the figures above up to the hold leftovers, which now ran to the eighth pass;
+one endpoint took a buffer in each of passes 4 to 7:
+
+.. code-block:: text
+
+   [INFO FLW-0980] hold leftovers, pass 4: 2 endpoints under 3.0 ps buffered
+   [INFO FLW-0980] hold leftovers, pass 5: 1 endpoints under 3.0 ps buffered
+   [INFO FLW-0980] hold leftovers, pass 6: 1 endpoints under 3.0 ps buffered
+   [INFO FLW-0980] hold leftovers, pass 7: 1 endpoints under 3.0 ps buffered
+   [INFO FLW-0980] hold leftovers, pass 8: 0 endpoints under 3.0 ps buffered
+   [INFO FLW-0980] hold left by the repair: 37 buffers ahead of endpoints
+   worst slack max 24.25
+   worst slack min 3.10
+   [INFO FLW-0975] repair after routing: 2155 instances added, 3029 new, moved or resized, 5631 nets to be routed again
+   [INFO FLW-0982] 54791 more nets of neighbours within a micron, four rows up and down, to be routed again
