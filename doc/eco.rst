@@ -94,11 +94,11 @@ The first session (``flow/fast_extract.tcl``) reads the start database and write
 The second session (``flow/fast_eco.tcl``) does the following:
 
 #. It reads the start database with ``constraints/flow_fast.sdc`` at both corners, removes the
-   fill and decap cells, routes every net globally afresh, and reads the SPEF for the slow and the
-   fast corner. Nets that the round changes are estimated from their new global route. The fresh
-   global route is there because the base's repair after routing legalizes cells after their
-   nets' last global route, and the routes kept in the database then miss pins (RSZ-0074 in the
-   first try on r12's base).
+   fill and decap cells, and reads the SPEF for the slow and the fast corner. Nets that the round
+   changes are estimated from their placement. Estimates from the global route failed on the base
+   of r12 (RSZ-0074 in the first repair), because the base's repair after routing legalizes cells
+   after their nets' last global route, so that the routes kept in the database miss pins; a fresh
+   global route before the repairs gave the same error.
 #. It repairs slew and capacitance (``repair_design``).
 #. It repairs setup by threshold swaps and sizing alone (``repair_timing -setup -sequence
    vt_swap,sizeup``), where a path is short by a little.

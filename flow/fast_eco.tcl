@@ -67,17 +67,16 @@ proc check_budget {step} {
   }
 }
 
-# A fresh global route of every net. The base's repair after routing moved
-# cells after their nets' last global route, and the routes that the database
-# kept then missed pins: round 1 on r12's base stopped in its first repair
-# with RSZ-0074 (net18437: found route to 10 pins, expected 11), as a second
-# round of that repair did in r11. The detailed routes stay as they are.
-global_route -congestion_iterations 5 -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/fast_round${round}_congestion.rpt
-
 # Parasitics of the routed wires, from the extraction session. Nets that the
-# round changes are estimated from their global route.
-estimate_parasitics -global_routing
+# round changes are estimated from their placement, not from their global
+# route: the base's repair after routing moved cells after their nets' last
+# global route, and the routes that the database kept miss pins, so that
+# round 1 on r12's base stopped in its first repair with RSZ-0074 (net18437:
+# found route to 10 pins, expected 11), as a second round of that repair did
+# in r11; a fresh global_route before the repairs gave the same. The repairs
+# still run inside incremental global routes, which give the changed nets
+# their guides for the detailed router.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/fast_round$round.spef
 }
