@@ -49,6 +49,20 @@ with the same figures and gave SIGNOFF OPEN (25 pass; slack, clocks and electric
 own checks ran on r11's final database within `make signoff`, and all pass. Rows below name the
 run of each figure; the rows of placement and synthesis are r09's.
 
+Run r12 (`runs/r12_routed.rst`, RTL ef96756, flow at 1604ace) keeps r11's databases up to the
+detailed route and changes only the repair after routing, whose procedures the 1.06 GHz ECO now
+shares (`flow/route_patch.tcl`): port registers that arrive late move to an earlier net of their
+clock tree (30 of 155 moved; the scan chain head `u_registers.stall_count_q[4]` among them), the
+hold leftovers get up to eight passes, and slew, capacitance and setup get wider margins. Two
+narrower neighbourhoods for rerouting met DRT-1231; the third try, with r11's, routed to zero
+violations after nine iterations. Before its detailed route the repair read setup +24.3 ps and hold
++3.1 ps; the flow's own timing session on r12's final database (flow constraints, both corners,
+the final SPEF) read setup -16.1 ps at a `u_builder` clock gate's enable, hold -0.4 ps at an SRAM
+address input and three slew pins, so the rerouting of about 60,000 nets again cost most of the
+setup margin. Sign-off of r12 and the first routed round of the 1.06 GHz ECO on it (427 changed
+instances, 0.39%, before its detailed route) were running when this paragraph was written; the
+rows below are r11's until they land.
+
 | target | measured | run |
 | --- | --- | --- |
 | `clk` 0.980 ns at SS in func, placed slack no worse than -49 ps | +15.8 ps, no negative endpoint | r09 |
