@@ -114,10 +114,16 @@ The second session (``flow/fast_eco.tcl``) does the following:
 #. It destroys the wires of every net whose pins changed or moved, and those of the cells that
    stand within a micron of a changed cell, four rows up and down, whose pins the router may
    otherwise find without an access point (DRT-1231, met in the base's repair after routing with
-   narrower neighbourhoods). It runs the detailed router once, and stops with an error if a net
-   is left unrouted or any violation remains.
-#. It writes ``fast_roundN.odb`` and, with every constraint written out flat,
-   ``fast_roundN.sdc``.
+   narrower neighbourhoods), and those around each pin that the router found without access point
+   in earlier patches of this block (``flow/access_pins.txt``). It writes the constraints out flat
+   (``fast_roundN.sdc``) and runs the detailed router once, and stops with an error if a net is
+   left unrouted or any violation remains. Where the router stops with DRT-1231 (round 1's first
+   try on r12's base did so on ``u_builder.count_flags[24]_reg/SI`` in its third iteration), the
+   session writes the database as it stood before the route, and make starts a new session
+   (``flow/fast_retry.tcl``) that reroutes that pin's neighbourhood too and routes again, up to
+   three times; a second start of the router in the same session kept 44,328 violations unworked
+   in r12's base.
+#. It writes ``fast_roundN.odb``.
 
 Slew and capacitance are repaired to 70% of their limits and setup to a margin of 25 ps, since
 rerouted nets come out longer after detailed routing than their global route. The procedures that

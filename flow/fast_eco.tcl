@@ -140,7 +140,24 @@ utl::info FLW 985 "fast round $round: [llength $changed] new, moved or resized i
 set neighbour_nets [destroy_neighbour_wires $changed 1.0 4]
 utl::info FLW 984 "fast round $round: $neighbour_nets more nets of neighbours within a micron, four rows up and down, to be routed again"
 
-route_patch fast_round$round $::env(REPORTS_DIR)/fast_round${round}_drc.rpt
+# Pins that the router found without access point in earlier patches of this
+# block (flow/access_pins.txt) get their neighbourhood rerouted from the start.
+set stream [open $::env(FLOW_SCRIPTS)/access_pins.txt]
+set known {}
+foreach line [split [read $stream] \n] {
+  set line [string trim $line]
+  if {$line eq {} || [string index $line 0] eq "#"} {
+    continue
+  }
+  set inst [$block findInst [string range $line 0 [expr {[string last / $line] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "fast round $round: flow/access_pins.txt names $line, which has no instance"
+  }
+  lappend known $inst
+}
+close $stream
+utl::info FLW 987 "fast round $round: [destroy_neighbour_wires $known 1.0 4] more nets around [llength $known] pins found without access point before"
 
-write_db $::env(RESULTS_DIR)/fast_round$round.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/fast_round$round.sdc
+source $::env(FLOW_SCRIPTS)/fast_route.tcl
+fast_route fast_round$round

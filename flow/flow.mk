@@ -211,13 +211,16 @@ unrouted: $(FLOW_RESULTS)/5_1_grt.odb
 # The 1.06 GHz bin, a timing ECO on the base's final database in the variant
 # fast: each round extracts its start in a session of its own, repairs at
 # those parasitics, legalizes the changed cells and routes the changed nets
-# (flow/fast_eco.tcl). The last round's database then takes the stock fill
+# (flow/fast_eco.tcl). Where its detailed route stops on a pin without access
+# point (DRT-1231), a new session routes again from the database before that
+# route with the pin's neighbourhood rerouted too (flow/fast_retry.tcl), up
+# to three times. The last round's database then takes the stock fill
 # and finish steps. More rounds: make fast FAST_ROUNDS=2.
 FAST_ROUNDS ?= 1
 FAST_CHANGE_LIMIT_PCT := 8
 FLOW_FAST_RESULTS := $(FLOW_WORK)/results/asap7/bandolier_scc/fast
 FLOW_FAST_ORFS = $(FLOW_ROUTE_ORFS) FLOW_VARIANT=fast FAST_CHANGE_LIMIT_PCT=$(FAST_CHANGE_LIMIT_PCT)
-FLOW_FAST_INPUTS = flow/fast_eco.tcl flow/fast_extract.tcl constraints/flow_fast.sdc
+FLOW_FAST_INPUTS = flow/fast_eco.tcl flow/fast_extract.tcl flow/fast_route.tcl flow/fast_retry.tcl flow/access_pins.txt constraints/flow_fast.sdc
 FLOW_FAST_FINAL := $(FLOW_FAST_RESULTS)/fast_round$(FAST_ROUNDS).odb
 
 .PHONY: fast fast-count
@@ -232,7 +235,19 @@ $(FLOW_FAST_RESULTS)/fast_round$(1).odb: $(if $(filter 1,$(1)),$(FLOW_RESULTS)/6
 	@mkdir -p $(FLOW_FAST_RESULTS)
 	cp constraints/flow_fast.sdc $(FLOW_FAST_RESULTS)/fast.sdc
 	$$(call flow_step,fast_round$(1)_extract,run RUN_SCRIPT=$(abspath flow/fast_extract.tcl) RUN_LOG_NAME_STEM=fast_round$(1)_extract FAST_ROUND=$(1) FAST_START=$(2),$$(FLOW_FAST_ORFS))
-	$$(call flow_step,fast_round$(1),run RUN_SCRIPT=$(abspath flow/fast_eco.tcl) RUN_LOG_NAME_STEM=fast_round$(1) FAST_ROUND=$(1) FAST_START=$(2),$$(FLOW_FAST_ORFS))
+	@rm -f $(FLOW_FAST_RESULTS)/fast_round$(1)_access.txt $(FLOW_FAST_RESULTS)/fast_round$(1)_preroute.odb
+	@echo "flow: fast_round$(1) (log $(FLOW_LOGS)/fast_round$(1).log)"
+	@$$(FLOW_FAST_ORFS) run RUN_SCRIPT=$(abspath flow/fast_eco.tcl) RUN_LOG_NAME_STEM=fast_round$(1) FAST_ROUND=$(1) \
+	  FAST_START=$(2) > $(FLOW_LOGS)/fast_round$(1).log 2>&1 || \
+	for retry in 1 2 3; do \
+	  test -f $(FLOW_FAST_RESULTS)/fast_round$(1)_preroute.odb || { tail -5 $(FLOW_LOGS)/fast_round$(1).log; exit 1; }; \
+	  echo "flow: fast_round$(1) retry $$$$retry after DRT-1231 (log $(FLOW_LOGS)/fast_round$(1)_retry$$$$retry.log)"; \
+	  mv $(FLOW_FAST_RESULTS)/fast_round$(1)_preroute.odb $(FLOW_FAST_RESULTS)/fast_round$(1)_retry.odb; \
+	  if $$(FLOW_FAST_ORFS) run RUN_SCRIPT=$(abspath flow/fast_retry.tcl) RUN_LOG_NAME_STEM=fast_round$(1)_retry$$$$retry \
+	    FAST_NAME=fast_round$(1) > $(FLOW_LOGS)/fast_round$(1)_retry$$$$retry.log 2>&1; then break; fi; \
+	  test $$$$retry -lt 3 || { tail -5 $(FLOW_LOGS)/fast_round$(1)_retry$$$$retry.log; exit 1; }; \
+	done
+	@test -s $$@
 endef
 $(foreach round,$(shell seq 1 $(FAST_ROUNDS)),$(eval $(call flow_fast_round,$(round),$(if $(filter 1,$(round)),../base/6_final.odb,fast_round$(shell expr $(round) - 1).odb))))
 
