@@ -78,11 +78,13 @@ own-checks:
 clean:
 	rm -rf build/*
 
-# the 1.06 GHz bin alone: the ECO on the base's final database, its sign-off and the own checks
+# the 1.06 GHz bin alone: the ECO on the base's final database, its sign-off and the own checks,
+# with a failure file of its own, so that it can run beside signoff-base
+SIGNOFF_FAST_FAILED := build/signoff-fast-failed.txt
 .PHONY: signoff-base signoff-fast
 
 signoff-fast: fast
-	@rm -f $(SIGNOFF_FAILED)
-	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff-fast || echo "signoff run" >> $(SIGNOFF_FAILED)
-	$(MAKE) own-checks FINAL_ODB=$(FAST_FINAL_ODB) || echo "own checks" >> $(SIGNOFF_FAILED)
-	@if [[ -s $(SIGNOFF_FAILED) ]]; then echo "failed: $$(paste -s -d , $(SIGNOFF_FAILED))"; exit 1; fi
+	@rm -f $(SIGNOFF_FAST_FAILED)
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff-fast || echo "signoff run" >> $(SIGNOFF_FAST_FAILED)
+	$(MAKE) own-checks FINAL_ODB=$(FAST_FINAL_ODB) || echo "own checks" >> $(SIGNOFF_FAST_FAILED)
+	@if [[ -s $(SIGNOFF_FAST_FAILED) ]]; then echo "failed: $$(paste -s -d , $(SIGNOFF_FAST_FAILED))"; exit 1; fi

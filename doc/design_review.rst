@@ -82,7 +82,8 @@ by their plusargs (``+test=NAME``), and the directed cases inside a run by their
      - Bumps are 16 um pads given as source points over the pad, and the grid is sized for the
        summed power.
      - Sign-off ``ir`` on the routed database: 3.23% on VDD and 3.74% on VSS in r08, 2.08% and
-       1.61% in r09 with the M8 and M9 straps at twice the density, 2.09% and 1.71% in r11
+       1.61% in r09 with the M8 and M9 straps at twice the density, 2.09% and 1.71% in r11, 2.10%
+       and 1.71% in r12
    * - R10
      - medium
      - The unit budgets sum to 42,000 cells, not 50,000, and about 2,000 macro inputs need hold
@@ -90,7 +91,9 @@ by their plusargs (``+test=NAME``), and the directed cases inside a run by their
      - Cells are counted per unit, flow-added cells are budgeted apart, and the macro channels
        are sized for hold buffers.
      - Cell count per unit at the first synthesis in its run record; the hold buffers of run r09
-       (50 after the tree, 91 more after routing, in ``runs/r09_routed.rst``)
+       (50 after the tree, 91 more after routing, in ``runs/r09_routed.rst``), and of run r12
+       (465 by the repair after routing and 37 leftover buffers in eight passes, in
+       ``runs/r12_routed.rst``)
    * - S1
      - high
      - A slot passes to CTU C while CTU A's last palette CU waits for ``out_ready``, and its groups

@@ -125,3 +125,101 @@ one endpoint took a buffer in each of passes 4 to 7:
    worst slack min 3.10
    [INFO FLW-0975] repair after routing: 2155 instances added, 3029 new, moved or resized, 5631 nets to be routed again
    [INFO FLW-0982] 54791 more nets of neighbours within a micron, four rows up and down, to be routed again
+
+Detailed route, fill and finish: ``0 routing violations left`` after nine iterations (60,593,
+6,973, 4,203, 466, 171, 56, 4, 4, 0), the repair stage 3,347 s in all; fill cells 21 s, the final
+report and GDS 396 s.
+
+Timing in the flow's own session
+--------------------------------
+
+An OpenROAD session on r12's final database (flow constraints, both corners, the final SPEF; a
+script run by hand) read setup -16.09 ps at ``u_builder.cell_11563/ENA`` and -8.09 ps at
+``u_builder.list_write_data[9]_reg/D``, hold -0.39 ps at ``u_window.g_bank[3]``'s ``addr_in[0]``,
+and three slew pins (``u_window.cell_6/A`` 284.1 ps, ``hold29149/Y`` 283.6 ps,
+``u_writer.in_column[2]_reg/D`` 255.3 ps). The repair had read setup +24.25 ps before the
+detailed route: the reroute of 60,422 nets cost 40 ps on the clock gate's enable path, about twice
+what it cost in r11 (+15.6 to -6.1 ps).
+
+Sign-off
+--------
+
+``make signoff-base RECORD=--record SIGNOFF_CORES=8`` (at b553eef; the base's stages were up to date), whole run of ``signoff/bandolier_scc.toml`` on r12's GDS:
+
+.. code-block:: text
+
+   SIGNOFF OPEN bandolier_scc (not signed off): 25 passed; open: slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   fail setup/func/SS: -0.016092 ns, u_builder.state[0]_reg/QN to u_builder.cell_11563/ENA;
+        2 of 46080 endpoints miss, by 0.02418 ns in all
+   fail hold/func/FF: -0.000388 ns, u_writer.own_write_word[0]_reg/QN to
+        u_window.g_bank[3].u_sram.u_macro/addr_in[0]; 1 of 46080 endpoints miss
+   fail slew/func/SS: 3 pins over; worst u_window.cell_6/A 0.284 ns, hold29149/Y 0.2836 ns
+   fail port_skew/func/SS/clk: 0.050567 ns (at most 0.049), u_output.fifo_count[2]_reg/CLK at
+        0.5359, mean 0.4853; 23 of 1514 port registers over
+   port_skew/func/TT/clk: 0.041613 ns, 0 over;  port_skew/func/FF/clk: 0.036338 ns, 0 over
+   slew/func/TT: 51.504 ps (at most 60), u_output.fifo_data[7][118]_reg/CLK; 0 of 21997 pins over
+   ir drop/VDD: 2.095 %, 14.7 mV at clkbuf_leaf_701_clk_regs (280.962, 14.85)
+   ir drop/VSS: 1.7137 %, 12 mV at u_builder.g_list[1].u_regfile.u_macro (48.838, 90)
+   power 145.02 mW; drc, lvs, routing, equiv, rtl, gatesim (24 of 24) pass
+
+``record`` wrote the run's figures to ``runs/signoff.csv`` and compared none. Own checks on the
+same database: SLVT 11.26% (12,404 of 110,125 cells), utilization 60.35%, floorplan, clock
+report, scan shift and four-state pass.
+
+Clock report (``make clock-report``, SS):
+
+.. code-block:: text
+
+   clock    group            count      min      max     mean     skew levels
+   clk      all              21919    475.4    612.0    516.9    136.6 11-16
+   clk      free flops       10152    494.6    595.1    518.8    100.5
+   clk      gated flops      11751    475.4    612.0    515.2    136.6
+   clk      macros              16    518.9    595.2    551.0     76.3
+   clk      gate inputs        300    307.3    527.9    450.5    220.7
+   reg_clk  all                 94    474.4    502.5    493.1     28.1 17-17
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (sign-off)
+     - r11
+     - r12
+   * - setup at SS
+     - -6.1 ps, 3 endpoints
+     - -16.1 ps, 2 endpoints
+   * - hold at FF
+     - -17.5 ps, 4 endpoints
+     - -0.4 ps, 1 endpoint
+   * - clk port skew at SS
+     - 77.6 ps, 11 registers
+     - 50.6 ps, 23 registers
+   * - clock slew at TT
+     - 61.8 ps, 4 pins
+     - 51.5 ps, none over
+   * - slew pins at SS
+     - 2
+     - 3
+   * - IR drop VDD, VSS
+     - 2.09%, 1.71%
+     - 2.10%, 1.71%
+   * - nets rerouted by the repair
+     - 51,105
+     - 60,422
+
+What failed or stayed open, and why
+-----------------------------------
+
+- Setup: the repair met +24.3 ps at its estimate, and the reroute of the changed cells'
+  neighbourhoods lengthened the clock gate's enable path by 40 ps. The neighbourhood is as wide as
+  it is because narrower ones met DRT-1231.
+- Port skew: 125 late port registers found no earlier clock net of their tree within 30 um,
+  among them the output FIFO's ungated registers on ``clknet_leaf_544_clk_regs`` and
+  ``clknet_leaf_545_clk_regs``, now the worst at 1.6 ps over the limit.
+- Slew: three nets came out longer after the detailed route than the 70% margin allowed for.
+- Hold: the eight passes brought the SRAM input to +3.1 ps at the estimate; the route left -0.4 ps.

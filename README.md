@@ -7,9 +7,9 @@ current and the left CTU. It is one flat ASAP7 block with 16 SRAM macros, target
 model and testbench, window-ordering models, constraints, flow scripts and sign-off
 configuration.
 
-![final layout](runs/layout_r11.png)
+![final layout](runs/layout_r12.png)
 
-The picture is the final layout of run r11 (RTL ef96756, flow at 6c8e77e): the sixteen SRAM
+The picture is the final layout of run r12 (RTL ef96756, flow at 1604ace): the sixteen SRAM
 macros in their columns, with the west column opened at mid-height, drawn by
 `scripts/layout_image.py` from the final DEF.
 
@@ -46,52 +46,54 @@ gate-level runs; slack, clocks and electrical are open with much smaller misses 
 slew 61.8 ps on 4 pins, 2 slew pins), each in `signoff/pending`; and `record` failed because
 `runs/signoff.csv` still held r09's figures. The same run with `--record` then renewed the file
 with the same figures and gave SIGNOFF OPEN (25 pass; slack, clocks and electrical open). The
-own checks ran on r11's final database within `make signoff`, and all pass. Rows below name the
-run of each figure; the rows of placement and synthesis are r09's.
+own checks ran on r11's final database within `make signoff`, and all pass.
 
 Run r12 (`runs/r12_routed.rst`, RTL ef96756, flow at 1604ace) keeps r11's databases up to the
 detailed route and changes only the repair after routing, whose procedures the 1.06 GHz ECO now
 shares (`flow/route_patch.tcl`): port registers that arrive late move to an earlier net of their
 clock tree (30 of 155 moved; the scan chain head `u_registers.stall_count_q[4]` among them), the
-hold leftovers get up to eight passes, and slew, capacitance and setup get wider margins. Two
-narrower neighbourhoods for rerouting met DRT-1231; the third try, with r11's, routed to zero
-violations after nine iterations. Before its detailed route the repair read setup +24.3 ps and hold
-+3.1 ps; the flow's own timing session on r12's final database (flow constraints, both corners,
-the final SPEF) read setup -16.1 ps at a `u_builder` clock gate's enable, hold -0.4 ps at an SRAM
-address input and three slew pins, so the rerouting of about 60,000 nets again cost most of the
-setup margin. Sign-off of r12 and the first routed round of the 1.06 GHz ECO on it (427 changed
-instances, 0.39%, before its detailed route) were running when this paragraph was written; the
-rows below are r11's until they land.
+hold leftovers get up to eight passes, leaf drivers are resized from 60 ps of clock slew, and
+slew, capacitance and setup get wider margins. Two narrower neighbourhoods for rerouting met
+DRT-1231; the third try, with r11's, routed to zero violations after nine iterations. The whole
+sign-off run on r12's GDS (`make signoff-base RECORD=--record`, the base's part of `make
+signoff`) gave SIGNOFF OPEN: 25 checks pass, among them clock slew now (51.5 ps at TT), DRC,
+LVS, routing, IR drop (2.10% and 1.71%), equivalence and all 24 gate-level runs; slack (setup
+-16.1 ps on 2 endpoints, hold -0.4 ps on 1), clocks (port skew 50.6 ps on 23 registers, against
+49) and electrical (3 slew pins) are open, each in `signoff/pending`. The repair read setup +24.3
+ps and hold +3.1 ps before its detailed route; rerouting 60,422 nets cost 40 ps of setup on a
+clock gate's enable. `runs/signoff.csv` holds r12's figures. The own checks ran on r12's final
+database (SLVT 11.26%, utilization 60.35%). Rows below name the run of each figure; the rows of
+placement and synthesis are r09's.
 
 | target | measured | run |
 | --- | --- | --- |
 | `clk` 0.980 ns at SS in func, placed slack no worse than -49 ps | +15.8 ps, no negative endpoint | r09 |
 | at most 700 ps of logic a stage, 650 ps on the hazard stall | adder 563 ps, aligner 498, lookup 520; stall to the candidate registers 664.9, over by 14.9 | r09 |
-| hold after the clock tree | -2.5 ps after repair (margin 10 ps not reached) | r11 |
+| hold after the clock tree | -2.5 ps after repair (margin 10 ps not reached) | r11 (r12 shares its tree) |
 | setup and hold at global route | setup -92.9 ps before repair, +3.5 ps after; hold -8.4 ps | r11 |
 | global route overflow | 95 (17 on M4, 55 on M5, 11 on M6, 12 on M7) | r11 |
-| detailed routing | 0 violations after eleven iterations; 0 again after the repair's route (nine iterations) | r11 |
-| setup and hold at sign-off, extracted | setup -6.1 ps at SS (3 endpoints, TNS -0.010 ns), hold -17.5 ps at FF (4 endpoints, an SRAM address input), after one round of repair after routing | r11, signoff |
-| slew and capacitance | 2 pins over the slew limit at SS (worst `scan_out_buffer_8/A` 0.274 ns), none over capacitance | r11, signoff |
-| clocks | clk port skew 77.6 ps at SS (at most 49; 11 of 1,514 port registers), clock slew 61.8 ps at TT on 4 pins (at most 60) | r11, signoff |
-| static IR drop 3% per rail | 2.09% on VDD, 1.71% on VSS | r11, signoff |
-| DRC, LVS | pass (the kit's rules on 128 of the die's 638 windows; no short, no missing label) | r11, signoff |
-| gate-level simulation, equivalence, structure, crossings, RTL comparison | pass (24 of 24 gate-level runs on both netlists) | r11, signoff |
+| detailed routing | 0 violations after eleven iterations (r11, which r12 shares); 0 again after the repair's route (nine iterations) | r11, r12 |
+| setup and hold at sign-off, extracted | setup -16.1 ps at SS (2 endpoints, TNS -0.024 ns, a `u_builder` clock gate's enable), hold -0.4 ps at FF (1 endpoint, an SRAM address input), after one round of repair after routing | r12, signoff |
+| slew and capacitance | 3 pins over the slew limit at SS (worst `u_window.cell_6/A` 0.284 ns), none over capacitance | r12, signoff |
+| clocks | clk port skew 50.6 ps at SS (at most 49; 23 of 1,514 port registers), 41.6 ps at TT, 36.3 ps at FF; clock slew 51.5 ps at TT (at most 60) | r12, signoff |
+| static IR drop 3% per rail | 2.10% on VDD, 1.71% on VSS | r12, signoff |
+| DRC, LVS | pass (the kit's rules; no short, no open, no missing label) | r12, signoff |
+| gate-level simulation, equivalence, structure, crossings, RTL comparison | pass (24 of 24 gate-level runs on both netlists) | r12, signoff |
 | a 32x32 palette CU in at most 256 cycles | 256 | bench, workload run |
 | IBC direct mode, 16x16 CU at (16,32), block vector (-18,-1) | 79 cycles for 64 groups | bench, workload run |
 | about 50,000 cells at synthesis | 95,396 (`LANES` = 4) at r08; 111,050 cells in r09's final database, without fill, taps and edge cells | r08, r09 |
 | outline 1.3:1 at 52% | 283.932 x 219.510 um (62,326 um2), 1.293:1, 52.01% | r09 |
-| SLVT at most 25% of cells | 11.39% (12,485 of 109,582 cells) | r11, own check |
+| SLVT at most 25% of cells | 11.26% (12,404 of 110,125 cells) | r12, own check |
 | sixteen scan chains | 15 `clk` chains of 1,460 or 1,461 flops and one `reg_clk` chain of 92, reordered by clock leaf after the tree (3,742 leaf changes); the shift simulation passes through all of them | r09, own check |
 | coverage at least 90% | 100% of lines, 100% of branches, with two more branches excluded as unreachable | signoff coverage, RTL ef96756 |
 | mutants | 29 of 30 over all modules, 20 of 20 in control | signoff mutants, RTL ef96756 |
-| placement, macros, power grid connectivity, routing | pass; 0 routing violations, opens or shorts; the kit has no antenna rules | r11, signoff |
+| placement, macros, power grid connectivity, routing | pass; 0 routing violations, opens or shorts; the kit has no antenna rules | r12, signoff |
 
 The bench, coverage and mutant figures come from `signoff run --only` on RTL and testbench
 ef96756 with the tests of 07a0fbc and 64e64d1. Every figure that rests on the SRAM macros'
-abstract views is an estimate, and so is the power figure (144.98 mW in r11 on the workload run
+abstract views is an estimate, and so is the power figure (145.02 mW in r12 on the workload run
 `test=workload,seed=12`, with every pin's activity annotated from it; the macros count at their
-estimates). Sign-off figures in `runs/signoff.csv` come from the whole run of r11 on its routed
+estimates). Sign-off figures in `runs/signoff.csv` come from the whole run of r12 on its routed
 database (with `--record`). CI (`.ci/run`) passed all seven steps on a clean clone of 6c8e77e.
 
 Open, beyond the rows above:
