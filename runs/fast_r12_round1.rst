@@ -57,3 +57,17 @@ extracted parasitics for unchanged nets:
 Setup closed at the estimate by threshold swaps (156) and 30 size-ups; the buffering pass found
 nothing left, and the hold repair and its leftovers left +8.1 ps. The round changed 427 of the
 base's 110,141 counted instances (0.39%) before its detailed route.
+
+Detailed route
+--------------
+
+The round's detailed route (14 threads) reached zero violations after ten iterations, with no
+DRT-1231 this time:
+
+.. code-block:: text
+
+   39682 4472 2764 324 80 27 16 15 15 0
+   [INFO FLW-0976] fast_round1: 0 routing violations left
+
+The round's database then took the stock fill, final report and GDS steps in the variant
+``fast`` (``fast_finish``).
