@@ -71,3 +71,78 @@ DRT-1231 this time:
 
 The round's database then took the stock fill, final report and GDS steps in the variant
 ``fast`` (``fast_finish``).
+
+Change count and grid
+---------------------
+
+``make fast`` after the finish steps, on the variant's ``6_final.odb`` against the base's:
+
+.. code-block:: text
+
+   eco_count: base 110141 instances, final 110371; added 230, removed 0, resized 97, threshold swapped 100, moved 0
+   eco_count: 427 changed instances, 0.39% of the base's 110141 (limit 8%)
+   PASS eco_count
+   grid_frozen: VDD has 78132 shapes, 78132 in the base; 0 removed, 0 added
+   grid_frozen: VSS has 78300 shapes, 78300 in the base; 0 removed, 0 added
+   PASS grid_frozen
+
+Sign-off
+--------
+
+Whole run of ``signoff/bandolier_scc_fast.toml`` at ``-j 8`` with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bandolier_scc_fast (not signed off): 27 passed; failed: slack, clocks;
+   not applicable: antenna, rebuilt, levels, faults, record
+
+   fail setup/func/SS: -0.020206 ns, u_lanes.u_transposer.read_active_q_reg/QN to
+        u_lanes.lookup_pixel_q[42]_reg/D; 13 of 46080 endpoints miss, by 0.09795 ns in all
+   fail hold/func/FF: -0.000138 ns, u_writer.own_write_word[0]_reg/QN to
+        u_window.g_bank[3].u_sram.u_macro/addr_in[0]; 1 of 46080 endpoints miss
+   fail port_skew/func/SS/clk: 0.050458 ns (at most 0.04715), u_output.out_x[12]_reg/CLK at
+        0.5355, mean 0.485; 44 of 1514 port registers over
+   port_skew/func/TT/clk: 0.040465 ns, 0 over;  port_skew/func/FF/clk: 0.035613 ns, 0 over
+   slew/func/TT: 52.071 ps (at most 60); 0 of 21997 clock pins over
+   electrical: 13 of 13 items passed (no slew or capacitance pin over)
+   frozen: 9 of 9 items passed;  equiv: 6 of 6;  rtl, drc, lvs, routing, gatesim (24 of 24) pass
+   drop/VDD: 2.161 %, drop/VSS: 1.7607 %;  power 148.41 mW
+
+The verdict is FAIL rather than OPEN because ``signoff/pending`` had no rows for
+``bandolier_scc_fast`` when the run started; its two rows were written from this run's figures
+after it. Own checks on the variant's final database: SLVT 11.37% (12,543 of 110,355 cells),
+utilization 60.39%, floorplan, clock report, scan shift and four-state pass.
+
+Before and after
+----------------
+
+.. list-table:: At 0.943 ns, sign-off's figures for the round, the round's own estimates for the start
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base database at 0.943 ns (round start)
+     - after round 1
+   * - setup WNS at SS
+     - -53.1 ps (TNS -2,584 ps)
+     - -20.2 ps (TNS -98 ps, 13 endpoints)
+   * - hold WNS at FF
+     - -0.4 ps
+     - -0.14 ps
+   * - slew pins over
+     - 104 found by the repair
+     - none
+   * - changed instances
+     - 0
+     - 427 (0.39%)
+
+What failed or went unchecked
+-----------------------------
+
+- Setup: the round met +25.2 ps at its estimate, and the detailed route of 17,002 nets (the
+  changed ones and their neighbourhoods) cost 45 ps on the lanes' lookup path. A second round
+  (``FAST_ROUNDS=2``) was not run.
+- Port skew: the ECO keeps the base's clock tree; its limit is 5% of the shorter period, so the
+  base's late output registers miss it by more here.
+- The restart after DRT-1231 in a new session was not needed in this try and has not run.
+- The hand-off views were built after the run (``make views``).

@@ -15,55 +15,51 @@ macros in their columns, with the west column opened at mid-height, drawn by
 
 ## State
 
-The design is not signed off. The RTL was frozen at fd95006 and has two changes since, in
-df6ef39 and ef96756 (`runs/rtl_freeze.rst`); the second registers each `out_` transfer beside the
-port before it reaches the event counters. The outline is 283.932 x 219.510 um (62,326 um2).
+**Release 1.0** of Bandolier-SCC is this repository at the commit that states it here, with the
+figures of runs r12 (the 1.02 GHz base) and fast-r12 (the 1.06 GHz ECO on it), both made from
+commit b553eef. Neither database is signed off: each has small timing and clock misses, listed
+below and in `signoff/pending`, with what limits them.
 
-Run r09 (`runs/r09_routed.rst`, RTL ef96756, flow at 19dd5f0) is the first whose detailed route
-ends at zero violations: the west column now opens at the escape column's mid-height channel,
-which cut the global route's overflow from 466 to 100, and the router reached 0 after nine
-iterations (104 minutes). The base flow now repairs slew, capacitance, hold and setup after
-routing at extracted parasitics and routes the changed nets again; on r09 that repair added 1,714
-instances and sent 3,667 nets back to the router. The whole sign-off run judged r09's GDS in both
-modes with the verdict SIGNOFF OPEN: 25 checks pass, among them routing, DRC, LVS, the static IR
-drop (2.08% and 1.61%), power, equivalence, the RTL comparison and gate-level simulation, and
-three are open, each in `signoff/pending`: slack (setup -51.8 ps, hold -2.7 ps), clocks (port skew
-76.2 ps, clock slew 71.3 ps on 5 pins) and electrical (87 slew pins). The own checks ran on the
-same final database within `make signoff`, and all pass: the SLVT share (11.12%), utilization
-(59.40%), the floorplan, the clock report, the scan shift simulation through all sixteen chains
-and the four-state run.
+| database | sign-off verdict | open |
+| --- | --- | --- |
+| base, 1.02 GHz (`signoff/bandolier_scc.toml`) | SIGNOFF OPEN: 25 pass | setup -16.1 ps on 2 endpoints, hold -0.4 ps on 1; clk port skew 50.6 ps (at most 49); 3 slew pins |
+| fast, 1.06 GHz (`signoff/bandolier_scc_fast.toml`) | SIGNOFF FAIL: 27 pass, slack and clocks failed, because their rows were added to `signoff/pending` after the run; with them the same figures read OPEN | setup -20.2 ps on 13 endpoints, hold -0.14 ps on 1; clk port skew 50.5 ps (at most 47.15) |
 
-Run r10 (`runs/r10_routed.rst`, RTL ef96756, synthesis of 1792f52) overflowed 430 times at
-global route, where `u_builder` and `u_lanes` straddled the escape column, and ended without a
-final database when its session stopped. Run r11 (`runs/r11_routed.rst`, RTL ef96756, flow at
-6c8e77e) holds the lanes and the palette flops with the builder's logic around them in zone L
-during global placement, as the plan's zone table has it: its global route overflowed 95 times,
-the detailed route reached zero violations after eleven iterations, and the repair after routing
-(one round) ended at zero violations. The whole sign-off run on r11's GDS (`make signoff`) gave SIGNOFF FAIL:
-25 checks pass, among them DRC, LVS, routing, IR drop (2.09% and 1.71%), equivalence and all 24
-gate-level runs; slack, clocks and electrical are open with much smaller misses than r09's
-(setup -6.1 ps on 3 endpoints, hold -17.5 ps on 4, port skew 77.6 ps on 11 registers, clock
-slew 61.8 ps on 4 pins, 2 slew pins), each in `signoff/pending`; and `record` failed because
-`runs/signoff.csv` still held r09's figures. The same run with `--record` then renewed the file
-with the same figures and gave SIGNOFF OPEN (25 pass; slack, clocks and electrical open). The
-own checks ran on r11's final database within `make signoff`, and all pass.
+The RTL was frozen at fd95006 and has two changes since, in df6ef39 and ef96756
+(`runs/rtl_freeze.rst`). The outline is 283.932 x 219.510 um (62,326 um2).
 
 Run r12 (`runs/r12_routed.rst`, RTL ef96756, flow at 1604ace) keeps r11's databases up to the
-detailed route and changes only the repair after routing, whose procedures the 1.06 GHz ECO now
+detailed route and changes only the repair after routing, whose procedures the 1.06 GHz ECO
 shares (`flow/route_patch.tcl`): port registers that arrive late move to an earlier net of their
 clock tree (30 of 155 moved; the scan chain head `u_registers.stall_count_q[4]` among them), the
 hold leftovers get up to eight passes, leaf drivers are resized from 60 ps of clock slew, and
 slew, capacitance and setup get wider margins. Two narrower neighbourhoods for rerouting met
 DRT-1231; the third try, with r11's, routed to zero violations after nine iterations. The whole
-sign-off run on r12's GDS (`make signoff-base RECORD=--record`, the base's part of `make
+sign-off run on r12's GDS (`make signoff-base RECORD=--record`, the base's half of `make
 signoff`) gave SIGNOFF OPEN: 25 checks pass, among them clock slew now (51.5 ps at TT), DRC,
-LVS, routing, IR drop (2.10% and 1.71%), equivalence and all 24 gate-level runs; slack (setup
--16.1 ps on 2 endpoints, hold -0.4 ps on 1), clocks (port skew 50.6 ps on 23 registers, against
-49) and electrical (3 slew pins) are open, each in `signoff/pending`. The repair read setup +24.3
-ps and hold +3.1 ps before its detailed route; rerouting 60,422 nets cost 40 ps of setup on a
-clock gate's enable. `runs/signoff.csv` holds r12's figures. The own checks ran on r12's final
-database (SLVT 11.26%, utilization 60.35%). Rows below name the run of each figure; the rows of
-placement and synthesis are r09's.
+LVS, routing, IR drop (2.10% and 1.71%), equivalence and all 24 gate-level runs; slack, clocks
+and electrical are open. The repair read setup +24.3 ps and hold +3.1 ps before its detailed
+route; rerouting 60,422 nets cost 40 ps of setup on a clock gate's enable. The own checks ran on
+r12's final database and pass (SLVT 11.26%, utilization 60.35%).
+
+The 1.06 GHz ECO's round 1 on r12's base (`runs/fast_r12_round1.rst`, `make signoff-fast
+RECORD=--record`, the other half of `make signoff`) changed 427 of the base's 110,141 instances
+(0.39% by `scripts/eco_count.tcl`: 230 added, 97 resized, 100 threshold swapped, none moved or
+removed), left the supply wiring unchanged (`scripts/grid_frozen.tcl`), and routed to zero
+violations. Its sign-off run passes 27 checks, among them `frozen` (logic, ports, pins, pin order,
+outline and the top grid layers held against the base), equivalence against the base's
+synthesized netlist and the RTL, electrical (no slew pin over), DRC, LVS, IR drop (2.16% and
+1.76%) and all 24 gate-level runs; its own checks pass (SLVT 11.37%). Earlier tries of the round
+stopped with RSZ-0074 and with DRT-1231, and the record says what each changed.
+
+Runs r09 to r11 (`runs/r09_routed.rst`, `runs/r10_routed.rst`, `runs/r11_routed.rst`) took the
+global route's overflow from 466 to 95 and the detailed route to zero violations: r09 opened the
+west column at the escape column's mid-height channel, and r11 held the lanes and the palette
+flops with the builder's logic around them in zone L during global placement. Rows below name
+the run of each figure; the rows of placement and synthesis are r09's, and those up to the
+detailed route r11's, which r12 shares.
+
+### 1.02 GHz base
 
 | target | measured | run |
 | --- | --- | --- |
@@ -89,12 +85,27 @@ placement and synthesis are r09's.
 | mutants | 29 of 30 over all modules, 20 of 20 in control | signoff mutants, RTL ef96756 |
 | placement, macros, power grid connectivity, routing | pass; 0 routing violations, opens or shorts; the kit has no antenna rules | r12, signoff |
 
+### 1.06 GHz bin (fast)
+
+| target | measured | run |
+| --- | --- | --- |
+| `clk` 0.943 ns, `reg_clk` 1.886 ns, by ECO on the base's routed database | setup -20.2 ps at SS (13 endpoints, TNS -0.098 ns, worst into `u_lanes.lookup_pixel_q[42]`), hold -0.14 ps at FF (the base's SRAM address input) | fast-r12, signoff |
+| changed instances at most 8% of the base's | 427 of 110,141 (0.39%) | fast-r12, `scripts/eco_count.tcl` |
+| RTL, macros, pins, outline and power grid frozen | `frozen` passes (9 items); supply wiring unchanged on every layer | fast-r12, signoff and `scripts/grid_frozen.tcl` |
+| equivalence with the base's synthesized netlist and the RTL, combinational | pass | fast-r12, signoff |
+| slew and capacitance | none over | fast-r12, signoff |
+| clocks | clk port skew 50.5 ps at SS (at most 47.15; 44 of 1,514 port registers), clock slew 52.1 ps at TT | fast-r12, signoff |
+| static IR drop 3% per rail | 2.16% on VDD, 1.76% on VSS; power 148.4 mW | fast-r12, signoff |
+| DRC, LVS, routing, gate-level simulation | pass (24 of 24 gate-level runs) | fast-r12, signoff |
+| SLVT at most 25% of cells | 11.37% (12,543 of 110,355) | fast-r12, own check |
+
 The bench, coverage and mutant figures come from `signoff run --only` on RTL and testbench
 ef96756 with the tests of 07a0fbc and 64e64d1. Every figure that rests on the SRAM macros'
 abstract views is an estimate, and so is the power figure (145.02 mW in r12 on the workload run
 `test=workload,seed=12`, with every pin's activity annotated from it; the macros count at their
-estimates). Sign-off figures in `runs/signoff.csv` come from the whole run of r12 on its routed
-database (with `--record`). CI (`.ci/run`) passed all seven steps on a clean clone of 6c8e77e.
+estimates; the fast bin read 148.4 mW). Sign-off figures in `runs/signoff.csv` come from the
+whole runs of r12 and fast-r12 on their routed databases (with `--record`). CI (`.ci/run`) passed
+all seven steps on a clean clone of a29adbd, whose flow and scripts are those of the release.
 
 Open, beyond the rows above:
 
@@ -107,23 +118,28 @@ Open, beyond the rows above:
 - the lanes fence holds only during global placement; the pass-through stages' fences made
   the placement optimizer after legalization fail its padding check twice, so it is off
   (`ENABLE_DPO = 0`);
-- hold repair stopped short of its 10 ps margin after the tree (+4.0 ps) and after routing
-  (-1.4 ps, `u_writer.in_data[9]`);
-- the output registers and the pass-through stages in the east corners arrive last in the clock
-  tree, and the port skew is still over its limit after the early groups were buffered; the
-  gated flops arrive 53 ps after the free ones on average, and the 300 clock gates' inputs spread
-  over 252 ps (clock report of r09);
+- hold repair stopped short of its 10 ps margin after the tree (-2.5 ps in r11); after routing
+  the leftovers reached +3.1 ps at the estimate and the route left -0.4 ps (r12);
+- the output FIFO's ungated registers in the east arrive last in the clock tree and found no
+  earlier clock net within 30 um, so port skew stays 1.6 ps over its limit in the base and 3.4 ps
+  in the fast bin, whose limit is 5% of the shorter period; the 300 clock gates' inputs spread
+  over 220.7 ps (clock report of r12);
 - the hazard stall's logic is 14.9 ps over its 650 ps budget;
 - one mutant survives, the residual clamp limit. It changes `< -1024` to `< -1023` in the clamp,
   and both give the same value at -1024, so no input can show it; the signoff mutants check
   counts it as a survivor because its own proof ran out of time. A test of the clamp limits was
   added (`+test=ibc`) and catches a moved upper limit;
-- the synthesis that keeps the state machines' RTL encoding (every flop keeps an RTL register
-  name, `runs/synthesis_register_names.rst`) landed after r09; r10 is its first run through the
-  flow and had not reached a final database at this commit;
-- the 1.06 GHz ECO (`make fast`, variant `fast`) is written and its steps before detailed
-  routing ran on r08's database (`runs/fast_r08_trial.rst`); no `fast` database has been routed
-  or signed off;
+- the 1.06 GHz ECO ran one round; its setup miss came from the detailed route of the changed
+  nets' neighbourhoods (+25.2 ps before, -20.2 ps after), and a second round (`make fast
+  FAST_ROUNDS=2`) has not been run. The round estimates changed nets from their placement, since
+  the base's kept global routes miss pins (RSZ-0074), and reroutes around two pins that the
+  router found without access point before (`flow/access_pins.txt`); its restart after DRT-1231
+  in a new session (`flow/fast_retry.tcl`) has not yet been needed, so it has not run;
+- `make signoff` runs both databases' sign-off side by side; the release's figures come from its
+  two halves, `make signoff-base` and `make signoff-fast`, run one after the other, since the
+  ECO's detailed route and a sign-off run do not fit the machine's memory together;
+- the hand-off views (`make views`) of the release were being built when this was written, and
+  their Liberty is not yet compared against flat timing at the top;
 - the block is 1.9 times the plan's cell estimate (r01 gives the reasons per unit);
 - the power grid check of r07 covered the layers from V3 up only, and left 20 markers of the
   AUX.2 rules on the grid's via types;
