@@ -278,6 +278,8 @@ fast: $(FAST_COUNT)
 # driving cells (flow/views.tcl). The kit has one set of extraction
 # rules, so the final report's SPEF serves as both corners'. Each mode's SDC
 # is written out flat from the final database, so that it reads no other file.
+FLOW_VIEWS := $(FLOW_BUILD)/views
+
 define flow_views
 $(FLOW_VIEWS)/$(1)/bandolier_scc.gds: $(2)/6_final.gds flow/views.tcl flow/views_sdc.tcl $(3) $(4)
 	@rm -rf $$(@D)
