@@ -191,7 +191,19 @@ resized, while the figures of the ``frozen`` check (``cells_resized``, ``cells_m
 under both. Each round checks the same share against the base before its detailed route.
 
 In the trial round fast-t1 on r08's final database, the round changed 1,818 instances (1.66%)
-before its detailed route, 1,649 of them added buffers and delay cells.
+before its detailed route, 1,649 of them added buffers and delay cells. Round 1 of fast-r12 on
+r12's base, the first routed one, changed 427 instances (0.39%): 230 added, 97 resized and 100
+threshold swapped, none moved or removed; the supply wiring stayed unchanged on every layer.
+
+Results
+-------
+
+Round 1 on r12's base (``runs/fast_r12_round1.rst``) routed to zero violations. Its sign-off run
+passes 27 checks, ``frozen``, ``equiv``, ``rtl`` and electrical among them, and misses setup by
+20.2 ps at SS on 13 endpoints, hold by 0.14 ps at FF on the base's own SRAM address input, and
+the port skew limit (5% of 0.943 ns, 47.15 ps) by 3.3 ps on the base's late output registers. The
+round met +25.2 ps of setup at its estimate; the detailed route of the changed nets and their
+neighbourhoods took 45 ps of it. A second round has not been run.
 
 ``make eco-checks-selftest`` runs the count and the grid comparison on a small database and on
 copies of it: an unchanged copy passes, and copies with 9% of the instances swapped, resized and
