@@ -307,6 +307,13 @@ the tree is built, so that macros and flops share one balanced tree. ``reg_clk``
 tree, balanced against ``clk`` at the register boundary. Clock gates are ``ICGx*`` cells inferred
 per enable in synthesis, with their test enable on ``scan_en``.
 
+Port budgets count from the mean clock arrival of all ``clk`` registers, so every register on a
+port path (the scan chains' ends included) must arrive within 5% of the period of that mean. After
+the tree, port registers of early leaves get a buffer of their own; after routing, a port register
+that still arrives late moves to a net of its own clock tree, under the same gate or the port,
+whose loads arrive nearest the mean (run r12). The output FIFO's ungated registers in the east
+corner have no such net within reach and stay the latest, a few picoseconds over the limit.
+
 Each reset enters through a two-flop synchronizer of its own clock, asserted asynchronously and
 released synchronously. In the ``clk`` domain every unit takes its reset from a follower flop of its
 own (``u_reset_core_`` followed by the unit's name), asserted with ``rst_n`` and released one edge
