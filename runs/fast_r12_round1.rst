@@ -146,3 +146,12 @@ What failed or went unchecked
   base's late output registers miss it by more here.
 - The restart after DRT-1231 in a new session was not needed in this try and has not run.
 - The hand-off views were built after the run (``make views``).
+
+Hand-off views
+--------------
+
+``make views`` then built ``build/flow/views/base`` and ``build/flow/views/fast`` (about twelve
+minutes): GDS, LEF, Liberty at SS and FF, netlist, SPEF at both corners and the func and shift
+SDC of each database, the fast set's func SDC at ``clk`` 943 ps and ``reg_clk`` 1,886 ps. In the
+base's views, ``out_valid``'s first rising delay entry reads 705.4 ps in the slow Liberty and 409.7
+ps in the fast one, each from its own session.

@@ -138,8 +138,9 @@ Open, beyond the rows above:
 - `make signoff` runs both databases' sign-off side by side; the release's figures come from its
   two halves, `make signoff-base` and `make signoff-fast`, run one after the other, since the
   ECO's detailed route and a sign-off run do not fit the machine's memory together;
-- the hand-off views (`make views`) of the release were being built when this was written, and
-  their Liberty is not yet compared against flat timing at the top;
+- `make views` built both hand-off sets from the release's databases (GDS, LEF, Liberty at SS
+  and FF from a session per corner, netlist, SPEF, and the flat SDC of each mode at 980 and 943
+  ps); the Liberty has not been compared with flat timing of the block at a top level;
 - the block is 1.9 times the plan's cell estimate (r01 gives the reasons per unit);
 - the power grid check of r07 covered the layers from V3 up only, and left 20 markers of the
   AUX.2 rules on the grid's via types;
