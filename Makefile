@@ -33,7 +33,8 @@ ci-early: ci-place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(CI_PLACED_ODB) --out build/signoff-early
 
 # From a clean checkout to both databases (the base and the 1.06 GHz ECO
-# on it), then the whole sign-off of each, side by side, and the own checks
+# on it), then the whole sign-off of each, one after the other (about 25 GB
+# of memory was in use during one), and the own checks
 # on each final database; RECORD=--record renews runs/signoff.csv. The own
 # checks run after a failed sign-off run too, and make fails if any failed.
 FINAL_ODB ?= build/flow/work/results/asap7/bandolier_scc/base/6_final.odb
@@ -46,11 +47,8 @@ SIGNOFF_FAILED := build/signoff-failed.txt
 
 signoff: finish fast
 	@rm -f $(SIGNOFF_FAILED)
-	@signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff-full > build/signoff-full.log 2>&1 & base=$$!; \
-	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff-fast > build/signoff-fast.log 2>&1 & fast=$$!; \
-	wait $$base || echo "signoff run base" >> $(SIGNOFF_FAILED); \
-	wait $$fast || echo "signoff run fast" >> $(SIGNOFF_FAILED); \
-	tail -3 build/signoff-full.log build/signoff-fast.log
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff-full || echo "signoff run base" >> $(SIGNOFF_FAILED)
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(RECORD) --out build/signoff-fast || echo "signoff run fast" >> $(SIGNOFF_FAILED)
 	$(MAKE) own-checks || echo "own checks base" >> $(SIGNOFF_FAILED)
 	$(MAKE) own-checks FINAL_ODB=$(FAST_FINAL_ODB) || echo "own checks fast" >> $(SIGNOFF_FAILED)
 	@if [[ -s $(SIGNOFF_FAILED) ]]; then echo "failed: $$(paste -s -d , $(SIGNOFF_FAILED))"; exit 1; fi

@@ -135,9 +135,10 @@ Open, beyond the rows above:
   the base's kept global routes miss pins (RSZ-0074), and reroutes around two pins that the
   router found without access point before (`flow/access_pins.txt`); its restart after DRT-1231
   in a new session (`flow/fast_retry.tcl`) has not yet been needed, so it has not run;
-- `make signoff` runs both databases' sign-off side by side; the release's figures come from its
-  two halves, `make signoff-base` and `make signoff-fast`, run one after the other, since the
-  ECO's detailed route and a sign-off run do not fit the machine's memory together;
+- the release's figures come from `make signoff-base` and then `make signoff-fast` (the same
+  steps as `make signoff`, which runs them in one call), so that the base's sign-off ran while
+  nothing else did; the ECO's detailed route (46 GB at 14 threads) and a sign-off run (about 25
+  GB in use) do not fit the machine's memory together;
 - `make views` built both hand-off sets from the release's databases (GDS, LEF, Liberty at SS
   and FF from a session per corner, netlist, SPEF, and the flat SDC of each mode at 980 and 943
   ps); the Liberty has not been compared with flat timing of the block at a top level;
@@ -165,7 +166,7 @@ Open, beyond the rows above:
 | `make check-placed` | SLVT share, outline utilization, floorplan and scan checks on the placed database |
 | `make clock-report` | skew and insertion delay of both clocks at both corners |
 | `make fourstate`, `make scan-shift` | the four-state reset simulation and the scan shift simulation through every chain |
-| `make signoff` | from a clean checkout both databases (the base and the ECO on it), the whole sign-off run of each configuration, side by side, and the own checks on each final database (`RECORD=--record` renews `runs/signoff.csv`) |
+| `make signoff` | from a clean checkout both databases (the base and the ECO on it), the whole sign-off run of each configuration, one after the other, and the own checks on each final database (`RECORD=--record` renews `runs/signoff.csv`) |
 
 `build/` should be a link to a folder outside the checkout. Every stage redoes when the content
 of its inputs changes.
