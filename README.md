@@ -105,7 +105,8 @@ abstract views is an estimate, and so is the power figure (145.02 mW in r12 on t
 `test=workload,seed=12`, with every pin's activity annotated from it; the macros count at their
 estimates; the fast bin read 148.4 mW). Sign-off figures in `runs/signoff.csv` come from the
 whole runs of r12 and fast-r12 on their routed databases (with `--record`). CI (`.ci/run`) passed
-all seven steps on a clean clone of a29adbd, whose flow and scripts are those of the release.
+all seven steps on clean clones of a29adbd and aaa39ce; the commits after aaa39ce change only the
+`signoff` target (two sign-off runs one after the other) and documents.
 
 Open, beyond the rows above:
 
