@@ -110,7 +110,14 @@ Whole run of ``signoff/bandolier_scc_fast.toml`` at ``-j 8`` with ``--record``:
 
 The verdict is FAIL rather than OPEN because ``signoff/pending`` had no rows for
 ``bandolier_scc_fast`` when the run started; its two rows were written from this run's figures
-after it. Own checks on the variant's final database: SLVT 11.37% (12,543 of 110,355 cells),
+after it. A second whole run on the same database (``signoff run signoff/bandolier_scc_fast.toml -j 8
+--out build/signoff-fast-verdict``, without ``--record``) then read:
+
+.. code-block:: text
+
+   SIGNOFF OPEN bandolier_scc_fast (not signed off): 28 passed; open: slack, clocks; not applicable: antenna, rebuilt, levels, faults
+
+Own checks on the variant's final database: SLVT 11.37% (12,543 of 110,355 cells),
 utilization 60.39%, floorplan, clock report, scan shift and four-state pass.
 
 Before and after

@@ -23,7 +23,7 @@ below and in `signoff/pending`, with what limits them.
 | database | sign-off verdict | open |
 | --- | --- | --- |
 | base, 1.02 GHz (`signoff/bandolier_scc.toml`) | SIGNOFF OPEN: 25 pass | setup -16.1 ps on 2 endpoints, hold -0.4 ps on 1; clk port skew 50.6 ps (at most 49); 3 slew pins |
-| fast, 1.06 GHz (`signoff/bandolier_scc_fast.toml`) | SIGNOFF FAIL: 27 pass, slack and clocks failed, because their rows were added to `signoff/pending` after the run; with them the same figures read OPEN | setup -20.2 ps on 13 endpoints, hold -0.14 ps on 1; clk port skew 50.5 ps (at most 47.15) |
+| fast, 1.06 GHz (`signoff/bandolier_scc_fast.toml`) | SIGNOFF OPEN: 28 pass, record among them (a second whole run on the same database, after its rows were added to `signoff/pending`; the first read FAIL without them) | setup -20.2 ps on 13 endpoints, hold -0.14 ps on 1; clk port skew 50.5 ps (at most 47.15) |
 
 The RTL was frozen at fd95006 and has two changes since, in df6ef39 and ef96756
 (`runs/rtl_freeze.rst`). The outline is 283.932 x 219.510 um (62,326 um2).
