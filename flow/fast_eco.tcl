@@ -118,6 +118,16 @@ foreach {step repair} $repairs {
   report_worst_slack -min
   check_budget $step
 }
+# Port registers more than 38 ps after the mean clock arrival get the late
+# branch of the tree above them sped up (flow/clock_patch.tcl), as in the
+# base's second round after routing: the limit here is 5% of 0.943 ns, 47.15
+# ps at sign-off, where fast-r12 read 50.5 ps on the base's tree.
+source $::env(FLOW_SCRIPTS)/clock_patch.tcl
+global_route -start_incremental
+speed_up_late_port_branches clk 38.0 0.8 3
+legalize_changed_cells $places
+global_route -end_incremental -allow_congestion
+check_budget clock_branches
 # Hold that the repair leaves (RSZ-0064; -17.3 ps in the trial on r08) gets
 # buffers ahead of the endpoint where setup has 40 ps to spare, in up to eight
 # passes (flow/route_patch.tcl).
@@ -142,21 +152,7 @@ utl::info FLW 984 "fast round $round: $neighbour_nets more nets of neighbours wi
 
 # Pins that the router found without access point in earlier patches of this
 # block (flow/access_pins.txt) get their neighbourhood rerouted from the start.
-set stream [open $::env(FLOW_SCRIPTS)/access_pins.txt]
-set known {}
-foreach line [split [read $stream] \n] {
-  set line [string trim $line]
-  if {$line eq {} || [string index $line 0] eq "#"} {
-    continue
-  }
-  set inst [$block findInst [string range $line 0 [expr {[string last / $line] - 1}]]]
-  if {$inst eq "NULL"} {
-    error "fast round $round: flow/access_pins.txt names $line, which has no instance"
-  }
-  lappend known $inst
-}
-close $stream
-utl::info FLW 987 "fast round $round: [destroy_neighbour_wires $known 1.0 4] more nets around [llength $known] pins found without access point before"
+destroy_access_pin_neighbourhoods $::env(FLOW_SCRIPTS)/access_pins.txt
 
 write_sdc -no_timestamp $::env(RESULTS_DIR)/fast_round$round.sdc
 source $::env(FLOW_SCRIPTS)/fast_route.tcl

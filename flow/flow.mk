@@ -168,21 +168,25 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	@mv $(FLOW_RESULTS)/5_2_route.odb $@
 
 # Repair after routing: slew, capacitance, hold and setup at extracted
-# parasitics, then a detailed route of the nets that changed. Extraction runs
-# in a session of its own (flow/post_route_extract.tcl). The script can run a
-# second round at the extraction of the first one's routes
-# (POST_ROUTE_ROUND=2); the flow runs one, because in r11 the first round's
-# detailed route, with the nets of the changed cells' neighbours rerouted,
-# took most of an hour, and a second round would double it.
-FLOW_POST_ROUTE_INPUTS = flow/post_route.tcl flow/post_route_extract.tcl flow/route_patch.tcl
+# parasitics, then a detailed route of the nets that changed, in two rounds
+# (flow/post_route.tcl): the second repairs the first one's result at its own
+# extraction, with far fewer nets to reroute. Extraction runs in a session of
+# its own (flow/post_route_extract.tcl).
+FLOW_POST_ROUTE_INPUTS = flow/post_route.tcl flow/post_route_extract.tcl flow/route_patch.tcl \
+  flow/clock_patch.tcl flow/access_pins.txt
 
 $(FLOW_BUILD)/post_route.inputs: $(FLOW_BUILD)/cts.inputs flow-force
 	$(call flow_inputs,$@,$(FLOW_BUILD)/cts.inputs $(FLOW_POST_ROUTE_INPUTS))
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_BUILD)/post_route.inputs
+$(FLOW_RESULTS)/5_2_post_route1.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_BUILD)/post_route.inputs
 	@rm -f $@
 	$(call flow_step,post_route_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_post_route_extract POST_ROUTE_INPUT=5_2_drt.odb,$(FLOW_ROUTE_ORFS))
-	$(call flow_step,post_route,run RUN_SCRIPT=$(abspath flow/post_route.tcl) RUN_LOG_NAME_STEM=5_2_post_route POST_ROUTE_INPUT=5_2_drt.odb POST_ROUTE_OUTPUT=5_2_route.odb POST_ROUTE_ROUND=1,$(FLOW_ROUTE_ORFS))
+	$(call flow_step,post_route,run RUN_SCRIPT=$(abspath flow/post_route.tcl) RUN_LOG_NAME_STEM=5_2_post_route POST_ROUTE_INPUT=5_2_drt.odb POST_ROUTE_OUTPUT=5_2_post_route1.odb POST_ROUTE_ROUND=1,$(FLOW_ROUTE_ORFS))
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_post_route1.odb
+	@rm -f $@
+	$(call flow_step,post_route2_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_post_route2_extract POST_ROUTE_INPUT=5_2_post_route1.odb,$(FLOW_ROUTE_ORFS))
+	$(call flow_step,post_route2,run RUN_SCRIPT=$(abspath flow/post_route.tcl) RUN_LOG_NAME_STEM=5_2_post_route2 POST_ROUTE_INPUT=5_2_post_route1.odb POST_ROUTE_OUTPUT=5_2_route.odb POST_ROUTE_ROUND=2,$(FLOW_ROUTE_ORFS))
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	@rm -f $@

@@ -144,6 +144,31 @@ proc destroy_neighbour_wires {changed margin_um rows} {
   return $destroyed
 }
 
+# Pins that the router found without access point in earlier patches of this
+# block (flow/access_pins.txt) get the nets around them, within a micron and
+# four rows up and down, rerouted from the start of a patch, as a retry after
+# DRT-1231 would. Returns the number of nets.
+proc destroy_access_pin_neighbourhoods {file} {
+  set stream [open $file]
+  set known {}
+  foreach line [split [read $stream] \n] {
+    set line [string trim $line]
+    if {$line eq {} || [string index $line 0] eq "#"} {
+      continue
+    }
+    set inst [$::block findInst [string range $line 0 [expr {[string last / $line] - 1}]]]
+    if {$inst eq "NULL"} {
+      close $stream
+      error "$file names $line, which has no instance"
+    }
+    lappend known $inst
+  }
+  close $stream
+  set destroyed [destroy_neighbour_wires $known 1.0 4]
+  utl::info FLW 987 "$destroyed more nets around [llength $known] pins found without access point before"
+  return $destroyed
+}
+
 # Hold that the repair leaves (RSZ-0064) gets a buffer ahead of the endpoint,
 # where setup at that pin has setup_reserve ps to spare. Returns the number of
 # buffers.

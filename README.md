@@ -111,11 +111,14 @@ all seven steps on clean clones of a29adbd and aaa39ce; the commits after aaa39c
 Open, beyond the rows above:
 
 - the items in `signoff/pending`;
-- the repair after routing runs one round: a second round at the extraction of the first one's
-  routes stopped with RSZ-0074 in r11 (a rerouted net's global route no longer reached all its
-  pins), and the round reroutes the nets of every instance within a micron of a changed one
-  (47,057 in r11), since narrower neighbourhoods (the same row, then the adjacent rows too) met
-  DRT-1231 on one pin in r12's first two tries;
+- the release's databases had one round of repair after routing (r12). The flow now runs a
+  second round (`flow/post_route.tcl` with `POST_ROUTE_ROUND=2`) at the extraction of the first
+  one's routes: it estimates changed nets from their placement, since the first round's kept
+  global routes miss pins (RSZ-0074 stopped r11's second round), and it speeds up the clock
+  branches above late port registers (`flow/clock_patch.tcl`). That run (r13) has not finished at
+  this commit, so no figure here comes from it. Each round reroutes the nets of every instance
+  within a micron of a changed one (60,422 in r12), since narrower neighbourhoods (the same row,
+  then the adjacent rows too) met DRT-1231 on one pin in r12's first two tries;
 - the lanes fence holds only during global placement; the pass-through stages' fences made
   the placement optimizer after legalization fail its padding check twice, so it is off
   (`ENABLE_DPO = 0`);
@@ -159,7 +162,7 @@ Open, beyond the rows above:
 | `make checks` | `signoff run --only lock,design,bench` |
 | `make mutants` | `signoff run --only mutants` |
 | `make model` | the Murphi models of the window ordering (needs `rumur` from Debian) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, under `build/flow/`; `route` ends with the repair after routing |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, under `build/flow/`; `route` ends with the two rounds of repair after routing |
 | `make fast` | the 1.06 GHz timing ECO on the base's final database, in the flow variant `fast`, with the change count against the base (at most 8%) |
 | `make signoff-base`, `make signoff-fast` | one database alone: its flow, its sign-off run (`signoff/bandolier_scc.toml` or `signoff/bandolier_scc_fast.toml`) and the own checks on it |
 | `make eco-checks-selftest` | the change count and grid comparison on good and bad databases |
