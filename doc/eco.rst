@@ -85,7 +85,9 @@ ECO round
 ---------
 
 Round 1 starts from the base's final database, and round N from the database of round N - 1.
-``make fast`` runs one round; ``make fast FAST_ROUNDS=2`` runs two. Each round has two sessions.
+``make fast`` runs two rounds (``FAST_ROUNDS``, default 2), since fast-r12's single round lost its
+setup margin in the detailed route of some 17,000 nets (+25.2 ps before it, -20.2 ps after), and a
+second round with fewer changes reroutes fewer nets. Each round has two sessions.
 
 The first session (``flow/fast_extract.tcl``) reads the start database and writes its parasitics
 (``fast_roundN.spef``). Extraction runs apart because the detailed router reads the wires as open
@@ -108,10 +110,21 @@ The second session (``flow/fast_eco.tcl``) does the following:
 #. Every repair runs inside an incremental global route. After each, only new and changed cells
    are legalized, with the unchanged ones locked, and the change count against the base is
    checked. The round stops with an error when it passes 8%.
+#. Port registers of ``clk`` that arrive more than 38 ps after the mean of all of its registers
+   (late arrivals at SS, with the late derate) get the late branch of the clock tree above them
+   sped up (``flow/clock_patch.tcl``, shared with the base's step ahead of its second round after
+   routing): each driver on such a register's path, from its leaf upwards while at least 80% of
+   the registers below it arrive more than 23 ps after the mean and no port register below it
+   arrives less than 20 ps after mean - 38 ps, takes the SL flavour of its size. The port skew
+   limit is 5% of the period, 47.15 ps, where fast-r12 read 50.5 ps on r12's tree. A threshold
+   swap keeps the footprint, pins and obstructions of the cell in the kit's abstract views, so it
+   needs no legalization and its nets keep their routes; on a base whose branches were swapped
+   already the step finds little to do.
 #. Hold that the repair leaves (RSZ-0064) gets a buffer ahead of each endpoint under 3 ps of
    slack whose setup has 40 ps to spare, in up to eight passes, as in the base's repair after
    routing; the change count is checked again.
-#. It destroys the wires of every net whose pins changed or moved, and those of the cells that
+#. It destroys the wires of every net whose pins changed or moved (a threshold swap alone does
+   not count, for the reason above), and those of the cells that
    stand within a micron of a changed cell, four rows up and down, whose pins the router may
    otherwise find without an access point (DRT-1231, met in the base's repair after routing with
    narrower neighbourhoods), and those around each pin that the router found without access point
@@ -125,8 +138,9 @@ The second session (``flow/fast_eco.tcl``) does the following:
    in r12's base.
 #. It writes ``fast_roundN.odb``.
 
-Slew and capacitance are repaired to 70% of their limits and setup to a margin of 25 ps, since
-rerouted nets come out longer after detailed routing than their global route. The procedures that
+Slew and capacitance are repaired to 70% of their limits and setup to a margin of 25 ps in round 1
+and 15 ps in later rounds, since rerouted nets come out longer after detailed routing than their
+global route. The procedures that
 patch a routed database (net signatures, legalization of changed cells, the hold leftovers, the
 wires to destroy and the detailed route with its restarts) are shared with the base's repair after
 routing in ``flow/route_patch.tcl``. Pin swaps, gate cloning and buffer removal are switched off in

@@ -278,55 +278,83 @@ proc clock_path_drivers {name} {
 # all of its registers get the branch above them sped up: each driver on a
 # late port register's path, from its leaf upwards as long as at least the
 # given fraction of the registers below that driver arrive more than
-# limit - 15 ps after the mean, goes one size up, in up to the given number
-# of passes. Such a branch is late as a whole, so it comes nearer the mean
-# without making other registers early. In r12, 44 port registers of the
-# output unit stood 50 ps or more after the mean at the slow corner, below the
-# gate u_output.cell_3273 and on two ungated leaves, whose drivers (a BUFx6f
-# repeater with seven leaves, an ICGx1) are small for their load.
-proc speed_up_late_port_branches {clock limit fraction passes} {
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    set registers [clock_registers $clock]
-    set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
-    set late {}
-    foreach name [port_registers $registers] {
-      if {[dict get $registers $name] > $mean + $limit} {
-        lappend late $name
-      }
-    }
-    if {![llength $late]} {
-      utl::info FLW 966 [format "%s: no port register more than %.1f ps after the mean of %.1f ps" $clock $limit $mean]
-      return
-    }
-    set below [dict create]
-    set later [dict create]
-    dict for {name arrival} $registers {
-      foreach driver [clock_path_drivers $name] {
-        dict incr below [$driver getName]
-        if {$arrival > $mean + $limit - 15.0} {
-          dict incr later [$driver getName]
-        }
-      }
-    }
-    set branch [dict create]
-    foreach name $late {
-      foreach driver [clock_path_drivers $name] {
-        set driver_name [$driver getName]
-        if {![dict exists $later $driver_name]
-            || [dict get $later $driver_name] < $fraction * [dict get $below $driver_name]} {
-          break
-        }
-        dict set branch $driver_name 1
-      }
-    }
-    set resized 0
-    foreach driver_name [dict keys $branch] {
-      incr resized [clock_driver_size_up $driver_name]
-    }
-    utl::info FLW 964 [format "%s, pass %d: %d port registers more than %.1f ps after the mean of %.1f ps, %d drivers above them one size up" \
-      $clock $pass [llength $late] $limit $mean $resized]
-    if {$resized == 0} {
-      return
+# limit - 15 ps after the mean, takes the fastest threshold flavour (SL) of
+# its size. Such a branch is late as a whole, so it comes nearer the mean
+# without making other registers early. A threshold swap keeps the cell's
+# footprint and pins (flow/route_patch.tcl), so the tree's nets keep their
+# routes: in r13's first try, drivers one size up had their nets rerouted,
+# and a rerouted net of the tree came out 25 ps slower at FF than its route
+# from the tree's own detailed route (hold -17.6 ps behind it), while the
+# output registers below a resized branch stood at +66.4 ps. In r12, 44 port
+# registers of the output unit stood 50 ps or more after the mean at the slow
+# corner, below the gate u_output.cell_3273 and on two ungated leaves.
+proc fastest_flavour {master} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour] || $flavour eq "SL"} {
+    return {}
+  }
+  return ${stem}SL
+}
+
+proc speed_up_late_port_branches {clock limit fraction} {
+  set registers [clock_registers $clock]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+  set ports [port_registers $registers]
+  set late {}
+  foreach name $ports {
+    if {[dict get $registers $name] > $mean + $limit} {
+      lappend late $name
     }
   }
+  set is_port [dict create]
+  foreach name $ports {
+    dict set is_port $name 1
+  }
+  # per driver: registers below it, those later than mean + limit - 15 ps,
+  # and the earliest port register below it
+  set below [dict create]
+  set later [dict create]
+  set earliest_port [dict create]
+  dict for {name arrival} $registers {
+    foreach driver [clock_path_drivers $name] {
+      set driver_name [$driver getName]
+      dict incr below $driver_name
+      if {$arrival > $mean + $limit - 15.0} {
+        dict incr later $driver_name
+      }
+      if {[dict exists $is_port $name] && (![dict exists $earliest_port $driver_name]
+          || $arrival < [dict get $earliest_port $driver_name])} {
+        dict set earliest_port $driver_name $arrival
+      }
+    }
+  }
+  # A driver above a port register that arrives less than 20 ps after
+  # mean - limit stays as it is, so that the swap makes no port register
+  # early: in a trial on r12's repaired database, swapping the output unit's
+  # gate and the buffer below it took u_output.out_data[102] from -24.3 to
+  # -51.4 ps.
+  set branch [dict create]
+  foreach name $late {
+    foreach driver [clock_path_drivers $name] {
+      set driver_name [$driver getName]
+      if {![dict exists $later $driver_name]
+          || [dict get $later $driver_name] < $fraction * [dict get $below $driver_name]
+          || [dict get $earliest_port $driver_name] < $mean - $limit + 20.0} {
+        break
+      }
+      dict set branch $driver_name 1
+    }
+  }
+  set swapped 0
+  set fastest 0
+  foreach driver_name [dict keys $branch] {
+    set faster [fastest_flavour [[[$::block findInst $driver_name] getMaster] getName]]
+    if {$faster eq {}} {
+      incr fastest
+      continue
+    }
+    replace_cell [get_cells $driver_name] [lindex [get_lib_cells */$faster] 0]
+    incr swapped
+  }
+  utl::info FLW 964 [format "%s: %d port registers more than %.1f ps after the mean of %.1f ps, %d drivers above them, %d swapped to SL, %d SL already" \
+    $clock [llength $late] $limit $mean [dict size $branch] $swapped $fastest]
 }

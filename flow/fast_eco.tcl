@@ -88,10 +88,12 @@ report_check_types -max_slew -max_capacitance -max_fanout
 
 # Changed nets come out longer after their detailed route than their global
 # route: slew and capacitance are repaired to 70% of their limits and setup
-# to 25 ps, as in the base's repair after routing (flow/post_route.tcl).
+# to 25 ps in round 1 and 15 ps in later ones, which reroute fewer nets, as in
+# the base's repair after routing (flow/post_route.tcl). fast-r12's round 1
+# read +25.2 ps before its detailed route and -20.2 ps after it.
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 30
-set ::env(SETUP_SLACK_MARGIN) 25
+set ::env(SETUP_SLACK_MARGIN) [expr {$round == 1 ? 25 : 15}]
 
 set before [signatures]
 set places [instance_places]
@@ -119,14 +121,14 @@ foreach {step repair} $repairs {
   check_budget $step
 }
 # Port registers more than 38 ps after the mean clock arrival get the late
-# branch of the tree above them sped up (flow/clock_patch.tcl), as in the
-# base's second round after routing: the limit here is 5% of 0.943 ns, 47.15
-# ps at sign-off, where fast-r12 read 50.5 ps on the base's tree.
+# branch of the tree above them sped up by threshold swaps, which change no
+# wire (flow/clock_patch.tcl), as ahead of the base's second round after
+# routing: the limit here is 5% of 0.943 ns, 47.15 ps at sign-off, where
+# fast-r12 read 50.5 ps on r12's tree. On a base whose branches were swapped
+# already this finds little to do; a swapped driver's nets are estimated from
+# placement afterwards, which the hold leftovers below then read.
 source $::env(FLOW_SCRIPTS)/clock_patch.tcl
-global_route -start_incremental
-speed_up_late_port_branches clk 38.0 0.8 3
-legalize_changed_cells $places
-global_route -end_incremental -allow_congestion
+speed_up_late_port_branches clk 38.0 0.8
 check_budget clock_branches
 # Hold that the repair leaves (RSZ-0064; -17.3 ps in the trial on r08) gets
 # buffers ahead of the endpoint where setup has 40 ps to spare, in up to eight

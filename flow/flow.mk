@@ -171,9 +171,11 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # parasitics, then a detailed route of the nets that changed, in two rounds
 # (flow/post_route.tcl): the second repairs the first one's result at its own
 # extraction, with far fewer nets to reroute. Extraction runs in a session of
-# its own (flow/post_route_extract.tcl).
+# its own (flow/post_route_extract.tcl). Between the rounds, a session of its
+# own speeds up the clock branches above late port registers by threshold
+# swaps (flow/clock_branches.tcl), which change no wire.
 FLOW_POST_ROUTE_INPUTS = flow/post_route.tcl flow/post_route_extract.tcl flow/route_patch.tcl \
-  flow/clock_patch.tcl flow/access_pins.txt
+  flow/clock_patch.tcl flow/clock_branches.tcl flow/access_pins.txt
 
 $(FLOW_BUILD)/post_route.inputs: $(FLOW_BUILD)/cts.inputs flow-force
 	$(call flow_inputs,$@,$(FLOW_BUILD)/cts.inputs $(FLOW_POST_ROUTE_INPUTS))
@@ -185,8 +187,10 @@ $(FLOW_RESULTS)/5_2_post_route1.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_BUILD)/p
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_post_route1.odb
 	@rm -f $@
-	$(call flow_step,post_route2_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_post_route2_extract POST_ROUTE_INPUT=5_2_post_route1.odb,$(FLOW_ROUTE_ORFS))
-	$(call flow_step,post_route2,run RUN_SCRIPT=$(abspath flow/post_route.tcl) RUN_LOG_NAME_STEM=5_2_post_route2 POST_ROUTE_INPUT=5_2_post_route1.odb POST_ROUTE_OUTPUT=5_2_route.odb POST_ROUTE_ROUND=2,$(FLOW_ROUTE_ORFS))
+	$(call flow_step,clock_branches_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_clock_branches_extract POST_ROUTE_INPUT=5_2_post_route1.odb,$(FLOW_ROUTE_ORFS))
+	$(call flow_step,clock_branches,run RUN_SCRIPT=$(abspath flow/clock_branches.tcl) RUN_LOG_NAME_STEM=5_2_clock_branches CLOCK_BRANCHES_INPUT=5_2_post_route1.odb CLOCK_BRANCHES_OUTPUT=5_2_clock_branches.odb,$(FLOW_ROUTE_ORFS))
+	$(call flow_step,post_route2_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_post_route2_extract POST_ROUTE_INPUT=5_2_clock_branches.odb,$(FLOW_ROUTE_ORFS))
+	$(call flow_step,post_route2,run RUN_SCRIPT=$(abspath flow/post_route.tcl) RUN_LOG_NAME_STEM=5_2_post_route2 POST_ROUTE_INPUT=5_2_clock_branches.odb POST_ROUTE_OUTPUT=5_2_route.odb POST_ROUTE_ROUND=2,$(FLOW_ROUTE_ORFS))
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	@rm -f $@
@@ -219,8 +223,10 @@ unrouted: $(FLOW_RESULTS)/5_1_grt.odb
 # point (DRT-1231), a new session routes again from the database before that
 # route with the pin's neighbourhood rerouted too (flow/fast_retry.tcl), up
 # to three times. The last round's database then takes the stock fill
-# and finish steps. More rounds: make fast FAST_ROUNDS=2.
-FAST_ROUNDS ?= 1
+# and finish steps. The flow runs two rounds, since fast-r12's one round lost
+# its setup margin in the detailed route of some 17,000 nets, and a second
+# round with fewer changes reroutes fewer.
+FAST_ROUNDS ?= 2
 FAST_CHANGE_LIMIT_PCT := 8
 FLOW_FAST_RESULTS := $(FLOW_WORK)/results/asap7/bandolier_scc/fast
 FLOW_FAST_ORFS = $(FLOW_ROUTE_ORFS) FLOW_VARIANT=fast FAST_CHANGE_LIMIT_PCT=$(FAST_CHANGE_LIMIT_PCT)

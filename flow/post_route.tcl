@@ -96,22 +96,17 @@ foreach repair {{repair_design_helper} {repair_timing_helper -hold} {repair_timi
 # after the repairs, inside an incremental global route, for the reason given
 # with the clock slew below.
 #
-# In the second round, port registers that still arrive more than 38 ps after
-# the mean get the late branch of the tree above them sped up: its drivers go
-# one size up, from the leaf upwards while most registers below a driver are
-# late (flow/clock_patch.tcl). r12 left 44 port registers of the output unit
-# at up to 55.3 ps here (50.6 ps at sign-off), below a gate and on two ungated
-# leaves that had no earlier net within 30 um; in a trial session on r12's
-# final database, one pass on 38 drivers brought all but one under 40 ps
-# (worst 41.7 ps) and cost 0.8 ps of hold. This runs in the last round, on
-# the tree as the first round's detailed route left it.
-global_route -start_incremental
-rehang_late_port_registers clk 42.0 30.0
-if {$round == 2} {
-  speed_up_late_port_branches clk 38.0 0.8 3
-  legalize_changed_cells $places
+# The moves run in the first round only: in r13's first try the second round moved
+# 23 more, 13 of them onto nets above the output unit's leaves, whose added
+# load made the branch below them later (+66.4 ps at its leaves after the
+# route), and every move reroutes two nets of the tree. Ahead of the second
+# round, the late branches above port registers are sped up by threshold
+# swaps instead, in a session of their own (flow/clock_branches.tcl).
+if {$round == 1} {
+  global_route -start_incremental
+  rehang_late_port_registers clk 42.0 30.0
+  global_route -end_incremental -allow_congestion
 }
-global_route -end_incremental -allow_congestion
 
 # Hold that the repair leaves (RSZ-0064, r09: -1.4 ps on u_writer.in_data[9];
 # r11: -17.5 ps on an SRAM address input after one buffer) gets buffers ahead

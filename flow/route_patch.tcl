@@ -8,6 +8,15 @@ proc instance_place {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# The same place with the master's threshold flavour left out: the kit's R,
+# L and SL flavours of a cell have the same size, pins and routing
+# obstructions in their abstract views (only the implant layers of the
+# obstruction differ), so a threshold swap needs neither legalization nor
+# rerouting.
+proc footprint_place {place} {
+  return [lreplace $place 0 0 [regsub {_ASAP7_75t_(R|L|SL)$} [lindex $place 0] {_ASAP7_75t}]]
+}
+
 proc instance_places {} {
   set places [dict create]
   foreach inst [$::block getInsts] {
@@ -16,13 +25,13 @@ proc instance_places {} {
   return $places
 }
 
-# A net's pins, with each instance's master, place and orientation: a net
+# A net's pins, with each instance's footprint, place and orientation: a net
 # whose signature changes across a patch loses its wires.
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[instance_place $inst]]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[footprint_place [instance_place $inst]]]
   }
   foreach bterm [$net getBTerms] {
     lappend pins [list [$bterm getName]]
@@ -41,14 +50,14 @@ proc signatures {} {
   return $result
 }
 
-# Cells that kept their master and place (as in the dictionary places) are
+# Cells that kept their footprint and place (as in the dictionary places) are
 # locked around legalization, so only new and resized cells move.
 proc legalize_changed_cells {places} {
   set locked {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
-        && [dict get $places $name] eq [instance_place $inst]} {
+        && [footprint_place [dict get $places $name]] eq [footprint_place [instance_place $inst]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -83,13 +92,14 @@ proc destroy_changed_wires {before} {
   return $touched
 }
 
-# Instances that are new, or whose master, place or orientation differ from
-# places.
+# Instances that are new, or whose footprint, place or orientation differ
+# from places: threshold swaps are not among them.
 proc changed_instances {places} {
   set changed {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![dict exists $places $name] || [dict get $places $name] ne [instance_place $inst]} {
+    if {![dict exists $places $name]
+        || [footprint_place [dict get $places $name]] ne [footprint_place [instance_place $inst]]} {
       lappend changed $inst
     }
   }

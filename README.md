@@ -113,12 +113,15 @@ Open, beyond the rows above:
 - the items in `signoff/pending`;
 - the release's databases had one round of repair after routing (r12). The flow now runs a
   second round (`flow/post_route.tcl` with `POST_ROUTE_ROUND=2`) at the extraction of the first
-  one's routes: it estimates changed nets from their placement, since the first round's kept
-  global routes miss pins (RSZ-0074 stopped r11's second round), and it speeds up the clock
-  branches above late port registers (`flow/clock_patch.tcl`). That run (r13) has not finished at
-  this commit, so no figure here comes from it. Each round reroutes the nets of every instance
-  within a micron of a changed one (60,422 in r12), since narrower neighbourhoods (the same row,
-  then the adjacent rows too) met DRT-1231 on one pin in r12's first two tries;
+  one's routes, estimating changed nets from their placement (RSZ-0074 stopped r11's second
+  round), after a session that speeds up the clock branches above late port registers by
+  threshold swaps (`flow/clock_branches.tcl`); a threshold swap alone no longer reroutes a cell's
+  nets. Run r13 (`runs/r13_routed.rst`) takes r12's first round as it was and runs the second: its
+  first try, which moved and resized cells of the clock tree, read SIGNOFF FAIL (setup +7.4 ps and
+  no slew pin over, but hold -17.6 ps and port skew 60.3 ps behind rerouted tree nets); its second
+  try has not finished at this commit, so no figure above comes from r13. Each round reroutes the
+  nets of every instance within a micron of a changed one, since narrower neighbourhoods met
+  DRT-1231 on one pin in r12's first two tries;
 - the lanes fence holds only during global placement; the pass-through stages' fences made
   the placement optimizer after legalization fail its padding check twice, so it is off
   (`ENABLE_DPO = 0`);
