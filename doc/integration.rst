@@ -78,10 +78,11 @@ Power
 The block has one supply, VDD and VSS, fed from bumps above it through an M8 and M9 mesh. The
 IR-drop figure of the block counts only the drop inside it, so the chip's share of the 3% limit
 must leave room for it. The static drop inside the block is about 2.1% on VDD and 1.7% on VSS at
-the workload's activity (run r12, whole sign-off run), so the package, bumps and the chip's grid
+the workload's activity (run r13, whole sign-off run), so the package, bumps and the chip's grid
 above M9 may take at most about 0.9% of the supply on VDD and 1.3% on VSS at the block's bumps.
-The grid was sized on 125 mW; the block draws 145.0 mW at 1.02 GHz and 148.4 mW at 1.06 GHz on
-that workload (runs r12 and fast-r12), with 2.16% and 1.76% of drop in the faster bin.
+The grid was sized on 125 mW; the block draws 145.1 mW at 1.02 GHz (run r13) and drew 148.4 mW at
+1.06 GHz on that workload in fast-r12, the ECO on the earlier base r12, with 2.16% and 1.76% of
+drop in the faster bin.
 
 The block's IR-drop analysis assumes each rail's bumps on a 50 um square grid centred on the die,
 VDD 12.5 um below and left of the centre and VSS 12.5 um above and right of it, each a 16 um pad

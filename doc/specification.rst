@@ -311,8 +311,12 @@ Port budgets count from the mean clock arrival of all ``clk`` registers, so ever
 port path (the scan chains' ends included) must arrive within 5% of the period of that mean. After
 the tree, port registers of early leaves get a buffer of their own; after routing, a port register
 that still arrives late moves to a net of its own clock tree, under the same gate or the port,
-whose loads arrive nearest the mean (run r12). The output FIFO's ungated registers in the east
-corner have no such net within reach and stay the latest, a few picoseconds over the limit.
+whose loads arrive nearest the mean (run r12). Ahead of the second round of repair after routing,
+the drivers of the clock branches above the port registers that are still late take the SL
+flavour of their size, where the branch is late as a whole and no port register below them is
+early (run r13: 32 drivers, among them those above the output unit's gated registers and the
+output FIFO's ungated leaves). A threshold swap keeps the cell's footprint and pins, so the tree's
+routes stay as they are.
 
 Each reset enters through a two-flop synchronizer of its own clock, asserted asynchronously and
 released synchronously. In the ``clk`` domain every unit takes its reset from a follower flop of its

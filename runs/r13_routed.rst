@@ -137,4 +137,109 @@ stayed at -0.39 ps.
    [INFO FLW-0982] 11206 more nets of neighbours within a micron, four rows up and down, to be routed again
    [INFO FLW-0987] 125 more nets around 2 pins found without access point before
 
-The detailed route was running when this section was written.
+Detailed route, fill and finish: ``0 routing violations left`` after eight iterations (33,391,
+3,613, 2,146, 294, 37, 10, 10, 0), the round 2,538 s in all, where r12's single round took 3,347
+s; fill cells 18 s, the final report and GDS 377 s.
+
+Timing in the flow's own session
+--------------------------------
+
+An OpenROAD session on the second try's final database (flow constraints, both corners, the final
+SPEF; a script run by hand) read setup +5.70 ps at ``u_builder.cell_11563/ENA`` (the clock gate
+enable that r12 missed by 16.1 ps), hold +7.42 ps at ``u_output.fifo_data[7][50]_reg/D``, no pin
+over its slew or capacitance limit, and the latest port register ``u_output.out_x[12]`` at +43.2
+ps (late arrival at SS over the mean; r12: +55.3 ps), the earliest ``u_output.out_data[100]`` at
+-23.8 ps. The repair had read setup +16.92 ps before its detailed route: rerouting 11,827 nets
+cost 11 ps, where r12's 60,422 cost 40.
+
+Sign-off
+--------
+
+``make signoff-base RECORD=--record SIGNOFF_CORES=8`` (the scripts at 54006e1; the base's stages
+were up to date), whole run of ``signoff/bandolier_scc.toml`` on the second try's GDS, with the
+base's three rows taken out of ``signoff/pending`` before it started, since the flow's own session
+had read none of their misses:
+
+.. code-block:: text
+
+   SIGNOFF PASS bandolier_scc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS: 0.005701 ns, u_builder.state[0]_reg/QN to u_builder.cell_11563/ENA
+   hold/func/FF: 0.007415 ns, u_engine.r3_data[50]_reg/QN to u_output.fifo_data[7][50]_reg/D
+   port_skew/func/SS/clk: 0.03946 ns (at most 0.049), u_output.out_x[12]_reg/CLK at 0.5246,
+        mean 0.4852; 0 of 1514 port registers over
+   port_skew/func/TT/clk: 0.03135 ns;  port_skew/func/FF/clk: 0.0299 ns
+   slew/func/TT: 51.604 ps (at most 60), u_builder.value_hits[58]_reg/CLK; 0 of 21997 pins over
+   slew/func/SS: 0 pins over; worst u_window.cell_10/A 0.1935 ns (at most 0.25)
+   capacitance/func/SS: 0 pins over; worst u_residual_input.cell_393/Y 13.84 fF (at most 23.04)
+   ir drop/VDD: 2.0953 %, 14.7 mV at clkbuf_leaf_701_clk_regs (280.962, 14.85)
+   ir drop/VSS: 1.7139 %, 12 mV at u_builder.g_list[1].u_regfile.u_macro (48.838, 90)
+   power 145.07 mW; drc, lvs, routing, equiv, rtl, gatesim (24 of 24), mutants pass
+
+``record`` wrote the run's figures to ``runs/signoff.csv``. Own checks on the same database
+(``make own-checks``, run by the same target): SLVT 11.27% (12,441 of 110,360 cells), utilization
+60.39%; the floorplan check, the clock report, the scan shift simulation through every chain and
+the four-state run pass.
+
+Clock report (``make clock-report``, SS):
+
+.. code-block:: text
+
+   clock    group            count      min      max     mean     skew levels
+   clk      all              21919    475.6    610.6    516.8    135.0 11-16
+   clk      free flops       10152    495.8    590.0    518.4     94.2
+   clk      gated flops      11751    475.6    610.6    515.3    135.0
+   clk      macros              16    519.0    591.4    549.1     72.4
+   clk      gate inputs        300    307.5    526.7    450.8    219.2
+   reg_clk  all                 94    474.0    502.5    493.0     28.5 17-17
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure (sign-off)
+     - r12
+     - r13, first try
+     - r13
+   * - verdict
+     - OPEN, 25 pass
+     - FAIL, 25 pass
+     - PASS, 28 pass
+   * - setup at SS
+     - -16.1 ps, 2 endpoints
+     - +7.4 ps
+     - +5.7 ps
+   * - hold at FF
+     - -0.4 ps, 1 endpoint
+     - -17.6 ps, 21 endpoints
+     - +7.4 ps
+   * - clk port skew at SS
+     - 50.6 ps, 23 registers
+     - 60.3 ps, 74 registers
+     - 39.5 ps, none over
+   * - clock slew at TT
+     - 51.5 ps
+     - 78.2 ps, 1 pin
+     - 51.6 ps
+   * - slew pins at SS
+     - 3
+     - 0
+     - 0
+   * - IR drop VDD, VSS
+     - 2.10%, 1.71%
+     - 2.10%, not read
+     - 2.10%, 1.71%
+   * - nets rerouted by the last round
+     - 60,422
+     - 13,623
+     - 11,827
+
+What stays open
+---------------
+
+- The first round of r13 is r12's database; under the present scripts, which no longer reroute
+  for a threshold swap alone, a first round would give another database, and that has not run.
+- The 1.06 GHz ECO has not been run on r13's base when this record was written.

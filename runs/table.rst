@@ -126,6 +126,33 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 95 (r11's)
      - 0
      - not read
+   * - r13, first try
+     - ef96756
+     - whole sign-off run of the base (SIGNOFF FAIL: electrical row left in pending; open: slack, clocks)
+     - +7.4 (sign-off)
+     - 0
+     - -17.6 (sign-off)
+     - 95 (r11's)
+     - 0
+     - not read
+   * - r13
+     - ef96756
+     - whole sign-off run of the base (SIGNOFF PASS)
+     - +5.7 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 95 (r11's)
+     - 0
+     - 18,027
+   * - fast-r12
+     - ef96756
+     - ECO round 1 on r12's base, whole sign-off run (SIGNOFF OPEN: slack, clocks)
+     - -20.2 (sign-off, at 0.943 ns)
+     - 0.098
+     - -0.14 (sign-off)
+     - 95 (r11's)
+     - 0
+     - not read
 
 Slack of r06 and r07 is at global-route parasitics with propagated clocks after the clock tree,
 for r07 after setup repair and its reroute. Slack of r08 is sign-off's, at extracted parasitics on
@@ -136,6 +163,6 @@ routing.
 Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst``,
 ``r03_trial_placement.rst``, ``r04_placement_after_rtl_fixes.rst``,
 ``r05_timing_driven_placement.rst``, ``r06_first_full_pass.rst``, ``r07_routed_pass.rst``,
-``r08_routed.rst``, ``r09_routed.rst``, ``r10_routed.rst``, ``r11_routed.rst`` and
-``r12_routed.rst``. The RTL
+``r08_routed.rst``, ``r09_routed.rst``, ``r10_routed.rst``, ``r11_routed.rst``,
+``r12_routed.rst``, ``r13_routed.rst`` and ``fast_r12_round1.rst``. The RTL
 freeze is recorded in ``rtl_freeze.rst``, and a synthesis that keeps the state machines' RTL encoding in ``synthesis_register_names.rst``.
