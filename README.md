@@ -106,7 +106,7 @@ abstract views is an estimate, and so is the power figure (145.07 mW in r13 on t
 `test=workload,seed=12`, with every pin's activity annotated from it; the macros count at their
 estimates; fast-r12 read 148.4 mW). Sign-off figures in `runs/signoff.csv` come from the whole
 runs of r13 (base) and fast-r12 (on r12's base), each with `--record`. CI (`.ci/run`) passed all
-seven steps on clean clones of a29adbd and aaa39ce; it has not yet run on the commits of r13.
+seven steps on clean clones of a29adbd, aaa39ce and b1b11d0 (r13's results).
 
 Open, beyond the rows above:
 
