@@ -207,7 +207,10 @@ under both. Each round checks the same share against the base before its detaile
 In the trial round fast-t1 on r08's final database, the round changed 1,818 instances (1.66%)
 before its detailed route, 1,649 of them added buffers and delay cells. Round 1 of fast-r12 on
 r12's base, the first routed one, changed 427 instances (0.39%): 230 added, 97 resized and 100
-threshold swapped, none moved or removed; the supply wiring stayed unchanged on every layer.
+threshold swapped, none moved or removed; the supply wiring stayed unchanged on every layer. Round 1
+of fast-r13 on r13's base changed 219 instances (0.20%): 67 added, 40 resized and 112 threshold
+swapped, none moved or removed, with the supply wiring unchanged; it reached setup -2.6 ps at
+sign-off, and its second round has not run.
 
 Results
 -------

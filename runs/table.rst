@@ -153,6 +153,15 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 95 (r11's)
      - 0
      - not read
+   * - fast-r13
+     - ef96756
+     - ECO round 1 on r13's base, whole sign-off run (SIGNOFF OPEN: slack)
+     - -2.6 (sign-off, at 0.943 ns)
+     - 0.004
+     - +6.2 (sign-off)
+     - 95 (r11's)
+     - 0
+     - 18,035
 
 Slack of r06 and r07 is at global-route parasitics with propagated clocks after the clock tree,
 for r07 after setup repair and its reroute. Slack of r08 is sign-off's, at extracted parasitics on
@@ -164,5 +173,5 @@ Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst``,
 ``r03_trial_placement.rst``, ``r04_placement_after_rtl_fixes.rst``,
 ``r05_timing_driven_placement.rst``, ``r06_first_full_pass.rst``, ``r07_routed_pass.rst``,
 ``r08_routed.rst``, ``r09_routed.rst``, ``r10_routed.rst``, ``r11_routed.rst``,
-``r12_routed.rst``, ``r13_routed.rst`` and ``fast_r12_round1.rst``. The RTL
+``r12_routed.rst``, ``r13_routed.rst``, ``fast_r12_round1.rst`` and ``fast_r13_round1.rst``. The RTL
 freeze is recorded in ``rtl_freeze.rst``, and a synthesis that keeps the state machines' RTL encoding in ``synthesis_register_names.rst``.

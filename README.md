@@ -18,14 +18,14 @@ final DEF.
 **Release 1.1** of Bandolier-SCC is this repository at the commit that states it here. Its 1.02
 GHz base database is run r13, made by the flow at 54006e1 on top of r12's first round of repair
 after routing (made at b553eef), and it is **signed off**: the whole sign-off run on it gave
-SIGNOFF PASS. The 1.06 GHz database is **not signed off**: the ECO has not yet been run on r13's
-base at this commit, and its figures below are those of fast-r12, the ECO on r12's base (release
-1.0), which no longer matches the base delivered here.
+SIGNOFF PASS. The 1.06 GHz database, fast-r13, is one ECO round on r13's base (flow at 41426f9,
+`FAST_ROUNDS=1`) and is **not signed off**: its whole sign-off run gave SIGNOFF OPEN with setup
+2.6 ps short on two endpoints; every other check passes.
 
 | database | sign-off verdict | open |
 | --- | --- | --- |
 | base, 1.02 GHz (`signoff/bandolier_scc.toml`), r13 | SIGNOFF PASS: 28 pass (`make signoff-base RECORD=--record`) | none |
-| fast, 1.06 GHz (`signoff/bandolier_scc_fast.toml`), fast-r12 on r12's base | SIGNOFF OPEN: 28 pass | not rebuilt on r13's base; on r12's base: setup -20.2 ps on 13 endpoints, hold -0.14 ps on 1; clk port skew 50.5 ps (at most 47.15) |
+| fast, 1.06 GHz (`signoff/bandolier_scc_fast.toml`), fast-r13 | SIGNOFF OPEN: 28 pass (`make signoff-fast FAST_ROUNDS=1 RECORD=--record`) | setup -2.6 ps at SS on 2 endpoints (TNS -0.004 ns) |
 
 The RTL was frozen at fd95006 and has two changes since, in df6ef39 and ef96756
 (`runs/rtl_freeze.rst`). The outline is 283.932 x 219.510 um (62,326 um2).
@@ -85,35 +85,35 @@ detailed route r11's, which r12 and r13 share.
 
 ### 1.06 GHz bin (fast)
 
-These rows are fast-r12's, the ECO on r12's base; the ECO has not been run on r13's base at this
-commit.
-
 | target | measured | run |
 | --- | --- | --- |
-| `clk` 0.943 ns, `reg_clk` 1.886 ns, by ECO on the base's routed database | setup -20.2 ps at SS (13 endpoints, TNS -0.098 ns, worst into `u_lanes.lookup_pixel_q[42]`), hold -0.14 ps at FF (the base's SRAM address input) | fast-r12, signoff |
-| changed instances at most 8% of the base's | 427 of 110,141 (0.39%) | fast-r12, `scripts/eco_count.tcl` |
-| RTL, macros, pins, outline and power grid frozen | `frozen` passes (9 items); supply wiring unchanged on every layer | fast-r12, signoff and `scripts/grid_frozen.tcl` |
-| equivalence with the base's synthesized netlist and the RTL, combinational | pass | fast-r12, signoff |
-| slew and capacitance | none over | fast-r12, signoff |
-| clocks | clk port skew 50.5 ps at SS (at most 47.15; 44 of 1,514 port registers), clock slew 52.1 ps at TT | fast-r12, signoff |
-| static IR drop 3% per rail | 2.16% on VDD, 1.76% on VSS; power 148.4 mW | fast-r12, signoff |
-| DRC, LVS, routing, gate-level simulation | pass (24 of 24 gate-level runs) | fast-r12, signoff |
-| SLVT at most 25% of cells | 11.37% (12,543 of 110,355) | fast-r12, own check |
+| `clk` 0.943 ns, `reg_clk` 1.886 ns, by ECO on the base's routed database | setup -2.6 ps at SS (2 endpoints, TNS -0.004 ns, worst into `u_builder.list_write_data[13]`), hold +6.2 ps at FF, after one ECO round (fast-r12 on r12's base: -20.2 ps and -0.14 ps) | fast-r13, signoff |
+| changed instances at most 8% of the base's | 219 of 110,376 (0.20%: 67 added, 40 resized, 112 threshold swapped) | fast-r13, `scripts/eco_count.tcl` |
+| RTL, macros, pins, outline and power grid frozen | `frozen` passes (9 items); supply wiring unchanged on every layer | fast-r13, signoff and `scripts/grid_frozen.tcl` |
+| equivalence with the base's synthesized netlist and the RTL, combinational | pass | fast-r13, signoff |
+| slew and capacitance | none over | fast-r13, signoff |
+| clocks | clk port skew 37.9 ps at SS (at most 47.15; none over), 32.8 ps at TT, 31.2 ps at FF; clock slew 51.3 ps at TT | fast-r13, signoff |
+| static IR drop 3% per rail | 2.16% on VDD, 1.76% on VSS; power 148.4 mW | fast-r13, signoff |
+| DRC, LVS, routing, gate-level simulation | pass (24 of 24 gate-level runs) | fast-r13, signoff |
+| SLVT at most 25% of cells | 11.37% (12,557 of 110,427 cells) | fast-r13, own check |
 
 The bench, coverage and mutant figures come from `signoff run --only` on RTL and testbench
 ef96756 with the tests of 07a0fbc and 64e64d1. Every figure that rests on the SRAM macros'
 abstract views is an estimate, and so is the power figure (145.07 mW in r13 on the workload run
 `test=workload,seed=12`, with every pin's activity annotated from it; the macros count at their
-estimates; fast-r12 read 148.4 mW). Sign-off figures in `runs/signoff.csv` come from the whole
-runs of r13 (base) and fast-r12 (on r12's base), each with `--record`. CI (`.ci/run`) passed all
+estimates; fast-r13 read 148.4 mW). Sign-off figures in `runs/signoff.csv` come from the whole
+runs of r13 and fast-r13, each with `--record`. CI (`.ci/run`) passed all
 seven steps on clean clones of a29adbd, aaa39ce and b1b11d0 (r13's results).
 
 Open, beyond the rows above:
 
 - the items in `signoff/pending`, all of them the 1.06 GHz bin's;
-- the 1.06 GHz ECO has not been run on r13's base at this commit, so the fast database, its
-  sign-off and its views are r12's. The flow now runs two ECO rounds (`FAST_ROUNDS`, default 2),
-  sped-up clock branches and threshold swaps without rerouting included (`doc/eco.rst`);
+- fast-r13 ran one ECO round (`FAST_ROUNDS=1`) where the flow's default is two; its setup miss
+  came from the detailed route (+25.1 ps before it, -2.6 ps after), and the second round has not
+  run on r13's base. Its route stopped twice with DRT-1231 on scan enable pins
+  (`u_builder.u_palette.entry[3][1]_reg/SE`, `u_decoder.line_entry_q[136]_reg/SE`) and routed
+  clean in the second retry in a new session (`flow/fast_retry.tcl`, its first use); the two
+  pins are not yet in `flow/access_pins.txt`;
 - r13's first round of repair after routing is r12's database, made at b553eef. The scripts have
   changed since in ways that the first round would meet: a threshold swap alone no longer makes
   a cell changed, so a first round under them would reroute fewer nets and give another
@@ -134,19 +134,12 @@ Open, beyond the rows above:
   and both give the same value at -1024, so no input can show it; the signoff mutants check
   counts it as a survivor because its own proof ran out of time. A test of the clamp limits was
   added (`+test=ibc`) and catches a moved upper limit;
-- fast-r12 ran one ECO round; its setup miss came from the detailed route of the changed nets'
-  neighbourhoods (+25.2 ps before, -20.2 ps after). The round estimates changed nets from their
-  placement, since the base's kept global routes miss pins (RSZ-0074), and reroutes around two
-  pins that the router found without access point before (`flow/access_pins.txt`); its restart
-  after DRT-1231 in a new session (`flow/fast_retry.tcl`) has not yet been needed, so it has not
-  run;
-- the figures come from `make signoff-base` (r13) and `make signoff-fast` (fast-r12) run apart,
+- the figures come from `make signoff-base` (r13) and `make signoff-fast FAST_ROUNDS=1` (fast-r13) run apart,
   not from one `make signoff` call; the ECO's detailed route (46 GB at 14 threads) and a sign-off
   run (about 25 GB in use) do not fit the machine's memory together;
-- `make views` built the base's hand-off set from r13's database (GDS, LEF, Liberty at SS and
-  FF from a session per corner, netlist, SPEF, and the flat SDC of each mode at 980 ps); the fast
-  set was last built from fast-r12. The Liberty has not been compared with flat timing of the
-  block at a top level;
+- `make views` built both hand-off sets from r13 and fast-r13 (`FAST_ROUNDS=1`): GDS, LEF,
+  Liberty at SS and FF from a session per corner, netlist, SPEF, and the flat SDC of each mode at
+  980 and 943 ps. The Liberty has not been compared with flat timing of the block at a top level;
 - the block is 1.9 times the plan's cell estimate (r01 gives the reasons per unit);
 - the power grid check of r07 covered the layers from V3 up only, and left 20 markers of the
   AUX.2 rules on the grid's via types;
