@@ -157,5 +157,5 @@ utl::info FLW 984 "fast round $round: $neighbour_nets more nets of neighbours wi
 destroy_access_pin_neighbourhoods $::env(FLOW_SCRIPTS)/access_pins.txt
 
 write_sdc -no_timestamp $::env(RESULTS_DIR)/fast_round$round.sdc
-source $::env(FLOW_SCRIPTS)/fast_route.tcl
-fast_route fast_round$round
+source $::env(FLOW_SCRIPTS)/patch_route.tcl
+patch_route fast_round$round

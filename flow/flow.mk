@@ -53,6 +53,32 @@ define flow_step
 	fi
 endef
 
+# A step whose session ends in a patch's detailed route (flow/patch_route.tcl).
+# Where that route stops on a pin without access point (DRT-1231), the session
+# leaves the database before the route (NAME_preroute.odb) and the pin, and a
+# new session routes again with the pin's neighbourhood rerouted too
+# (flow/route_retry.tcl), up to three times.
+#   1 step and log name, 2 ORFS arguments, 3 ORFS command, 4 patch name,
+#   5 results folder, 6 SDC in that folder
+define flow_routed_step
+	@mkdir -p $(FLOW_LOGS)
+	@rm -f $(5)/$(4)_access.txt $(5)/$(4)_preroute.odb $(5)/$(4)_retry.odb
+	@echo "flow: $(1) (log $(FLOW_LOGS)/$(1).log)"
+	@start=$$(date +%s); \
+	if ! $(3) $(2) > $(FLOW_LOGS)/$(1).log 2>&1; then \
+	  for retry in 1 2 3; do \
+	    test -f $(5)/$(4)_preroute.odb || { grep -E "ERROR|Error" $(FLOW_LOGS)/$(1).log | tail -5; tail -5 $(FLOW_LOGS)/$(1).log; exit 1; }; \
+	    echo "flow: $(1) retry $$retry after DRT-1231 (log $(FLOW_LOGS)/$(1)_retry$$retry.log)"; \
+	    mv $(5)/$(4)_preroute.odb $(5)/$(4)_retry.odb; \
+	    if $(3) run RUN_SCRIPT=$(abspath flow/route_retry.tcl) RUN_LOG_NAME_STEM=$(1)_retry$$retry \
+	      RETRY_NAME=$(4) RETRY_SDC=$(6) > $(FLOW_LOGS)/$(1)_retry$$retry.log 2>&1; then break; fi; \
+	    test $$retry -lt 3 || { grep -E "ERROR|Error" $(FLOW_LOGS)/$(1)_retry$$retry.log | tail -5; exit 1; }; \
+	  done; \
+	fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/times.txt; \
+	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(wildcard constraints/*.tcl) flow/synth.tcl
 FLOW_FLOORPLAN_INPUTS = flow/outline.tcl flow/zones.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/fences.tcl flow/pdn.tcl flow/pdn_check.tcl flow/layer_rc.tcl
@@ -175,7 +201,7 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # own speeds up the clock branches above late port registers by threshold
 # swaps (flow/clock_branches.tcl), which change no wire.
 FLOW_POST_ROUTE_INPUTS = flow/post_route.tcl flow/post_route_extract.tcl flow/route_patch.tcl \
-  flow/clock_patch.tcl flow/clock_branches.tcl flow/access_pins.txt
+  flow/clock_patch.tcl flow/clock_branches.tcl flow/access_pins.txt flow/patch_route.tcl flow/route_retry.tcl
 
 $(FLOW_BUILD)/post_route.inputs: $(FLOW_BUILD)/cts.inputs flow-force
 	$(call flow_inputs,$@,$(FLOW_BUILD)/cts.inputs $(FLOW_POST_ROUTE_INPUTS))
@@ -183,14 +209,14 @@ $(FLOW_BUILD)/post_route.inputs: $(FLOW_BUILD)/cts.inputs flow-force
 $(FLOW_RESULTS)/5_2_post_route1.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_BUILD)/post_route.inputs
 	@rm -f $@
 	$(call flow_step,post_route_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_post_route_extract POST_ROUTE_INPUT=5_2_drt.odb,$(FLOW_ROUTE_ORFS))
-	$(call flow_step,post_route,run RUN_SCRIPT=$(abspath flow/post_route.tcl) RUN_LOG_NAME_STEM=5_2_post_route POST_ROUTE_INPUT=5_2_drt.odb POST_ROUTE_OUTPUT=5_2_post_route1.odb POST_ROUTE_ROUND=1,$(FLOW_ROUTE_ORFS))
+	$(call flow_routed_step,post_route,run RUN_SCRIPT=$(abspath flow/post_route.tcl) RUN_LOG_NAME_STEM=5_2_post_route POST_ROUTE_INPUT=5_2_drt.odb POST_ROUTE_OUTPUT=5_2_post_route1.odb POST_ROUTE_ROUND=1,$(FLOW_ROUTE_ORFS),5_2_post_route1,$(FLOW_RESULTS),5_1_grt.sdc)
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_post_route1.odb
 	@rm -f $@
 	$(call flow_step,clock_branches_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_clock_branches_extract POST_ROUTE_INPUT=5_2_post_route1.odb,$(FLOW_ROUTE_ORFS))
 	$(call flow_step,clock_branches,run RUN_SCRIPT=$(abspath flow/clock_branches.tcl) RUN_LOG_NAME_STEM=5_2_clock_branches CLOCK_BRANCHES_INPUT=5_2_post_route1.odb CLOCK_BRANCHES_OUTPUT=5_2_clock_branches.odb,$(FLOW_ROUTE_ORFS))
 	$(call flow_step,post_route2_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_post_route2_extract POST_ROUTE_INPUT=5_2_clock_branches.odb,$(FLOW_ROUTE_ORFS))
-	$(call flow_step,post_route2,run RUN_SCRIPT=$(abspath flow/post_route.tcl) RUN_LOG_NAME_STEM=5_2_post_route2 POST_ROUTE_INPUT=5_2_clock_branches.odb POST_ROUTE_OUTPUT=5_2_route.odb POST_ROUTE_ROUND=2,$(FLOW_ROUTE_ORFS))
+	$(call flow_routed_step,post_route2,run RUN_SCRIPT=$(abspath flow/post_route.tcl) RUN_LOG_NAME_STEM=5_2_post_route2 POST_ROUTE_INPUT=5_2_clock_branches.odb POST_ROUTE_OUTPUT=5_2_route.odb POST_ROUTE_ROUND=2,$(FLOW_ROUTE_ORFS),5_2_route,$(FLOW_RESULTS),5_1_grt.sdc)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	@rm -f $@
@@ -221,7 +247,7 @@ unrouted: $(FLOW_RESULTS)/5_1_grt.odb
 # those parasitics, legalizes the changed cells and routes the changed nets
 # (flow/fast_eco.tcl). Where its detailed route stops on a pin without access
 # point (DRT-1231), a new session routes again from the database before that
-# route with the pin's neighbourhood rerouted too (flow/fast_retry.tcl), up
+# route with the pin's neighbourhood rerouted too (flow/route_retry.tcl), up
 # to three times. The last round's database then takes the stock fill
 # and finish steps. The flow runs two rounds, since fast-r12's one round lost
 # its setup margin in the detailed route of some 17,000 nets, and a second
@@ -230,7 +256,7 @@ FAST_ROUNDS ?= 2
 FAST_CHANGE_LIMIT_PCT := 8
 FLOW_FAST_RESULTS := $(FLOW_WORK)/results/asap7/bandolier_scc/fast
 FLOW_FAST_ORFS = $(FLOW_ROUTE_ORFS) FLOW_VARIANT=fast FAST_CHANGE_LIMIT_PCT=$(FAST_CHANGE_LIMIT_PCT)
-FLOW_FAST_INPUTS = flow/fast_eco.tcl flow/fast_extract.tcl flow/fast_route.tcl flow/fast_retry.tcl flow/access_pins.txt constraints/flow_fast.sdc
+FLOW_FAST_INPUTS = flow/fast_eco.tcl flow/fast_extract.tcl flow/patch_route.tcl flow/route_retry.tcl flow/access_pins.txt constraints/flow_fast.sdc
 FLOW_FAST_FINAL := $(FLOW_FAST_RESULTS)/fast_round$(FAST_ROUNDS).odb
 
 .PHONY: fast fast-count
@@ -245,18 +271,7 @@ $(FLOW_FAST_RESULTS)/fast_round$(1).odb: $(if $(filter 1,$(1)),$(FLOW_RESULTS)/6
 	@mkdir -p $(FLOW_FAST_RESULTS)
 	cp constraints/flow_fast.sdc $(FLOW_FAST_RESULTS)/fast.sdc
 	$$(call flow_step,fast_round$(1)_extract,run RUN_SCRIPT=$(abspath flow/fast_extract.tcl) RUN_LOG_NAME_STEM=fast_round$(1)_extract FAST_ROUND=$(1) FAST_START=$(2),$$(FLOW_FAST_ORFS))
-	@rm -f $(FLOW_FAST_RESULTS)/fast_round$(1)_access.txt $(FLOW_FAST_RESULTS)/fast_round$(1)_preroute.odb
-	@echo "flow: fast_round$(1) (log $(FLOW_LOGS)/fast_round$(1).log)"
-	@$$(FLOW_FAST_ORFS) run RUN_SCRIPT=$(abspath flow/fast_eco.tcl) RUN_LOG_NAME_STEM=fast_round$(1) FAST_ROUND=$(1) \
-	  FAST_START=$(2) > $(FLOW_LOGS)/fast_round$(1).log 2>&1 || \
-	for retry in 1 2 3; do \
-	  test -f $(FLOW_FAST_RESULTS)/fast_round$(1)_preroute.odb || { tail -5 $(FLOW_LOGS)/fast_round$(1).log; exit 1; }; \
-	  echo "flow: fast_round$(1) retry $$$$retry after DRT-1231 (log $(FLOW_LOGS)/fast_round$(1)_retry$$$$retry.log)"; \
-	  mv $(FLOW_FAST_RESULTS)/fast_round$(1)_preroute.odb $(FLOW_FAST_RESULTS)/fast_round$(1)_retry.odb; \
-	  if $$(FLOW_FAST_ORFS) run RUN_SCRIPT=$(abspath flow/fast_retry.tcl) RUN_LOG_NAME_STEM=fast_round$(1)_retry$$$$retry \
-	    FAST_NAME=fast_round$(1) > $(FLOW_LOGS)/fast_round$(1)_retry$$$$retry.log 2>&1; then break; fi; \
-	  test $$$$retry -lt 3 || { tail -5 $(FLOW_LOGS)/fast_round$(1)_retry$$$$retry.log; exit 1; }; \
-	done
+	$$(call flow_routed_step,fast_round$(1),run RUN_SCRIPT=$(abspath flow/fast_eco.tcl) RUN_LOG_NAME_STEM=fast_round$(1) FAST_ROUND=$(1) FAST_START=$(2),$$(FLOW_FAST_ORFS),fast_round$(1),$(FLOW_FAST_RESULTS),fast.sdc)
 	@test -s $$@
 endef
 $(foreach round,$(shell seq 1 $(FAST_ROUNDS)),$(eval $(call flow_fast_round,$(round),$(if $(filter 1,$(round)),../base/6_final.odb,fast_round$(shell expr $(round) - 1).odb))))

@@ -151,14 +151,13 @@ utl::info FLW 975 "repair after routing: [expr {[llength [$block getInsts]] - $i
   [llength $changed] new, moved or resized, $touched nets to be routed again"
 set neighbour_nets [destroy_neighbour_wires $changed 1.0 4]
 utl::info FLW 982 "$neighbour_nets more nets of neighbours within a micron, four rows up and down, to be routed again"
-# In the second round, pins that the router found without access point in
-# earlier patches (flow/access_pins.txt) get their neighbourhood rerouted from
-# the start, as in the 1.06 GHz ECO, since this route has no retry.
-if {$round == 2} {
-  destroy_access_pin_neighbourhoods $::env(FLOW_SCRIPTS)/access_pins.txt
-}
+# Pins that the router found without access point in earlier patches
+# (flow/access_pins.txt) get their neighbourhood rerouted from the start, as in
+# the 1.06 GHz ECO, since each retry costs a new start of the router.
+destroy_access_pin_neighbourhoods $::env(FLOW_SCRIPTS)/access_pins.txt
 
-route_patch [file rootname $output] $::env(REPORTS_DIR)/5_route_drc.rpt
-
-# timing after the repair comes from the final report's extraction
-orfs_write_db $::env(RESULTS_DIR)/$output
+# A stop on a pin without access point (DRT-1231) leaves the database before
+# the route for a retry in a new session (flow/patch_route.tcl). Timing after
+# the repair comes from the final report's extraction.
+source $::env(FLOW_SCRIPTS)/patch_route.tcl
+patch_route [file rootname $output]

@@ -1,12 +1,13 @@
-# Detailed route of a fast round's changed nets (route_patch in
-# flow/route_patch.tcl), and its database written as NAME.odb. Where the
-# router stops on a pin without access point (DRT-1231: on
-# u_builder.count_flags[24]_reg/SI in round 1's first try on r12's base, in
-# the third iteration), the database as it stood before the route is written
-# as NAME_preroute.odb and the pin appended to NAME_access.txt, for a new
-# session (flow/fast_retry.tcl) to reroute that pin's neighbourhood as well
-# and route again. A second start of the router in the same session kept
-# 44,328 violations unworked in r12's base.
+# Detailed route of a patch's changed nets (route_patch in
+# flow/route_patch.tcl), in the repair after routing and in the 1.06 GHz ECO's
+# rounds, with the database written as NAME.odb. Where the router stops on a
+# pin without access point (DRT-1231: on u_builder.count_flags[24]_reg/SI in
+# the first try of the 1.06 GHz ECO's round 1 on r12's base, in the third
+# iteration), the database as it stood before the route is written as
+# NAME_preroute.odb and the pin appended to NAME_access.txt, for a new session
+# (flow/route_retry.tcl) to reroute that pin's neighbourhood as well and route
+# again. A second start of the router in the same session kept 44,328
+# violations unworked in r12's base.
 proc access_point_pin {} {
   set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   if {![file readable $log]} {
@@ -21,7 +22,7 @@ proc access_point_pin {} {
   return $pin
 }
 
-proc fast_route {name} {
+proc patch_route {name} {
   if {[catch {route_patch $name $::env(REPORTS_DIR)/${name}_drc.rpt} message]} {
     set pin [access_point_pin]
     if {[string match *DRT-1231* $message] && $pin ne {}} {
