@@ -132,10 +132,11 @@ The second session (``flow/fast_eco.tcl``) does the following:
    (``fast_roundN.sdc``) and runs the detailed router once, and stops with an error if a net is
    left unrouted or any violation remains. Where the router stops with DRT-1231 (round 1's first
    try on r12's base did so on ``u_builder.count_flags[24]_reg/SI`` in its third iteration), the
-   session writes the database as it stood before the route, and make starts a new session
-   (``flow/fast_retry.tcl``) that reroutes that pin's neighbourhood too and routes again, up to
-   three times; a second start of the router in the same session kept 44,328 violations unworked
-   in r12's base.
+   session writes the database as it stood before the route (``flow/patch_route.tcl``), and make
+   starts a new session (``flow/route_retry.tcl``) that reroutes that pin's neighbourhood too and
+   routes again, up to three times; a second start of the router in the same session kept 44,328
+   violations unworked in r12's base. The base's repair after routing routes and retries the same
+   way.
 #. It writes ``fast_roundN.odb``.
 
 Slew and capacitance are repaired to 70% of their limits and setup to a margin of 25 ps in round 1

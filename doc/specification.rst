@@ -314,7 +314,7 @@ that still arrives late moves to a net of its own clock tree, under the same gat
 whose loads arrive nearest the mean (run r12). Ahead of the second round of repair after routing,
 the drivers of the clock branches above the port registers that are still late take the SL
 flavour of their size, where the branch is late as a whole and no port register below them is
-early (run r13: 32 drivers, among them those above the output unit's gated registers and the
+early (runs r13 and r14: 32 drivers each, among them those above the output unit's gated registers and the
 output FIFO's ungated leaves). A threshold swap keeps the cell's footprint and pins, so the tree's
 routes stay as they are.
 

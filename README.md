@@ -9,9 +9,10 @@ configuration.
 
 ![final layout](runs/layout_r13.png)
 
-The picture is the final layout of run r13 (RTL ef96756): the sixteen SRAM macros in their
-columns, with the west column opened at mid-height, drawn by `scripts/layout_image.py` from the
-final DEF.
+The picture is the final layout of the base, the sixteen SRAM macros in their columns with the
+west column opened at mid-height, drawn by `scripts/layout_image.py` from the final DEF of run r13
+(RTL ef96756); drawn from r14's final DEF, the picture comes out the same, byte for byte, at this
+size.
 
 ## State
 
@@ -63,25 +64,25 @@ detailed route r11's, which r12 and r13 share.
 | --- | --- | --- |
 | `clk` 0.980 ns at SS in func, placed slack no worse than -49 ps | +15.8 ps, no negative endpoint | r09 |
 | at most 700 ps of logic a stage, 650 ps on the hazard stall | adder 563 ps, aligner 498, lookup 520; stall to the candidate registers 664.9, over by 14.9 | r09 |
-| hold after the clock tree | -2.5 ps after repair (margin 10 ps not reached) | r11 (r12 and r13 share its tree) |
+| hold after the clock tree | -2.5 ps after repair (margin 10 ps not reached) | r11 (r12 to r14 share its tree) |
 | setup and hold at global route | setup -92.9 ps before repair, +3.5 ps after; hold -8.4 ps | r11 |
 | global route overflow | 95 (17 on M4, 55 on M5, 11 on M6, 12 on M7) | r11 |
-| detailed routing | 0 violations after eleven iterations (r11, which r12 and r13 share); 0 again after each round of repair after routing (nine iterations in r12's first round, eight in r13's second) | r11, r12, r13 |
-| setup and hold at sign-off, extracted | setup +5.7 ps at SS (worst a `u_builder` clock gate's enable), hold +7.4 ps at FF, after two rounds of repair after routing (r12 after one: -16.1 ps and -0.4 ps) | r13, signoff |
-| slew and capacitance | none over (worst slew 0.194 ns at SS against 0.25, worst load 13.8 fF against 23.0) | r13, signoff |
-| clocks | clk port skew 39.5 ps at SS (at most 49; none of 1,514 port registers over), 31.4 ps at TT, 29.9 ps at FF; reg_clk 16.7 ps at SS; clock slew 51.6 ps at TT (at most 60) | r13, signoff |
-| static IR drop 3% per rail | 2.10% on VDD, 1.71% on VSS; power 145.07 mW | r13, signoff |
-| DRC, LVS | pass (the kit's rules; no short, no open, no missing label) | r13, signoff |
-| gate-level simulation, equivalence, structure, crossings, RTL comparison | pass (24 of 24 gate-level runs on both netlists) | r13, signoff |
+| detailed routing | 0 violations after eleven iterations (r11, which r12 to r14 share); 0 again after each round of repair after routing (nine iterations in r14's first round; its second stopped once on DRT-1231 and routed clean in nine in the retry) | r11, r14 |
+| setup and hold at sign-off, extracted | setup +5.2 ps at SS (worst a `u_builder` clock gate's enable), hold +8.1 ps at FF, after two rounds of repair after routing (r12 after one: -16.1 ps and -0.4 ps) | r14, signoff |
+| slew and capacitance | none over (worst slew 0.193 ns at SS against 0.25, worst load 14.0 fF against 23.0) | r14, signoff |
+| clocks | clk port skew 40.0 ps at SS (at most 49; none of 1,514 port registers over), 32.0 ps at TT, 30.3 ps at FF; reg_clk 16.8 ps at SS; clock slew 56.3 ps at TT (at most 60) | r14, signoff |
+| static IR drop 3% per rail | 2.10% on VDD, 1.71% on VSS; power 145.08 mW | r14, signoff |
+| DRC, LVS | pass (the kit's rules; no short, no open, no missing label) | r14, signoff |
+| gate-level simulation, equivalence, structure, crossings, RTL comparison | pass (24 of 24 gate-level runs on both netlists) | r14, signoff |
 | a 32x32 palette CU in at most 256 cycles | 256 | bench, workload run |
 | IBC direct mode, 16x16 CU at (16,32), block vector (-18,-1) | 79 cycles for 64 groups | bench, workload run |
 | about 50,000 cells at synthesis | 95,396 (`LANES` = 4) at r08; 111,050 cells in r09's final database, without fill, taps and edge cells | r08, r09 |
 | outline 1.3:1 at 52% | 283.932 x 219.510 um (62,326 um2), 1.293:1, 52.01% | r09 |
-| SLVT at most 25% of cells | 11.27% (12,441 of 110,360 cells) | r13, own check |
+| SLVT at most 25% of cells | 11.27% (12,440 of 110,368 cells) | r14, own check |
 | sixteen scan chains | 15 `clk` chains of 1,460 or 1,461 flops and one `reg_clk` chain of 92, reordered by clock leaf after the tree (3,742 leaf changes); the shift simulation passes through all of them | r09, own check |
 | coverage at least 90% | 100% of lines, 100% of branches, with two more branches excluded as unreachable | signoff coverage, RTL ef96756 |
 | mutants | 29 of 30 over all modules, 20 of 20 in control | signoff mutants, RTL ef96756 |
-| placement, macros, power grid connectivity, routing | pass; 0 routing violations, opens or shorts; the kit has no antenna rules | r13, signoff |
+| placement, macros, power grid connectivity, routing | pass; 0 routing violations, opens or shorts; the kit has no antenna rules | r14, signoff |
 
 ### 1.06 GHz bin (fast)
 
