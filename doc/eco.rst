@@ -211,7 +211,9 @@ r12's base, the first routed one, changed 427 instances (0.39%): 230 added, 97 r
 threshold swapped, none moved or removed; the supply wiring stayed unchanged on every layer. Round 1
 of fast-r13 on r13's base changed 219 instances (0.20%): 67 added, 40 resized and 112 threshold
 swapped, none moved or removed, with the supply wiring unchanged; it reached setup -2.6 ps at
-sign-off, and its second round has not run.
+sign-off with one round. fast-r14 ran the flow's two rounds on r14's base and changed 248
+instances (0.22%): 83 added, 38 resized and 127 threshold swapped, none moved or removed, with
+the supply wiring unchanged.
 
 Results
 -------
@@ -221,7 +223,14 @@ passes 27 checks, ``frozen``, ``equiv``, ``rtl`` and electrical among them, and 
 20.2 ps at SS on 13 endpoints, hold by 0.14 ps at FF on the base's own SRAM address input, and
 the port skew limit (5% of 0.943 ns, 47.15 ps) by 3.3 ps on the base's late output registers. The
 round met +25.2 ps of setup at its estimate; the detailed route of the changed nets and their
-neighbourhoods took 45 ps of it. A second round has not been run.
+neighbourhoods took 45 ps of it. A second round has not been run on r12's base.
+
+The two rounds on r14's base (``runs/fast_r14.rst``) routed to zero violations without a stop on
+DRT-1231, and their sign-off run gives SIGNOFF PASS with 29 checks passing: setup +6.0 ps at SS,
+hold +9.5 ps at FF, clk port skew 39.5 ps at SS against 47.15, clock slew 54.5 ps at TT, IR drop
+2.16% and 1.76%, and ``frozen``, ``equiv`` and ``rtl`` pass. Round 1 read +25.0 ps before its
+detailed route and -8.7 ps after it; round 2 repaired that at round 1's extraction, rerouted
+1,486 nets, and lost 10.3 ps of its +16.3 ps in the route.
 
 ``make eco-checks-selftest`` runs the count and the grid comparison on a small database and on
 copies of it: an unchanged copy passes, and copies with 9% of the instances swapped, resized and

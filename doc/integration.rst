@@ -78,10 +78,10 @@ Power
 The block has one supply, VDD and VSS, fed from bumps above it through an M8 and M9 mesh. The
 IR-drop figure of the block counts only the drop inside it, so the chip's share of the 3% limit
 must leave room for it. The static drop inside the block is about 2.1% on VDD and 1.7% on VSS at
-the workload's activity (run r13, whole sign-off run), so the package, bumps and the chip's grid
+the workload's activity (run r14, whole sign-off run), so the package, bumps and the chip's grid
 above M9 may take at most about 0.9% of the supply on VDD and 1.3% on VSS at the block's bumps.
-The grid was sized on 125 mW; the block draws 145.1 mW at 1.02 GHz (run r13) and 148.4 mW at 1.06
-GHz (run fast-r13) on that workload, with 2.16% and 1.76% of drop in the faster bin.
+The grid was sized on 125 mW; the block draws 145.1 mW at 1.02 GHz (run r14) and 148.4 mW at 1.06
+GHz (run fast-r14) on that workload, with 2.16% and 1.76% of drop in the faster bin.
 
 The block's IR-drop analysis assumes each rail's bumps on a 50 um square grid centred on the die,
 VDD 12.5 um below and left of the centre and VSS 12.5 um above and right of it, each a 16 um pad

@@ -108,3 +108,74 @@ ps at ``u_lanes.palette_q[709]_reg/D``, no pin over slew or capacitance, the lat
 ``u_output.out_x[12]`` at +43.3 ps (late arrival at SS over the mean; the limit is 47.15 ps). The
 second round's route cost 10.3 ps on the worst path (+16.33 ps before it). From this session the
 fast bin's pending row (slack) was taken out before sign-off, and ``signoff/pending`` is empty.
+
+Sign-off
+--------
+
+``make signoff RECORD=--record SIGNOFF_CORES=12`` at 164a5f1 (every stage of both databases up to
+date), whose second whole run is ``signoff/bandolier_scc_fast.toml`` on fast-r14's GDS; the first,
+on r14's, gave SIGNOFF PASS with the figures of ``runs/r14_routed.rst`` again:
+
+.. code-block:: text
+
+   SIGNOFF PASS bandolier_scc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bandolier_scc_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   setup/func/SS: 0.006022 ns, u_engine.play_valid_reg/QN to u_writer.cell_2871/ENA
+   hold/func/FF: 0.009514 ns, u_builder.u_palette.entry[23][19]_reg/QN to u_lanes.palette_q[709]_reg/D
+   port_skew/func/SS/clk: 0.039523 ns (at most 0.04715), u_output.out_x[12]_reg/CLK at 0.525,
+        mean 0.4855; 0 of 1514 port registers over
+   port_skew/func/TT/clk: 0.032233 ns;  port_skew/func/FF/clk: 0.030604 ns
+   slew/func/TT: 54.503 ps (at most 60), u_builder.value_hits[58]_reg/CLK; 0 of 21997 pins over
+   slew/func/SS: 0 pins over; worst fanout_21_0_buffer_3/A 0.1776 ns (at most 0.25)
+   capacitance/func/SS: 0 pins over; worst u_residual_input.cell_393/Y 13.93 fF (at most 23.04)
+   ir drop/VDD: 2.1613 %, 15.1 mV;  ir drop/VSS: 1.761 %, 12.3 mV;  power 148.44 mW
+   frozen: logic, ports, pins, pin_order, outline, V7, M8, V8, M9: 0 changes
+   equiv, rtl, drc, lvs, routing, gatesim (24 of 24), mutants pass
+
+``record`` wrote both runs' figures to ``runs/signoff.csv``. Own checks on the same database, run
+by the same target: SLVT 11.38% (12,567 of 110,451 cells), utilization 60.41%; the
+floorplan check, the clock report, the scan shift simulation through every chain and the
+four-state run pass. ``make views`` built both hand-off sets from r14 and fast-r14.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (sign-off, 0.943 ns)
+     - fast-r13 on r13's base, one round
+     - fast-r14 on r14's base, two rounds
+   * - verdict
+     - OPEN, 28 pass (slack)
+     - PASS, 29 pass
+   * - setup at SS
+     - -2.6 ps, 2 endpoints
+     - +6.0 ps
+   * - hold at FF
+     - +6.2 ps
+     - +9.5 ps
+   * - clk port skew at SS
+     - 37.9 ps
+     - 39.5 ps
+   * - clock slew at TT
+     - 51.3 ps
+     - 54.5 ps
+   * - changed instances
+     - 219 (0.20%)
+     - 248 (0.22%)
+   * - nets rerouted
+     - 5,397, and the retries' neighbourhoods
+     - 5,580 in round 1, 1,486 in round 2
+   * - DRT-1231 stops
+     - 2
+     - none
+
+What stays open
+---------------
+
+- Nothing of the sign-off. The clock slew at TT (54.5 ps against 60) is thinner than fast-r13's,
+  as in the base (``runs/r14_routed.rst``).
+- Each round's detailed route takes about 30 minutes, however few nets it reroutes.

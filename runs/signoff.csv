@@ -22,16 +22,16 @@ bandolier_scc_fast,bench_ibc_direct16_cycles,79
 bandolier_scc_fast,bench_ibc_direct32_cycles,287
 bandolier_scc_fast,bench_ibc_prefetch16_cycles,66
 bandolier_scc_fast,bench_palette32_cycles,256
-bandolier_scc_fast,cell_area_um2,18035.1
+bandolier_scc_fast,cell_area_um2,18038.7
 bandolier_scc_fast,core_area_um2,60169.7
 bandolier_scc_fast,die_area_um2,62325.9
 bandolier_scc_fast,excepted_endpoints,60
 bandolier_scc_fast,exceptions,4
-bandolier_scc_fast,hold_slack_ns,0.006228
+bandolier_scc_fast,hold_slack_ns,0.009514
 bandolier_scc_fast,max_delays_ns,0.5
 bandolier_scc_fast,period_ns,0.943
-bandolier_scc_fast,power_mw,148.435
-bandolier_scc_fast,setup_slack_ns,-0.002617
+bandolier_scc_fast,power_mw,148.439
+bandolier_scc_fast,setup_slack_ns,0.006022
 bandolier_scc_fast,synth_cells,95604
 bandolier_scc_fast,timed_endpoints,93148
-bandolier_scc_fast,wire_length_um,1.37825e+06
+bandolier_scc_fast,wire_length_um,1.37827e+06

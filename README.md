@@ -16,20 +16,29 @@ size.
 
 ## State
 
-**Release 1.1** of Bandolier-SCC is this repository at the commit that states it here. Its 1.02
-GHz base database is run r13, made by the flow at 54006e1 on top of r12's first round of repair
-after routing (made at b553eef), and it is **signed off**: the whole sign-off run on it gave
-SIGNOFF PASS. The 1.06 GHz database, fast-r13, is one ECO round on r13's base (flow at 41426f9,
-`FAST_ROUNDS=1`) and is **not signed off**: its whole sign-off run gave SIGNOFF OPEN with setup
-2.6 ps short on two endpoints; every other check passes.
+**Release 1.2** of Bandolier-SCC is this repository at the commit that states it here. Both
+databases were made by the flow at ff16156 from committed files alone, and one `make signoff
+RECORD=--record` call at 164a5f1 (where the flow is the same) ran the whole sign-off run of each
+configuration and the own checks on each final database. The 1.02 GHz base database is run r14;
+the 1.06 GHz database is fast-r14, two ECO rounds on r14's base. Both are **signed off**: each
+whole sign-off run gave SIGNOFF PASS, and the own checks pass on both final databases.
 
 | database | sign-off verdict | open |
 | --- | --- | --- |
-| base, 1.02 GHz (`signoff/bandolier_scc.toml`), r13 | SIGNOFF PASS: 28 pass (`make signoff-base RECORD=--record`) | none |
-| fast, 1.06 GHz (`signoff/bandolier_scc_fast.toml`), fast-r13 | SIGNOFF OPEN: 28 pass (`make signoff-fast FAST_ROUNDS=1 RECORD=--record`) | setup -2.6 ps at SS on 2 endpoints (TNS -0.004 ns) |
+| base, 1.02 GHz (`signoff/bandolier_scc.toml`), r14 | SIGNOFF PASS: 28 pass (`make signoff RECORD=--record`) | none |
+| fast, 1.06 GHz (`signoff/bandolier_scc_fast.toml`), fast-r14 | SIGNOFF PASS: 29 pass (`make signoff RECORD=--record`) | none |
 
 The RTL was frozen at fd95006 and has two changes since, in df6ef39 and ef96756
 (`runs/rtl_freeze.rst`). The outline is 283.932 x 219.510 um (62,326 um2).
+
+Run r14 (`runs/r14_routed.rst`) runs both rounds of repair after routing from r11's detailed
+route under the present scripts, where r13 reused r12's first round. Its second round's detailed
+route stopped once with DRT-1231 on a scan input and routed clean in a new session with that
+pin's neighbourhood rerouted (`flow/patch_route.tcl`, `flow/route_retry.tcl`, which the base now
+shares with the ECO). Its sign-off: setup +5.2 ps at SS, hold +8.1 ps at FF, clk port skew 40.0 ps,
+clock slew 56.3 ps at TT, IR drop 2.10% and 1.71%. fast-r14 (`runs/fast_r14.rst`) ran the flow's
+two ECO rounds on it: 248 changed instances (0.22%), supply wiring unchanged, and at sign-off
+setup +6.0 ps at SS, hold +9.5 ps at FF and clk port skew 39.5 ps against 47.15.
 
 Run r13 (`runs/r13_routed.rst`) adds a second round of repair after routing to r12's first: a
 session between the rounds swaps the drivers of the clock branches above late port registers to
@@ -56,7 +65,7 @@ global route's overflow from 466 to 95 and the detailed route to zero violations
 west column at the escape column's mid-height channel, and r11 held the lanes and the palette
 flops with the builder's logic around them in zone L during global placement. Rows below name
 the run of each figure; the rows of placement and synthesis are r09's, and those up to the
-detailed route r11's, which r12 and r13 share.
+detailed route r11's, which r12 to r14 share.
 
 ### 1.02 GHz base
 
@@ -88,57 +97,53 @@ detailed route r11's, which r12 and r13 share.
 
 | target | measured | run |
 | --- | --- | --- |
-| `clk` 0.943 ns, `reg_clk` 1.886 ns, by ECO on the base's routed database | setup -2.6 ps at SS (2 endpoints, TNS -0.004 ns, worst into `u_builder.list_write_data[13]`), hold +6.2 ps at FF, after one ECO round (fast-r12 on r12's base: -20.2 ps and -0.14 ps) | fast-r13, signoff |
-| changed instances at most 8% of the base's | 219 of 110,376 (0.20%: 67 added, 40 resized, 112 threshold swapped) | fast-r13, `scripts/eco_count.tcl` |
-| RTL, macros, pins, outline and power grid frozen | `frozen` passes (9 items); supply wiring unchanged on every layer | fast-r13, signoff and `scripts/grid_frozen.tcl` |
-| equivalence with the base's synthesized netlist and the RTL, combinational | pass | fast-r13, signoff |
-| slew and capacitance | none over | fast-r13, signoff |
-| clocks | clk port skew 37.9 ps at SS (at most 47.15; none over), 32.8 ps at TT, 31.2 ps at FF; clock slew 51.3 ps at TT | fast-r13, signoff |
-| static IR drop 3% per rail | 2.16% on VDD, 1.76% on VSS; power 148.4 mW | fast-r13, signoff |
-| DRC, LVS, routing, gate-level simulation | pass (24 of 24 gate-level runs) | fast-r13, signoff |
-| SLVT at most 25% of cells | 11.37% (12,557 of 110,427 cells) | fast-r13, own check |
+| `clk` 0.943 ns, `reg_clk` 1.886 ns, by ECO on the base's routed database | setup +6.0 ps at SS (worst the enable of clock gate `u_writer.cell_2871`), hold +9.5 ps at FF, after two ECO rounds (fast-r13 after one on r13's base: -2.6 ps and +6.2 ps) | fast-r14, signoff |
+| changed instances at most 8% of the base's | 248 of 110,384 (0.22%: 83 added, 38 resized, 127 threshold swapped, none moved or removed) | fast-r14, `scripts/eco_count.tcl` |
+| RTL, macros, pins, outline and power grid frozen | `frozen` passes (9 items); supply wiring unchanged on every layer | fast-r14, signoff and `scripts/grid_frozen.tcl` |
+| equivalence with the base's synthesized netlist and the RTL, combinational | pass | fast-r14, signoff |
+| slew and capacitance | none over (worst slew 0.178 ns at SS, worst load 13.9 fF) | fast-r14, signoff |
+| clocks | clk port skew 39.5 ps at SS (at most 47.15; none over), 32.2 ps at TT, 30.6 ps at FF; clock slew 54.5 ps at TT (at most 60) | fast-r14, signoff |
+| static IR drop 3% per rail | 2.16% on VDD, 1.76% on VSS; power 148.44 mW | fast-r14, signoff |
+| DRC, LVS, routing, gate-level simulation | pass (24 of 24 gate-level runs) | fast-r14, signoff |
+| SLVT at most 25% of cells | 11.38% (12,567 of 110,451 cells) | fast-r14, own check |
 
 The bench, coverage and mutant figures come from `signoff run --only` on RTL and testbench
 ef96756 with the tests of 07a0fbc and 64e64d1. Every figure that rests on the SRAM macros'
-abstract views is an estimate, and so is the power figure (145.07 mW in r13 on the workload run
+abstract views is an estimate, and so is the power figure (145.08 mW in r14 on the workload run
 `test=workload,seed=12`, with every pin's activity annotated from it; the macros count at their
-estimates; fast-r13 read 148.4 mW). Sign-off figures in `runs/signoff.csv` come from the whole
-runs of r13 and fast-r13, each with `--record`. CI (`.ci/run`) passed all
-seven steps on clean clones of a29adbd, aaa39ce and b1b11d0 (r13's results).
+estimates; fast-r14 read 148.44 mW). Sign-off figures in `runs/signoff.csv` come from the whole
+runs of r14 and fast-r14 in one `make signoff RECORD=--record` call. CI (`.ci/run`) passed all
+seven steps on clean clones of b1b11d0, 6a21f1c and 164a5f1 (r14's and fast-r14's results).
 
 Open, beyond the rows above:
 
-- the items in `signoff/pending`, all of them the 1.06 GHz bin's;
-- fast-r13 ran one ECO round (`FAST_ROUNDS=1`) where the flow's default is two; its setup miss
-  came from the detailed route (+25.1 ps before it, -2.6 ps after), and the second round has not
-  run on r13's base. Its route stopped twice with DRT-1231 on scan enable pins
-  (`u_builder.u_palette.entry[3][1]_reg/SE`, `u_decoder.line_entry_q[136]_reg/SE`) and routed
-  clean in the second retry in a new session (`flow/fast_retry.tcl`, its first use); the two
-  pins are not yet in `flow/access_pins.txt`;
-- r13's first round of repair after routing is r12's database, made at b553eef. The scripts have
-  changed since in ways that the first round would meet: a threshold swap alone no longer makes
-  a cell changed, so a first round under them would reroute fewer nets and give another
-  database. A clean checkout rebuilds that first round under the present scripts, which has not
-  been run;
+- `signoff/pending` is empty: no check of either configuration is open;
+- the clock slew at TT is 56.3 ps in r14 and 54.5 ps in fast-r14 against 60, at
+  `u_builder.value_hits[58]_reg/CLK` (r13: 51.6 ps); the second round's slew pass found two leaf
+  drivers at BUFx24, the largest size, and left them; where the slow pin hangs has not been read;
+- r14's second round met DRT-1231 on `u_engine.r3_data[109]_reg/SI`, which the retry served; the
+  pin is not in `flow/access_pins.txt`, since the list is an input of the repair after routing
+  and adding it would make the base stale;
+- the detailed route of a patch takes about 30 minutes at 14 threads however few nets change
+  (fast-r14's second round: 1,486 nets, 29 minutes), and peaks at 47.8 GB;
 - each round of repair after routing reroutes the nets of every instance within a micron of a
   changed one, since narrower neighbourhoods met DRT-1231 on one pin in r12's first two tries;
 - the lanes fence holds only during global placement; the pass-through stages' fences made
   the placement optimizer after legalization fail its padding check twice, so it is off
   (`ENABLE_DPO = 0`);
 - hold repair stopped short of its 10 ps margin after the tree (-2.5 ps in r11); routing and the
-  two rounds of repair after it brought hold to +7.4 ps at sign-off (r13);
-- the 300 clock gates' inputs spread over 219.2 ps (clock report of r13); the output unit's
-  registers are still the latest port registers (39.5 ps after the mean at SS in r13, against
-  49);
+  two rounds of repair after it brought hold to +8.1 ps at sign-off (r14);
+- the 300 clock gates' inputs spread over 218.3 ps (clock report of r14); the output unit's
+  registers are still the latest port registers (40.0 ps after the mean at SS in r14, against
+  49; 39.5 ps in fast-r14 against 47.15);
 - the hazard stall's logic is 14.9 ps over its 650 ps budget;
 - one mutant survives, the residual clamp limit. It changes `< -1024` to `< -1023` in the clamp,
   and both give the same value at -1024, so no input can show it; the signoff mutants check
   counts it as a survivor because its own proof ran out of time. A test of the clamp limits was
   added (`+test=ibc`) and catches a moved upper limit;
-- the figures come from `make signoff-base` (r13) and `make signoff-fast FAST_ROUNDS=1` (fast-r13) run apart,
-  not from one `make signoff` call; the ECO's detailed route (46 GB at 14 threads) and a sign-off
-  run (about 25 GB in use) do not fit the machine's memory together;
-- `make views` built both hand-off sets from r13 and fast-r13 (`FAST_ROUNDS=1`): GDS, LEF,
+- the flow stages up to the detailed route (synthesis to r11's route) were up to date by their
+  inputs' content and did not run again in this release; a clean checkout runs them first;
+- `make views` built both hand-off sets from r14 and fast-r14: GDS, LEF,
   Liberty at SS and FF from a session per corner, netlist, SPEF, and the flat SDC of each mode at
   980 and 943 ps. The Liberty has not been compared with flat timing of the block at a top level;
 - the block is 1.9 times the plan's cell estimate (r01 gives the reasons per unit);
