@@ -205,7 +205,10 @@ What stays open
 
 - Clock slew at TT rose from 51.6 to 56.3 ps against 60, at ``u_builder.value_hits[58]_reg/CLK``;
   the second round's slew pass found ``clkbuf_leaf_37_clk_regs`` and ``clkbuf_leaf_522_clk_regs``
-  at BUFx24, the largest size, and left them. Where the slow pin hangs was not read in this run.
+  at BUFx24, the largest size, and left them. Read after sign-off in an OpenROAD session on the
+  final database (a script run by hand): the pin hangs on ``net22644``, which the tree's repeater
+  ``wire22645`` (BUFx8, SL flavour) drives at (41.9, 91.0) um, with 13 loads over a box of 36.5 by
+  15.9 um. Why it came out slower than in r13 was not read.
 - Each round's reroute is ruled by the neighbourhoods of changed cells (54,121 of the first
   round's 59,703 nets), which the detailed route needs, since narrower neighbourhoods met
   DRT-1231.

@@ -113,14 +113,17 @@ abstract views is an estimate, and so is the power figure (145.08 mW in r14 on t
 `test=workload,seed=12`, with every pin's activity annotated from it; the macros count at their
 estimates; fast-r14 read 148.44 mW). Sign-off figures in `runs/signoff.csv` come from the whole
 runs of r14 and fast-r14 in one `make signoff RECORD=--record` call. CI (`.ci/run`) passed all
-seven steps on clean clones of b1b11d0, 6a21f1c and 164a5f1 (r14's and fast-r14's results).
+seven steps on clean clones of 6a21f1c, 164a5f1 and 2b26157 (release 1.2 but for this
+sentence and the clock slew note).
 
 Open, beyond the rows above:
 
 - `signoff/pending` is empty: no check of either configuration is open;
 - the clock slew at TT is 56.3 ps in r14 and 54.5 ps in fast-r14 against 60, at
   `u_builder.value_hits[58]_reg/CLK` (r13: 51.6 ps); the second round's slew pass found two leaf
-  drivers at BUFx24, the largest size, and left them; where the slow pin hangs has not been read;
+  drivers at BUFx24, the largest size, and left them; the pin hangs on a net of 13 loads over
+  36.5 um that the tree's repeater `wire22645` (BUFx8, SL) drives, and why it came out slower
+  than in r13 has not been read;
 - r14's second round met DRT-1231 on `u_engine.r3_data[109]_reg/SI`, which the retry served; the
   pin is not in `flow/access_pins.txt`, since the list is an input of the repair after routing
   and adding it would make the base stale;
