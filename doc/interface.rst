@@ -292,8 +292,9 @@ Resources shared by requests
    * - resource
      - outcome
    * - window bank
-     - One read or one write a cycle. Writes win over reads. Of two writes to one bank, the one
-       that arrived first goes first, and a group written twice keeps the later data.
+     - One read or one write a cycle. Writes win over reads. Of two writes to one bank,
+       write-back goes before a new group of the block, and a block group that has lost a
+       conflict once goes before write-back. A group written twice keeps the later data.
    * - window writer
      - Write-back and the block's own groups are merged. Write-back is queued in eight entries,
        and the block stops issuing groups while the queue holds more than CONFIG.WB_STOP entries.

@@ -114,28 +114,33 @@ Loop and writer
 A read passes C and L before I, and it waits in C or L only while the stage
 after it holds a read that waits. In direct mode a read issued at I in cycle
 t passes R1, R2 and R3 and reaches W in cycle t+4. The writer writes the
-window in that cycle, or in cycle t+5 from the writer's slot after losing a
-bank conflict to the head of the write-back queue. The writer serves its
-requests in this order:
+window in that cycle, or in cycle t+5 from the writer's slot. The writer
+serves its requests in this order:
 
 #. the group in the writer's slot, which always wins its bank (finding 2),
 #. the head of the write-back queue, if its bank is free,
-#. the group in W, which moves to the writer's slot if its bank is taken.
+#. the group in W, which moves to the writer's slot if its bank is taken or
+   the slot is full.
 
-The block writes at most one of its own groups a cycle, so when the writer's
-slot is full the group in W always moves into it as the slot's group is
-written. The model checks the order above, not this earlier move into the
-slot, which the engine's unit bench and the testbench check by their data
-only. A write-back
-beat is checked against the slot owners one cycle after it arrives, and a
-release waits until no accepted beat of that slot is left in the writer.
+The block has one write port of its own, so when the slot is full the group
+in W moves into it as the slot's group is written, even when its own bank is
+free. After one lost conflict every block group that follows without a gap
+is written one cycle after W, and the head of the queue waits only while it
+shares a bank with the slot's group. The order is decided one cycle ahead,
+from the address of the group that is about to enter W and the head of the
+queue. A write-back beat is checked against the slot owners one cycle after
+it arrives, and a release waits until no accepted beat of that slot is left
+in the writer.
 
-The write-back queue has eight entries and never refuses a beat. The engine
-and the palette lanes issue nothing while it holds more than
-``WB_STOP_LEVEL`` entries (reset value 2). A read issues only when its groups
-allow it (table above), neither of its banks is written in that cycle, the
-write-back queue is at or below the stop level and, in direct mode, the output
-FIFO has a credit for it. Nothing stalls after issue.
+The write-back queue has eight entries and never refuses a beat. A beat that
+finds it full is dropped, even when the head leaves in the same cycle. The
+engine and the palette lanes issue nothing while it holds more than
+``WB_STOP_LEVEL`` entries (reset value 2). The stop is registered from the
+next count, so in the cycle of a write it no longer counts the head written
+in that cycle. A read issues only when its groups allow it (table above),
+neither of its banks is written in that cycle, the write-back queue is at or
+below the stop level and, in direct mode, the output FIFO has a credit for
+it. Nothing stalls after issue.
 
 Output
 ------
@@ -189,13 +194,13 @@ failed compile or a missing ``No error found`` line fails the target.
      - fault 2 (earlier rule)
    * - ``window_protocol``
      - 2,949,650
-     - 97 s
+     - 70 s
      - release counts external CUs only: a palette write lands in the slot of
        CTU n+1
      - finding 1
    * - ``window_loop``
-     - 392,813
-     - 80 s
+     - 395,858
+     - 47 s
      - an IBC CU's region is expected from its start: an illegal reference
        into its own region hangs (liveness)
      - finding 2
@@ -222,17 +227,29 @@ bank and wrap rules as the full window. The current CTU has three CUs (two
 groups, one group, one group) of every kind, with IBC references to the left
 CTU, to the CU right before, unaligned across the slot boundary, into the CU's
 own region and into a later CU. It has both modes with two prediction buffers,
-the C and L lookup stages with their bypass of every write, the writer's slot,
-the eight-entry write-back queue with its stop level, a two-entry output FIFO
-with credits, one left-CTU group that may still be waiting for write-back, and
-up to three further write-back beats on any bank. It checks the value of every read, that
-a block group is written at most one cycle after W (so a direct-mode read at t
-is written by t+5), that the queue never overflows, and that every CU
-completes. It leaves out the release (the left slot keeps its owner), residual
-beats (always present), the reuse of the upper group along a row, palette lane
-timing (the lanes feed W directly) and CUs larger than two groups, so the
-queue depth is checked only for the traffic above and not for long block
-streams on one bank.
+the C and L lookup stages with their bypass of every write, the writer as
+described above (its slot with the move of the group in W into a full slot,
+the eight-entry write-back queue, the drop of a beat into a full queue and the
+registered stop level), a two-entry output FIFO with credits, one left-CTU
+group that may still be waiting for write-back, and up to three further
+write-back beats on any bank. It checks the value of every read, that a block
+group is written at most one cycle after W (so a direct-mode read at t is
+written by t+5), that the block writes at most one of its own groups a cycle
+and no group twice, that every block group past W is written or waits in the
+writer's slot, that the queue never overflows, and that every CU completes.
+It leaves out the release (the left slot keeps its owner), residual beats
+(always present), the reuse of the upper group along a row, palette lane
+timing and CUs larger than two groups. The lanes feed W directly, while in
+the design a palette group passes one more register after it is accepted, and
+the model therefore has one palette group fewer in flight when the stop is
+raised. With this traffic the queue never holds more entries than the reset
+stop level, so the stop and the queue depth are not exercised at that level.
+Runs with ``WB_STOP_LEVEL`` set to 0 and to 1, where the stop is raised, found
+no error (386,936 and 391,263 states). Long block streams on one bank are not
+covered. A variant that dropped the group in W when the slot was full failed
+the check that every block group past W is written or waits in the slot after
+10,726 states, and without that check it failed the liveness check after
+476,581 states.
 
 Directed tests
 --------------

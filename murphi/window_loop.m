@@ -178,8 +178,16 @@ end;
 
 procedure window_write(g: group_t; v: value_t);
 begin
+  assert !written[g] "group written twice";
   data[g] := v;
   written[g] := true;
+end;
+
+procedure own_write(g: group_t; v: value_t; var once: boolean);
+begin
+  assert !once "two block groups written in one cycle";
+  window_write(g, v);
+  once := true;
 end;
 
 function all_done(): boolean;
@@ -304,6 +312,7 @@ var
   block_write: boolean;
   wrote: array[group_t] of boolean;
   head_writes: boolean;
+  arriving: boolean;
   stop: boolean;
   issue: boolean;
   illegal: boolean;
@@ -317,23 +326,25 @@ var
   map_written: array[group_t] of boolean;
   map_expected: array[group_t] of boolean;
 begin
-  stop := queue_count > WB_STOP_LEVEL;
   map_written := written;
   map_expected := expected;
   for b: bank_t do bank_busy[b] := false; endfor;
   block_write := false;
   head_writes := false;
   next_slot := clear_stage();
+  arriving := beat < GROUPS+4;
 
-  -- writer: the slot first, then write-back against W by age
-  if slot.valid & !(FAULT = 2 & queue_count > 0 & queue[0].older_than_slot
-                    & beat_bank(queue[0].beat) = bank(region(slot.cu, slot.index))) then
+  -- a full queue drops the beat even when its head leaves in this cycle
+  assert !arriving | queue_count < QUEUE_DEPTH "write-back queue overflow";
+
+  -- writer: the slot first, then the head of the queue, then W
+  if slot.valid then
     g := region(slot.cu, slot.index);
+    if FAULT = 2 & queue_count > 0 & queue[0].older_than_slot & beat_bank(queue[0].beat) = bank(g) then
+      error "block group written more than one cycle after W";
+    endif;
     bank_busy[bank(g)] := true;
-    window_write(g, slot.cu + 1);
-    block_write := true;
-  elsif slot.valid then
-    error "block group written more than one cycle after W";
+    own_write(g, slot.cu + 1, block_write);
   endif;
 
   if queue_count > 0 & !bank_busy[beat_bank(queue[0].beat)] then
@@ -344,17 +355,18 @@ begin
     head_writes := true;
   endif;
 
+  -- the block has one write port, so the group in W moves into a full slot even when its
+  -- own bank is free
   if w.valid then
     g := region(w.cu, w.index);
-    if !bank_busy[bank(g)] then
-      bank_busy[bank(g)] := true;
-      window_write(g, w.cu + 1);
-      block_write := true;
-    else
+    if slot.valid | bank_busy[bank(g)] then
       assert !slot.valid | block_write "writer slot overflow";
       next_slot := w;
+    else
+      bank_busy[bank(g)] := true;
+      own_write(g, w.cu + 1, block_write);
     endif;
-    endif;
+  endif;
   for h: group_t do
     wrote[h] := written[h] & !map_written[h];
   endfor;
@@ -377,6 +389,10 @@ begin
       endif;
     endfor;
   endif;
+
+  -- the stop is registered from the next count, so it already sees this cycle's pop and
+  -- the beat that arrives
+  stop := queue_count + (arriving ? 1 : 0) > WB_STOP_LEVEL;
 
   -- output port and merge
   if fifo_count > 0 & out_ready then
@@ -537,8 +553,7 @@ begin
   endif;
 
   -- write-back arrives, never refused
-  if beat < GROUPS+4 then
-    assert queue_count < QUEUE_DEPTH "write-back queue overflow";
+  if arriving then
     queue[queue_count].beat := beat;
     queue[queue_count].older_than_slot := false;
     queue_count := queue_count + 1;
@@ -550,6 +565,17 @@ begin
   endif;
 endrule;
 endruleset;
+
+invariant "block group past W is written or in the writer's slot"
+  forall u: cu_t do
+    forall i: index_t do
+      (block_cu(u) & i < passed[u])
+      -> (written[region(u, i)] | (slot.valid & slot.cu = u & slot.index = i))
+    endforall
+  endforall;
+
+invariant "writer's slot holds an unwritten group"
+  slot.valid -> !written[region(slot.cu, slot.index)];
 
 liveness "every CU completes"
   all_done();

@@ -154,8 +154,10 @@ Open, beyond the rows above:
   AUX.2 rules on the grid's via types;
 - the four-state simulation runs on the Verilog that Yosys writes from the RTL, because Icarus
   13 cannot elaborate some of the RTL's constructs;
-- the Murphi loop model does not cover the writer's early move of a group into its slot (the
-  window ordering chapter says so).
+- the Murphi loop model now covers the writer's move of the group in W into a full slot, but
+  with its traffic the write-back queue never holds more than the reset stop level, so the stop
+  and the queue depth are exercised only in runs at stop levels 0 and 1 (the window ordering
+  chapter gives the figures), and its palette lanes feed W one register earlier than the design's.
 
 ## Use
 
