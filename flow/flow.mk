@@ -300,22 +300,31 @@ fast: $(FAST_COUNT)
 
 # Hand-off views of both databases, in views/base and views/fast. Liberty
 # comes from a session for each corner, with the func mode's SDC less its
-# driving cells (flow/views.tcl). The kit has one set of extraction
-# rules, so the final report's SPEF serves as both corners'. Each mode's SDC
-# is written out flat from the final database, so that it reads no other file.
+# driving cells (flow/views.tcl). write_timing_model leaves the SDC's derates
+# out of every arc, so scripts/liberty_view.sh raises the setup and hold arcs
+# to flat timing and then compares the view with flat timing port by port.
+# The kit has one set of extraction rules, so the final report's SPEF serves
+# as both corners'. Each mode's SDC is written out flat from the final
+# database, so that it reads no other file.
 FLOW_VIEWS := $(FLOW_BUILD)/views
+FLOW_VIEWS_WORK := $(FLOW_BUILD)/views_work
 
 define flow_views
-$(FLOW_VIEWS)/$(1)/bandolier_scc.gds: $(2)/6_final.gds flow/views.tcl flow/views_sdc.tcl $(3) $(4)
-	@rm -rf $$(@D)
-	@mkdir -p $$(@D) $$(FLOW_LOGS)
+$(FLOW_VIEWS)/$(1)/bandolier_scc.gds: $(2)/6_final.gds flow/views.tcl flow/views_sdc.tcl $(3) $(4) \
+    scripts/liberty_view.sh scripts/liberty_compare.tcl scripts/liberty_ocv.py
+	@rm -rf $$(@D) $$(FLOW_VIEWS_WORK)/$(1)
+	@mkdir -p $$(@D) $$(FLOW_LOGS) $$(FLOW_VIEWS_WORK)/$(1)
 	@for corner in slow fast; do \
+	  nominal=$$(abspath $$(FLOW_VIEWS_WORK))/$(1)/bandolier_scc_$$$${corner}_nominal.lib; \
 	  $$(FLOW_BACKEND_ORFS) NUM_CORES=4 FLOW_VARIANT=$(1) CORNERS=$$$$corner run RUN_SCRIPT=$(abspath flow/views.tcl) \
 	    RUN_LOG_NAME_STEM=views_$$$$corner VIEWS_CORNER=$$$$corner VIEWS_SDC=$(CURDIR)/$(3) \
-	    VIEWS_LIB=$$(abspath $$(@D))/bandolier_scc_$$$$corner.lib \
+	    VIEWS_LIB=$$$$nominal \
 	    VIEWS_LEF=$$$$( [ $$$$corner = slow ] && echo $$(abspath $$(@D))/bandolier_scc.lef ) \
 	    > $$(FLOW_LOGS)/views_$(1)_$$$$corner.log 2>&1 || { tail -5 $$(FLOW_LOGS)/views_$(1)_$$$$corner.log; exit 1; }; \
-	  test -s $$(@D)/bandolier_scc_$$$$corner.lib || { echo "views: no bandolier_scc_$$$$corner.lib for $(1)"; exit 1; }; \
+	  test -s $$$$nominal || { echo "views: no bandolier_scc_$$$${corner}_nominal.lib for $(1)"; exit 1; }; \
+	  DATABASE=$(2)/6_final.odb SPEF=$(2)/6_final.spef SDC=$(3) CORNER=$$$$corner \
+	    scripts/liberty_view.sh $$$$nominal $$(@D)/bandolier_scc_$$$$corner.lib $$(FLOW_VIEWS_WORK)/$(1)/$$$$corner \
+	    || { echo "views: the $$$$corner Liberty view of $(1) differs from flat timing"; exit 1; }; \
 	  cp $(2)/6_final.spef $$(@D)/bandolier_scc_$$$$corner.spef; \
 	done
 	test -s $$(@D)/bandolier_scc.lef

@@ -66,5 +66,38 @@ DATABASE=$out/mesh.odb OUTPUT=$out/power.toml BUMP_PITCH=20 expect bumps_good bu
 DATABASE=$out/good.odb OUTPUT=$out/power.toml BUMP_PITCH=20 expect bumps_missing bumps 1 \
     "FAIL bumps: 4 pads have no M9 strap of their rail wholly under them and crossed by M8"
 
+# expect_command NAME STATUS TEXT COMMAND...: as expect, for any command
+expect_command() {
+    local name=$1 status=$2 text=$3
+    shift 3
+    local log=$out/$name.log
+    "$@" > "$log" 2>&1
+    local got=$?
+    if [[ $got -eq $status ]] && grep -qF -- "$text" "$log"; then
+        echo "PASS $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name: exit $got, wanted $status with '$text' (see $log)"
+        failed=$((failed + 1))
+    fi
+}
+
+# Liberty views of the tree case against its flat timing
+ports=tests/cases/scripts/ports.sdc
+for corner in slow fast; do
+    DATABASE=$out/tree.odb SDC=$ports CORNER=$corner LIB=$out/tree_$corner.lib \
+        openroad_run tests/scripts/write_view.tcl > "$out/tree_view_$corner.log" 2>&1
+done
+rm -rf "$out/liberty"
+DATABASE=$out/tree.odb SPEF= SDC=$ports CORNER=slow OUTPUT_HOLD_ALLOWANCE_PS=2 \
+    expect_command liberty_good 0 "PASS liberty_compare" \
+    scripts/liberty_view.sh "$out/tree_slow.lib" "$out/tree_slow_ocv.lib" "$out/liberty"
+export MODE=model SDC=$ports TABLE=$out/liberty/flat.txt WRAPPER=$out/liberty/top.v OUTPUT_HOLD_ALLOWANCE_PS=2
+LIB=$out/tree_slow.lib expect_command liberty_nominal 1 "out_ready hold_fall: flat -136.41, view -130.58" \
+    sta -no_init -no_splash -exit scripts/liberty_compare.tcl
+LIB=$out/tree_fast.lib expect_command liberty_corner 1 "FAIL liberty_compare: 51 port slacks differ" \
+    sta -no_init -no_splash -exit scripts/liberty_compare.tcl
+unset MODE SDC TABLE WRAPPER OUTPUT_HOLD_ALLOWANCE_PS
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
