@@ -311,7 +311,7 @@ FLOW_VIEWS_WORK := $(FLOW_BUILD)/views_work
 
 define flow_views
 $(FLOW_VIEWS)/$(1)/bandolier_scc.gds: $(2)/6_final.gds flow/views.tcl flow/views_sdc.tcl $(3) $(4) \
-    scripts/liberty_view.sh scripts/liberty_compare.tcl scripts/liberty_ocv.py
+    scripts/liberty_view.sh scripts/liberty_compare.tcl scripts/liberty_ocv.py scripts/common.tcl
 	@rm -rf $$(@D) $$(FLOW_VIEWS_WORK)/$(1)
 	@mkdir -p $$(@D) $$(FLOW_LOGS) $$(FLOW_VIEWS_WORK)/$(1)
 	@for corner in slow fast; do \

@@ -6,23 +6,7 @@ set database $::env(DATABASE)
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "[file rootname $database].sdc"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set clock_names [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "clk reg_clk"}]
-set lines {}
-
-proc say {text} {
-    puts $text
-    lappend ::lines $text
-}
-
-proc finish {status text} {
-    say $text
-    if {[info exists ::env(REPORT)]} {
-        file mkdir [file dirname $::env(REPORT)]
-        set stream [open $::env(REPORT) w]
-        puts $stream [join $::lines "\n"]
-        close $stream
-    }
-    exit $status
-}
+source [file join [file dirname [info script]] common.tcl]
 
 foreach file [list $database $sdc] {
     if {![file exists $file]} {
@@ -30,20 +14,7 @@ foreach file [list $database $sdc] {
     }
 }
 
-# libraries of the corner
-set process [dict get {slow SS fast FF} $corner]
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach flavour {LVT RVT SLVT} {
-    foreach group [list AO_${flavour}_${process}_nldm_211120.lib.gz INVBUF_${flavour}_${process}_nldm_220122.lib.gz \
-            OA_${flavour}_${process}_nldm_211120.lib.gz SEQ_${flavour}_${process}_nldm_220123.lib \
-            SIMPLE_${flavour}_${process}_nldm_211120.lib.gz] {
-        read_liberty $kit/asap7sc7p5t_$group
-    }
-}
-foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
-    read_liberty $kit/$macro.lib
-}
-
+read_corner_libraries $corner
 read_db $database
 set ::clock_tree_built 1
 read_sdc $sdc

@@ -23,23 +23,7 @@ set mode $::env(MODE)
 set sdc $::env(SDC)
 set table_file $::env(TABLE)
 set wrapper_file $::env(WRAPPER)
-set lines {}
-
-proc say {text} {
-    puts $text
-    lappend ::lines $text
-}
-
-proc finish {status text} {
-    say $text
-    if {[info exists ::env(REPORT)]} {
-        file mkdir [file dirname $::env(REPORT)]
-        set stream [open $::env(REPORT) w]
-        puts $stream [join $::lines "\n"]
-        close $stream
-    }
-    exit $status
-}
+source [file join [file dirname [info script]] common.tcl]
 
 # the SDC as the view was written from it
 proc read_mode_sdc {sdc} {
@@ -103,18 +87,7 @@ if {$mode eq "flat"} {
     if {![file exists $database]} {
         finish 1 "FAIL liberty_compare: $database does not exist"
     }
-    set process [dict get {slow SS fast FF} $corner]
-    set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-    foreach flavour {LVT RVT SLVT} {
-        foreach group [list AO_${flavour}_${process}_nldm_211120.lib.gz INVBUF_${flavour}_${process}_nldm_220122.lib.gz \
-                OA_${flavour}_${process}_nldm_211120.lib.gz SEQ_${flavour}_${process}_nldm_220123.lib \
-                SIMPLE_${flavour}_${process}_nldm_211120.lib.gz] {
-            read_liberty $kit/asap7sc7p5t_$group
-        }
-    }
-    foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
-        read_liberty $kit/$macro.lib
-    }
+    read_corner_libraries $corner
     read_db $database
     if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
         if {![file exists $::env(SPEF)]} {
@@ -182,13 +155,10 @@ foreach file [list $lib $table_file $wrapper_file] {
         finish 1 "FAIL liberty_compare: $file does not exist"
     }
 }
-# the view first, since the first library sets the units that the SDC is read in
-# (the memory macros' Liberty counts in ns); the SDC names the macros' cells in its derates
+# the view first, since the first library sets the units that the SDC is read in; the SDC
+# names the macros' cells in its derates
 read_liberty $lib
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
-    read_liberty $kit/$macro.lib
-}
+read_macro_libraries
 read_verilog $wrapper_file
 set stream [open $wrapper_file]
 regexp {module (\S+) } [read $stream] -> top

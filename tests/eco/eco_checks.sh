@@ -4,12 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 out=build/eco-tests
 mkdir -p "$out"
-passed=0
-failed=0
-
-openroad_run() {
-    openroad -no_init -no_splash -threads 1 -exit "$@"
-}
+source tests/scripts/expect.sh
 
 if ! CASE=good OUT=$out openroad_run tests/scripts/build_case.tcl > "$out/good.build.log" 2>&1; then
     echo "FAIL building the good case (see $out/good.build.log)"
@@ -25,16 +20,7 @@ done
 # expect NAME SCRIPT CASE STATUS TEXT: the script's exit status on the case against the good case, and a line it must print
 expect() {
     local name=$1 script=$2 case=$3 status=$4 text=$5
-    local log=$out/$name.log
-    BASE=$out/good.odb DATABASE=$out/$case.odb openroad_run "scripts/$script.tcl" > "$log" 2>&1
-    local got=$?
-    if [[ $got -eq $status ]] && grep -qF -- "$text" "$log"; then
-        echo "PASS $name"
-        passed=$((passed + 1))
-    else
-        echo "FAIL $name: exit $got, wanted $status with '$text' (see $log)"
-        failed=$((failed + 1))
-    fi
+    BASE=$out/good.odb DATABASE=$out/$case.odb expect_command "$name" "$status" "$text" openroad_run "scripts/$script.tcl"
 }
 
 expect count_unchanged eco_count unchanged 0 "eco_count: 0 changed instances, 0.00% of the base's 1052 (limit 8%)"

@@ -4,12 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 out=build/scripts-tests
 mkdir -p "$out"
-passed=0
-failed=0
-
-openroad_run() {
-    openroad -no_init -no_splash -threads 1 -exit "$@"
-}
+source tests/scripts/expect.sh
 
 for case in good utilization slvt rotated pin_side halo keepout chain plain_flop tree mesh; do
     if ! CASE=$case OUT=$out openroad_run tests/scripts/build_case.tcl > "$out/$case.build.log" 2>&1; then
@@ -21,16 +16,7 @@ done
 # expect NAME SCRIPT STATUS TEXT: the script's exit status, and a line it must print
 expect() {
     local name=$1 script=$2 status=$3 text=$4
-    local log=$out/$name.log
-    openroad_run "scripts/$script.tcl" > "$log" 2>&1
-    local got=$?
-    if [[ $got -eq $status ]] && grep -qF -- "$text" "$log"; then
-        echo "PASS $name"
-        passed=$((passed + 1))
-    else
-        echo "FAIL $name: exit $got, wanted $status with '$text' (see $log)"
-        failed=$((failed + 1))
-    fi
+    expect_command "$name" "$status" "$text" openroad_run "scripts/$script.tcl"
 }
 
 export FLOW_CONFIG=tests/cases/scripts/config.mk SCAN_CHAINS=2
@@ -65,22 +51,6 @@ DATABASE=$out/tree.odb SDC=tests/cases/scripts/no_clocks.sdc \
 DATABASE=$out/mesh.odb OUTPUT=$out/power.toml BUMP_PITCH=20 expect bumps_good bumps 0 "PASS bumps"
 DATABASE=$out/good.odb OUTPUT=$out/power.toml BUMP_PITCH=20 expect bumps_missing bumps 1 \
     "FAIL bumps: 4 pads have no M9 strap of their rail wholly under them and crossed by M8"
-
-# expect_command NAME STATUS TEXT COMMAND...: as expect, for any command
-expect_command() {
-    local name=$1 status=$2 text=$3
-    shift 3
-    local log=$out/$name.log
-    "$@" > "$log" 2>&1
-    local got=$?
-    if [[ $got -eq $status ]] && grep -qF -- "$text" "$log"; then
-        echo "PASS $name"
-        passed=$((passed + 1))
-    else
-        echo "FAIL $name: exit $got, wanted $status with '$text' (see $log)"
-        failed=$((failed + 1))
-    fi
-}
 
 # Liberty views of the tree case against its flat timing
 ports=tests/cases/scripts/ports.sdc
