@@ -301,8 +301,11 @@ fast: $(FAST_COUNT)
 # Hand-off views of both databases, in views/base and views/fast. Liberty
 # comes from a session for each corner, with the func mode's SDC less its
 # driving cells (flow/views.tcl). write_timing_model leaves the SDC's derates
-# out of every arc, so scripts/liberty_view.sh raises the setup and hold arcs
-# to flat timing and then compares the view with flat timing port by port.
+# out of every arc and gives each output the late arc alone, so
+# scripts/liberty_view.sh fits a max view (setup) and a min view (hold) to flat
+# timing and then compares the pair with flat timing port by port. The resets
+# are left out: their bound is a max delay without clock latency, which no
+# setup arc of a view can carry.
 # The kit has one set of extraction rules, so the final report's SPEF serves
 # as both corners'. Each mode's SDC is written out flat from the final
 # database, so that it reads no other file.
@@ -311,7 +314,7 @@ FLOW_VIEWS_WORK := $(FLOW_BUILD)/views_work
 
 define flow_views
 $(FLOW_VIEWS)/$(1)/bandolier_scc.gds: $(2)/6_final.gds flow/views.tcl flow/views_sdc.tcl $(3) $(4) \
-    scripts/liberty_view.sh scripts/liberty_compare.tcl scripts/liberty_ocv.py scripts/common.tcl
+    scripts/liberty_view.sh scripts/liberty_compare.tcl scripts/liberty_fit.py scripts/common.tcl
 	@rm -rf $$(@D) $$(FLOW_VIEWS_WORK)/$(1)
 	@mkdir -p $$(@D) $$(FLOW_LOGS) $$(FLOW_VIEWS_WORK)/$(1)
 	@for corner in slow fast; do \
@@ -322,8 +325,9 @@ $(FLOW_VIEWS)/$(1)/bandolier_scc.gds: $(2)/6_final.gds flow/views.tcl flow/views
 	    VIEWS_LEF=$$$$( [ $$$$corner = slow ] && echo $$(abspath $$(@D))/bandolier_scc.lef ) \
 	    > $$(FLOW_LOGS)/views_$(1)_$$$$corner.log 2>&1 || { tail -5 $$(FLOW_LOGS)/views_$(1)_$$$$corner.log; exit 1; }; \
 	  test -s $$$$nominal || { echo "views: no bandolier_scc_$$$${corner}_nominal.lib for $(1)"; exit 1; }; \
-	  DATABASE=$(2)/6_final.odb SPEF=$(2)/6_final.spef SDC=$(3) CORNER=$$$$corner \
-	    scripts/liberty_view.sh $$$$nominal $$(@D)/bandolier_scc_$$$$corner.lib $$(FLOW_VIEWS_WORK)/$(1)/$$$$corner \
+	  DATABASE=$(2)/6_final.odb SPEF=$(2)/6_final.spef SDC=$(3) CORNER=$$$$corner EXCLUDE_PORTS="rst_n reg_rst_n" \
+	    scripts/liberty_view.sh $$$$nominal $$(@D)/bandolier_scc_$$$$corner.lib $$(@D)/bandolier_scc_$$$${corner}_min.lib \
+	    $$(FLOW_VIEWS_WORK)/$(1)/$$$$corner \
 	    || { echo "views: the $$$$corner Liberty view of $(1) differs from flat timing"; exit 1; }; \
 	  cp $(2)/6_final.spef $$(@D)/bandolier_scc_$$$$corner.spef; \
 	done

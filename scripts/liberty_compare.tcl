@@ -5,12 +5,12 @@
 # view's cell. Run twice, in openroad (the flat side needs the database):
 #   MODE=flat:  DATABASE, SPEF (optional), SDC, CORNER (slow or fast), TABLE and
 #               WRAPPER (written: the port slacks and a top netlist for the view)
-#   MODE=model: LIB (the view), SDC, TABLE and WRAPPER (read), TOLERANCE_PS
-#               (default 2), OUTPUT_HOLD_ALLOWANCE_PS (default 0: how much more
-#               an output's hold slack may be optimistic), REPORT (optional copy
-#               of the report); run in sta
+#   MODE=model: LIB (the view, or its max view), MIN_LIB (optional: the min
+#               view), SDC, TABLE and WRAPPER (read), TOLERANCE_PS (default 2),
+#               EXCLUDE_PORTS (ports left out), REPORT (optional copy of the
+#               report); run in sta
 #   MODE=measure: as model, but writes the view's slacks to MODEL_TABLE and
-#               passes whatever they are (the input of scripts/liberty_ocv.py)
+#               passes whatever they are (the input of scripts/liberty_fit.py)
 # Both sides read the SDC as the view was written (set_driving_cell left out,
 # clocks propagated, no source latency), but with the clocks ideal while it is
 # read, so that port delays that count from the mean clock arrival inside the
@@ -149,7 +149,7 @@ if {$mode ni {model measure}} {
 
 set lib $::env(LIB)
 set tolerance [expr {[info exists ::env(TOLERANCE_PS)] ? $::env(TOLERANCE_PS) : 2.0}]
-set allowance [expr {[info exists ::env(OUTPUT_HOLD_ALLOWANCE_PS)] ? $::env(OUTPUT_HOLD_ALLOWANCE_PS) : 0.0}]
+set excluded [expr {[info exists ::env(EXCLUDE_PORTS)] ? $::env(EXCLUDE_PORTS) : ""}]
 foreach file [list $lib $table_file $wrapper_file] {
     if {![file exists $file]} {
         finish 1 "FAIL liberty_compare: $file does not exist"
@@ -158,6 +158,13 @@ foreach file [list $lib $table_file $wrapper_file] {
 # the view first, since the first library sets the units that the SDC is read in; the SDC
 # names the macros' cells in its derates
 read_liberty $lib
+set min_lib [expr {[info exists ::env(MIN_LIB)] ? $::env(MIN_LIB) : $lib}]
+if {$min_lib ne $lib} {
+    if {![file exists $min_lib]} {
+        finish 1 "FAIL liberty_compare: $min_lib does not exist"
+    }
+    read_liberty -min $min_lib
+}
 read_macro_libraries
 read_verilog $wrapper_file
 set stream [open $wrapper_file]
@@ -195,9 +202,8 @@ set unconstrained 0
 set mismatches {}
 set worst 0.0
 set worst_text "none"
-set output_hold 0.0
-set output_hold_text "none"
 foreach name [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict keys $model]]]] {
+    if {$name in $excluded} continue
     if {![dict exists $flat $name] || ![dict exists $model $name]} {
         lappend mismatches "$name: only in the [expr {[dict exists $flat $name] ? "flat database" : "view"}]"
         continue
@@ -221,15 +227,7 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict k
             set worst_text "$name $side (flat $flat_value, view $model_value)"
         }
 
-        # one arc serves both the late and the early clock-to-output delay, and it is the late one
         set limit $tolerance
-        if {$direction eq "output" && [string match hold_* $side] && $difference > 0} {
-            set limit [expr {$tolerance + $allowance}]
-            if {$difference > $output_hold} {
-                set output_hold $difference
-                set output_hold_text "$name $side"
-            }
-        }
         if {abs($difference) > $limit} {
             lappend mismatches "$name $side: flat $flat_value, view $model_value, difference [format %+.2f $difference]"
         }
@@ -237,7 +235,9 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict k
 }
 say "liberty_compare: $compared port slacks compared, $unconstrained unconstrained on both sides"
 say "liberty_compare: largest difference [format %+.2f $worst] ps at $worst_text"
-say "liberty_compare: an output's hold slack is optimistic by up to [format %.2f $output_hold] ps ($output_hold_text), allowed [format %.2f [expr {$tolerance + $allowance}]]"
+if {[llength $excluded]} {
+    say "liberty_compare: left out: $excluded"
+}
 if {!$compared} {
     finish 1 "FAIL liberty_compare: no port slack was compared"
 }
@@ -248,6 +248,6 @@ if {[llength $mismatches]} {
     foreach text [lrange $mismatches 0 19] {
         say "  $text"
     }
-    finish 1 "FAIL liberty_compare: [llength $mismatches] port slacks differ from flat timing by more than $tolerance ps (outputs' hold: $allowance ps more)"
+    finish 1 "FAIL liberty_compare: [llength $mismatches] port slacks differ from flat timing by more than $tolerance ps"
 }
-finish 0 "PASS liberty_compare: every port slack of $lib is within $tolerance ps of flat timing (outputs' hold: $allowance ps more)"
+finish 0 "PASS liberty_compare: every port slack of $lib is within $tolerance ps of flat timing"

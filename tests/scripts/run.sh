@@ -59,15 +59,17 @@ for corner in slow fast; do
         openroad_run tests/scripts/write_view.tcl > "$out/tree_view_$corner.log" 2>&1
 done
 rm -rf "$out/liberty"
-DATABASE=$out/tree.odb SPEF= SDC=$ports CORNER=slow OUTPUT_HOLD_ALLOWANCE_PS=2 \
+DATABASE=$out/tree.odb SPEF= SDC=$ports CORNER=slow EXCLUDE_PORTS= \
     expect_command liberty_good 0 "PASS liberty_compare" \
-    scripts/liberty_view.sh "$out/tree_slow.lib" "$out/tree_slow_ocv.lib" "$out/liberty"
-export MODE=model SDC=$ports TABLE=$out/liberty/flat.txt WRAPPER=$out/liberty/top.v OUTPUT_HOLD_ALLOWANCE_PS=2
+    scripts/liberty_view.sh "$out/tree_slow.lib" "$out/tree_slow_max.lib" "$out/tree_slow_min.lib" "$out/liberty"
+export MODE=model SDC=$ports TABLE=$out/liberty/flat.txt WRAPPER=$out/liberty/top.v
 LIB=$out/tree_slow.lib expect_command liberty_nominal 1 "out_ready hold_fall: flat -136.41, view -130.58" \
+    sta -no_init -no_splash -exit scripts/liberty_compare.tcl
+LIB=$out/tree_slow_max.lib expect_command liberty_max_alone 1 "out_valid hold_fall: flat 149.86, view 153.36" \
     sta -no_init -no_splash -exit scripts/liberty_compare.tcl
 LIB=$out/tree_fast.lib expect_command liberty_corner 1 "FAIL liberty_compare: 51 port slacks differ" \
     sta -no_init -no_splash -exit scripts/liberty_compare.tcl
-unset MODE SDC TABLE WRAPPER OUTPUT_HOLD_ALLOWANCE_PS
+unset MODE SDC TABLE WRAPPER
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
