@@ -127,9 +127,9 @@ which checks each database passed and which stay open.
    * - ``bandolier_scc.lef``
      - abstract with pins and obstructions
    * - ``bandolier_scc_slow.lib``, ``bandolier_scc_fast.lib``
-     - timing model at SS and at FF, each written with that corner alone loaded, from the
-       functional mode's constraints without their driving cells, so that no arc counts an
-       outside driver; the chip's own drivers come in at the top
+     - timing model for setup (max) at SS and at FF, fitted to flat timing (see below)
+   * - ``bandolier_scc_slow_min.lib``, ``bandolier_scc_fast_min.lib``
+     - timing model for hold (min) at SS and at FF, fitted to flat timing
    * - ``bandolier_scc.v``
      - final netlist, without fill, decap and tap cells
    * - ``bandolier_scc_slow.spef``, ``bandolier_scc_fast.spef``
@@ -139,3 +139,36 @@ which checks each database passed and which stay open.
      - constraints of each mode at that database's clocks, written out flat, so that they read no
        other file. Port delays refer to register clock pins inside the block
        (``-reference_pin``), as the port budgets count from the mean clock arrival there
+
+Timing models
+-------------
+
+Each corner has a pair of models, to be read together: the max model for setup and the min
+model for hold (``read_liberty -max`` and ``read_liberty -min`` in OpenSTA). Read alone, the max
+model is optimistic for hold at the outputs.
+
+The models start from ``write_timing_model`` on the final database and its SPEF, with that corner
+alone loaded and the functional mode's constraints without their driving cells, so that no arc
+counts an outside driver. That command leaves the constraints' 5% derates out of every arc and
+gives each output one clock-to-output arc, the latest path's. At the top the chip's derates then
+scale the clock-to-output arcs as they scale flat paths, but not the setup and hold arcs, which
+hold the block's clock latency and the logic behind each input, and an output's early path is
+taken from its late arc. On the base database of run r15 at SS this left the inputs' setup and
+hold slacks 21 to 42 ps optimistic, and the outputs' hold slacks 22 to 162 ps optimistic.
+
+``make views`` therefore fits the models to flat timing. It takes every port's worst setup and
+hold slack, for a rising and a falling edge, once on the flat database and once on a top that
+holds the block as the model's cell, both under the functional mode's constraints with the port
+delays counted from the clock ports. It then shifts that pin's setup or hold constraint of that
+edge, or its clock-to-output delay (later in the max model, earlier in the min model), by the
+difference, twice, because the top's derates scale the first shift. The pair is then compared
+with flat timing port by port, and ``make views`` fails if any slack differs by more than 2 ps.
+On r15's base at SS the pair matched all 4,844 compared slacks within 0.41 ps.
+
+The fit holds at the conditions it was measured at: no driving cell at the inputs and the
+constraints' 4 fF at the outputs. The shifts are constant over the tables, so other slews and
+loads follow the shape of the arcs as written. ``rst_n`` and ``reg_rst_n`` are left out. Their
+bound is a 500 ps maximum delay without clock latency, which no setup arc can carry, and their
+arcs are the synchronizers' own as written. The models are written in the functional mode, with
+``scan_en`` held low, so ``scan_en`` has no arcs and its timing in the shift mode must come from
+the flat netlist.

@@ -153,6 +153,15 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 95 (r11's)
      - 0
      - 18,029
+   * - r15
+     - ef96756
+     - whole sign-off run of the base rebuilt from an empty build folder, r14's flow (SIGNOFF PASS, r14's figures)
+     - +5.2 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 95
+     - 0
+     - 18,029
    * - fast-r12
      - ef96756
      - ECO round 1 on r12's base, whole sign-off run (SIGNOFF OPEN: slack, clocks)
@@ -182,6 +191,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst``,
 ``r03_trial_placement.rst``, ``r04_placement_after_rtl_fixes.rst``,
 ``r05_timing_driven_placement.rst``, ``r06_first_full_pass.rst``, ``r07_routed_pass.rst``,
 ``r08_routed.rst``, ``r09_routed.rst``, ``r10_routed.rst``, ``r11_routed.rst``,
-``r12_routed.rst``, ``r13_routed.rst``, ``r14_routed.rst``, ``fast_r12_round1.rst``,
+``r12_routed.rst``, ``r13_routed.rst``, ``r14_routed.rst``, ``r15_rebuild.rst``, ``fast_r12_round1.rst``,
 ``fast_r13_round1.rst`` and ``fast_r14.rst``. The RTL
 freeze is recorded in ``rtl_freeze.rst``, and a synthesis that keeps the state machines' RTL encoding in ``synthesis_register_names.rst``.

@@ -31,6 +31,13 @@ whole sign-off run gave SIGNOFF PASS, and the own checks pass on both final data
 The RTL was frozen at fd95006 and has two changes since, in df6ef39 and ef96756
 (`runs/rtl_freeze.rst`). The outline is 283.932 x 219.510 um (62,326 um2).
 
+Run r15 (`runs/r15_rebuild.rst`) rebuilt the base on a new machine from an empty build folder, all
+stages from synthesis to the final GDS in one `make signoff` call at 16c991c, stopped before the
+ECO. Its whole sign-off run gave SIGNOFF PASS with every figure of r14 (setup +5.2 ps, hold +8.1
+ps, port skew 40.0 ps, clock slew 56.3 ps, IR drop 2.10% and 1.71%, 145.08 mW), `--record` left
+`runs/signoff.csv` as it was, the own checks passed and the layout picture came out the same. Its
+timing models are the first written with the fit to flat timing (integration notes, Timing models).
+
 Run r14 (`runs/r14_routed.rst`) runs both rounds of repair after routing from r11's detailed
 route under the present scripts, where r13 reused r12's first round. Its second round's detailed
 route stopped once with DRT-1231 on a scan input and routed clean in a new session with that
@@ -77,21 +84,21 @@ detailed route r11's, which r12 to r14 share.
 | setup and hold at global route | setup -92.9 ps before repair, +3.5 ps after; hold -8.4 ps | r11 |
 | global route overflow | 95 (17 on M4, 55 on M5, 11 on M6, 12 on M7) | r11 |
 | detailed routing | 0 violations after eleven iterations (r11, which r12 to r14 share); 0 again after each round of repair after routing (nine iterations in r14's first round; its second stopped once on DRT-1231 and routed clean in nine in the retry) | r11, r14 |
-| setup and hold at sign-off, extracted | setup +5.2 ps at SS (worst a `u_builder` clock gate's enable), hold +8.1 ps at FF, after two rounds of repair after routing (r12 after one: -16.1 ps and -0.4 ps) | r14, signoff |
-| slew and capacitance | none over (worst slew 0.193 ns at SS against 0.25, worst load 14.0 fF against 23.0) | r14, signoff |
-| clocks | clk port skew 40.0 ps at SS (at most 49; none of 1,514 port registers over), 32.0 ps at TT, 30.3 ps at FF; reg_clk 16.8 ps at SS; clock slew 56.3 ps at TT (at most 60) | r14, signoff |
-| static IR drop 3% per rail | 2.10% on VDD, 1.71% on VSS; power 145.08 mW | r14, signoff |
-| DRC, LVS | pass (the kit's rules; no short, no open, no missing label) | r14, signoff |
-| gate-level simulation, equivalence, structure, crossings, RTL comparison | pass (24 of 24 gate-level runs on both netlists) | r14, signoff |
+| setup and hold at sign-off, extracted | setup +5.2 ps at SS (worst a `u_builder` clock gate's enable), hold +8.1 ps at FF, after two rounds of repair after routing (r12 after one: -16.1 ps and -0.4 ps) | r14, r15, signoff |
+| slew and capacitance | none over (worst slew 0.193 ns at SS against 0.25, worst load 14.0 fF against 23.0) | r14, r15, signoff |
+| clocks | clk port skew 40.0 ps at SS (at most 49; none of 1,514 port registers over), 32.0 ps at TT, 30.3 ps at FF; reg_clk 16.8 ps at SS; clock slew 56.3 ps at TT (at most 60) | r14, r15, signoff |
+| static IR drop 3% per rail | 2.10% on VDD, 1.71% on VSS; power 145.08 mW | r14, r15, signoff |
+| DRC, LVS | pass (the kit's rules; no short, no open, no missing label) | r14, r15, signoff |
+| gate-level simulation, equivalence, structure, crossings, RTL comparison | pass (24 of 24 gate-level runs on both netlists) | r14, r15, signoff |
 | a 32x32 palette CU in at most 256 cycles | 256 | bench, workload run |
 | IBC direct mode, 16x16 CU at (16,32), block vector (-18,-1) | 79 cycles for 64 groups | bench, workload run |
 | about 50,000 cells at synthesis | 95,396 (`LANES` = 4) at r08; 111,050 cells in r09's final database, without fill, taps and edge cells | r08, r09 |
 | outline 1.3:1 at 52% | 283.932 x 219.510 um (62,326 um2), 1.293:1, 52.01% | r09 |
-| SLVT at most 25% of cells | 11.27% (12,440 of 110,368 cells) | r14, own check |
+| SLVT at most 25% of cells | 11.27% (12,440 of 110,368 cells) | r14, r15, own check |
 | sixteen scan chains | 15 `clk` chains of 1,460 or 1,461 flops and one `reg_clk` chain of 92, reordered by clock leaf after the tree (3,742 leaf changes); the shift simulation passes through all of them | r09, own check |
 | coverage at least 90% | 100% of lines, 100% of branches, with two more branches excluded as unreachable | signoff coverage, RTL ef96756 |
 | mutants | 29 of 30 over all modules, 20 of 20 in control | signoff mutants, RTL ef96756 |
-| placement, macros, power grid connectivity, routing | pass; 0 routing violations, opens or shorts; the kit has no antenna rules | r14, signoff |
+| placement, macros, power grid connectivity, routing | pass; 0 routing violations, opens or shorts; the kit has no antenna rules | r14, r15, signoff |
 
 ### 1.06 GHz bin (fast)
 
@@ -144,11 +151,19 @@ Open, beyond the rows above:
   and both give the same value at -1024, so no input can show it; the signoff mutants check
   counts it as a survivor because its own proof ran out of time. A test of the clamp limits was
   added (`+test=ibc`) and catches a moved upper limit;
-- the flow stages up to the detailed route (synthesis to r11's route) were up to date by their
-  inputs' content and did not run again in this release; a clean checkout runs them first;
-- `make views` built both hand-off sets from r14 and fast-r14: GDS, LEF,
-  Liberty at SS and FF from a session per corner, netlist, SPEF, and the flat SDC of each mode at
-  980 and 943 ps. The Liberty has not been compared with flat timing of the block at a top level;
+- the 1.06 GHz ECO has not run on r15's base, so fast-r14 (on r14's base) stays the faster
+  bin's database, and its timing models have not been written with the fit below;
+- the detailed route of a patch does not repeat between two runs at the same thread count (r15's
+  first round: 61,317 violations after the first iteration, r14's 51,445), so a rebuild can give
+  another database than the recorded one; r15's sign-off figures came out r14's, and why the route
+  differs was not read;
+- the Liberty views that `write_timing_model` gives leave out the constraints' derates and give
+  each output only its late arc: on r15 at SS the inputs' slacks came out 21 to 42 ps and the
+  outputs' hold slacks up to 162 ps optimistic. `make views` now writes a max and a min model per
+  corner fitted to flat timing and fails if any port slack differs from it by more than 2 ps;
+  r15's pair at SS matched within 0.41 ps. The fit holds at no input driver and 4 fF per output,
+  and `scan_en` has no arcs (the models are written in the functional mode). The hand-off sets of
+  release 1.2 had the unfitted views;
 - the block is 1.9 times the plan's cell estimate (r01 gives the reasons per unit);
 - the power grid check of r07 covered the layers from V3 up only, and left 20 markers of the
   AUX.2 rules on the grid's via types;
@@ -171,7 +186,7 @@ Open, beyond the rows above:
 | `make fast` | the 1.06 GHz timing ECO on the base's final database, in the flow variant `fast`, with the change count against the base (at most 8%) |
 | `make signoff-base`, `make signoff-fast` | one database alone: its flow, its sign-off run (`signoff/bandolier_scc.toml` or `signoff/bandolier_scc_fast.toml`) and the own checks on it |
 | `make eco-checks-selftest` | the change count and grid comparison on good and bad databases |
-| `make views` | hand-off views of both databases: GDS, LEF, Liberty at both corners, netlist, SPEF and the SDC of each mode |
+| `make views` | hand-off views of both databases: GDS, LEF, max and min Liberty at both corners (fitted to flat timing and compared with it), netlist, SPEF and the SDC of each mode |
 | `make check-placed` | SLVT share, outline utilization, floorplan and scan checks on the placed database |
 | `make clock-report` | skew and insertion delay of both clocks at both corners |
 | `make fourstate`, `make scan-shift` | the four-state reset simulation and the scan shift simulation through every chain |
