@@ -153,8 +153,9 @@ counts an outside driver. That command leaves the constraints' 5% derates out of
 gives each output one clock-to-output arc, the latest path's. At the top the chip's derates then
 scale the clock-to-output arcs as they scale flat paths, but not the setup and hold arcs, which
 hold the block's clock latency and the logic behind each input, and an output's early path is
-taken from its late arc. On the base database of run r15 at SS this left the inputs' setup and
-hold slacks 21 to 42 ps optimistic, and the outputs' hold slacks 22 to 162 ps optimistic.
+taken from its late arc. On the base database of run r15 this left the inputs' setup and hold
+slacks 21 to 42 ps optimistic at SS and 13 to 22 ps at FF, and the outputs' hold slacks 22 to 162
+ps optimistic at SS and 12 to 101 ps at FF.
 
 ``make views`` therefore fits the models to flat timing. It takes every port's worst setup and
 hold slack, for a rising and a falling edge, once on the flat database and once on a top that
@@ -163,7 +164,8 @@ delays counted from the clock ports. It then shifts that pin's setup or hold con
 edge, or its clock-to-output delay (later in the max model, earlier in the min model), by the
 difference, twice, because the top's derates scale the first shift. The pair is then compared
 with flat timing port by port, and ``make views`` fails if any slack differs by more than 2 ps.
-On r15's base at SS the pair matched all 4,844 compared slacks within 0.41 ps.
+On r15's base the pair matched all 4,844 compared slacks within 0.41 ps at
+SS and within 0.25 ps at FF.
 
 The fit holds at the conditions it was measured at: no driving cell at the inputs and the
 constraints' 4 fF at the outputs. The shifts are constant over the tables, so other slews and

@@ -130,9 +130,11 @@ clock-to-output arc. Their slacks at the top against flat timing:
      - +22.2 to +161.9 ps
      - within 0.41 ps
 
-(positive is optimistic). ``make views`` now writes a max and a min view per corner, fitted to
-flat timing in two passes by ``scripts/liberty_fit.py``, and the pair passed the comparison at SS
-on all 4,844 compared port slacks, ``rst_n`` and ``reg_rst_n`` left out. The integration notes
+(positive is optimistic; at FF the views as written were 12.6 to 22.4 ps optimistic at the
+inputs and 11.9 to 100.8 ps for the outputs' hold). ``make views`` now writes a max and a min view
+per corner, fitted to flat timing in two passes by ``scripts/liberty_fit.py``, and the pairs
+passed the comparison on all 4,844 compared port slacks, within 0.41 ps at SS and 0.25 ps at FF,
+``rst_n`` and ``reg_rst_n`` left out. ``make views`` then built r15's whole hand-off set. The integration notes
 describe the models.
 
 What stays open

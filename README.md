@@ -121,7 +121,7 @@ abstract views is an estimate, and so is the power figure (145.08 mW in r14 on t
 estimates; fast-r14 read 148.44 mW). Sign-off figures in `runs/signoff.csv` come from the whole
 runs of r14 and fast-r14 in one `make signoff RECORD=--record` call. CI (`.ci/run`) passed all
 seven steps on clean clones of 6a21f1c, 164a5f1 and 2b26157 (release 1.2 but for this
-sentence and the clock slew note).
+sentence and the clock slew note), and of 5097159 (r15 and the fitted timing models).
 
 Open, beyond the rows above:
 
@@ -158,10 +158,10 @@ Open, beyond the rows above:
   another database than the recorded one; r15's sign-off figures came out r14's, and why the route
   differs was not read;
 - the Liberty views that `write_timing_model` gives leave out the constraints' derates and give
-  each output only its late arc: on r15 at SS the inputs' slacks came out 21 to 42 ps and the
-  outputs' hold slacks up to 162 ps optimistic. `make views` now writes a max and a min model per
+  each output only its late arc: on r15 the inputs' slacks came out up to 42 ps and the outputs'
+  hold slacks up to 162 ps optimistic (SS; FF 22 and 101 ps). `make views` now writes a max and a min model per
   corner fitted to flat timing and fails if any port slack differs from it by more than 2 ps;
-  r15's pair at SS matched within 0.41 ps. The fit holds at no input driver and 4 fF per output,
+  r15's pairs matched within 0.41 ps at SS and 0.25 ps at FF. The fit holds at no input driver and 4 fF per output,
   and `scan_en` has no arcs (the models are written in the functional mode). The hand-off sets of
   release 1.2 had the unfitted views;
 - the block is 1.9 times the plan's cell estimate (r01 gives the reasons per unit);
