@@ -7,7 +7,7 @@ with an empty build folder, so that every stage from synthesis to the final GDS 
 session from committed files. The call was stopped after the base's ``finish`` and before the
 1.06 GHz ECO, so that the base's whole sign-off run and own checks fitted into the session; the
 sign-off run (``signoff run signoff/bandolier_scc.toml -j 12 --record``) and ``make own-checks``
-were then started by hand on the final database. The ECO did not run on r15.
+were then started by hand on the final database.
 
 Stages
 ------
@@ -140,8 +140,8 @@ describe the models.
 What stays open
 ---------------
 
-- The 1.06 GHz ECO did not run on r15, so fast-r14 stays the faster bin's database, made on
-  r14's base.
+- The 1.06 GHz ECO ran on r15 afterwards by hand (``runs/fast_r15.rst``), not from the same
+  ``make signoff`` call.
 - A patch's detailed route does not repeat between runs, so a rebuild can end in another database
   than the one recorded. In r15 the sign-off figures came out the same.
 - Clock slew at TT stays at 56.3 ps against 60; its cause against r13 was not read.

@@ -180,6 +180,15 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 95 (r11's)
      - 0
      - 18,035
+   * - fast-r15
+     - ef96756
+     - two ECO rounds on r15's base, whole sign-off run (SIGNOFF PASS, fast-r14's figures)
+     - +6.0 (sign-off, at 0.943 ns)
+     - 0
+     - +9.5 (sign-off)
+     - 95
+     - 0
+     - 18,039
 
 Slack of r06 and r07 is at global-route parasitics with propagated clocks after the clock tree,
 for r07 after setup repair and its reroute. Slack of r08 is sign-off's, at extracted parasitics on
@@ -192,5 +201,5 @@ Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst``,
 ``r05_timing_driven_placement.rst``, ``r06_first_full_pass.rst``, ``r07_routed_pass.rst``,
 ``r08_routed.rst``, ``r09_routed.rst``, ``r10_routed.rst``, ``r11_routed.rst``,
 ``r12_routed.rst``, ``r13_routed.rst``, ``r14_routed.rst``, ``r15_rebuild.rst``, ``fast_r12_round1.rst``,
-``fast_r13_round1.rst`` and ``fast_r14.rst``. The RTL
+``fast_r13_round1.rst``, ``fast_r14.rst`` and ``fast_r15.rst``. The RTL
 freeze is recorded in ``rtl_freeze.rst``, and a synthesis that keeps the state machines' RTL encoding in ``synthesis_register_names.rst``.

@@ -33,10 +33,14 @@ The RTL was frozen at fd95006 and has two changes since, in df6ef39 and ef96756
 
 Run r15 (`runs/r15_rebuild.rst`) rebuilt the base on a new machine from an empty build folder, all
 stages from synthesis to the final GDS in one `make signoff` call at 16c991c, stopped before the
-ECO. Its whole sign-off run gave SIGNOFF PASS with every figure of r14 (setup +5.2 ps, hold +8.1
+ECO, and fast-r15 (`runs/fast_r15.rst`) then ran `make fast` on it at 53c3fda. Both whole sign-off
+runs gave SIGNOFF PASS (28 and 29 pass) with every figure of r14 and fast-r14 (fast: setup +6.0
+ps, hold +9.5 ps, port skew 39.5 ps, 248 changed instances), the own checks passed on both, and
+`make views` built both hand-off sets with fitted timing models. The base's figures are r14's (setup +5.2 ps, hold +8.1
 ps, port skew 40.0 ps, clock slew 56.3 ps, IR drop 2.10% and 1.71%, 145.08 mW), `--record` left
-`runs/signoff.csv` as it was, the own checks passed and the layout picture came out the same. Its
-timing models are the first written with the fit to flat timing (integration notes, Timing models).
+`runs/signoff.csv` as it was for both, the own checks passed and the layout picture came out the same. The
+timing models of both are the first written with the fit to flat timing (integration notes,
+Timing models).
 
 Run r14 (`runs/r14_routed.rst`) runs both rounds of repair after routing from r11's detailed
 route under the present scripts, where r13 reused r12's first round. Its second round's detailed
@@ -104,15 +108,15 @@ detailed route r11's, which r12 to r14 share.
 
 | target | measured | run |
 | --- | --- | --- |
-| `clk` 0.943 ns, `reg_clk` 1.886 ns, by ECO on the base's routed database | setup +6.0 ps at SS (worst the enable of clock gate `u_writer.cell_2871`), hold +9.5 ps at FF, after two ECO rounds (fast-r13 after one on r13's base: -2.6 ps and +6.2 ps) | fast-r14, signoff |
-| changed instances at most 8% of the base's | 248 of 110,384 (0.22%: 83 added, 38 resized, 127 threshold swapped, none moved or removed) | fast-r14, `scripts/eco_count.tcl` |
+| `clk` 0.943 ns, `reg_clk` 1.886 ns, by ECO on the base's routed database | setup +6.0 ps at SS (worst the enable of clock gate `u_writer.cell_2871`), hold +9.5 ps at FF, after two ECO rounds (fast-r13 after one on r13's base: -2.6 ps and +6.2 ps) | fast-r14, fast-r15, signoff |
+| changed instances at most 8% of the base's | 248 of 110,384 (0.22%: 83 added, 38 resized, 127 threshold swapped, none moved or removed) | fast-r14, fast-r15, `scripts/eco_count.tcl` |
 | RTL, macros, pins, outline and power grid frozen | `frozen` passes (9 items); supply wiring unchanged on every layer | fast-r14, signoff and `scripts/grid_frozen.tcl` |
-| equivalence with the base's synthesized netlist and the RTL, combinational | pass | fast-r14, signoff |
-| slew and capacitance | none over (worst slew 0.178 ns at SS, worst load 13.9 fF) | fast-r14, signoff |
-| clocks | clk port skew 39.5 ps at SS (at most 47.15; none over), 32.2 ps at TT, 30.6 ps at FF; clock slew 54.5 ps at TT (at most 60) | fast-r14, signoff |
-| static IR drop 3% per rail | 2.16% on VDD, 1.76% on VSS; power 148.44 mW | fast-r14, signoff |
-| DRC, LVS, routing, gate-level simulation | pass (24 of 24 gate-level runs) | fast-r14, signoff |
-| SLVT at most 25% of cells | 11.38% (12,567 of 110,451 cells) | fast-r14, own check |
+| equivalence with the base's synthesized netlist and the RTL, combinational | pass | fast-r14, fast-r15, signoff |
+| slew and capacitance | none over (worst slew 0.178 ns at SS, worst load 13.9 fF) | fast-r14, fast-r15, signoff |
+| clocks | clk port skew 39.5 ps at SS (at most 47.15; none over), 32.2 ps at TT, 30.6 ps at FF; clock slew 54.5 ps at TT (at most 60) | fast-r14, fast-r15, signoff |
+| static IR drop 3% per rail | 2.16% on VDD, 1.76% on VSS; power 148.44 mW | fast-r14, fast-r15, signoff |
+| DRC, LVS, routing, gate-level simulation | pass (24 of 24 gate-level runs) | fast-r14, fast-r15, signoff |
+| SLVT at most 25% of cells | 11.38% (12,567 of 110,451 cells) | fast-r14, fast-r15, own check |
 
 The bench, coverage and mutant figures come from `signoff run --only` on RTL and testbench
 ef96756 with the tests of 07a0fbc and 64e64d1. Every figure that rests on the SRAM macros'
@@ -151,8 +155,9 @@ Open, beyond the rows above:
   and both give the same value at -1024, so no input can show it; the signoff mutants check
   counts it as a survivor because its own proof ran out of time. A test of the clamp limits was
   added (`+test=ibc`) and catches a moved upper limit;
-- the 1.06 GHz ECO has not run on r15's base, so fast-r14 (on r14's base) stays the faster
-  bin's database, and its timing models have not been written with the fit below;
+- r15 and fast-r15 were made by `make signoff` stopped after the base, then `signoff run` on the
+  base, `make fast`, `signoff run` on the ECO, `make views` and `make own-checks` by hand, because
+  the whole call did not fit into one session on this machine (about 7 h);
 - the detailed route of a patch does not repeat between two runs at the same thread count (r15's
   first round: 61,317 violations after the first iteration, r14's 51,445), so a rebuild can give
   another database than the recorded one; r15's sign-off figures came out r14's, and why the route
@@ -161,7 +166,7 @@ Open, beyond the rows above:
   each output only its late arc: on r15 the inputs' slacks came out up to 42 ps and the outputs'
   hold slacks up to 162 ps optimistic (SS; FF 22 and 101 ps). `make views` now writes a max and a min model per
   corner fitted to flat timing and fails if any port slack differs from it by more than 2 ps;
-  r15's pairs matched within 0.41 ps at SS and 0.25 ps at FF. The fit holds at no input driver and 4 fF per output,
+  r15's pairs matched within 0.41 ps at SS and 0.25 ps at FF, fast-r15's within 0.40 and 0.26 ps. The fit holds at no input driver and 4 fF per output,
   and `scan_en` has no arcs (the models are written in the functional mode). The hand-off sets of
   release 1.2 had the unfitted views;
 - the block is 1.9 times the plan's cell estimate (r01 gives the reasons per unit);
