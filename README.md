@@ -125,7 +125,7 @@ abstract views is an estimate, and so is the power figure (145.08 mW in r14 on t
 estimates; fast-r14 read 148.44 mW). Sign-off figures in `runs/signoff.csv` come from the whole
 runs of r14 and fast-r14 in one `make signoff RECORD=--record` call. CI (`.ci/run`) passed all
 seven steps on clean clones of 6a21f1c, 164a5f1 and 2b26157 (release 1.2 but for this
-sentence and the clock slew note), and of 5097159 (r15 and the fitted timing models).
+sentence and the clock slew note), and of 5097159 (r15 and the fitted timing models) and 34039b9 (fast-r15).
 
 Open, beyond the rows above:
 
