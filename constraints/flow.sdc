@@ -12,6 +12,7 @@ source $constraints/clocks.tcl
 # scan_en stays free here, so that the flow also times the shift paths and repairs their hold
 source $constraints/ports.tcl
 
-# scan_en changes only between shift and capture, which the shift mode times at its own
-# 10 ns clock. Here it keeps the whole core cycle for its tree to the 22,000 scan enables.
+# scan_en changes only between shift and capture. Sign-off times it in the shift mode, at the
+# 10 ns clock with a 40% input budget. Here it keeps the whole core cycle for its tree to the
+# 22,000 scan enables.
 set_input_delay {*}$core_edge -max 0 [get_ports scan_en]

@@ -4,7 +4,7 @@ set constraints [file dirname [info script]]
 
 source $constraints/clocks.tcl
 
-# scan shift holds the scan enable high
-set_case_analysis 1 [get_ports scan_en]
-
+# scan_en is left free, so that this mode times the paths from it to the scan flops' SE pins and
+# to the clock gates' test enables at the 10 ns clock, with the 40% input budget of ports.tcl,
+# together with the shift and capture paths
 source $constraints/ports.tcl

@@ -58,8 +58,8 @@ The core must count the toggles of ``out_release``. The n-th toggle (counting bo
 releases the n-th CTU since the last reset of the core, and the core may write back groups of that
 CTU from the cycle after it sees the toggle. A beat for a CTU that has no slot is dropped and
 flagged. The block waits for the write-back of every external CU of a CTU before it gives that
-CTU's slot to the CTU after next, so write-back must not depend on ``out_ready`` or on further
-syntax elements being taken.
+CTU's slot to the CTU after next, or the other slot to a next CTU at the same position, so
+write-back must not depend on ``out_ready`` or on further syntax elements being taken.
 
 Write-back has no ready. The block stops issuing its own groups while its eight-entry write-back
 queue holds more than CONFIG.WB_STOP entries, which leaves room for beats that arrive meanwhile.
@@ -95,6 +95,10 @@ Scan
 west edge and ``scan_out[15:0]`` leave on the east edge. The chains invert at every flop, because
 ASAP7's scan flop has only an inverted output, so a pattern must allow for the parity of each
 chain's length.
+
+``bandolier_scc_shift.sdc`` leaves ``scan_en`` free with an input budget of 40% of the 10 ns
+clock, so sign-off times its paths to the scan flops' SE pins and to the clock gates' test enables
+in the shift mode for both databases.
 
 Figures that rest on the SRAM macros' views
 -------------------------------------------
@@ -172,5 +176,5 @@ constraints' 4 fF at the outputs. The shifts are constant over the tables, so ot
 loads follow the shape of the arcs as written. ``rst_n`` and ``reg_rst_n`` are left out. Their
 bound is a 500 ps maximum delay without clock latency, which no setup arc can carry, and their
 arcs are the synchronizers' own as written. The models are written in the functional mode, with
-``scan_en`` held low, so ``scan_en`` has no arcs and its timing in the shift mode must come from
-the flat netlist.
+``scan_en`` held low, so ``scan_en`` has no arcs, and chip-level timing reads its paths from the
+flat netlist with ``bandolier_scc_shift.sdc``.

@@ -117,7 +117,8 @@ Reserved bits are zero. Sizes are coded as ``log2(size) - 3``.
      - 59:58 ``word``, 31:0 reuse flags of predictor entries 32 ``word`` to 32 ``word`` + 31
    * - 0x5
      - PALETTE_VALUES
-     - 59:58 ``component``, 57:56 ``count`` - 1, value k in 14k+13:14k (k = 0 to 3)
+     - 59:58 ``component``, 57:56 ``count`` - 1, value k in 14k+13:14k (k = 0 to 3). A value
+       above 1023 is taken as 1023.
    * - 0x6
      - RUN
      - 59 ``copy_above``, 57:48 ``length`` - 1, 5:0 ``index``
@@ -214,12 +215,13 @@ unit with ``inter`` set is an inter PU. A prediction unit with ``inter`` clear i
 reference is its own rectangle moved by (``bv_x``, ``bv_y``).
 
 The block classifies every prediction unit. An IBC PU is near when its whole reference lies in
-the window: rows ``64 ctu_y`` to ``64 ctu_y + 63`` of the current CTU, and columns from
-``64 ctu_x - 64`` (or ``64 ctu_x`` when ``ctu_x`` = 0) to ``64 ctu_x + 63``. Every other prediction
-unit is upstream: its prediction is formed by the rest of the core and arrives already added to
-the residual on ``res_``, so the block adds no window prediction to its groups. An IBC CU with no
-near PU is external: the block takes no residual for it, and the core writes it back like an
-EXTERNAL_CU.
+rows ``64 ctu_y`` to ``64 ctu_y + 63`` of the current CTU, and columns from ``64 ctu_x - 64`` (or
+``64 ctu_x`` when ``ctu_x`` = 0) to ``64 ctu_x + 63``. The left CTU's columns are in the window
+only when the CTU before is the left neighbour (same ``ctu_y``, ``ctu_x`` one less). Otherwise a
+near read of them is an illegal reference. Every other prediction unit is upstream: its prediction
+is formed by the rest of the core and arrives already added to the residual on ``res_``, so the
+block adds no window prediction to its groups. An IBC CU with no near PU is external: the block
+takes no residual for it, and the core writes it back like an EXTERNAL_CU.
 
 ``residual`` must be set when the CU has coded residual or any upstream PU. The core then sends
 one beat for every group of the CU, in residual order, with the prediction added for upstream
@@ -240,23 +242,26 @@ beat. Each residual beat carries sample k, component c (0 Y, 1 Cb, 2 Cr) in bits
 Window and release
 ------------------
 
-The window holds the current CTU and the CTU to its left in two slots. Each CTU_START takes the
+The window holds the current CTU and the CTU before it in two slots. Each CTU_START takes the
 slot that the previous CTU did not hold, and the first CTU after a reset of the core takes slot
 0. A slot passes to a new CTU (a release) only when:
 
 - every group of every CU of the slot's old CTU has been written into the window, whether by the
   block (palette and IBC CUs) or by write-back (external CUs), and no write-back beat for that
-  slot is still queued in the writer; and
+  slot's CTU is in the writer or on ``wb_`` in the cycle before; and
 - every near read of the CUs of the CTU between them has been issued.
 
-While write-back beats arrive in every cycle, a release waits until they pause, because a beat
-that has just arrived may still belong to the old CTU.
+A beat on ``wb_`` counts as pending for either slot until the writer has checked its position in
+the next cycle, so a release waits for a beat in the cycle before it, and while write-back beats
+arrive in every cycle, a release waits until they pause. A beat in the cycle of the release or
+later is checked against the new owners.
 
 At a release ``out_release[slot]`` changes level, once, in the cycle after the release. The toggle
 is a registered output, independent of ``out_valid`` and ``out_ready``, and both bits are 0 after
 a reset of the core. Every CTU receives exactly one toggle, so the core counts toggles in CTU
 order. The block writes a CTU's own groups only after its toggle, and the core must not write back
-into a CTU before its toggle.
+into a CTU before its toggle. A CTU at the position of the CTU before it gets its toggle only after
+every group of that CTU is written. From a CTU's toggle on, a beat at its position belongs to it.
 
 Write-back
 ~~~~~~~~~~
@@ -264,7 +269,8 @@ Write-back
 A write-back beat writes one group at (``wb_x`` with bits 1:0 ignored, ``wb_y``). Write-back is
 never refused, and may arrive before or after the CU that it belongs to is announced. A beat for
 a CTU that holds no slot when the beat is written into the window is a protocol error: it is
-dropped, DROP_COUNT counts it and ERROR.WRITEBACK is set. When a group is written twice, the later write stays.
+dropped, DROP_COUNT counts it and ERROR.WRITEBACK is set. The core may write a group more than
+once, and the later write stays.
 
 Near reads and hazards
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -314,9 +320,11 @@ Registers
 ---------
 
 The registers are on ``reg_clk``. Addresses not listed read zero and ignore writes, with SLVERR.
-Byte strobes apply to CONFIG and ERROR, and ``axil_awprot`` and ``axil_arprot`` are ignored. The
-slave takes one write (address and data in either order, then the response) and one read at a
-time.
+An address that is not a multiple of 4 is not listed. A write to a read-only register is ignored
+with OKAY. Byte strobes apply to CONFIG and ERROR, and ``axil_awprot`` and ``axil_arprot`` are
+ignored. The slave takes one write (address and data in either order, then the response) and one
+read at a time. A read returns the contents of the register at the ``reg_clk`` edge after the edge
+that takes its address.
 
 .. list-table::
    :header-rows: 1
@@ -334,11 +342,14 @@ time.
      - CONFIG
      - RW
      - bit 0 PREFETCH (reset 1), bit 1 WPP (reset 1), bits 6:4 WB_STOP (reset 2; values above 4
-       act as 4)
+       act as 4 and read back as written), other bits read 0
    * - 0x008
      - STATUS
      - RO
-     - bit 0 core in reset, bit 1 busy, bits 3:2 slot owned, bits 5:4 ``out_release``
+     - bit 0 core in reset, bit 1 busy (the block-vector engine holds a command or an IBC CU;
+       palette groups in the lanes or the output FIFO are not counted), bits 3:2 slot owned
+       (bit 2 + s is set once slot s has had an owner since the reset of the core), bits 5:4
+       ``out_release``
    * - 0x00C
      - ERROR
      - RW1C
@@ -361,10 +372,10 @@ time.
      - cycles in which a near read waited for a hazard
 
 The core copies CONFIG into its own flops at each CTU_START with ``picture_start``, and uses its
-reset values until the first such copy. The error bits, counters and STATUS are ``clk`` flops, read
-by the register domain. The counters are 32 bits and wrap, and are cleared only by a reset of the
-core. A one written to an ERROR bit clears it in exactly one ``clk`` cycle. An error raised in the
-same cycle as its clear leaves the bit set.
+reset values until the first such copy. The copy applies to the flags of that CTU_START. The
+error bits, counters and STATUS are ``clk`` flops, read by the register domain. The counters are
+32 bits and wrap, and are cleared only by a reset of the core. A one written to an ERROR bit clears
+it in exactly one ``clk`` cycle. An error raised in the same cycle as its clear leaves the bit set.
 
 .. list-table::
    :header-rows: 1
@@ -378,10 +389,11 @@ same cycle as its clear leaves the bit set.
      - more than 63 palette entries: the first 63 are kept
    * - 1
      - RUN
-     - a run past the end of the CU (cut at the end), a copy-above run in the first scan line (taken
-       as a copy-index run of index 0), runs that end before the CU (the rest takes index 0), a run
-       after the map is complete (ignored), or escape values with no runs before them (they close
-       the map, which takes index 0, and set ESCAPE too)
+     - a run past the end of the CU (cut at the end), a copy-above run that starts in the first
+       scan line (taken whole as a copy-index run of index 0), runs that end before the CU (the rest
+       takes index 0; escape values after them close the map and are placed as escape values), a
+       run after the map is complete (ignored), or escape values with no runs before them (they
+       close the map, which takes index 0, and set ESCAPE too)
    * - 2
      - INDEX
      - an index above ``N`` - 1 that is not an escape: taken as ``N`` - 1, and as a pixel of zero
@@ -396,9 +408,9 @@ same cycle as its clear leaves the bit set.
      - ELEMENT
      - an element of a reserved type or out of its place (ignored), a palette CU of 64x64 (taken as
        32x32), PALETTE_VALUES of the wrong component (taken as the expected one), palette values,
-       reuse words, PUs or a transform tree left out (missing values are 0), or more than four
-       reuse words (the first four are kept). A transform tree that arrives before the last PU ends
-       the PU list there.
+       reuse words or a transform tree left out (missing values are 0), PUs left out (their area
+       is uncovered), or more than four reuse words (the first four are kept). A transform tree that
+       arrives before the last PU ends the PU list there.
    * - 6
      - REFERENCE
      - an illegal near reference (prediction zero)
@@ -409,24 +421,25 @@ same cycle as its clear leaves the bit set.
      - UNIT
      - prediction units that don't tile their CU (an uncovered group is predicted as zero, and of
        two PUs the later one wins), or an upstream PU in an IBC CU without ``residual`` (its groups
-       are zero)
+       are zero, or written back when the CU has no near PU)
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer of its own
 clock. While a domain is in reset, and until the third rising edge of its clock after its reset
-input rises, no port of that domain accepts a transfer.
+input rises, no port of that domain accepts a transfer. Write-back beats in those cycles are
+ignored, with no count or error.
 
 A reset of the core (``rst_n`` alone) empties the FIFOs, the window's slot state, the predictor
 list and its snapshot, clears the error bits and counters and both ``out_release`` bits, and drops
-every CU in flight. ``se_ready`` and ``res_ready`` are low and ``out_valid`` is low. Write-back
-beats that arrive during the reset are dropped without an error. The register interface keeps
-working, STATUS bit 0 reads 1, and the error bits and counters read 0. After the reset the core
-expects a CTU_START with ``picture_start``.
+every CU in flight. ``se_ready``, ``res_ready`` and ``out_valid`` are low as soon as ``rst_n`` is
+low. The register interface keeps working, STATUS bit 0 reads 1, and the error bits and counters
+read 0. After the reset the core expects a CTU_START with ``picture_start``.
 
 A reset of the register domain (``reg_rst_n`` alone) returns CONFIG to its reset values and
-drops any transfer in flight on ``axil_``, whose ready and valid outputs are low. The core keeps
-its copy of CONFIG and keeps decoding.
+drops the response of any transfer in flight on ``axil_``, whose ready and valid outputs are low.
+It changes no error bit. An ERROR write that meets that reset clears its bits whole or is dropped
+whole. The core keeps its copy of CONFIG and keeps decoding.
 
 Neither reset affects the reference-fetch pass-through, whose two stages have no reset.

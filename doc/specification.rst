@@ -178,15 +178,15 @@ written and the residual always present; where two figures are given, the first 
      - 2
      - 3
    * - 32
-     - 288
+     - 288 / 256
      - 256
      - 256
-     - 287
+     - 287 / 318
    * - 16
      - 256
      - 256
      - 256
-     - 319
+     - 319 / 320
    * - 8
      - 256
      - 256
@@ -236,12 +236,12 @@ Buffers
 Window
 ~~~~~~
 
-The window holds the current and the left CTU, 128 x 64 pixels, in eight ``fakeram_256x128``
-banks. Group g = x/4 in window coordinates (five bits, so g[4] is the slot) and row y select bank
-2 y[1:0] + g[0] and word {g[4], y[5:2], g[3:1]}. An unaligned read touches groups g and g+1,
-always one even and one odd bank of the same row phase, so it takes one cycle. Along a row the
-engine keeps the upper group of the last read, so a steady row needs one new bank a cycle. All
-writes are whole aligned groups.
+The window holds the current CTU and the CTU before it, 128 x 64 pixels, in eight
+``fakeram_256x128`` banks. Group g = x/4 in window coordinates (five bits, so g[4] is the slot)
+and row y select bank 2 y[1:0] + g[0] and word {g[4], y[5:2], g[3:1]}. An unaligned read touches
+groups g and g+1, always one even and one odd bank of the same row phase, so it takes one cycle.
+Along a row the engine keeps the upper group of the last read, so a steady row needs one new bank
+a cycle. All writes are whole aligned groups.
 
 Floorplan
 ---------
@@ -341,8 +341,8 @@ Scan
 Every flop but the reset synchronizers' is a scan flop ``SDFHx*``, swapped in after the floorplan.
 Sixteen chains are stitched by location after global placement, with the ``reg_clk`` flops on
 chains of their own. ASAP7's scan flop has only QN, so a chain inverts at every flop. ``scan_en``
-is held low by case analysis in the functional mode and high in the shift mode, where both clocks
-run at 10 ns.
+is held low by case analysis in the functional mode and left free in the shift mode, where both
+clocks run at 10 ns.
 
 Memories
 --------

@@ -2,13 +2,14 @@ Window ordering
 ===============
 
 The window holds two CTU slots. Each slot is owned by one CTU at a time, and
-every group of that CTU is written into it exactly once by the block (palette
-and IBC CUs) or by the core's write-back (external CUs). IBC reads of earlier
-groups, write-back beats, the block's own writes and the hand-over of a slot to
-the next CTU meet on the same addresses and banks. The rules below fix the
-outcome in every such case. They were checked with two Murphi models before
-the block-vector engine was written, and the two rules marked as findings were
-changed because the models gave counterexamples against the earlier wording.
+every group of that CTU is written into it at least once by the block (palette
+and IBC CUs) or by the core's write-back (external CUs). The later write of a
+group stays. IBC reads of earlier groups, write-back beats, the block's own
+writes and the hand-over of a slot to the next CTU meet on the same addresses
+and banks. The rules below fix the outcome in every such case. They were
+checked with two Murphi models before the block-vector engine was written, and
+the two rules marked as findings were changed because the models gave
+counterexamples against the earlier wording.
 
 Slots and release
 -----------------
@@ -16,7 +17,7 @@ Slots and release
 The first CTU after reset takes slot 0, and every later CTU takes the slot
 that the CTU before it did not hold, across row and picture boundaries. The
 in-order engine front holds CTU_START(n+1) until its slot can be released.
-The slot is released when both conditions hold:
+The slot is released when all three conditions hold:
 
 * the slot has never been owned since reset, or every group announced for its
   old owner (CTU n-1) has been written. The announced count is the sum of the
@@ -25,6 +26,9 @@ The slot is released when both conditions hold:
   first time it is written after the release.
 * every near read of CTU n has issued. This follows from the in-order front,
   which reaches CTU_START(n+1) only after the last read of CTU n.
+* when CTU n+1 is at the position of CTU n, CTU n is complete with no
+  write-back pending. A beat names its CTU by position only, so from the
+  toggle of CTU n+1 on, a beat at that position is written into its slot.
 
 At the release the slot's written and expected bitmaps and both counts clear,
 the owner becomes CTU n+1 and ``out_release[slot]`` toggles. The toggle is a
@@ -40,7 +44,10 @@ Each slot has a written and an expected bitmap (16 groups by 64 rows).
 A group is written when any write of it (palette, IBC or write-back) reaches
 the window macros. It is expected when the front has passed the command of its
 CU: external and palette CUs when their command is passed, an IBC CU after its
-own last read has been looked up.
+own last read has been looked up. A read sees the expected bits of the other
+slot only when the CTU before the reading CTU is its left neighbour, which is
+decided when the reading CTU takes its slot. Otherwise every group of that
+slot reads as not expected.
 
 A near read of group G decides on the expected bit first.
 
@@ -129,8 +136,8 @@ is written one cycle after W, and the head of the queue waits only while it
 shares a bank with the slot's group. The order is decided one cycle ahead,
 from the address of the group that is about to enter W and the head of the
 queue. A write-back beat is checked against the slot owners one cycle after
-it arrives, and a release waits until no accepted beat of that slot is left
-in the writer.
+it arrives, so a beat on ``wb_`` or in the writer's input register is pending
+for both slots. A release waits until no beat is pending for its slot.
 
 The write-back queue has eight entries and never refuses a beat. A beat that
 finds it full is dropped, even when the head leaves in the same cycle. The
@@ -217,8 +224,10 @@ of every IBC read against the reference model (the reconstruction of the
 referenced CU, or zero for an illegal reference, with the error bit set
 exactly then), output order, and that every CU completes from every reachable
 state. It leaves out the cycle timing, the write-back queue, banks, the mode
-choice beyond the buffer count, and palette lane timing (a palette group is
-ready when its command passes, and back-pressure holds it in the merge).
+choice beyond the buffer count, CTU positions (a beat names its CTU, and the
+CTU before is always the left neighbour), and palette lane timing (a palette
+group is ready when its command passes, and back-pressure holds it in the
+merge).
 
 ``window_loop`` is cycle-accurate. Each cycle takes two inputs, a write-back
 beat and ``out_ready``. The window is cut down to two slots of two row phases
@@ -288,3 +297,16 @@ Each case below needs a directed testbench test.
    * - ``test_writer_slot_priority``
      - finding 2: two write-back beats on the bank of a block group queued
        when the group reaches W; the group is written in the next cycle
+   * - ``test_write_back_at_release``
+     - a second beat for a group of CTU n-1 arrives from three cycles before
+       to six cycles after its CTU's last beat, around the release of its slot
+       to CTU n+1; the beat is written before the release or dropped with the
+       error bit, and an IBC CU of CTU n+1 reads its own write-back
+   * - ``test_one_ctu_pictures``
+     - pictures of one CTU, every one at (0,0), with write-back 400 cycles
+       after each toggle, then a larger picture from (0,0); every CTU is
+       released and IBC reads return the reading CTU's pixels
+   * - ``test_ibc_left_ctu_skipped``, ``test_ibc_left_ctu_other_tile``
+     - near reads of the left CTU's columns when the CTU before is not the
+       left neighbour (a CTU left out, and tiles of two columns); zero
+       prediction and the error bit

@@ -43,6 +43,7 @@ module bandolier_engine (
   output logic [2:0]      announce_row_first,
   output logic [2:0]      announce_row_last,
   input  logic            release_ready,
+  output logic            release_waiting,
   output logic            release_request,
   output logic [6:0]      release_ctu_x,
   output logic [6:0]      release_ctu_y,
@@ -174,8 +175,9 @@ module bandolier_engine (
   assign unit_origin_row = {unit_held[1], 5'd0};
 
   assign pipeline_empty = ~walker_active & ~cand_valid_held & ~lookup_valid_held & ~stall_valid;
-  assign release_request = front_held == FRONT_IDLE & command & seq_kind == KIND_CTU_START
-                         & pipeline_empty & release_ready;
+  assign release_waiting = command & seq_kind == KIND_CTU_START;
+  assign release_request = front_held == FRONT_IDLE & release_waiting & pipeline_empty
+                         & release_ready;
   assign release_ctu_x = seq_ctu_x;
   assign release_ctu_y = seq_ctu_y;
 

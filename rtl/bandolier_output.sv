@@ -221,20 +221,24 @@ module bandolier_output (
 
   // output register
   logic fifo_valid;
+  logic out_valid_q;
   logic out_advance;
   logic out_transfer;
 
+  // the reset is asserted asynchronously, so the valid drops with it and no group leaves at the
+  // first edge of a reset
+  assign out_valid = out_valid_q && !reset;
   assign fifo_valid = fifo_count != 4'd0;
-  assign out_advance = !out_valid || out_ready;
-  assign out_transfer = out_valid && out_ready;
+  assign out_advance = !out_valid_q || out_ready;
+  assign out_transfer = out_valid_q && out_ready;
   assign fifo_pop = fifo_valid && out_advance;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_valid <= 1'b0;
+      out_valid_q <= 1'b0;
       out_last <= 1'b0;
     end else if (out_advance) begin
-      out_valid <= fifo_valid;
+      out_valid_q <= fifo_valid;
       out_last <= fifo_valid && fifo_last[fifo_head];
     end
   end

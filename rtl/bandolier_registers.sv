@@ -201,22 +201,27 @@ module bandolier_registers (
   end
 
   // error clear request
+  // The toggle and the mask take no reset, so that a reset of the register domain, which reaches
+  // different flops at different edges, never moves the toggle. The mask takes every ERROR write
+  // and the toggle moves only outside that reset, so a write meeting the reset either clears its
+  // bits whole or is dropped whole.
   logic [ERROR_BITS-1:0] clear_mask_q;
   logic                  clear_toggle_q;
 
   always_ff @(posedge reg_clk) begin
-    if (reg_reset) begin
-      clear_mask_q <= '0;
-      clear_toggle_q <= 1'b0;
-    end else if (write_error) begin
+    if (write_error) begin
       clear_mask_q <= axil_wdata_q & {axil_wstrb_q[1], {8{axil_wstrb_q[0]}}};
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (write_error && !reg_reset) begin
       clear_toggle_q <= !clear_toggle_q;
     end
   end
 
   // A reg_clk flop holds for two clk cycles, so the clear acts only in the clk cycle in which
-  // the toggle differs from its clk-domain copy. The copy has no reset: it follows the toggle
-  // through either reset, and a toggle moved by a register-domain reset carries an empty mask.
+  // the toggle differs from its clk-domain copy, which follows the toggle in every cycle.
   logic                  clear_toggle_seen;
   logic                  clear_pulse;
   logic [ERROR_BITS-1:0] error_clear;

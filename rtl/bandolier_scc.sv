@@ -309,6 +309,7 @@ module bandolier_scc #(
   logic [2:0]  announce_row_first;
   logic [2:0]  announce_row_last;
   logic        release_ready;
+  logic        release_waiting;
   logic        release_request;
   logic [6:0]  release_ctu_x;
   logic [6:0]  release_ctu_y;
@@ -573,6 +574,7 @@ module bandolier_scc #(
     .announce_row_first       (announce_row_first),
     .announce_row_last        (announce_row_last),
     .release_ready            (release_ready),
+    .release_waiting          (release_waiting),
     .release_request          (release_request),
     .release_ctu_x            (release_ctu_x),
     .release_ctu_y            (release_ctu_y),
@@ -643,6 +645,7 @@ module bandolier_scc #(
     .wb_write_row          (wb_write_row),
     .writeback_pending     (writeback_pending),
     .release_ready         (release_ready),
+    .release_waiting       (release_waiting),
     .release_request       (release_request),
     .release_ctu_x         (release_ctu_x),
     .release_ctu_y         (release_ctu_y),

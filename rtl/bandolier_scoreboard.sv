@@ -30,6 +30,7 @@ module bandolier_scoreboard (
 
   // release of the slot that the next CTU takes
   output logic            release_ready,
+  input  logic            release_waiting,
   input  logic            release_request,
   input  logic [6:0]      release_ctu_x,
   input  logic [6:0]      release_ctu_y,
@@ -96,9 +97,16 @@ module bandolier_scoreboard (
                      | (wb_column_select
                         & {32{wb_write_valid & wb_write_row == lookup_row_held}});
 
+  // The other slot's columns are the left CTU's only when the CTU before is the left neighbour.
+  // Otherwise its blocks read as not expected, so that a read of them is an illegal reference.
+  logic        left_in_window;
+  logic [15:0] visible_blocks;
+
+  assign visible_blocks = {{8{current_slot | left_in_window}}, {8{~current_slot | left_in_window}}};
+
   always_ff @(posedge clk) begin
     lookup_captured_written_held <= selected_written | load_writes;
-    lookup_captured_expected_held <= selected_expected;
+    lookup_captured_expected_held <= selected_expected & visible_blocks;
   end
 
   always_ff @(posedge clk) begin
@@ -208,6 +216,17 @@ module bandolier_scoreboard (
     end
   end
 
+  // decided at the release from the CTU that keeps the other slot
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      left_in_window <= 1'b0;
+    end else if (release_request) begin
+      left_in_window <= slot_owned[current_slot]
+                      & slot_ctu_y[current_slot] == release_ctu_y
+                      & {1'b0, slot_ctu_x[current_slot]} + 8'd1 == {1'b0, release_ctu_x};
+    end
+  end
+
   // release decision
   // A slot is complete when no group of it is expected and still unwritten. Every CU of the old
   // CTU has been announced by the time its slot is asked for, so this is the same as a written
@@ -227,13 +246,26 @@ module bandolier_scoreboard (
     assign slot_complete[slot] = ~|missing;
   end
 
-  // an announce or release in this cycle is not yet in the maps, so the flag waits one cycle
+  // A beat names its CTU by position only. A CTU at the position of the CTU before therefore
+  // takes its slot only once that CTU is complete with no write-back pending, and from then on a
+  // beat at that position is its own.
+  logic same_position;
+
+  assign same_position = slot_owned[current_slot]
+                       & slot_ctu_x[current_slot] == release_ctu_x
+                       & slot_ctu_y[current_slot] == release_ctu_y;
+
+  // An announce or release in this cycle is not yet in the maps, so the flag waits one cycle. It
+  // is computed for the CTU_START that waits at the front, which stays there until its release.
   always_ff @(posedge clk) begin
     if (reset) begin
       release_ready <= 1'b0;
     end else begin
       release_ready <= (~slot_owned[next_slot]
                         | (slot_complete[next_slot] & ~writeback_pending[next_slot]))
+                     & (~same_position
+                        | (slot_complete[current_slot] & ~writeback_pending[current_slot]))
+                     & release_waiting
                      & ~announce_valid
                      & ~release_request;
     end

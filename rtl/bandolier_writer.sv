@@ -95,7 +95,8 @@ module bandolier_writer (
                             & (slot_ctu_y[slot] == in_ctu_y);
   end
 
-  // across a picture start both slots can hold one CTU position, and the newer slot takes the beat
+  // Both slots hold one CTU position only after a release at the position of the CTU before,
+  // which waits until that CTU is complete. A beat at that position is then the newer slot's.
   assign in_hit = |slot_match;
   assign in_slot = slot_match[current_slot] ? current_slot : ~current_slot;
 
@@ -299,7 +300,9 @@ module bandolier_writer (
       assign entry_in_slot[entry] = queue_valid[entry] & (queue_slot[entry] == 1'(slot));
     end
 
-    assign writeback_pending[slot] = in_valid
+    // a beat on the port is checked against the slot owners in the next cycle, so it counts too
+    assign writeback_pending[slot] = wb_valid
+                                   | in_valid
                                    | (|entry_in_slot)
                                    | (wb_write_valid & (wb_write_slot == 1'(slot)));
   end

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# the landing checks: function checks and mutants beside the flow through global
-# placement, then early sign-off and the own checks on the placed database
+# the landing checks: function checks, unit benches and mutants beside the flow
+# through global placement, then early sign-off and the own checks on the placed database
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -40,6 +40,7 @@ make ci-place GPL_TIMING_DRIVEN=0 >build/ci-place.log 2>&1 &
 flow_pid=$!
 
 step function make checks SIGNOFF_CORES=4
+step unit make unit-registers unit-engine bench-lanes
 step mutants make mutants SIGNOFF_CORES=6
 
 start=$SECONDS

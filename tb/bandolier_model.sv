@@ -102,6 +102,7 @@ package bandolier_model_pkg;
     int ctu_x;
     int ctu_y;
     int ctu_index;
+    bit left_in_window;
     bit save_pending;
     bit initializer_open;
 
@@ -218,6 +219,7 @@ package bandolier_model_pkg;
       ctu_x = 0;
       ctu_y = 0;
       ctu_index = -1;
+      left_in_window = 0;
       save_pending = 0;
       initializer_open = 0;
       predictor.delete();
@@ -269,6 +271,12 @@ package bandolier_model_pkg;
       for (int row = y; row < y + height; row++)
         for (int column = x; column < x + width; column++)
           if (column < PICTURE_WIDTH && row < PICTURE_HEIGHT) decoded[row][column] = 0;
+    endfunction
+
+    // a near read of the left CTU is legal only when it is the CTU before
+    function bit is_legal_reference(int x, int y);
+      if (x < 64 * ctu_x && !left_in_window) return 0;
+      return is_decoded(x, y);
     endfunction
 
     // window rule of a near PU
@@ -420,6 +428,7 @@ package bandolier_model_pkg;
         snapshot = predictor;
         snapshot_valid = 1;
       end
+      left_in_window = ctu_index >= 0 && word[59:53] == ctu_x + 1 && word[52:46] == ctu_y;
       ctu_x = word[59:53];
       ctu_y = word[52:46];
       ctu_index++;
@@ -802,7 +811,7 @@ package bandolier_model_pkg;
         end
         if (from_window) begin
           for (int k = 0; k < 4; k++)
-            if (!is_decoded(order[g].x + k + ibc_units[unit].bv_x, order[g].y + ibc_units[unit].bv_y)) legal = 0;
+            if (!is_legal_reference(order[g].x + k + ibc_units[unit].bv_x, order[g].y + ibc_units[unit].bv_y)) legal = 0;
           if (!legal) flag(ERROR_REFERENCE);
         end
         for (int k = 0; k < 4; k++) begin

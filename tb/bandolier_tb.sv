@@ -349,6 +349,7 @@ module bandolier_tb;
       core_release_edges = 0;
       if (se_valid && se_ready) fail($sformatf("syntax element accepted at edge %0d of a reset of the core", core_reset_edges));
       if (res_valid && res_ready) fail($sformatf("residual beat accepted at edge %0d of a reset of the core", core_reset_edges));
+      if (out_valid && out_ready) fail($sformatf("group transferred at edge %0d of a reset of the core", core_reset_edges));
       if (core_reset_edges >= 2) begin
         if (se_ready || res_ready) fail("se_ready or res_ready high during a reset of the core");
         if (out_valid) fail("out_valid high during a reset of the core");

@@ -880,6 +880,7 @@
         phase_end($sformatf("writeback stop %0d", values[level][6:4]));
       end
       write_config(32'h23);
+      test_write_back_at_release();
     endtask
 
     // malformed syntax of every class
@@ -1564,6 +1565,7 @@
       read_expect(ADDRESS_STATUS, 32'h4, 32'h3F & ~32'h30, "STATUS after one CTU");
       register_reset_under_transfers();
       core_reset_under_transfers();
+      core_reset_under_output();
       output_stalls();
     endtask
 
@@ -2041,10 +2043,15 @@
       test_ibc_illegal_reference();
       test_ibc_illegal_reference_waiting();
       test_ibc_reference_to_early_write_back();
+      test_ibc_left_ctu_skipped();
+      test_ibc_left_ctu_other_tile();
       test_writer_slot_priority();
       test_release_every_group();
+      test_one_ctu_pictures();
       write_config(32'h23);
     endtask
+
+    `include "bandolier_tb_release.svh"
 
     // random pictures, configuration and timing
     task test_random();
@@ -2128,5 +2135,7 @@
       if (cu_last[palette_cu] - cu_first[palette_cu] + 1 > 256)
         $display("palette32_cycles is above the goal of 256");
     endtask
+
+    `include "bandolier_tb_reference.svh"
 
   endclass

@@ -12,7 +12,7 @@ case "$fault" in
   "") ;;
   out_valid)
     faulty=rtl/bandolier_output.sv
-    perl -0pe "s/(if \(reset\) begin\n\s*)out_valid <= 1'b0;\n\s*/\$1/" $faulty > "$out/$(basename $faulty)" ;;
+    perl -0pe "s/(if \(reset\) begin\n\s*)out_valid_q <= 1'b0;\n\s*/\$1/" $faulty > "$out/$(basename $faulty)" ;;
   axil_bvalid)
     faulty=rtl/bandolier_registers.sv
     perl -0pe "s/(if \(reg_reset\) begin\n\s*)axil_bvalid_q <= 1'b0;/\$1/" $faulty > "$out/$(basename $faulty)" ;;

@@ -267,6 +267,106 @@ module registers_tb;
     check("copy of WB_STOP", 32'(cfg_wb_stop), 32'(config_value[6:4]));
   endtask
 
+  // The register reset can reach the two clear flops at different reg_clk edges. RTL simulation
+  // resets every flop at one edge, so the late flop is set just after that edge to the value it
+  // would have taken without the reset, and takes the reset at the next edge.
+  typedef enum {MASK_LATE, TOGGLE_LATE, MASK_LOW_BYTE_LATE} late_flop_t;
+
+  logic [8:0] late_mask;
+  logic       late_toggle;
+
+  // called at a falling reg_clk edge, asserts reg_rst_n 0.3 ns before the next rising edge
+  task automatic skewed_register_reset(input late_flop_t late, input logic write_in_flight,
+                                       input logic [8:0] write_mask);
+    #(0.68);
+    check({late.name(), ": ERROR write at the reset edge"}, 32'(dut.write_error), 32'(write_in_flight));
+    late_mask = write_in_flight ? write_mask : dut.clear_mask_q;
+    late_toggle = write_in_flight ? !dut.clear_toggle_q : dut.clear_toggle_q;
+    reg_rst_n = 1'b0;
+    @(posedge reg_clk);
+    #(0.1);
+    case (late)
+      MASK_LATE: force dut.clear_mask_q = late_mask;
+      TOGGLE_LATE: force dut.clear_toggle_q = late_toggle;
+      MASK_LOW_BYTE_LATE: force dut.clear_mask_q[7:0] = late_mask[7:0];
+    endcase
+    #(0.5);
+    case (late)
+      MASK_LATE: release dut.clear_mask_q;
+      TOGGLE_LATE: release dut.clear_toggle_q;
+      MASK_LOW_BYTE_LATE: release dut.clear_mask_q[7:0];
+    endcase
+    reg_cycles(3);
+    reg_rst_n = 1'b1;
+    reg_cycles(4);
+  endtask
+
+  // the error bits stay, or take the whole clear and keep it
+  task automatic watch_errors(input string what, input logic [8:0] unchanged, input logic [8:0] cleared,
+                              output logic [8:0] seen);
+    logic [8:0] allowed;
+    allowed = unchanged;
+    seen = unchanged;
+    for (int cycle = 0; cycle < 20 && seen === allowed; cycle++) begin
+      @(negedge clk);
+      seen = dut.error_q;
+      if (seen === cleared) allowed = cleared;
+    end
+    if (seen !== allowed && unchanged == cleared) begin
+      failures++;
+      $display("FAIL %s: error bits 0x%03h through the register reset, expected 0x%03h", what, seen,
+               unchanged);
+    end else if (seen !== allowed) begin
+      failures++;
+      $display("FAIL %s: error bits 0x%03h through the register reset, expected 0x%03h or 0x%03h",
+               what, seen, unchanged, cleared);
+    end
+  endtask
+
+  // REFERENCE is cleared until the toggle is 1, so that a toggle moved by the reset would repeat
+  // that clear, and is then raised again. With a write, the write clears 0x10F and is taken at the
+  // reg_clk edge before the reset.
+  task automatic skewed_reset_case(input late_flop_t late, input logic with_write);
+    logic [8:0] raised;
+    logic [8:0] seen;
+
+    do begin
+      pulse_error(6);
+      axi_write(ERROR, 32'h0000_0040, 4'b0001, 0, OKAY);
+    end while (dut.clear_toggle_q !== 1'b1);
+    check("mask after clearing REFERENCE", 32'(dut.clear_mask_q), 32'h0000_0040);
+
+    raised = with_write ? 9'h16F : 9'h060;
+    @(negedge clk);
+    error_event = raised;
+    @(negedge clk);
+    error_event = '0;
+    expect_read(ERROR, 32'(raised), OKAY);
+
+    @(negedge reg_clk);
+    if (with_write) begin
+      axil_awaddr = ERROR;
+      axil_awvalid = 1'b1;
+      axil_wdata = 32'h0000_010F;
+      axil_wstrb = 4'b0011;
+      axil_wvalid = 1'b1;
+      while (!(axil_awready && axil_wready)) @(negedge reg_clk);
+      @(posedge reg_clk);
+      @(negedge reg_clk);
+      axil_awvalid = 1'b0;
+      axil_awaddr = 'x;
+      axil_wvalid = 1'b0;
+      axil_wdata = 'x;
+      axil_wstrb = 'x;
+    end
+
+    fork
+      watch_errors($sformatf("%s, write %0d", late.name(), with_write), raised, 9'h060, seen);
+      skewed_register_reset(late, with_write, 9'h10F);
+    join
+    expect_read(ERROR, 32'(seen), OKAY);
+  endtask
+
   // watchdog
   initial begin
     #(20000);
@@ -539,6 +639,13 @@ module registers_tb;
     expect_read(CONFIG, CONFIG_RESET, OKAY);
     check("core copy after a register reset", 32'(cfg_wb_stop), 6);
     expect_read(ERROR, 32'h0000_0020, OKAY);
+
+    // register reset reaching the clear flops at different edges, then with an ERROR write in flight
+    for (int with_write = 0; with_write < 2; with_write++) begin
+      for (int late = 0; late < 3; late++) begin
+        skewed_reset_case(late_flop_t'(late), with_write == 1);
+      end
+    end
 
     // core reset alone in mid-traffic, with the register interface in use throughout
     axi_write(CONFIG, 32'h0000_0071, 4'b0001, 0, OKAY);
