@@ -27,6 +27,7 @@ module bandolier_scoreboard (
   input  logic [4:0]      wb_write_column,
   input  logic [5:0]      wb_write_row,
   input  logic [1:0]      writeback_pending,
+  input  logic            writeback_port_valid,
 
   // release of the slot that the next CTU takes
   output logic            release_ready,
@@ -257,11 +258,27 @@ module bandolier_scoreboard (
 
   // An announce or release in this cycle is not yet in the maps, so the flag waits one cycle. It
   // is computed for the CTU_START that waits at the front, which stays there until its release.
+  // A beat on the wb_ port is checked against the slot owners in the next cycle, so it holds the
+  // flag off in that cycle. It is registered on its own, so that the port reaches one flop and
+  // not the completion trees.
+  logic release_ready_q;
+  logic port_beat_q;
+
+  assign release_ready = release_ready_q & ~port_beat_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      release_ready <= 1'b0;
+      port_beat_q <= 1'b0;
     end else begin
-      release_ready <= (~slot_owned[next_slot]
+      port_beat_q <= writeback_port_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_ready_q <= 1'b0;
+    end else begin
+      release_ready_q <= (~slot_owned[next_slot]
                         | (slot_complete[next_slot] & ~writeback_pending[next_slot]))
                      & (~same_position
                         | (slot_complete[current_slot] & ~writeback_pending[current_slot]))

@@ -300,9 +300,7 @@ module bandolier_writer (
       assign entry_in_slot[entry] = queue_valid[entry] & (queue_slot[entry] == 1'(slot));
     end
 
-    // a beat on the port is checked against the slot owners in the next cycle, so it counts too
-    assign writeback_pending[slot] = wb_valid
-                                   | in_valid
+    assign writeback_pending[slot] = in_valid
                                    | (|entry_in_slot)
                                    | (wb_write_valid & (wb_write_slot == 1'(slot)));
   end

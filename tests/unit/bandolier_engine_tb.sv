@@ -271,6 +271,7 @@ module bandolier_engine_tb;
     .wb_write_column       (wb_write_column),
     .wb_write_row          (wb_write_row),
     .writeback_pending     (writeback_pending),
+    .writeback_port_valid  (wb_valid),
     .release_ready         (release_ready),
     .release_waiting       (release_waiting),
     .release_request       (release_request),
