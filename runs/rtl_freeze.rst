@@ -206,3 +206,72 @@ workload's figures did not move (256 cycles for a 32x32 palette CU, 17,688 for t
 engine exclusion's text also matches the candidate stage's load, a line that the bench reaches,
 so one covered line point is left out with it. Not run on ef96756: gate-level simulation,
 equivalence, the scan shift simulation and the flow.
+
+Repairs at the ports (091b7a0, 71eafd9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reason: five faults of release 1.2 at the ports, each shown by an input that the bench now
+sends. Two of them hang the block or corrupt the next CTU without an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - fault on ef96756
+     - fix
+     - test
+   * - a write-back beat on ``wb_`` in the cycle before a release was checked against the old
+       owners and written into the slot after its clear, marking the next CTU's group written
+     - the scoreboard registers ``wb_valid`` and holds its release flag off in the next cycle
+     - ``test_write_back_at_release`` (``+test=writeback``): a second beat from 3 cycles before
+       to 6 after the CTU's last beat
+   * - both slots could belong to one CTU position, and the newer slot took the older CTU's late
+       beats: pictures of one CTU hung after two toggles
+     - a CTU at the position of the CTU that holds the other slot takes its slot only once that
+       CTU is complete with no write-back pending
+     - ``test_one_ctu_pictures`` (``+test=window``)
+   * - the left CTU's columns mapped onto the other slot whatever CTU held it, so a read across a
+       skipped CTU or a tile boundary was legal
+     - at each release the scoreboard registers whether the CTU before is the left neighbour, and
+       otherwise masks the other slot's expected bits for lookups
+     - ``test_ibc_left_ctu_skipped``, ``test_ibc_left_ctu_other_tile`` (``+test=window``)
+   * - ``out_valid`` stayed high in the cycle in which ``rst_n`` fell, and a group left at the
+       first edge of the reset
+     - ``out_valid`` is gated by the output unit's asynchronously asserted reset
+     - ``core_reset_under_output`` (``+test=resets``) and a check at every reset edge
+   * - the error clear's toggle and mask took the register domain's reset at different edges,
+       and the ``clk`` side cleared bits with the old mask
+     - the toggle and the mask take no reset; the toggle moves only outside that reset
+     - ``make unit-registers``, with the late flop held by force in three orders
+
+With ``wb_valid`` first ORed into the writer's pending flags (091b7a0), synthesis put the port at
+a leaf of the slot completion trees, and the path from ``wb_valid`` to ``release_ready`` read
+-57.5 ps at global route (placement parasitics, SS), the worst of the block. 71eafd9 registers
+the beat in the scoreboard, which gives the same flag in every cycle. That first layout was
+stopped at the start of its detailed route.
+
+Each test fails on ef96756 and passes on 71eafd9: the three bench runs with the new cases fail on
+ef96756 at ``LANES`` = 4 and 2 (``make bench-lanes``), and the register bench loses bit 6 when
+the mask takes the reset late. Taking the port's gate out of 71eafd9 fails the write-back sweep at
+a delay of 4 cycles. Function checks on 71eafd9:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - check
+     - 71eafd9
+   * - testbench runs, ``LANES`` = 4 and 2
+     - 12 of 12, 12 of 12
+   * - coverage, lines and branches
+     - 100% (2,260 of 2,260), 100% (1,031 of 1,031)
+   * - mutants, all and control
+     - 29 of 30, 20 of 20 (the residual clamp limit survives, as before)
+   * - unit benches (registers, engine, dispatch, builder, palette at ``LANES`` = 4, 3, 2)
+     - pass
+   * - four-state simulation and its self-test
+     - pass
+
+The toggle and mask now start unknown in a four-state simulation, so an error raised there before
+the first ERROR write reads unknown. In silicon the ``clk`` copy follows the toggle in the first
+cycle, while the core is still in reset.

@@ -16,69 +16,38 @@ size.
 
 ## State
 
-**Release 1.2** of Bandolier-SCC is this repository at the commit that states it here. Both
-databases were made by the flow at ff16156 from committed files alone, and one `make signoff
-RECORD=--record` call at 164a5f1 (where the flow is the same) ran the whole sign-off run of each
-configuration and the own checks on each final database. The 1.02 GHz base database is run r14;
-the 1.06 GHz database is fast-r14, two ECO rounds on r14's base. Both are **signed off**: each
-whole sign-off run gave SIGNOFF PASS, and the own checks pass on both final databases.
+The RTL at 71eafd9 repairs five faults of release 1.2 at the ports, and the shift mode now times
+`scan_en`. No database of this RTL is signed off yet. Run r16 lays the base out again from
+synthesis at 71eafd9, the 1.06 GHz ECO then runs again on its final database, and both whole
+sign-off runs follow. Until then the tables below give release 1.2's figures, whose RTL
+(ef96756) has the faults.
 
 | database | sign-off verdict | open |
 | --- | --- | --- |
-| base, 1.02 GHz (`signoff/bandolier_scc.toml`), r14 | SIGNOFF PASS: 28 pass (`make signoff RECORD=--record`) | none |
-| fast, 1.06 GHz (`signoff/bandolier_scc_fast.toml`), fast-r14 | SIGNOFF PASS: 29 pass (`make signoff RECORD=--record`) | none |
+| base, 1.02 GHz (`signoff/bandolier_scc.toml`), r16 on 71eafd9 | not run yet | layout in progress (`runs/r16_routed.rst`) |
+| fast, 1.06 GHz (`signoff/bandolier_scc_fast.toml`), fast-r16 | not run yet | waits for r16's final database |
+| release 1.2: r14 and fast-r14 on ef96756, `make signoff RECORD=--record` at 164a5f1 | SIGNOFF PASS, 28 and 29 pass | superseded: the RTL has the faults below |
 
-The RTL was frozen at fd95006 and has two changes since, in df6ef39 and ef96756
-(`runs/rtl_freeze.rst`). The outline is 283.932 x 219.510 um (62,326 um2).
+| fault of release 1.2 | repair | test, failing on ef96756 |
+| --- | --- | --- |
+| a write-back beat in the cycle before a release was written into the next CTU's slot, with no error | the beat on `wb_` holds the release off for a cycle | `test_write_back_at_release` (`+test=writeback`) |
+| pictures of one CTU hung the block after two toggles | a CTU at the position of the CTU before takes its slot once that CTU is complete | `test_one_ctu_pictures` (`+test=window`) |
+| a near read of the left columns returned the other slot's CTU when the CTU before was not the left neighbour | such a read is an illegal reference | `test_ibc_left_ctu_skipped`, `test_ibc_left_ctu_other_tile` (`+test=window`) |
+| `out_valid` stayed high in the cycle in which `rst_n` fell | `out_valid` is gated by the output unit's reset | `core_reset_under_output` (`+test=resets`) |
+| a reset of the register domain could clear error bits | the error clear's toggle and mask take no reset | `make unit-registers` |
+| `scan_en` was held at 1 in the shift mode, so no sign-off mode timed its paths | `constraints/shift.sdc` leaves it free at its 40% budget | the shift mode of both sign-off runs |
 
-Run r15 (`runs/r15_rebuild.rst`) rebuilt the base on a new machine from an empty build folder, all
-stages from synthesis to the final GDS in one `make signoff` call at 16c991c, stopped before the
-ECO, and fast-r15 (`runs/fast_r15.rst`) then ran `make fast` on it at 53c3fda. Both whole sign-off
-runs gave SIGNOFF PASS (28 and 29 pass) with every figure of r14 and fast-r14 (fast: setup +6.0
-ps, hold +9.5 ps, port skew 39.5 ps, 248 changed instances), the own checks passed on both, and
-`make views` built both hand-off sets with fitted timing models. The base's figures are r14's (setup +5.2 ps, hold +8.1
-ps, port skew 40.0 ps, clock slew 56.3 ps, IR drop 2.10% and 1.71%, 145.08 mW), `--record` left
-`runs/signoff.csv` as it was for both, the own checks passed and the layout picture came out the same. The
-timing models of both are the first written with the fit to flat timing (integration notes,
-Timing models).
+The repairs are in 091b7a0 and 71eafd9 (`runs/rtl_freeze.rst`). On 71eafd9 the twelve bench runs
+pass at `LANES` = 4 (sign-off) and 2 (`make bench-lanes`), coverage is 100% of lines and branches,
+29 of 30 mutants over all modules and 20 of 20 in control logic are caught, and the unit benches
+and the four-state simulation pass. The repairs need no ECO patch or metal change: the base is
+laid out again. The RTL was frozen at fd95006. The outline is 283.932 x 219.510 um (62,326 um2).
 
-Run r14 (`runs/r14_routed.rst`) runs both rounds of repair after routing from r11's detailed
-route under the present scripts, where r13 reused r12's first round. Its second round's detailed
-route stopped once with DRT-1231 on a scan input and routed clean in a new session with that
-pin's neighbourhood rerouted (`flow/patch_route.tcl`, `flow/route_retry.tcl`, which the base now
-shares with the ECO). Its sign-off: setup +5.2 ps at SS, hold +8.1 ps at FF, clk port skew 40.0 ps,
-clock slew 56.3 ps at TT, IR drop 2.10% and 1.71%. fast-r14 (`runs/fast_r14.rst`) ran the flow's
-two ECO rounds on it: 248 changed instances (0.22%), supply wiring unchanged, and at sign-off
-setup +6.0 ps at SS, hold +9.5 ps at FF and clk port skew 39.5 ps against 47.15.
+Release 1.2's databases were made by the flow at ff16156. Run r15 (`runs/r15_rebuild.rst`) and
+fast-r15 (`runs/fast_r15.rst`) rebuilt them from an empty build folder with every sign-off figure
+of r14 and fast-r14. The runs up to r15 are in `runs/table.rst` and their records.
 
-Run r13 (`runs/r13_routed.rst`) adds a second round of repair after routing to r12's first: a
-session between the rounds swaps the drivers of the clock branches above late port registers to
-their SL flavour (32 drivers; a threshold swap keeps the cell's footprint and pins, so the tree's
-routes stay), and the second round repairs slew, hold and setup at the first round's extraction
-and reroutes 11,827 nets (r12: 60,422). The whole sign-off run on r13's GDS gave SIGNOFF PASS with
-28 checks passing: setup +5.7 ps at SS, hold +7.4 ps at FF, clk port skew 39.5 ps at SS (at most
-49), clock slew 51.6 ps at TT, no pin over slew or capacitance, IR drop 2.10% and 1.71%, DRC, LVS,
-routing, equivalence and all 24 gate-level runs. Its first try, which moved and resized cells of
-the clock tree in the second round, read SIGNOFF FAIL (hold -17.6 ps and port skew 60.3 ps behind
-rerouted nets of the tree); the record says what was read and changed.
-
-Run r12 (`runs/r12_routed.rst`) reworked the repair after routing (late port registers moved to
-earlier nets of their tree, eight passes of hold leftovers, leaf drivers resized from 60 ps of
-clock slew, wider margins) and gave SIGNOFF OPEN (setup -16.1 ps, hold -0.4 ps, port skew 50.6
-ps, 3 slew pins). The 1.06 GHz ECO's round 1 on r12's base (`runs/fast_r12_round1.rst`) changed
-427 of the base's 110,141 instances (0.39% by `scripts/eco_count.tcl`), left the supply wiring
-unchanged (`scripts/grid_frozen.tcl`), routed to zero violations and gave SIGNOFF OPEN with 28
-checks passing, among them `frozen`, equivalence against the base's synthesized netlist and the
-RTL, electrical, DRC, LVS and IR drop.
-
-Runs r09 to r11 (`runs/r09_routed.rst`, `runs/r10_routed.rst`, `runs/r11_routed.rst`) took the
-global route's overflow from 466 to 95 and the detailed route to zero violations: r09 opened the
-west column at the escape column's mid-height channel, and r11 held the lanes and the palette
-flops with the builder's logic around them in zone L during global placement. Rows below name
-the run of each figure; the rows of placement and synthesis are r09's, and those up to the
-detailed route r11's, which r12 to r14 share.
-
-### 1.02 GHz base
+### 1.02 GHz base, release 1.2 (RTL ef96756)
 
 | target | measured | run |
 | --- | --- | --- |
@@ -104,7 +73,7 @@ detailed route r11's, which r12 to r14 share.
 | mutants | 29 of 30 over all modules, 20 of 20 in control | signoff mutants, RTL ef96756 |
 | placement, macros, power grid connectivity, routing | pass; 0 routing violations, opens or shorts; the kit has no antenna rules | r14, r15, signoff |
 
-### 1.06 GHz bin (fast)
+### 1.06 GHz bin (fast), release 1.2 (RTL ef96756)
 
 | target | measured | run |
 | --- | --- | --- |
@@ -118,8 +87,8 @@ detailed route r11's, which r12 to r14 share.
 | DRC, LVS, routing, gate-level simulation | pass (24 of 24 gate-level runs) | fast-r14, fast-r15, signoff |
 | SLVT at most 25% of cells | 11.38% (12,567 of 110,451 cells) | fast-r14, fast-r15, own check |
 
-The bench, coverage and mutant figures come from `signoff run --only` on RTL and testbench
-ef96756 with the tests of 07a0fbc and 64e64d1. Every figure that rests on the SRAM macros'
+In these tables the bench, coverage and mutant figures come from `signoff run --only` on RTL and
+testbench ef96756 with the tests of 07a0fbc and 64e64d1. Every figure that rests on the SRAM macros'
 abstract views is an estimate, and so is the power figure (145.08 mW in r14 on the workload run
 `test=workload,seed=12`, with every pin's activity annotated from it; the macros count at their
 estimates; fast-r14 read 148.44 mW). Sign-off figures in `runs/signoff.csv` come from the whole
@@ -136,8 +105,7 @@ Open, beyond the rows above:
   36.5 um that the tree's repeater `wire22645` (BUFx8, SL) drives, and why it came out slower
   than in r13 has not been read;
 - r14's second round met DRT-1231 on `u_engine.r3_data[109]_reg/SI`, which the retry served; the
-  pin is not in `flow/access_pins.txt`, since the list is an input of the repair after routing
-  and adding it would make the base stale;
+  pin is in `flow/access_pins.txt` from r16 on;
 - the detailed route of a patch takes about 30 minutes at 14 threads however few nets change
   (fast-r14's second round: 1,486 nets, 29 minutes), and peaks at 47.8 GB;
 - each round of repair after routing reroutes the nets of every instance within a micron of a
