@@ -93,8 +93,9 @@ abstract views is an estimate, and so is the power figure (145.08 mW in r14 on t
 `test=workload,seed=12`, with every pin's activity annotated from it; the macros count at their
 estimates; fast-r14 read 148.44 mW). Sign-off figures in `runs/signoff.csv` come from the whole
 runs of r14 and fast-r14 in one `make signoff RECORD=--record` call. CI (`.ci/run`) passed all
-seven steps on clean clones of 6a21f1c, 164a5f1 and 2b26157 (release 1.2 but for this
-sentence and the clock slew note), and of 5097159 (r15 and the fitted timing models) and 34039b9 (fast-r15).
+seven steps of that time on clean clones of 6a21f1c, 164a5f1 and 2b26157 (release 1.2 but for
+this sentence and the clock slew note), and of 5097159 and 34039b9 (r15 and fast-r15); it passed
+all eight steps, the unit benches and `make bench-lanes` among them, on a clean clone of 71eafd9.
 
 Open, beyond the rows above:
 
@@ -151,9 +152,11 @@ Open, beyond the rows above:
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks, mutants, flow through global placement, early sign-off, own checks, four-state and scan shift simulations |
+| `make ci` | the test command: function checks, unit benches, mutants, flow through global placement, early sign-off, own checks, four-state and scan shift simulations |
 | `make checks` | `signoff run --only lock,design,bench` |
 | `make mutants` | `signoff run --only mutants` |
+| `make bench-lanes` | the twelve bench runs on a copy of the top at `LANES` = 2 |
+| `make unit-registers`, `unit-engine`, `unit-dispatch`, `unit-builder`, `unit-palette` | the unit benches (CI runs the first two) |
 | `make model` | the Murphi models of the window ordering (needs `rumur` from Debian) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, under `build/flow/`; `route` ends with the two rounds of repair after routing |
 | `make fast` | the 1.06 GHz timing ECO on the base's final database, in the flow variant `fast`, with the change count against the base (at most 8%) |
