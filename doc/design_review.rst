@@ -20,12 +20,13 @@ by their plusargs (``+test=NAME``), and the directed cases inside a run by their
      - high
      - A slot is reused while an IBC CU still reads it, or a late write-back of the leaving CTU
        lands on the new CTU's groups.
-     - A slot changes owner only when every group of its old CTU is written and every read of the
-       CTU between them has issued. The release toggles ``out_release``. Write-back into a CTU with
-       no slot is dropped and flagged.
+     - A slot changes owner only when every group of its old CTU is written, no beat of it is in
+       the writer or on ``wb_`` in the cycle before, and every read of the CTU between them has
+       issued. A CTU at the position of the CTU before waits until that CTU is complete. The
+       release toggles ``out_release``. Write-back into a CTU with no slot is dropped and flagged.
      - ``+test=writeback`` (early write-back of CTU n+1 under back-pressure, late write-back of
-       CTU n-1), ``test_release_late_write_back`` in ``+test=window``, and the ``window_protocol``
-       model
+       CTU n-1, ``test_write_back_at_release``), ``test_release_late_write_back`` and
+       ``test_one_ctu_pictures`` in ``+test=window``, and the ``window_protocol`` model
    * - R2
      - medium
      - Direct-mode IBC runs at half rate when the loop's write uses the row phase of the next read,
