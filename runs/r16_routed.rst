@@ -1,0 +1,65 @@
+r16: the base with the repairs at the ports
+===========================================
+
+RTL and constraints at 71eafd9 (the repairs of 091b7a0 and 71eafd9, ``runs/rtl_freeze.rst``),
+flow as at ff16156 but for ``flow/access_pins.txt``, which gained r14's DRT-1231 pin
+(``u_engine.r3_data[109]_reg/SI``) at c2df26a. r16 is ``make finish`` from synthesis, on the
+same machine kind as r15.
+
+First try (091b7a0), stopped
+----------------------------
+
+At global route the first try read -31.3 ps of setup after repair (r11: +3.5 ps) with 92 overflow.
+The paths at placement parasitics named the new logic:
+
+.. code-block:: text
+
+   worst slack max -57.49
+   PATH   -57.49 wb_valid -> u_scoreboard.release_ready_reg/D
+   PATH   -12.84 u_engine.u_walker.block_held[2]_reg/QN -> u_engine.cand_row_select_held[37]_reg/D
+
+Synthesis had put the ``wb_valid`` port, which 091b7a0 ORed into the writer's pending flags, at a
+leaf of the slot completion trees (an OR5, then seven gates of the tree to the flop), behind the
+port's 45% input budget. The run was stopped at the start of its detailed route. 71eafd9
+registers the beat in the scoreboard and gates the registered release flag with it, so the port
+reaches one flop, and the flag is the same in every cycle.
+
+Synthesis to global route (71eafd9)
+-----------------------------------
+
+95,835 cells at synthesis (r08: 95,396). From ``build/flow/logs``:
+
+.. code-block:: text
+
+   [INFO FLW-0972] reg_clk root delayed by 291.0 ps, mean arrivals clk 468.7, reg_clk 475.3 ps
+   [INFO FLW-0973] port registers: 1507, mean clock arrival 503.8 ps, 48 early groups buffered
+   worst slack min -29.05                 (after the tree; r11: -2.53)
+   Total overflow 39                      (M4 10, M5 10, M6 10, M7 9; r11: 95)
+   worst slack max 4.62                   (global route, after repair; r11: +3.5)
+   worst slack min -31.42                 (r11: -8.4)
+
+The tree's hold repair inserted 2 buffers and stopped with RSZ-0064. The hold misses at global
+route (332 endpoints at placement parasitics, FF) lie at the window macros' write data behind
+``u_writer.own_write_enable`` (down to -36.9 ps) and at the pass-through's first stage behind
+``ref_in`` (down to -33.6 ps), where setup leaves little room. The detailed route ended with 0
+violations after nine iterations (41,414, 9,768, 8,366, 427, 31, 18, 12, 12, 0) in 3,278 s.
+
+First round of repair after routing
+-----------------------------------
+
+.. code-block:: text
+
+   worst slack max -84.48                 (at 5_2_drt's extraction; r14: -54.36)
+   worst slack min -23.91                 (r14: -11.82)
+   [INFO RSZ-0038] Inserted 2019 buffers in 1163 nets.
+   [INFO RSZ-0032] Inserted 556 hold buffers.
+   [INFO FLW-0967] clk: mean register clock arrival 523.8 ps, 1529 port registers, 415 late, 116 moved
+   [INFO FLW-0980] hold left by the repair: 172 buffers ahead of endpoints
+   [WARNING FLW-0979] hold at u_window.g_bank[3].u_sram.u_macro/wd_in[35] left: setup there has 38.637539 ps
+   worst slack max 19.41
+   worst slack min -6.83
+   [INFO FLW-0975] repair after routing: 3138 instances added, 4035 new, moved or resized, 7341 nets to be routed again
+
+Its detailed route stopped in the third iteration (60,446, then 6,757 violations) with DRT-1231
+on ``u_scoreboard.written[1875]_reg/D``, and the retry routed again with that pin's neighbourhood
+rerouted.
