@@ -63,3 +63,34 @@ First round of repair after routing
 Its detailed route stopped in the third iteration (60,446, then 6,757 violations) with DRT-1231
 on ``u_scoreboard.written[1875]_reg/D``, and the retry routed again with that pin's neighbourhood
 rerouted.
+The retry routed clean after nine iterations (60,433, 6,774, 4,572, 497, 73, 17, 13, 13, 0); the
+round took 6,923 s with the retry.
+
+Clock branches
+--------------
+
+``build/flow/logs/clock_branches.log`` (at the first round's extraction):
+
+.. code-block:: text
+
+   worst slack max -41.47                 (r14: -7.37)
+   worst slack min -1.53
+   [INFO FLW-0964] clk: 511 port registers more than 38.0 ps after the mean of 520.9 ps, 87 drivers above them, 75 swapped to SL, 12 SL already
+   worst slack max -30.97
+   worst slack min 3.58
+
+The first round's route cost 60.9 ps of setup (+19.41 ps before it, -41.47 after), where r14's
+cost 31.6 ps. After the swaps 16 endpoints miss setup at the clock branches' extraction (read by
+hand, SS): the worst are two palette list writes in the builder, whose path picked up two BUFx2
+wire repeaters, then the lanes' lookup pixels behind the transposer's read flag, a builder clock
+gate's enable and three window write data pins behind ``u_writer.own_late_select``:
+
+.. code-block:: text
+
+   PATH   -30.97 u_builder.palette_length[3]_reg/QN -> u_builder.list_write_data[56]_reg/D
+   PATH   -22.34 u_builder.palette_length[3]_reg/QN -> u_builder.list_write_data[55]_reg/D
+   PATH   -12.99 u_lanes.u_transposer.read_active_q_reg/QN -> u_lanes.lookup_pixel_q[85]_reg/D
+   PATH   -10.33 u_builder.state[3]_reg/QN -> u_builder.cell_11471/ENA
+   PATH    -3.48 u_writer.own_late_select_reg/QN -> u_window.g_bank[3].u_sram.u_macro/wd_in[19]
+
+None of them runs through the repaired logic. The second round repairs them at this extraction.

@@ -162,6 +162,24 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 95
      - 0
      - 18,029
+   * - r16a
+     - 091b7a0
+     - global route, stopped at the start of detailed route (``wb_valid`` path)
+     - -31.3 (global route, after repair)
+     - 0.036
+     - -6.0
+     - 92
+     - 
+     - 
+   * - r16
+     - 71eafd9
+     - first round of repair after routing and clock branches; second round running
+     - -31.0 (first round's extraction, after the clock branches)
+     - 
+     - +3.6
+     - 39
+     - 0 (first round)
+     - 
    * - fast-r12
      - ef96756
      - ECO round 1 on r12's base, whole sign-off run (SIGNOFF OPEN: slack, clocks)
@@ -200,6 +218,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst``,
 ``r03_trial_placement.rst``, ``r04_placement_after_rtl_fixes.rst``,
 ``r05_timing_driven_placement.rst``, ``r06_first_full_pass.rst``, ``r07_routed_pass.rst``,
 ``r08_routed.rst``, ``r09_routed.rst``, ``r10_routed.rst``, ``r11_routed.rst``,
-``r12_routed.rst``, ``r13_routed.rst``, ``r14_routed.rst``, ``r15_rebuild.rst``, ``fast_r12_round1.rst``,
+``r12_routed.rst``, ``r13_routed.rst``, ``r14_routed.rst``, ``r15_rebuild.rst``, ``r16_routed.rst``, ``fast_r12_round1.rst``,
 ``fast_r13_round1.rst``, ``fast_r14.rst`` and ``fast_r15.rst``. The RTL
 freeze is recorded in ``rtl_freeze.rst``, and a synthesis that keeps the state machines' RTL encoding in ``synthesis_register_names.rst``.
