@@ -199,7 +199,9 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # extraction, with far fewer nets to reroute. Extraction runs in a session of
 # its own (flow/post_route_extract.tcl). Between the rounds, a session of its
 # own speeds up the clock branches above late port registers by threshold
-# swaps (flow/clock_branches.tcl), which change no wire.
+# swaps (flow/clock_branches.tcl), which change no wire. The second round's
+# setup repair removes no buffer: in r16 a removal there stopped the
+# incremental global route with GRT-0703 on the merged net's old route.
 FLOW_POST_ROUTE_INPUTS = flow/post_route.tcl flow/post_route_extract.tcl flow/route_patch.tcl \
   flow/clock_patch.tcl flow/clock_branches.tcl flow/access_pins.txt flow/patch_route.tcl flow/route_retry.tcl
 
@@ -216,7 +218,7 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_post_route1.odb
 	$(call flow_step,clock_branches_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_clock_branches_extract POST_ROUTE_INPUT=5_2_post_route1.odb,$(FLOW_ROUTE_ORFS))
 	$(call flow_step,clock_branches,run RUN_SCRIPT=$(abspath flow/clock_branches.tcl) RUN_LOG_NAME_STEM=5_2_clock_branches CLOCK_BRANCHES_INPUT=5_2_post_route1.odb CLOCK_BRANCHES_OUTPUT=5_2_clock_branches.odb,$(FLOW_ROUTE_ORFS))
 	$(call flow_step,post_route2_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_post_route2_extract POST_ROUTE_INPUT=5_2_clock_branches.odb,$(FLOW_ROUTE_ORFS))
-	$(call flow_routed_step,post_route2,run RUN_SCRIPT=$(abspath flow/post_route.tcl) RUN_LOG_NAME_STEM=5_2_post_route2 POST_ROUTE_INPUT=5_2_clock_branches.odb POST_ROUTE_OUTPUT=5_2_route.odb POST_ROUTE_ROUND=2,$(FLOW_ROUTE_ORFS),5_2_route,$(FLOW_RESULTS),5_1_grt.sdc)
+	$(call flow_routed_step,post_route2,run RUN_SCRIPT=$(abspath flow/post_route.tcl) RUN_LOG_NAME_STEM=5_2_post_route2 POST_ROUTE_INPUT=5_2_clock_branches.odb POST_ROUTE_OUTPUT=5_2_route.odb POST_ROUTE_ROUND=2 SKIP_BUFFER_REMOVAL=1,$(FLOW_ROUTE_ORFS),5_2_route,$(FLOW_RESULTS),5_1_grt.sdc)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	@rm -f $@

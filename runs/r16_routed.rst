@@ -94,3 +94,21 @@ gate's enable and three window write data pins behind ``u_writer.own_late_select
    PATH    -3.48 u_writer.own_late_select_reg/QN -> u_window.g_bank[3].u_sram.u_macro/wd_in[19]
 
 None of them runs through the repaired logic. The second round repairs them at this extraction.
+
+Second round
+------------
+
+The first try of the second round stopped in its setup repair, in the incremental global route
+after an iteration that had removed one buffer:
+
+.. code-block:: text
+
+   repair_timing -setup_margin 15 -hold_margin 10 -repair_tns 100 -setup -verbose
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -12.993 |   -41389.8 |      -75.3 |     32 | u_lanes.lookup_pixel_q\[85\]_reg/D
+      19* |       1 |       7 |        1 |      0 |     3 |    +0.0% |   -3.001 |   -41339.9 |       -6.0 |     32 | u_builder.cell_11383/ENA
+      22* |       1 |       8 |        1 |      0 |     3 |    +0.0% |   -2.103 |   -41336.4 |       -3.0 |     32 | u_window.g_bank\[3\].u_sram.u_macro/wd_in[28]
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+A removed buffer merges two nets, and the merged net keeps a route that reaches neither the
+removed buffer's pins nor its own new ones. The second round now runs its setup repair with
+``SKIP_BUFFER_REMOVAL = 1`` (``flow/flow.mk``); the first round, which is not rerun, is unchanged.
