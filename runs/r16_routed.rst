@@ -109,6 +109,7 @@ after an iteration that had removed one buffer:
       22* |       1 |       8 |        1 |      0 |     3 |    +0.0% |   -2.103 |   -41336.4 |       -3.0 |     32 | u_window.g_bank\[3\].u_sram.u_macro/wd_in[28]
    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
 
-A removed buffer merges two nets, and the merged net keeps a route that reaches neither the
-removed buffer's pins nor its own new ones. The second round now runs its setup repair with
+The log does not name the net. Of the repair's moves, only the buffer removal joins two nets and
+so changes a routed net's pins, and it was the one move of that kind in the round, so it is taken
+as the cause; that was not confirmed on the net. The second round now runs its setup repair with
 ``SKIP_BUFFER_REMOVAL = 1`` (``flow/flow.mk``); the first round, which is not rerun, is unchanged.
