@@ -113,3 +113,14 @@ The log does not name the net. Of the repair's moves, only the buffer removal jo
 so changes a routed net's pins, and it was the one move of that kind in the round, so it is taken
 as the cause; that was not confirmed on the net. The second round now runs its setup repair with
 ``SKIP_BUFFER_REMOVAL = 1`` (``flow/flow.mk``); the first round, which is not rerun, is unchanged.
+
+In the second try the threshold swaps gave the same figures, and the round's repairs ran with
+``-skip_buffer_removal``:
+
+.. code-block:: text
+
+   worst slack max -30.97                 (at the clock branches' extraction)
+   worst slack min 3.58
+   worst slack max 17.12                  (r14: 15.01)
+   worst slack min 10.01                  (r14: 10.01)
+   [INFO FLW-0975] repair after routing: 321 instances added, 366 new, moved or resized, 728 nets to be routed again

@@ -95,7 +95,8 @@ estimates; fast-r14 read 148.44 mW). Sign-off figures in `runs/signoff.csv` come
 runs of r14 and fast-r14 in one `make signoff RECORD=--record` call. CI (`.ci/run`) passed all
 seven steps of that time on clean clones of 6a21f1c, 164a5f1 and 2b26157 (release 1.2 but for
 this sentence and the clock slew note), and of 5097159 and 34039b9 (r15 and fast-r15); it passed
-all eight steps, the unit benches and `make bench-lanes` among them, on a clean clone of 71eafd9.
+all eight steps, the unit benches and `make bench-lanes` among them, on clean clones of 71eafd9
+and 6b4ec62.
 
 Open, beyond the rows above:
 
