@@ -124,3 +124,7 @@ In the second try the threshold swaps gave the same figures, and the round's rep
    worst slack max 17.12                  (r14: 15.01)
    worst slack min 10.01                  (r14: 10.01)
    [INFO FLW-0975] repair after routing: 321 instances added, 366 new, moved or resized, 728 nets to be routed again
+
+Its detailed route stopped in the third iteration (42,306, then 5,072 violations) with DRT-1231
+on ``u_output.palette_data[92]_reg/SE``, and the retry routes again with that pin's
+neighbourhood rerouted.
