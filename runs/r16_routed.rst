@@ -128,3 +128,29 @@ In the second try the threshold swaps gave the same figures, and the round's rep
 Its detailed route stopped in the third iteration (42,306, then 5,072 violations) with DRT-1231
 on ``u_output.palette_data[92]_reg/SE``, and the retry routes again with that pin's
 neighbourhood rerouted.
+
+The retry routed clean after eight iterations (42,332, 5,110, 3,252, 412, 49, 6, 6, 0); the round
+took 5,333 s with the retry, and fill and finish 539 s. The layout picture of the final DEF is
+``runs/layout_r16.png`` (``scripts/layout_image.py``).
+
+Sign-off
+--------
+
+``signoff run signoff/bandolier_scc.toml -j 12 --record`` on the final database, and ``make
+own-checks`` beside it (all four pass):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 770 s
+           fail slew/func/SS: 2 pins over; worst u_builder.cell_11422/SE 0.3049 ns (at most 0.25), u_builder.cell_11393/SE 0.3044 ns (at most 0.25)
+   FAIL  slack        41 of 42 items passed, 781 s
+           fail setup/func/SS: -0.046662 ns (at least 0), u_lanes.u_transposer.read_active_q_reg/QN to u_lanes.lookup_pixel_q[58]_reg/D; 24 of 46085 endpoints miss, by 0.5919 ns in all
+
+Every other check that had ended when this was written passed, the shift mode's setup and hold
+with ``scan_en`` free among them, and equivalence, gate-level simulation (24 of 24), LVS, DRC,
+routing and IR drop. The worst endpoints are the lanes' lookup pixels behind the transposer's read
+flag (-46.7 to -39.4 ps), which read -13.0 ps at the first round's extraction and were repaired
+before the second round's route; the two slew pins are the test enables of two builder clock
+gates on the ``scan_en`` tree. Both are listed in ``signoff/pending``. The repair of the last
+misses by an ECO stage on the routed database, the 1.06 GHz ECO on r16's base and its sign-off
+are not done yet.

@@ -17,14 +17,16 @@ size.
 ## State
 
 The RTL at 71eafd9 repairs five faults of release 1.2 at the ports, and the shift mode now times
-`scan_en`. No database of this RTL is signed off yet. Run r16 lays the base out again from
-synthesis at 71eafd9, the 1.06 GHz ECO then runs again on its final database, and both whole
-sign-off runs follow. Until then the tables below give release 1.2's figures, whose RTL
+`scan_en`. No database of this RTL is signed off yet. Run r16 laid the base out again from
+synthesis at 71eafd9 (`make finish`, with the flow of 90c8ecd); its whole sign-off run misses
+setup by 46.7 ps on 24 endpoints and the slew limit on two pins, both listed in
+`signoff/pending`. An ECO stage on r16's routed database, the 1.06 GHz ECO on its result and both
+whole sign-off runs are next. Until then the tables below give release 1.2's figures, whose RTL
 (ef96756) has the faults.
 
 | database | sign-off verdict | open |
 | --- | --- | --- |
-| base, 1.02 GHz (`signoff/bandolier_scc.toml`), r16 on 71eafd9 | not run yet | layout in progress (`runs/r16_routed.rst`) |
+| base, 1.02 GHz (`signoff/bandolier_scc.toml`), r16 on 71eafd9 | fails slack (setup -46.7 ps at SS, `u_lanes.lookup_pixel_q`) and electrical (2 clock gate SE pins at 0.305 ns); the other checks that ended pass, the own checks pass | ECO stage on the routed database (`runs/r16_routed.rst`) |
 | fast, 1.06 GHz (`signoff/bandolier_scc_fast.toml`), fast-r16 | not run yet | waits for r16's final database |
 | release 1.2: r14 and fast-r14 on ef96756, `make signoff RECORD=--record` at 164a5f1 | SIGNOFF PASS, 28 and 29 pass | superseded: the RTL has the faults below |
 
@@ -100,7 +102,7 @@ and 6b4ec62.
 
 Open, beyond the rows above:
 
-- `signoff/pending` is empty: no check of either configuration is open;
+- `signoff/pending` lists r16's slack and electrical misses; release 1.2's databases had none;
 - the clock slew at TT is 56.3 ps in r14 and 54.5 ps in fast-r14 against 60, at
   `u_builder.value_hits[58]_reg/CLK` (r13: 51.6 ps); the second round's slew pass found two leaf
   drivers at BUFx24, the largest size, and left them; the pin hangs on a net of 13 loads over
