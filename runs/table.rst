@@ -173,12 +173,12 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 
    * - r16
      - 71eafd9
-     - first round of repair after routing and clock branches; second round running
-     - -31.0 (first round's extraction, after the clock branches)
-     - 
-     - +3.6
+     - whole sign-off run of the base after both rounds of repair after routing (slack and electrical fail)
+     - -46.7 (sign-off)
+     - 0.592
+     - +5.6 (sign-off, func at FF)
      - 39
-     - 0 (first round)
+     - 0
      - 
    * - fast-r12
      - ef96756
