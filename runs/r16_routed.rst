@@ -136,7 +136,9 @@ took 5,333 s with the retry, and fill and finish 539 s. The layout picture of th
 Sign-off
 --------
 
-``signoff run signoff/bandolier_scc.toml -j 12 --record`` on the final database, and ``make
+``signoff run signoff/bandolier_scc.toml -j 12 --record`` on the final database (it renewed the
+base's rows of ``runs/signoff.csv``: 115,447 timed endpoints against r14's 93,148, now that the
+shift mode times ``scan_en``), and ``make
 own-checks`` beside it (all four pass):
 
 .. code-block:: text
@@ -146,11 +148,17 @@ own-checks`` beside it (all four pass):
    FAIL  slack        41 of 42 items passed, 781 s
            fail setup/func/SS: -0.046662 ns (at least 0), u_lanes.u_transposer.read_active_q_reg/QN to u_lanes.lookup_pixel_q[58]_reg/D; 24 of 46085 endpoints miss, by 0.5919 ns in all
 
-Every other check that had ended when this was written passed, the shift mode's setup and hold
+   FAIL  clocks       14 of 16 items passed, 2016 s
+           fail port_skew/func/SS/clk: 0.06009 ns (at most 0.049), u_output.out_data[71]_reg/CLK at 0.5464, mean 0.4863; 31 of 1519 port registers over
+           fail port_skew/func/TT/clk: 0.050506 ns (at most 0.049), u_output.out_data[71]_reg/CLK at 0.4092, mean 0.3587; 2 of 1519 port registers over
+   SIGNOFF FAIL bandolier_scc (not signed off): 25 passed; failed: slack, clocks, electrical
+
+Every other check passed, the shift mode's setup and hold
 with ``scan_en`` free among them, and equivalence, gate-level simulation (24 of 24), LVS, DRC,
 routing and IR drop. The worst endpoints are the lanes' lookup pixels behind the transposer's read
 flag (-46.7 to -39.4 ps), which read -13.0 ps at the first round's extraction and were repaired
 before the second round's route; the two slew pins are the test enables of two builder clock
-gates on the ``scan_en`` tree. Both are listed in ``signoff/pending``. The repair of the last
+gates on the ``scan_en`` tree. The late port registers are the output unit's, as in r14, where
+they stood 40.0 ps after the mean. All three are listed in ``signoff/pending``. The repair of the last
 misses by an ECO stage on the routed database, the 1.06 GHz ECO on r16's base and its sign-off
 are not done yet.

@@ -173,7 +173,7 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 
    * - r16
      - 71eafd9
-     - whole sign-off run of the base after both rounds of repair after routing (slack and electrical fail)
+     - whole sign-off run of the base after both rounds of repair after routing (SIGNOFF FAIL: slack, clocks, electrical)
      - -46.7 (sign-off)
      - 0.592
      - +5.6 (sign-off, func at FF)

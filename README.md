@@ -18,15 +18,15 @@ size.
 
 The RTL at 71eafd9 repairs five faults of release 1.2 at the ports, and the shift mode now times
 `scan_en`. No database of this RTL is signed off yet. Run r16 laid the base out again from
-synthesis at 71eafd9 (`make finish`, with the flow of 90c8ecd); its whole sign-off run misses
-setup by 46.7 ps on 24 endpoints and the slew limit on two pins, both listed in
-`signoff/pending`. An ECO stage on r16's routed database, the 1.06 GHz ECO on its result and both
+synthesis at 71eafd9 (`make finish`, with the flow of 90c8ecd); its whole sign-off run gives SIGNOFF FAIL
+with 25 checks passing: setup misses by 46.7 ps on 24 endpoints, the clk port skew is 60.1 ps
+against 49, and two pins miss the slew limit, all three listed in `signoff/pending`. An ECO stage on r16's routed database, the 1.06 GHz ECO on its result and both
 whole sign-off runs are next. Until then the tables below give release 1.2's figures, whose RTL
 (ef96756) has the faults.
 
 | database | sign-off verdict | open |
 | --- | --- | --- |
-| base, 1.02 GHz (`signoff/bandolier_scc.toml`), r16 on 71eafd9 | fails slack (setup -46.7 ps at SS, `u_lanes.lookup_pixel_q`) and electrical (2 clock gate SE pins at 0.305 ns); the other checks that ended pass, the own checks pass | ECO stage on the routed database (`runs/r16_routed.rst`) |
+| base, 1.02 GHz (`signoff/bandolier_scc.toml`), r16 on 71eafd9 | SIGNOFF FAIL, 25 pass: slack (setup -46.7 ps at SS, `u_lanes.lookup_pixel_q`), clocks (port skew 60.1 ps at SS, `u_output`) and electrical (2 clock gate SE pins at 0.305 ns) fail; own checks pass | ECO stage on the routed database (`runs/r16_routed.rst`) |
 | fast, 1.06 GHz (`signoff/bandolier_scc_fast.toml`), fast-r16 | not run yet | waits for r16's final database |
 | release 1.2: r14 and fast-r14 on ef96756, `make signoff RECORD=--record` at 164a5f1 | SIGNOFF PASS, 28 and 29 pass | superseded: the RTL has the faults below |
 
@@ -94,7 +94,7 @@ testbench ef96756 with the tests of 07a0fbc and 64e64d1. Every figure that rests
 abstract views is an estimate, and so is the power figure (145.08 mW in r14 on the workload run
 `test=workload,seed=12`, with every pin's activity annotated from it; the macros count at their
 estimates; fast-r14 read 148.44 mW). Sign-off figures in `runs/signoff.csv` come from the whole
-runs of r14 and fast-r14 in one `make signoff RECORD=--record` call. CI (`.ci/run`) passed all
+run of fast-r14 and, for the base, from r16's (`--record`; r14's are in git history at 164a5f1). CI (`.ci/run`) passed all
 seven steps of that time on clean clones of 6a21f1c, 164a5f1 and 2b26157 (release 1.2 but for
 this sentence and the clock slew note), and of 5097159 and 34039b9 (r15 and fast-r15); it passed
 all eight steps, the unit benches and `make bench-lanes` among them, on clean clones of 71eafd9
