@@ -98,7 +98,7 @@ run of fast-r14 and, for the base, from r16's (`--record`; r14's are in git hist
 seven steps of that time on clean clones of 6a21f1c, 164a5f1 and 2b26157 (release 1.2 but for
 this sentence and the clock slew note), and of 5097159 and 34039b9 (r15 and fast-r15); it passed
 all eight steps, the unit benches and `make bench-lanes` among them, on clean clones of 71eafd9
-and 6b4ec62.
+and 6b4ec62; on 2d91d6d only the function and early checks were run, by hand, and passed.
 
 Open, beyond the rows above:
 
