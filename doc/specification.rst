@@ -307,8 +307,9 @@ the tree is built, so that macros and flops share one balanced tree. ``reg_clk``
 tree, balanced against ``clk`` at the register boundary. Clock gates are ``ICGx*`` cells inferred
 per enable in synthesis, with their test enable on ``scan_en``.
 
-Port budgets count from the mean clock arrival of all ``clk`` registers, so every register on a
-port path (the scan chains' ends included) must arrive within 5% of the period of that mean. After
+Port budgets count from the mean clock arrival, so every register on a port path (the scan
+chains' ends included) must arrive within 5% of the period of the mean of those registers, which
+is the mean that sign-off's port skew takes. After
 the tree, port registers of early leaves get a buffer of their own; after routing, a port register
 that still arrives late moves to a net of its own clock tree, under the same gate or the port,
 whose loads arrive nearest the mean (run r12). Ahead of the second round of repair after routing,
@@ -316,7 +317,11 @@ the drivers of the clock branches above the port registers that are still late t
 flavour of their size, where the branch is late as a whole and no port register below them is
 early (runs r13 and r14: 32 drivers each, among them those above the output unit's gated registers and the
 output FIFO's ungated leaves). A threshold swap keeps the cell's footprint and pins, so the tree's
-routes stay as they are.
+routes stay as they are. That session measures lateness against the mean of all ``clk``
+registers; the flow's last stage, the base ECO, measures it against the mean of the port
+registers and swaps the drivers above those still more than 40 ps late, from the leaf up, while no
+register below a driver arrives more than 30 ps before that mean (run r17: the output unit's gate,
+the buffer below it, and the delay buffer and leaf buffer above it).
 
 Each reset enters through a two-flop synchronizer of its own clock, asserted asynchronously and
 released synchronously. In the ``clk`` domain every unit takes its reset from a follower flop of its

@@ -213,12 +213,28 @@ $(FLOW_RESULTS)/5_2_post_route1.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_BUILD)/p
 	$(call flow_step,post_route_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_post_route_extract POST_ROUTE_INPUT=5_2_drt.odb,$(FLOW_ROUTE_ORFS))
 	$(call flow_routed_step,post_route,run RUN_SCRIPT=$(abspath flow/post_route.tcl) RUN_LOG_NAME_STEM=5_2_post_route POST_ROUTE_INPUT=5_2_drt.odb POST_ROUTE_OUTPUT=5_2_post_route1.odb POST_ROUTE_ROUND=1,$(FLOW_ROUTE_ORFS),5_2_post_route1,$(FLOW_RESULTS),5_1_grt.sdc)
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_post_route1.odb
+$(FLOW_RESULTS)/5_2_post_route2.odb: $(FLOW_RESULTS)/5_2_post_route1.odb
 	@rm -f $@
 	$(call flow_step,clock_branches_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_clock_branches_extract POST_ROUTE_INPUT=5_2_post_route1.odb,$(FLOW_ROUTE_ORFS))
 	$(call flow_step,clock_branches,run RUN_SCRIPT=$(abspath flow/clock_branches.tcl) RUN_LOG_NAME_STEM=5_2_clock_branches CLOCK_BRANCHES_INPUT=5_2_post_route1.odb CLOCK_BRANCHES_OUTPUT=5_2_clock_branches.odb,$(FLOW_ROUTE_ORFS))
 	$(call flow_step,post_route2_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_post_route2_extract POST_ROUTE_INPUT=5_2_clock_branches.odb,$(FLOW_ROUTE_ORFS))
-	$(call flow_routed_step,post_route2,run RUN_SCRIPT=$(abspath flow/post_route.tcl) RUN_LOG_NAME_STEM=5_2_post_route2 POST_ROUTE_INPUT=5_2_clock_branches.odb POST_ROUTE_OUTPUT=5_2_route.odb POST_ROUTE_ROUND=2 SKIP_BUFFER_REMOVAL=1,$(FLOW_ROUTE_ORFS),5_2_route,$(FLOW_RESULTS),5_1_grt.sdc)
+	$(call flow_routed_step,post_route2,run RUN_SCRIPT=$(abspath flow/post_route.tcl) RUN_LOG_NAME_STEM=5_2_post_route2 POST_ROUTE_INPUT=5_2_clock_branches.odb POST_ROUTE_OUTPUT=5_2_post_route2.odb POST_ROUTE_ROUND=2 SKIP_BUFFER_REMOVAL=1,$(FLOW_ROUTE_ORFS),5_2_post_route2,$(FLOW_RESULTS),5_1_grt.sdc)
+
+# The base's last repair, a scripted ECO on the second round's routed
+# database at its own extraction (flow/base_eco.tcl): threshold swaps above
+# late port registers and on setup paths, which change no wire, and a buffer
+# on each net with a pin over the slew limit, with only those nets routed
+# again. Its result takes the stage's usual name (5_2_route.odb), so that
+# filler placement follows as in the stock flow.
+FLOW_BASE_ECO_INPUTS = flow/base_eco.tcl
+
+$(FLOW_BUILD)/base_eco.inputs: $(FLOW_BUILD)/post_route.inputs flow-force
+	$(call flow_inputs,$@,$(FLOW_BUILD)/post_route.inputs $(FLOW_BASE_ECO_INPUTS))
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_post_route2.odb $(FLOW_BUILD)/base_eco.inputs
+	@rm -f $@
+	$(call flow_step,base_eco_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_base_eco_extract POST_ROUTE_INPUT=5_2_post_route2.odb,$(FLOW_ROUTE_ORFS))
+	$(call flow_routed_step,base_eco,run RUN_SCRIPT=$(abspath flow/base_eco.tcl) RUN_LOG_NAME_STEM=5_2_base_eco BASE_ECO_INPUT=5_2_post_route2.odb BASE_ECO_OUTPUT=5_2_route.odb,$(FLOW_ROUTE_ORFS),5_2_route,$(FLOW_RESULTS),5_1_grt.sdc)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	@rm -f $@

@@ -7,7 +7,8 @@
 # extraction, because the first one's detailed route, with some 60,000 nets
 # rerouted, cost r12 40 ps of setup on the worst path (+24.3 ps before it,
 # -16.1 ps after), and a second round with a handful of changes reroutes far
-# fewer nets. The last round's result takes the stage's usual name
+# fewer nets. The last round's result goes to the base's last repair, a
+# scripted ECO (flow/base_eco.tcl), whose result takes the stage's usual name
 # (5_2_route.odb), so that filler placement follows as in the stock flow.
 #
 #   POST_ROUTE_INPUT   database to repair, in the results folder
