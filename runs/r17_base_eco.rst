@@ -74,3 +74,38 @@ The detailed route of those 74 nets routed clean after six iterations (965, 86, 
 violations); the stage took 1,845 s, fill 19 s and finish 450 s. Read at the final report's
 extraction (slow corner, the flow's SDC), setup is +16.09 ps with no pin over the slew or
 capacitance limit.
+
+Sign-off
+--------
+
+``signoff/pending`` was emptied first, since a pending row under which nothing fails is itself a
+failure: a first start of the run with r16's rows still listed failed electrical for that reason
+and was stopped. ``signoff run signoff/bandolier_scc.toml -j 12 --record --out
+build/signoff-full`` then gave SIGNOFF PASS with 28 checks passing (it renewed the base's rows of
+``runs/signoff.csv``), and ``make own-checks`` on the final database passed all four (SLVT
+11.17%, 12,465 of 111,569 cells):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 528 s
+   PASS  electrical   13 of 13 items passed, 514 s
+   PASS  clocks       16 of 16 items passed, 1793 s
+   SIGNOFF PASS bandolier_scc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures from ``build/signoff-full/report.json``:
+
+- setup +16.1 ps at SS in func (``u_engine.play_valid_reg`` to the enable of clock gate
+  ``u_writer.cell_2893``); hold +5.6 ps at FF (``u_output.out_data[111]_reg`` to the scan input
+  of ``u_output.out_x[1]_reg``), +10.5 ps at SS; the shift mode, with ``scan_en`` free, +233.4 ps
+  of setup at SS;
+- clk port skew 43.6 ps at SS, 41.3 ps at TT and 42.4 ps at FF, against 49 (the latest still
+  ``u_output.out_data[71]_reg``); reg_clk 18.9 ps; clock slew 59.6 ps at TT against 60, at
+  ``u_builder.value_data[20]_reg/CLK``;
+- worst slew 0.215 ns at SS (``u_lanes.cell_1472/A2``), worst load 14.7 fF at FF;
+- static IR drop 2.33% on VDD and 1.71% on VSS; power 145.18 mW on the workload run;
+- DRC, LVS, routing (0 violations, opens and shorts), equivalence and gate-level simulation (24
+  of 24) pass.
+
+The clock slew of 59.6 ps at TT is 0.4 ps inside its limit (r14: 56.3 ps). None of the stage's four
+clock swaps drives that pin's net, and its other swaps and its buffer are on data and ``scan_en``
+nets; r16's figure for that pin was not read before its report was replaced.

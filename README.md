@@ -7,31 +7,30 @@ current and the left CTU. It is one flat ASAP7 block with 16 SRAM macros, target
 model and testbench, window-ordering models, constraints, flow scripts and sign-off
 configuration.
 
-![final layout](runs/layout_r13.png)
+![final layout](runs/layout_r16.png)
 
 The picture is the final layout of the base, the sixteen SRAM macros in their columns with the
-west column opened at mid-height, drawn by `scripts/layout_image.py` from the final DEF of run r13
-(RTL ef96756); drawn from r14's final DEF, the picture comes out the same, byte for byte, at this
+west column opened at mid-height, drawn by `scripts/layout_image.py` from the final DEF of run r16
+(RTL 71eafd9); drawn from r17's final DEF, the picture comes out the same, byte for byte, at this
 size.
 
 ## State
 
 The RTL at 71eafd9 repairs five faults of release 1.2 at the ports, and the shift mode now times
-`scan_en`. No database of this RTL is signed off yet. Run r16 laid the base out again from
-synthesis at 71eafd9 (`make finish`, with the flow of 90c8ecd); its whole sign-off run gave SIGNOFF
-FAIL with 25 checks passing: setup missed by 46.7 ps on 24 endpoints, the clk port skew was 60.1 ps
-against 49, and two pins missed the slew limit. Run r17 is r16 with the base ECO stage that the
-flow now ends its routing with (`flow/base_eco.tcl`, `runs/r17_base_eco.rst`): threshold swaps on
-the late port registers' clock branch and on the setup paths, and one buffer on the slow net. At
-the flow's extraction r17 reads +16.1 ps of setup and no pin over the slew limit; its whole
-sign-off run is not done yet, and `signoff/pending` is empty. The 1.06 GHz ECO on r17 and its
-sign-off run are next. Until then the tables below give release 1.2's figures, whose RTL
-(ef96756) has the faults.
+`scan_en`. Run r16 laid the base out again from synthesis at 71eafd9 (`make finish`, with the
+flow of 90c8ecd); its whole sign-off run gave SIGNOFF FAIL with 25 checks passing: setup missed by
+46.7 ps on 24 endpoints, the clk port skew was 60.1 ps against 49, and two pins missed the slew
+limit. Run r17 is r16 with the base ECO stage that the flow now ends its routing with
+(`flow/base_eco.tcl`, `runs/r17_base_eco.rst`): threshold swaps on the late port registers' clock
+branch and on the setup paths, and one buffer on the slow net. r17's whole sign-off run gives
+SIGNOFF PASS with 28 checks passing, and the own checks pass on it; `signoff/pending` is empty.
+The 1.06 GHz ECO on r17 (fast-r17) and its sign-off run are not done yet; until then the fast
+table below gives release 1.2's figures, whose RTL (ef96756) has the faults.
 
 | database | sign-off verdict | open |
 | --- | --- | --- |
 | base, 1.02 GHz (`signoff/bandolier_scc.toml`), r16 on 71eafd9 | SIGNOFF FAIL, 25 pass: slack (setup -46.7 ps at SS, `u_lanes.lookup_pixel_q`), clocks (port skew 60.1 ps at SS, `u_output`) and electrical (2 clock gate SE pins at 0.305 ns) fail; own checks pass | repaired by the base ECO stage in r17 (`runs/r16_routed.rst`) |
-| base, r17: r16 and the base ECO stage | not signed off yet | whole sign-off run (`runs/r17_base_eco.rst`) |
+| base, r17: r16 and the base ECO stage, at c3f9697 | SIGNOFF PASS, 28 pass; own checks pass | none |
 | fast, 1.06 GHz (`signoff/bandolier_scc_fast.toml`), fast-r17 | not run yet | waits for r17's final database |
 | release 1.2: r14 and fast-r14 on ef96756, `make signoff RECORD=--record` at 164a5f1 | SIGNOFF PASS, 28 and 29 pass | superseded: the RTL has the faults below |
 
@@ -47,38 +46,42 @@ sign-off run are next. Until then the tables below give release 1.2's figures, w
 The repairs are in 091b7a0 and 71eafd9 (`runs/rtl_freeze.rst`). On 71eafd9 the twelve bench runs
 pass at `LANES` = 4 (sign-off) and 2 (`make bench-lanes`), coverage is 100% of lines and branches,
 29 of 30 mutants over all modules and 20 of 20 in control logic are caught, and the unit benches
-and the four-state simulation pass. The repairs need no ECO patch or metal change: the base is
-laid out again. The RTL was frozen at fd95006. The outline is 283.932 x 219.510 um (62,326 um2).
+and the four-state simulation pass. The RTL repairs need no ECO patch or metal change: the base is
+laid out again from synthesis, and its base ECO stage mends only timing, clock skew and slew. The RTL was frozen at fd95006. The outline is 283.932 x 219.510 um (62,326 um2).
 
 Release 1.2's databases were made by the flow at ff16156. Run r15 (`runs/r15_rebuild.rst`) and
 fast-r15 (`runs/fast_r15.rst`) rebuilt them from an empty build folder with every sign-off figure
 of r14 and fast-r14. The runs up to r15 are in `runs/table.rst` and their records.
 
-### 1.02 GHz base, release 1.2 (RTL ef96756)
+### 1.02 GHz base, r17 (RTL 71eafd9)
+
+r16 laid the base out from synthesis (`runs/r16_routed.rst`), and r17 is r16 with the base ECO
+stage, fill and finish (`runs/r17_base_eco.rst`). Sign-off figures come from r17's whole run
+(`signoff run signoff/bandolier_scc.toml -j 12 --record`, at c3f9697), also in `runs/signoff.csv`.
 
 | target | measured | run |
 | --- | --- | --- |
-| `clk` 0.980 ns at SS in func, placed slack no worse than -49 ps | +15.8 ps, no negative endpoint | r09 |
-| at most 700 ps of logic a stage, 650 ps on the hazard stall | adder 563 ps, aligner 498, lookup 520; stall to the candidate registers 664.9, over by 14.9 | r09 |
-| hold after the clock tree | -2.5 ps after repair (margin 10 ps not reached) | r11 (r12 to r14 share its tree) |
-| setup and hold at global route | setup -92.9 ps before repair, +3.5 ps after; hold -8.4 ps | r11 |
-| global route overflow | 95 (17 on M4, 55 on M5, 11 on M6, 12 on M7) | r11 |
-| detailed routing | 0 violations after eleven iterations (r11, which r12 to r14 share); 0 again after each round of repair after routing (nine iterations in r14's first round; its second stopped once on DRT-1231 and routed clean in nine in the retry) | r11, r14 |
-| setup and hold at sign-off, extracted | setup +5.2 ps at SS (worst a `u_builder` clock gate's enable), hold +8.1 ps at FF, after two rounds of repair after routing (r12 after one: -16.1 ps and -0.4 ps) | r14, r15, signoff |
-| slew and capacitance | none over (worst slew 0.193 ns at SS against 0.25, worst load 14.0 fF against 23.0) | r14, r15, signoff |
-| clocks | clk port skew 40.0 ps at SS (at most 49; none of 1,514 port registers over), 32.0 ps at TT, 30.3 ps at FF; reg_clk 16.8 ps at SS; clock slew 56.3 ps at TT (at most 60) | r14, r15, signoff |
-| static IR drop 3% per rail | 2.10% on VDD, 1.71% on VSS; power 145.08 mW | r14, r15, signoff |
-| DRC, LVS | pass (the kit's rules; no short, no open, no missing label) | r14, r15, signoff |
-| gate-level simulation, equivalence, structure, crossings, RTL comparison | pass (24 of 24 gate-level runs on both netlists) | r14, r15, signoff |
-| a 32x32 palette CU in at most 256 cycles | 256 | bench, workload run |
-| IBC direct mode, 16x16 CU at (16,32), block vector (-18,-1) | 79 cycles for 64 groups | bench, workload run |
-| about 50,000 cells at synthesis | 95,396 (`LANES` = 4) at r08; 111,050 cells in r09's final database, without fill, taps and edge cells | r08, r09 |
-| outline 1.3:1 at 52% | 283.932 x 219.510 um (62,326 um2), 1.293:1, 52.01% | r09 |
-| SLVT at most 25% of cells | 11.27% (12,440 of 110,368 cells) | r14, r15, own check |
-| sixteen scan chains | 15 `clk` chains of 1,460 or 1,461 flops and one `reg_clk` chain of 92, reordered by clock leaf after the tree (3,742 leaf changes); the shift simulation passes through all of them | r09, own check |
-| coverage at least 90% | 100% of lines, 100% of branches, with two more branches excluded as unreachable | signoff coverage, RTL ef96756 |
-| mutants | 29 of 30 over all modules, 20 of 20 in control | signoff mutants, RTL ef96756 |
-| placement, macros, power grid connectivity, routing | pass; 0 routing violations, opens or shorts; the kit has no antenna rules | r14, r15, signoff |
+| `clk` 0.980 ns at SS in func, placed slack no worse than -49 ps | not read on this RTL (r09 on ef96756: +15.8 ps) | r09 |
+| at most 700 ps of logic a stage, 650 ps on the hazard stall | not read on this RTL (r09 on ef96756: adder 563 ps, aligner 498, lookup 520; stall 664.9, over by 14.9) | r09 |
+| hold after the clock tree | -29.1 ps after repair (2 buffers, RSZ-0064; margin 10 ps not reached) | r16 |
+| setup and hold at global route | setup +4.6 ps after repair; hold -31.4 ps | r16 |
+| global route overflow | 39 (10 on M4, 10 on M5, 10 on M6, 9 on M7) | r16 |
+| detailed routing | 0 violations after nine iterations; 0 again after each round of repair after routing (each stopped once on DRT-1231 and routed clean in the retry) and after the base ECO stage (six iterations) | r16, r17 |
+| setup and hold at sign-off, extracted | setup +16.1 ps at SS (worst the enable of clock gate `u_writer.cell_2893`), hold +5.6 ps at FF; the shift mode, with `scan_en` timed, +233.4 ps of setup at SS | r17, signoff |
+| slew and capacitance | none over (worst slew 0.215 ns at SS against 0.25, worst load 14.7 fF against 23.0) | r17, signoff |
+| clocks | clk port skew 43.6 ps at SS (at most 49; none of 1,519 port registers over), 41.3 ps at TT, 42.4 ps at FF; reg_clk 18.9 ps at SS; clock slew 59.6 ps at TT (at most 60) | r17, signoff |
+| static IR drop 3% per rail | 2.33% on VDD, 1.71% on VSS; power 145.18 mW | r17, signoff |
+| DRC, LVS | pass (the kit's rules; no short, no open, no missing label) | r17, signoff |
+| gate-level simulation, equivalence, structure, crossings, RTL comparison | pass (24 of 24 gate-level runs) | r17, signoff |
+| a 32x32 palette CU in at most 256 cycles | 256 | r17, bench, workload run |
+| IBC direct mode, 16x16 CU at (16,32), block vector (-18,-1) | 79 cycles for 64 groups | r17, bench, workload run |
+| about 50,000 cells at synthesis | 95,819 (`LANES` = 4); 111,569 cells in the final database, without fill, taps and edge cells | r17, signoff |
+| outline 1.3:1 at 52% | 283.932 x 219.510 um (62,326 um2), 1.293:1, 52.0% | r16 |
+| SLVT at most 25% of cells | 11.17% (12,465 of 111,569 cells) | r17, own check |
+| sixteen scan chains | 15 `clk` chains of 1,459 or 1,460 flops and one `reg_clk` chain of 92, reordered by clock leaf after the tree (3,915 leaf changes); the shift simulation passes through all of them | r16, r17, own check |
+| coverage at least 90% | 100% of lines (2,260), 100% of branches (1,031), with the listed exclusions | r17, signoff coverage |
+| mutants | 29 of 30 over all modules, 20 of 20 in control | r17, signoff mutants |
+| placement, macros, power grid connectivity, routing | pass; 0 routing violations, opens or shorts; the kit has no antenna rules | r17, signoff |
 
 ### 1.06 GHz bin (fast), release 1.2 (RTL ef96756)
 
@@ -94,12 +97,13 @@ of r14 and fast-r14. The runs up to r15 are in `runs/table.rst` and their record
 | DRC, LVS, routing, gate-level simulation | pass (24 of 24 gate-level runs) | fast-r14, fast-r15, signoff |
 | SLVT at most 25% of cells | 11.38% (12,567 of 110,451 cells) | fast-r14, fast-r15, own check |
 
-In these tables the bench, coverage and mutant figures come from `signoff run --only` on RTL and
-testbench ef96756 with the tests of 07a0fbc and 64e64d1. Every figure that rests on the SRAM macros'
-abstract views is an estimate, and so is the power figure (145.08 mW in r14 on the workload run
-`test=workload,seed=12`, with every pin's activity annotated from it; the macros count at their
-estimates; fast-r14 read 148.44 mW). Sign-off figures in `runs/signoff.csv` come from the whole
-run of fast-r14 and, for the base, from r16's (`--record`; r14's are in git history at 164a5f1). CI (`.ci/run`) passed all
+In the base table the bench, coverage and mutant figures come from r17's whole sign-off run; in the
+fast table, from `signoff run --only` on RTL and testbench ef96756 with the tests of 07a0fbc and
+64e64d1. Every figure that rests on the SRAM macros' abstract views is an estimate, and so is the
+power figure (145.18 mW in r17 on the workload run `test=workload,seed=12`, with every pin's
+activity annotated from it; the macros count at their estimates; fast-r14 read 148.44 mW).
+Sign-off figures in `runs/signoff.csv` come from the whole run of fast-r14 and, for the base, from
+r17's (`--record`; r14's are in git history at 164a5f1). CI (`.ci/run`) passed all
 seven steps of that time on clean clones of 6a21f1c, 164a5f1 and 2b26157 (release 1.2 but for
 this sentence and the clock slew note), and of 5097159 and 34039b9 (r15 and fast-r15); it passed
 all eight steps, the unit benches and `make bench-lanes` among them, on clean clones of 71eafd9
@@ -107,7 +111,7 @@ and 6b4ec62; on 2d91d6d only the function and early checks were run, by hand, an
 
 Open, beyond the rows above:
 
-- `signoff/pending` is empty: r16's three misses are repaired in r17, whose sign-off run is not done yet;
+- `signoff/pending` is empty: r16's three misses are repaired in r17;
 - the clock slew at TT is 56.3 ps in r14 and 54.5 ps in fast-r14 against 60, at
   `u_builder.value_hits[58]_reg/CLK` (r13: 51.6 ps); the second round's slew pass found two leaf
   drivers at BUFx24, the largest size, and left them; the pin hangs on a net of 13 loads over
