@@ -84,7 +84,7 @@ by their plusargs (``+test=NAME``), and the directed cases inside a run by their
        summed power.
      - Sign-off ``ir`` on the routed database: 3.23% on VDD and 3.74% on VSS in r08, 2.08% and
        1.61% in r09 with the M8 and M9 straps at twice the density, 2.09% and 1.71% in r11, 2.10%
-       and 1.71% in r12, r13 and r14
+       and 1.71% in r12, r13 and r14, 2.33% and 1.71% in r17
    * - R10
      - medium
      - The unit budgets sum to 42,000 cells, not 50,000, and about 2,000 macro inputs need hold
@@ -97,7 +97,9 @@ by their plusargs (``+test=NAME``), and the directed cases inside a run by their
        ``runs/r12_routed.rst``), of run r13 (109 more in the second round, hold +7.4 ps at
        sign-off, in ``runs/r13_routed.rst``), and of run r14, whose two rounds ran under the
        present scripts (465 and 37 leftover buffers in the first, 90 in the second, hold +8.1 ps
-       at sign-off, in ``runs/r14_routed.rst``)
+       at sign-off, in ``runs/r14_routed.rst``), and of runs r16 and r17 on the repaired RTL (556
+       and 172 leftover buffers in r16's first round, hold +5.6 ps at sign-off in r17, in
+       ``runs/r16_routed.rst`` and ``runs/r17_base_eco.rst``)
    * - S1
      - high
      - A slot passes to CTU C while CTU A's last palette CU waits for ``out_ready``, and its groups

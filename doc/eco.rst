@@ -232,6 +232,13 @@ hold +9.5 ps at FF, clk port skew 39.5 ps at SS against 47.15, clock slew 54.5 p
 detailed route and -8.7 ps after it; round 2 repaired that at round 1's extraction, rerouted
 1,486 nets, and lost 10.3 ps of its +16.3 ps in the route.
 
+The two rounds on r17's base, the base of RTL 71eafd9 (``runs/fast_r17.rst``), routed to zero
+violations without a stop on DRT-1231 and changed 430 instances (0.39%: 210 added, 49 resized and
+171 threshold swapped, none moved or removed), with the supply wiring unchanged. Their sign-off
+run gives SIGNOFF PASS with 29 checks passing: setup +3.9 ps at SS, hold +5.7 ps at FF, clk port
+skew 42.9 ps at SS against 47.15, clock slew 58.5 ps at TT, IR drop 2.40% and 1.76%. Round 1 read
++25.3 ps before its detailed route and -29.0 ps after it; round 2 read +15.5 ps before its route.
+
 ``make eco-checks-selftest`` runs the count and the grid comparison on a small database and on
 copies of it: an unchanged copy passes, and copies with 9% of the instances swapped, resized and
 moved, or replaced, fail, as does a grid with one strap added.

@@ -159,6 +159,6 @@ routing and IR drop. The worst endpoints are the lanes' lookup pixels behind the
 flag (-46.7 to -39.4 ps), which read -13.0 ps at the first round's extraction and were repaired
 before the second round's route; the two slew pins are the test enables of two builder clock
 gates on the ``scan_en`` tree. The late port registers are the output unit's, as in r14, where
-they stood 40.0 ps after the mean. All three are listed in ``signoff/pending``. The repair of the last
-misses by an ECO stage on the routed database, the 1.06 GHz ECO on r16's base and its sign-off
-are not done yet.
+they stood 40.0 ps after the mean. All three are listed in ``signoff/pending``. The last misses were
+repaired by the base ECO stage on this run's routed database in r17 (``runs/r17_base_eco.rst``),
+and the 1.06 GHz ECO ran on r17 (``runs/fast_r17.rst``).

@@ -17,21 +17,21 @@ bandolier_scc,setup_slack_ns,0.016094
 bandolier_scc,synth_cells,95819
 bandolier_scc,timed_endpoints,115447
 bandolier_scc,wire_length_um,1.39251e+06
-bandolier_scc_fast,bench_cycles,17688
+bandolier_scc_fast,bench_cycles,17610
 bandolier_scc_fast,bench_ibc_direct16_cycles,79
 bandolier_scc_fast,bench_ibc_direct32_cycles,287
 bandolier_scc_fast,bench_ibc_prefetch16_cycles,66
 bandolier_scc_fast,bench_palette32_cycles,256
-bandolier_scc_fast,cell_area_um2,18038.7
+bandolier_scc_fast,cell_area_um2,18186.6
 bandolier_scc_fast,core_area_um2,60169.7
 bandolier_scc_fast,die_area_um2,62325.9
 bandolier_scc_fast,excepted_endpoints,60
-bandolier_scc_fast,exceptions,4
-bandolier_scc_fast,hold_slack_ns,0.009514
+bandolier_scc_fast,exceptions,3
+bandolier_scc_fast,hold_slack_ns,0.005694
 bandolier_scc_fast,max_delays_ns,0.5
 bandolier_scc_fast,period_ns,0.943
-bandolier_scc_fast,power_mw,148.439
-bandolier_scc_fast,setup_slack_ns,0.006022
-bandolier_scc_fast,synth_cells,95604
-bandolier_scc_fast,timed_endpoints,93148
-bandolier_scc_fast,wire_length_um,1.37827e+06
+bandolier_scc_fast,power_mw,148.542
+bandolier_scc_fast,setup_slack_ns,0.003904
+bandolier_scc_fast,synth_cells,95819
+bandolier_scc_fast,timed_endpoints,115447
+bandolier_scc_fast,wire_length_um,1.39379e+06

@@ -216,6 +216,15 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 95
      - 0
      - 18,039
+   * - fast-r17
+     - 71eafd9
+     - two ECO rounds on r17's base, whole sign-off run (SIGNOFF PASS, 29 pass)
+     - +3.9 (sign-off, at 0.943 ns)
+     - 0
+     - +5.7 (sign-off)
+     - 39 (r16's)
+     - 0
+     - 
 
 Slack of r06 and r07 is at global-route parasitics with propagated clocks after the clock tree,
 for r07 after setup repair and its reroute. Slack of r08 is sign-off's, at extracted parasitics on
@@ -228,5 +237,5 @@ Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst``,
 ``r05_timing_driven_placement.rst``, ``r06_first_full_pass.rst``, ``r07_routed_pass.rst``,
 ``r08_routed.rst``, ``r09_routed.rst``, ``r10_routed.rst``, ``r11_routed.rst``,
 ``r12_routed.rst``, ``r13_routed.rst``, ``r14_routed.rst``, ``r15_rebuild.rst``, ``r16_routed.rst``, ``r17_base_eco.rst``, ``fast_r12_round1.rst``,
-``fast_r13_round1.rst``, ``fast_r14.rst`` and ``fast_r15.rst``. The RTL
+``fast_r13_round1.rst``, ``fast_r14.rst``, ``fast_r15.rst`` and ``fast_r17.rst``. The RTL
 freeze is recorded in ``rtl_freeze.rst``, and a synthesis that keeps the state machines' RTL encoding in ``synthesis_register_names.rst``.

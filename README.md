@@ -22,16 +22,16 @@ flow of 90c8ecd); its whole sign-off run gave SIGNOFF FAIL with 25 checks passin
 46.7 ps on 24 endpoints, the clk port skew was 60.1 ps against 49, and two pins missed the slew
 limit. Run r17 is r16 with the base ECO stage that the flow now ends its routing with
 (`flow/base_eco.tcl`, `runs/r17_base_eco.rst`): threshold swaps on the late port registers' clock
-branch and on the setup paths, and one buffer on the slow net. r17's whole sign-off run gives
-SIGNOFF PASS with 28 checks passing, and the own checks pass on it; `signoff/pending` is empty.
-The 1.06 GHz ECO on r17 (fast-r17) and its sign-off run are not done yet; until then the fast
-table below gives release 1.2's figures, whose RTL (ef96756) has the faults.
+branch and on the setup paths, and one buffer on the slow net. fast-r17 is the 1.06 GHz ECO on
+r17 (`runs/fast_r17.rst`). Both whole sign-off runs give SIGNOFF PASS (28 and 29 checks), the own
+checks pass on both final databases, `make views` wrote both databases' views, and
+`signoff/pending` is empty. These two databases replace release 1.2's.
 
 | database | sign-off verdict | open |
 | --- | --- | --- |
 | base, 1.02 GHz (`signoff/bandolier_scc.toml`), r16 on 71eafd9 | SIGNOFF FAIL, 25 pass: slack (setup -46.7 ps at SS, `u_lanes.lookup_pixel_q`), clocks (port skew 60.1 ps at SS, `u_output`) and electrical (2 clock gate SE pins at 0.305 ns) fail; own checks pass | repaired by the base ECO stage in r17 (`runs/r16_routed.rst`) |
 | base, r17: r16 and the base ECO stage, at c3f9697 | SIGNOFF PASS, 28 pass; own checks pass | none |
-| fast, 1.06 GHz (`signoff/bandolier_scc_fast.toml`), fast-r17 | not run yet | waits for r17's final database |
+| fast, 1.06 GHz (`signoff/bandolier_scc_fast.toml`), fast-r17 on r17, at c3f9697 | SIGNOFF PASS, 29 pass; own checks pass | none |
 | release 1.2: r14 and fast-r14 on ef96756, `make signoff RECORD=--record` at 164a5f1 | SIGNOFF PASS, 28 and 29 pass | superseded: the RTL has the faults below |
 
 | fault of release 1.2 | repair | test, failing on ef96756 |
@@ -83,40 +83,54 @@ stage, fill and finish (`runs/r17_base_eco.rst`). Sign-off figures come from r17
 | mutants | 29 of 30 over all modules, 20 of 20 in control | r17, signoff mutants |
 | placement, macros, power grid connectivity, routing | pass; 0 routing violations, opens or shorts; the kit has no antenna rules | r17, signoff |
 
-### 1.06 GHz bin (fast), release 1.2 (RTL ef96756)
+### 1.06 GHz bin (fast), fast-r17 (RTL 71eafd9)
+
+fast-r17 is `make fast` (two rounds) at c3f9697 on r17's final database (`runs/fast_r17.rst`).
+Sign-off figures come from its whole run (`signoff run signoff/bandolier_scc_fast.toml -j 12
+--record`), also in `runs/signoff.csv`.
 
 | target | measured | run |
 | --- | --- | --- |
-| `clk` 0.943 ns, `reg_clk` 1.886 ns, by ECO on the base's routed database | setup +6.0 ps at SS (worst the enable of clock gate `u_writer.cell_2871`), hold +9.5 ps at FF, after two ECO rounds (fast-r13 after one on r13's base: -2.6 ps and +6.2 ps) | fast-r14, fast-r15, signoff |
-| changed instances at most 8% of the base's | 248 of 110,384 (0.22%: 83 added, 38 resized, 127 threshold swapped, none moved or removed) | fast-r14, fast-r15, `scripts/eco_count.tcl` |
-| RTL, macros, pins, outline and power grid frozen | `frozen` passes (9 items); supply wiring unchanged on every layer | fast-r14, signoff and `scripts/grid_frozen.tcl` |
-| equivalence with the base's synthesized netlist and the RTL, combinational | pass | fast-r14, fast-r15, signoff |
-| slew and capacitance | none over (worst slew 0.178 ns at SS, worst load 13.9 fF) | fast-r14, fast-r15, signoff |
-| clocks | clk port skew 39.5 ps at SS (at most 47.15; none over), 32.2 ps at TT, 30.6 ps at FF; clock slew 54.5 ps at TT (at most 60) | fast-r14, fast-r15, signoff |
-| static IR drop 3% per rail | 2.16% on VDD, 1.76% on VSS; power 148.44 mW | fast-r14, fast-r15, signoff |
-| DRC, LVS, routing, gate-level simulation | pass (24 of 24 gate-level runs) | fast-r14, fast-r15, signoff |
-| SLVT at most 25% of cells | 11.38% (12,567 of 110,451 cells) | fast-r14, fast-r15, own check |
+| `clk` 0.943 ns, `reg_clk` 1.886 ns, by ECO on the base's routed database | setup +3.9 ps at SS (worst `u_lanes.lookup_pixel_q[14]_reg`, behind the transposer's read flag), hold +5.7 ps at FF, after two ECO rounds | fast-r17, signoff |
+| changed instances at most 8% of the base's | 430 of 111,585 (0.39%: 210 added, 49 resized, 171 threshold swapped, none moved or removed) | fast-r17, `scripts/eco_count.tcl` |
+| RTL, macros, pins, outline and power grid frozen | `frozen` passes (9 items); supply wiring unchanged on every layer | fast-r17, signoff and `scripts/grid_frozen.tcl` |
+| equivalence with the base's synthesized netlist and the RTL, combinational | pass | fast-r17, signoff |
+| slew and capacitance | none over (worst slew 0.214 ns at SS, worst load 15.0 fF) | fast-r17, signoff |
+| clocks | clk port skew 42.9 ps at SS (at most 47.15; none over), 40.8 ps at TT, 41.9 ps at FF; clock slew 58.5 ps at TT (at most 60) | fast-r17, signoff |
+| static IR drop 3% per rail | 2.40% on VDD, 1.76% on VSS; power 148.54 mW | fast-r17, signoff |
+| DRC, LVS, routing, gate-level simulation | pass (24 of 24 gate-level runs) | fast-r17, signoff |
+| SLVT at most 25% of cells | 11.30% (12,635 of 111,779 cells) | fast-r17, own check |
 
-In the base table the bench, coverage and mutant figures come from r17's whole sign-off run; in the
-fast table, from `signoff run --only` on RTL and testbench ef96756 with the tests of 07a0fbc and
-64e64d1. Every figure that rests on the SRAM macros' abstract views is an estimate, and so is the
+The bench, coverage and mutant figures come from r17's whole sign-off run on RTL and testbench
+71eafd9. Every figure that rests on the SRAM macros' abstract views is an estimate, and so is the
 power figure (145.18 mW in r17 on the workload run `test=workload,seed=12`, with every pin's
-activity annotated from it; the macros count at their estimates; fast-r14 read 148.44 mW).
-Sign-off figures in `runs/signoff.csv` come from the whole run of fast-r14 and, for the base, from
-r17's (`--record`; r14's are in git history at 164a5f1). CI (`.ci/run`) passed all
+activity annotated from it; the macros count at their estimates; fast-r17 read 148.54 mW).
+Sign-off figures in `runs/signoff.csv` come from the whole runs of r17 and fast-r17 (`--record`;
+release 1.2's, from r14 and fast-r14, are in git history at 164a5f1). CI (`.ci/run`) passed all
 seven steps of that time on clean clones of 6a21f1c, 164a5f1 and 2b26157 (release 1.2 but for
 this sentence and the clock slew note), and of 5097159 and 34039b9 (r15 and fast-r15); it passed
-all eight steps, the unit benches and `make bench-lanes` among them, on clean clones of 71eafd9
-and 6b4ec62; on 2d91d6d only the function and early checks were run, by hand, and passed.
+all eight steps, the unit benches and `make bench-lanes` among them, on clean clones of 71eafd9,
+6b4ec62 and 9de1d45 (the flow with the base ECO stage); on 2d91d6d only the function and early checks were run, by hand, and passed.
 
 Open, beyond the rows above:
 
 - `signoff/pending` is empty: r16's three misses are repaired in r17;
-- the clock slew at TT is 56.3 ps in r14 and 54.5 ps in fast-r14 against 60, at
-  `u_builder.value_hits[58]_reg/CLK` (r13: 51.6 ps); the second round's slew pass found two leaf
-  drivers at BUFx24, the largest size, and left them; the pin hangs on a net of 13 loads over
-  36.5 um that the tree's repeater `wire22645` (BUFx8, SL) drives, and why it came out slower
-  than in r13 has not been read;
+- the margins are thin: fast-r17's setup is +3.9 ps at 0.943 ns, on the lanes' lookup pixels
+  behind `u_lanes.u_transposer.read_active_q_reg`, and the clock slew at TT is 59.6 ps in r17 and
+  58.5 ps in fast-r17 against 60, at `u_builder.value_data[20]_reg/CLK` (r14: 56.3 ps at
+  `u_builder.value_hits[58]_reg/CLK`); why the slew rose has not been read;
+- the detailed route of a patch costs the lanes' nets far more than other nets: about 60 ps in
+  each round of r16's repair after routing and 54.3 ps in fast-r17's round 1 (fast-r14: 33.8
+  ps), on the transposer's read flag and the buffer chain of one select net; why has not been
+  read. The base ECO stage avoids the cost by threshold swaps, which change no wire;
+- the base ECO stage measures port skew against the port registers' mean, as sign-off does,
+  while the clock branch session ahead of the second round of repair after routing and the fast
+  ECO's rounds (`flow/clock_patch.tcl`) use the mean of all `clk` registers, 6.5 ps earlier on
+  r16;
+- r17 and fast-r17 were made step by step (`make finish` from r16's databases, the base's sign-off
+  run, `make fast`, the fast sign-off run, `make views` and `make own-checks` on each), not by one
+  `make signoff`; fast-r17's first start of round 1 ran beside the base's sign-off run and was
+  killed for want of memory in its detailed route, and was started again alone;
 - r14's second round met DRT-1231 on `u_engine.r3_data[109]_reg/SI`, which the retry served; the
   pin is in `flow/access_pins.txt` from r16 on;
 - the detailed route of a patch takes about 30 minutes at 14 threads however few nets change
@@ -126,11 +140,12 @@ Open, beyond the rows above:
 - the lanes fence holds only during global placement; the pass-through stages' fences made
   the placement optimizer after legalization fail its padding check twice, so it is off
   (`ENABLE_DPO = 0`);
-- hold repair stopped short of its 10 ps margin after the tree (-2.5 ps in r11); routing and the
-  two rounds of repair after it brought hold to +8.1 ps at sign-off (r14);
+- hold repair stopped short of its 10 ps margin after the tree (-29.1 ps in r16, 2 buffers,
+  RSZ-0064); routing and the two rounds of repair after it brought hold to +5.6 ps at sign-off
+  (r17);
 - the 300 clock gates' inputs spread over 218.3 ps (clock report of r14); the output unit's
-  registers are still the latest port registers (40.0 ps after the mean at SS in r14, against
-  49; 39.5 ps in fast-r14 against 47.15);
+  registers are still the latest port registers (43.6 ps after the mean at SS in r17, against
+  49; 42.9 ps in fast-r17 against 47.15);
 - the hazard stall's logic is 14.9 ps over its 650 ps budget;
 - one mutant survives, the residual clamp limit. It changes `< -1024` to `< -1023` in the clamp,
   and both give the same value at -1024, so no input can show it; the signoff mutants check
@@ -149,7 +164,7 @@ Open, beyond the rows above:
   corner fitted to flat timing and fails if any port slack differs from it by more than 2 ps;
   r15's pairs matched within 0.41 ps at SS and 0.25 ps at FF, fast-r15's within 0.40 and 0.26 ps. The fit holds at no input driver and 4 fF per output,
   and `scan_en` has no arcs (the models are written in the functional mode). The hand-off sets of
-  release 1.2 had the unfitted views;
+  release 1.2 had the unfitted views; r17's and fast-r17's pairs match within 0.38 ps at SS and 0.25 ps at FF;
 - the block is 1.9 times the plan's cell estimate (r01 gives the reasons per unit);
 - the power grid check of r07 covered the layers from V3 up only, and left 20 markers of the
   AUX.2 rules on the grid's via types;
