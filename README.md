@@ -110,7 +110,7 @@ release 1.2's, from r14 and fast-r14, are in git history at 164a5f1). CI (`.ci/r
 seven steps of that time on clean clones of 6a21f1c, 164a5f1 and 2b26157 (release 1.2 but for
 this sentence and the clock slew note), and of 5097159 and 34039b9 (r15 and fast-r15); it passed
 all eight steps, the unit benches and `make bench-lanes` among them, on clean clones of 71eafd9,
-6b4ec62 and 9de1d45 (the flow with the base ECO stage); on 2d91d6d only the function and early checks were run, by hand, and passed.
+6b4ec62, 9de1d45 (the flow with the base ECO stage) and 6966c23 (r17 and fast-r17 recorded); on 2d91d6d only the function and early checks were run, by hand, and passed.
 
 Open, beyond the rows above:
 
