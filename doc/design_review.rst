@@ -23,9 +23,12 @@ by their plusargs (``+test=NAME``), and the directed cases inside a run by their
      - A slot changes owner only when every group of its old CTU is written, no beat of it is in
        the writer or on ``wb_`` in the cycle before, and every read of the CTU between them has
        issued. A CTU at the position of the CTU before waits until that CTU is complete. The
-       release toggles ``out_release``. Write-back into a CTU with no slot is dropped and flagged.
+       release toggles ``out_release``. A released slot takes no beat in the cycle of its release
+       or of its toggle's first showing, since the core sent those before it could see the toggle.
+       Write-back into a CTU with no slot is dropped and flagged.
      - ``+test=writeback`` (early write-back of CTU n+1 under back-pressure, late write-back of
-       CTU n-1, ``test_write_back_at_release``), ``test_release_late_write_back`` and
+       CTU n-1, ``test_write_back_at_release``, ``test_write_back_at_position_release``),
+       ``test_release_late_write_back`` and
        ``test_one_ctu_pictures`` in ``+test=window``, and the ``window_protocol`` model
    * - R2
      - medium

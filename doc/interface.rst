@@ -253,15 +253,18 @@ slot that the previous CTU did not hold, and the first CTU after a reset of the 
 
 A beat on ``wb_`` counts as pending for either slot until the writer has checked its position in
 the next cycle, so a release waits for a beat in the cycle before it, and while write-back beats
-arrive in every cycle, a release waits until they pause. A beat in the cycle of the release or
-later is checked against the new owners.
+arrive in every cycle, a release waits until they pause. The core learns of a release only
+through its toggle, so a beat in the cycle of the release, or in the cycle in which the toggle
+first shows, was sent before the toggle could be seen and never belongs to the slot's new CTU: it
+is checked against the other slot's owner alone. A later beat is checked against the new owners.
 
 At a release ``out_release[slot]`` changes level, once, in the cycle after the release. The toggle
 is a registered output, independent of ``out_valid`` and ``out_ready``, and both bits are 0 after
 a reset of the core. Every CTU receives exactly one toggle, so the core counts toggles in CTU
 order. The block writes a CTU's own groups only after its toggle, and the core must not write back
 into a CTU before its toggle. A CTU at the position of the CTU before it gets its toggle only after
-every group of that CTU is written. From a CTU's toggle on, a beat at its position belongs to it.
+every group of that CTU is written. From the cycle after its toggle first shows, a beat at its
+position belongs to it.
 
 Write-back
 ~~~~~~~~~~

@@ -28,7 +28,11 @@ The slot is released when all three conditions hold:
   which reaches CTU_START(n+1) only after the last read of CTU n.
 * when CTU n+1 is at the position of CTU n, CTU n is complete with no
   write-back pending. A beat names its CTU by position only, so from the
-  toggle of CTU n+1 on, a beat at that position is written into its slot.
+  cycle after the toggle of CTU n+1 first shows, a beat at that position is
+  written into its slot. A beat in the cycle of the release, or in the cycle
+  in which the toggle first shows, was sent before the core could see the
+  toggle and is never CTU n+1's: at CTU n's position it is written into CTU
+  n's slot, and at the position of CTU n-1 alone it is dropped.
 
 At the release the slot's written and expected bitmaps and both counts clear,
 the owner becomes CTU n+1 and ``out_release[slot]`` toggles. The toggle is a

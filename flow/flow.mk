@@ -6,7 +6,20 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_THREADS := 8
 
 # sources
-FLOW_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard $(FLOW_BUILD)/stub/*.sv))
+FLOW_SOURCE_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard $(FLOW_BUILD)/stub/*.sv))
+
+# The RTL ECO: a patch of the RTL that the base's last stage adds to the
+# routed database by hand (FLOW_RTL_ECO_SCRIPT). The base is laid out from
+# the RTL without it, copies of the sources in build/flow/layout_rtl with the
+# patch taken back out, which are hashed under their names in rtl/. Synthesis
+# of the RTL as it stands (the variant rtl) gives the reference netlist that
+# the ECO's flops are named after and that sign-off proves the final netlists
+# against. With FLOW_RTL_ECO empty, the base is laid out from the RTL itself
+# and its last stage is the base ECO stage.
+FLOW_RTL_ECO := eco/write_back_release.patch
+FLOW_RTL_ECO_SCRIPT := flow/rtl_eco.tcl
+FLOW_LAYOUT_RTL_DIR := $(FLOW_BUILD)/layout_rtl
+FLOW_RTL := $(if $(FLOW_RTL_ECO),$(addprefix $(FLOW_LAYOUT_RTL_DIR)/,$(FLOW_SOURCE_RTL)),$(FLOW_SOURCE_RTL))
 FLOW_INCLUDE := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))'))
 FLOW_SDC ?= $(firstword $(wildcard constraints/flow.sdc) $(FLOW_BUILD)/provisional.sdc)
 
@@ -24,10 +37,16 @@ $(FLOW_KIT)/%_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	sed -E 's/^(\s*library\s*\(\s*)([A-Za-z0-9_]+)/\1\2_fast/' $< > $@
 
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+#   1 the RTL sources
+flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) FLOW_KIT=$(FLOW_KIT) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_RTL='$(abspath $(FLOW_RTL))' \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_RTL='$(abspath $(1))' \
   VERILOG_INCLUDE_DIRS='$(abspath $(FLOW_INCLUDE))' FLOW_SDC=$(abspath $(FLOW_SDC))
+FLOW_ORFS = $(call flow_orfs,$(FLOW_RTL))
+
+# A command line as a stage's hash takes it: the layout's sources under their
+# names in the source tree, as synthesis hashes them, and without quotes.
+flow_hashed_command = $(subst ',,$(subst $(abspath $(FLOW_LAYOUT_RTL_DIR))/,$(CURDIR)/,$(1)))
 
 # Placement repairs setup only, so it reads the slow corner alone, which
 # halves the resizer's time. Both corners come back at the clock tree.
@@ -79,25 +98,45 @@ define flow_routed_step
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(wildcard constraints/*.tcl) flow/synth.tcl
+FLOW_SYNTH_INPUTS = $(FLOW_SDC) $(wildcard constraints/*.tcl) flow/synth.tcl
 FLOW_FLOORPLAN_INPUTS = flow/outline.tcl flow/zones.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/fences.tcl flow/pdn.tcl flow/pdn_check.tcl flow/layer_rc.tcl
 FLOW_PLACE_INPUTS = flow/place_setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout.tcl
 
-.PHONY: synth floorplan place cts grt route finish views unrouted ci-place flow-force
+.PHONY: synth reference floorplan place cts grt route finish views unrouted ci-place flow-force
 flow-force:
 
 # Synthesis depends only on its own settings in the configuration.
 FLOW_SYNTH_SETTINGS = $(shell grep -E '^export (PLATFORM|DESIGN_NAME|VERILOG_|SYNTH_|ASAP7_USE_VT|ADDER_MAP_FILE|CORNER |MACRO_NAMES|ADDITIONAL_)' flow/config.mk)
 
+# the layout's sources, made again at every start
+define flow_layout_rtl
+	@rm -rf $(FLOW_LAYOUT_RTL_DIR)
+	@mkdir -p $(FLOW_LAYOUT_RTL_DIR)
+	@tar -cf - $(FLOW_SOURCE_RTL) | tar -xf - -C $(FLOW_LAYOUT_RTL_DIR)
+	@patch --quiet -R -p1 -d $(FLOW_LAYOUT_RTL_DIR) < $(FLOW_RTL_ECO) \
+	  || { echo "flow: $(FLOW_RTL_ECO) does not come out of the RTL again"; exit 1; }
+	@rm -f $$(find $(FLOW_LAYOUT_RTL_DIR) -name '*.orig' -o -name '*.rej')
+endef
+
+# The RTL's hashes, under their names in the source tree, then the other inputs.
+#   1 hash file, 2 folder of the sources
+define flow_synth_inputs
+	@mkdir -p $(FLOW_BUILD)
+	@{ (cd $(2) && sha256sum $(FLOW_SOURCE_RTL)) && sha256sum $(FLOW_SYNTH_INPUTS) \
+	  && echo '$(FLOW_THREADS) $(FLOW_DONT_USE) $(FLOW_INCLUDE) $(FLOW_SYNTH_SETTINGS)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
 $(FLOW_BUILD)/synth.inputs: flow-force
-	$(call flow_inputs,$@,$(FLOW_SYNTH_INPUTS),$(FLOW_THREADS) $(FLOW_DONT_USE) $(FLOW_INCLUDE) $(FLOW_SYNTH_SETTINGS))
+	$(if $(FLOW_RTL_ECO),$(flow_layout_rtl))
+	$(call flow_synth_inputs,$@,$(if $(FLOW_RTL_ECO),$(FLOW_LAYOUT_RTL_DIR),.))
 
 $(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/synth.inputs flow-force
 	$(call flow_inputs,$@,$(FLOW_BUILD)/synth.inputs flow/config.mk $(FLOW_FLOORPLAN_INPUTS))
 
 $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/floorplan.inputs flow-force
-	$(call flow_inputs,$@,$(FLOW_BUILD)/floorplan.inputs $(FLOW_PLACE_INPUTS),$(subst ',,$(FLOW_PLACE_ORFS)))
+	$(call flow_inputs,$@,$(FLOW_BUILD)/floorplan.inputs $(FLOW_PLACE_INPUTS),$(call flow_hashed_command,$(FLOW_PLACE_ORFS)))
 
 # synthesis
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_BUILD)/synth.inputs $(FLOW_FAST_MACROS)
@@ -106,6 +145,19 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_BUILD)/synth.inputs $(FLOW_FAST_MACROS)
 	@cp $(FLOW_REPORTS)/synth_units.txt $(FLOW_BUILD)/synth_units.txt
 
 synth: $(FLOW_RESULTS)/1_synth.odb
+
+# the reference netlist: the RTL as it stands, synthesized alone
+FLOW_RTL_RESULTS := $(FLOW_WORK)/results/asap7/bandolier_scc/rtl
+FLOW_REFERENCE := $(FLOW_RTL_RESULTS)/1_2_yosys.v
+
+$(FLOW_BUILD)/rtl_synth.inputs: flow-force
+	$(call flow_synth_inputs,$@,.)
+
+$(FLOW_REFERENCE): $(FLOW_BUILD)/rtl_synth.inputs $(FLOW_FAST_MACROS)
+	@rm -f $@
+	$(call flow_step,synth_rtl,do-yosys,$(call flow_orfs,$(FLOW_SOURCE_RTL)) FLOW_VARIANT=rtl)
+
+reference: $(FLOW_REFERENCE)
 
 # floorplan, macros, taps and power grid
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.inputs $(FLOW_RESULTS)/1_synth.odb
@@ -167,7 +219,7 @@ FLOW_CTS_INPUTS = flow/backend.mk flow/cts_setup.tcl flow/cts.tcl flow/scan_reor
   flow/route_setup.tcl flow/global_route.tcl
 
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.inputs flow-force
-	$(call flow_inputs,$@,$(FLOW_BUILD)/place.inputs $(FLOW_CTS_INPUTS),$(subst ',,$(FLOW_BACKEND_ORFS)))
+	$(call flow_inputs,$@,$(FLOW_BUILD)/place.inputs $(FLOW_CTS_INPUTS),$(call flow_hashed_command,$(FLOW_BACKEND_ORFS)))
 
 # clock tree, SRAM clock pins on the register tree, then repair at both corners
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_BUILD)/cts.inputs $(FLOW_RESULTS)/3_place.odb
@@ -220,21 +272,38 @@ $(FLOW_RESULTS)/5_2_post_route2.odb: $(FLOW_RESULTS)/5_2_post_route1.odb
 	$(call flow_step,post_route2_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_post_route2_extract POST_ROUTE_INPUT=5_2_clock_branches.odb,$(FLOW_ROUTE_ORFS))
 	$(call flow_routed_step,post_route2,run RUN_SCRIPT=$(abspath flow/post_route.tcl) RUN_LOG_NAME_STEM=5_2_post_route2 POST_ROUTE_INPUT=5_2_clock_branches.odb POST_ROUTE_OUTPUT=5_2_post_route2.odb POST_ROUTE_ROUND=2 SKIP_BUFFER_REMOVAL=1,$(FLOW_ROUTE_ORFS),5_2_post_route2,$(FLOW_RESULTS),5_1_grt.sdc)
 
-# The base's last repair, a scripted ECO on the second round's routed
+# The base's timing repair, a scripted ECO on the second round's routed
 # database at its own extraction (flow/base_eco.tcl): threshold swaps above
 # late port registers and on setup paths, which change no wire, and a buffer
 # on each net with a pin over the slew limit, with only those nets routed
-# again. Its result takes the stage's usual name (5_2_route.odb), so that
-# filler placement follows as in the stock flow.
+# again.
 FLOW_BASE_ECO_INPUTS = flow/base_eco.tcl
 
 $(FLOW_BUILD)/base_eco.inputs: $(FLOW_BUILD)/post_route.inputs flow-force
 	$(call flow_inputs,$@,$(FLOW_BUILD)/post_route.inputs $(FLOW_BASE_ECO_INPUTS))
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_post_route2.odb $(FLOW_BUILD)/base_eco.inputs
+$(FLOW_RESULTS)/5_2_base_eco.odb: $(FLOW_RESULTS)/5_2_post_route2.odb $(FLOW_BUILD)/base_eco.inputs
 	@rm -f $@
 	$(call flow_step,base_eco_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_base_eco_extract POST_ROUTE_INPUT=5_2_post_route2.odb,$(FLOW_ROUTE_ORFS))
-	$(call flow_routed_step,base_eco,run RUN_SCRIPT=$(abspath flow/base_eco.tcl) RUN_LOG_NAME_STEM=5_2_base_eco BASE_ECO_INPUT=5_2_post_route2.odb BASE_ECO_OUTPUT=5_2_route.odb,$(FLOW_ROUTE_ORFS),5_2_route,$(FLOW_RESULTS),5_1_grt.sdc)
+	$(call flow_routed_step,base_eco,run RUN_SCRIPT=$(abspath flow/base_eco.tcl) RUN_LOG_NAME_STEM=5_2_base_eco BASE_ECO_INPUT=5_2_post_route2.odb BASE_ECO_OUTPUT=5_2_base_eco.odb,$(FLOW_ROUTE_ORFS),5_2_base_eco,$(FLOW_RESULTS),5_1_grt.sdc)
+
+# The base's last stage, the RTL ECO (FLOW_RTL_ECO) on the base ECO's routed
+# database at its own extraction, with only the nets that it touches and their
+# neighbours' routed again. Its result takes the stage's usual name
+# (5_2_route.odb), so that filler placement follows as in the stock flow.
+# Without an RTL ECO, the base ECO's database is that result.
+$(FLOW_BUILD)/rtl_eco.inputs: $(FLOW_BUILD)/base_eco.inputs $(FLOW_BUILD)/rtl_synth.inputs flow-force
+	$(call flow_inputs,$@,$(FLOW_BUILD)/base_eco.inputs $(FLOW_BUILD)/rtl_synth.inputs $(FLOW_RTL_ECO) $(FLOW_RTL_ECO_SCRIPT))
+
+ifneq ($(FLOW_RTL_ECO),)
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_base_eco.odb $(FLOW_REFERENCE) $(FLOW_BUILD)/rtl_eco.inputs
+	@rm -f $@
+	$(call flow_step,rtl_eco_extract,run RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_2_rtl_eco_extract POST_ROUTE_INPUT=5_2_base_eco.odb,$(FLOW_ROUTE_ORFS))
+	$(call flow_routed_step,rtl_eco,run RUN_SCRIPT=$(abspath $(FLOW_RTL_ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_2_rtl_eco RTL_ECO_INPUT=5_2_base_eco.odb RTL_ECO_OUTPUT=5_2_route.odb RTL_ECO_REFERENCE=$(FLOW_REFERENCE),$(FLOW_ROUTE_ORFS),5_2_route,$(FLOW_RESULTS),5_1_grt.sdc)
+else
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_base_eco.odb
+	cp $< $@
+endif
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	@rm -f $@

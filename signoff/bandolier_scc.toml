@@ -11,8 +11,11 @@ related_clocks = [["clk", "reg_clk"]]
 [vars]
 variant = "base"
 
+# The base's last stage adds the RTL ECO (eco/) to a layout of the RTL
+# without it, so the final netlist is proved against the netlist synthesized
+# from the RTL as it stands (the flow's variant rtl).
 [files]
-synth = "build/flow/work/results/asap7/bandolier_scc/base/1_2_yosys.v"
+synth = "build/flow/work/results/asap7/bandolier_scc/rtl/1_2_yosys.v"
 odb = "build/flow/work/results/asap7/bandolier_scc/$variant/6_final.odb"
 gds = "build/flow/work/results/asap7/bandolier_scc/$variant/6_final.gds"
 

@@ -10,9 +10,10 @@ patience = 3
 related_clocks = [["clk", "reg_clk"]]
 
 # The ECO changes no logic, so the final netlist of the variant fast is
-# proved against the base's synthesized netlist.
+# proved against the netlist synthesized from the RTL as it stands, as the
+# base's is.
 [files]
-synth = "build/flow/work/results/asap7/bandolier_scc/base/1_2_yosys.v"
+synth = "build/flow/work/results/asap7/bandolier_scc/rtl/1_2_yosys.v"
 odb = "build/flow/work/results/asap7/bandolier_scc/fast/6_final.odb"
 gds = "build/flow/work/results/asap7/bandolier_scc/fast/6_final.gds"
 

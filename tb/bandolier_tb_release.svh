@@ -93,6 +93,98 @@
       timing_profile(1);
     endtask
 
+    // CTUs A, B and C, where C takes A's slot at B's position (at_b = 1: A at (column + 1, 0),
+    // then B and C at (column, 0), each starting a picture) or at A's position (A and C at (column,
+    // 0), B at (column + 1, 0)). C's CTU_START waits until B is written back, and A's last beat
+    // arrives 20 cycles after C's CTU_START is taken. A second beat for the group at (64 * column,
+    // 0), with data of its own, arrives delay cycles after A's last. The core sees C's toggle one
+    // cycle after the release, so a beat in the cycle of the release or in the cycle in which the
+    // toggle first shows was sent before it. Such a beat is B's and written into B's slot, or A's
+    // and dropped once A has lost its slot, and never C's. C's IBC CU reads that group of C's
+    // external CU, whose write-back is held until 300 cycles after C's toggle, so a beat taken for
+    // C's would give C's IBC CU the second beat's pixels.
+    task write_back_at_position_release(bit at_b, int delay, ref int written_old,
+                                        ref int dropped, ref int at_release);
+      int column = (delay + 4) % 6;
+      int start_mark = stimulus.new_mark();
+      int last_mark = stimulus.new_mark();
+      int copy_mark = stimulus.new_mark();
+      bit injected = 0;
+      int arrival;
+      int release_cycle;
+      string outcome;
+      string name = $sformatf("write-back at a release at %s's position, delay %0d",
+                              at_b ? "B" : "A", delay);
+      restart_core();
+      stimulus.picture_columns = 8;
+      stimulus.picture_rows = 1;
+
+      stimulus.ctu_start(at_b ? column + 1 : column, 0, 1);
+      stimulus.external_cu(0, 0, 0);
+      stimulus.writeback[stimulus.writeback.size() - 1].hold_mark = last_mark;
+      stimulus.ctu_start(at_b ? column : column + 1, 0, at_b);
+      stimulus.external_cu(0, 0, 0);
+      stimulus.ctu_start(column, 0, 1, 0, 0, 0, start_mark, 1);
+      stimulus.external_cu(0, 0, 0, copy_mark);
+      void'(ibc_copy(1, 0, 0, -8, 0, 0));
+      hold_writeback_after_toggle(2, copy_mark, 300);
+      fork
+        begin
+          while (!mark_seen.exists(start_mark)) next_cycle();
+          mark_cycle[last_mark] = mark_cycle[start_mark] + 19;
+          mark_seen[last_mark] = 1;
+          while (cycle < mark_cycle[start_mark] + 19 + delay) next_cycle();
+          inject_writeback(64 * column, 0, '1, 0);
+          arrival = cycle + 1;
+          injected = 1;
+        end
+      join_none
+      core_reset_end();
+      wait_idle(name);
+
+      release_cycle = toggle_cycle[2] - 1;
+      if (!injected) begin
+        fail($sformatf("%s: the second beat was not sent", name));
+      end else if (arrival > release_cycle + 1) begin
+        fail($sformatf("%s: the second beat arrived %0d cycles after the release, after C's toggle showed",
+                       name, arrival - release_cycle));
+      end else if (arrival >= release_cycle && !at_b) begin
+        drops_expected++;
+        bench_errors[ERROR_WRITEBACK] = 1;
+        dropped++;
+      end else begin
+        written_old++;
+      end
+      if (injected && (arrival == release_cycle || arrival == release_cycle + 1)) at_release++;
+      if (arrival < release_cycle) outcome = "written into the old CTU's slot";
+      else if (at_b) outcome = "written into B's slot";
+      else outcome = "dropped";
+      $display("%s: second beat %0d cycles after the release, %s", name, arrival - release_cycle, outcome);
+      check_registers(name);
+      clear_errors();
+    endtask
+
+    task test_write_back_at_position_release();
+      for (int at_b = 0; at_b < 2; at_b++) begin
+        int written_old = 0;
+        int dropped = 0;
+        int at_release = 0;
+        timing_profile(0);
+        writeback_in_order = 1;
+        writeback_hold_delay = 0;
+        for (int delay = -2; delay <= 6; delay++)
+          write_back_at_position_release(at_b, delay, written_old, dropped, at_release);
+        if (at_release < 2)
+          fail($sformatf("the delays gave %0d beats in the cycles of a release and its toggle, planned 2",
+                         at_release));
+        if (written_old == 0 || (!at_b && dropped == 0))
+          fail($sformatf("the delays did not cross the release: %0d beats written, %0d dropped",
+                         written_old, dropped));
+        writeback_in_order = 0;
+        timing_profile(1);
+      end
+    endtask
+
     // four 32x32 CUs, the third one an IBC CU that copies the first one, or an external CU
     task four_cu_ctu(int column, bit picture_start, int hold_mark, bit copy);
       palette_spec spec = plain_palette(4, 0, 2, 0, 0, 1);

@@ -881,6 +881,7 @@
       end
       write_config(32'h23);
       test_write_back_at_release();
+      test_write_back_at_position_release();
     endtask
 
     // malformed syntax of every class

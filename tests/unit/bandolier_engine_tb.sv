@@ -321,6 +321,7 @@ module bandolier_engine_tb;
     .slot_ctu_x        (slot_ctu_x),
     .slot_ctu_y        (slot_ctu_y),
     .current_slot      (current_slot),
+    .slot_released     (slot_released),
     .own_next_valid    (own_next_valid),
     .own_next_slot     (own_next_slot),
     .own_next_column   (own_next_column),

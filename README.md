@@ -16,6 +16,16 @@ size.
 
 ## State
 
+The RTL now repairs one more fault, the last row of the table below: a write-back beat in the
+cycle of a release, or in the cycle in which its toggle first shows, was written into the new CTU
+at the same position with no error. The repair is an RTL ECO (`eco/write_back_release.patch`):
+the flow lays the base out from the RTL without the patch and adds the patch's logic to the
+routed database by hand in its last stage (`flow/rtl_eco.tcl`, after the base ECO stage), and
+sign-off proves the final netlist against the netlist synthesized from the RTL as it stands. Run
+r18 (r17 with the RTL ECO) and fast-r18 (the 1.06 GHz ECO on r18) are being made: until their
+sign-off runs are recorded here, r17 and fast-r17 are the latest databases, and they do not hold
+this repair.
+
 The RTL at 71eafd9 repairs five faults of release 1.2 at the ports, and the shift mode now times
 `scan_en`. Run r16 laid the base out again from synthesis at 71eafd9 (`make finish`, with the
 flow of 90c8ecd); its whole sign-off run gave SIGNOFF FAIL with 25 checks passing: setup missed by
@@ -42,12 +52,13 @@ checks pass on both final databases, `make views` wrote both databases' views, a
 | `out_valid` stayed high in the cycle in which `rst_n` fell | `out_valid` is gated by the output unit's reset | `core_reset_under_output` (`+test=resets`) |
 | a reset of the register domain could clear error bits | the error clear's toggle and mask take no reset | `make unit-registers` |
 | `scan_en` was held at 1 in the shift mode, so no sign-off mode timed its paths | `constraints/shift.sdc` leaves it free at its 40% budget | the shift mode of both sign-off runs |
+| a write-back beat in the cycle of a release, or in the cycle in which its toggle first shows, was written into the new CTU at the same position with no error, where it belongs to the CTU before (at its position) or to the CTU two before (dropped and flagged); the new CTU's IBC reads then returned the old CTU's pixels | a released slot matches no beat in those two cycles (two flops a slot in the write-back unit), by the RTL ECO `eco/write_back_release.patch` | `test_write_back_at_position_release` (`+test=writeback`), failing on the RTL without the patch |
 
 The repairs are in 091b7a0 and 71eafd9 (`runs/rtl_freeze.rst`). On 71eafd9 the twelve bench runs
 pass at `LANES` = 4 (sign-off) and 2 (`make bench-lanes`), coverage is 100% of lines and branches,
 29 of 30 mutants over all modules and 20 of 20 in control logic are caught, and the unit benches
-and the four-state simulation pass. The RTL repairs need no ECO patch or metal change: the base is
-laid out again from synthesis, and its base ECO stage mends only timing, clock skew and slew. The RTL was frozen at fd95006. The outline is 283.932 x 219.510 um (62,326 um2).
+and the four-state simulation pass. Those five repairs need no ECO patch or metal change: r16 laid
+the base out again from synthesis, and its base ECO stage mends only timing, clock skew and slew. The RTL was frozen at fd95006. The outline is 283.932 x 219.510 um (62,326 um2).
 
 Release 1.2's databases were made by the flow at ff16156. Run r15 (`runs/r15_rebuild.rst`) and
 fast-r15 (`runs/fast_r15.rst`) rebuilt them from an empty build folder with every sign-off figure
@@ -185,7 +196,8 @@ Open, beyond the rows above:
 | `make bench-lanes` | the twelve bench runs on a copy of the top at `LANES` = 2 |
 | `make unit-registers`, `unit-engine`, `unit-dispatch`, `unit-builder`, `unit-palette` | the unit benches (CI runs the first two) |
 | `make model` | the Murphi models of the window ordering (needs `rumur` from Debian) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, under `build/flow/`; `route` ends with the two rounds of repair after routing and the base ECO stage (`flow/base_eco.tcl`) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, under `build/flow/`, on the RTL without the RTL ECO's patches; `route` ends with the two rounds of repair after routing, the base ECO stage (`flow/base_eco.tcl`) and the RTL ECO stage (`flow/rtl_eco.tcl`) |
+| `make reference` | the reference netlist: the RTL as it stands, synthesized in the flow variant `rtl` |
 | `make fast` | the 1.06 GHz timing ECO on the base's final database, in the flow variant `fast`, with the change count against the base (at most 8%) |
 | `make signoff-base`, `make signoff-fast` | one database alone: its flow, its sign-off run (`signoff/bandolier_scc.toml` or `signoff/bandolier_scc_fast.toml`) and the own checks on it |
 | `make eco-checks-selftest` | the change count and grid comparison on good and bad databases |
@@ -211,6 +223,7 @@ Verilator, Icarus Verilog, KLayout and rumur.
 | `tb/` | reference model and self-checking testbench |
 | `tests/` | unit benches, cases and tests of the own checks |
 | `murphi/` | Murphi models of the window ordering |
+| `eco/` | the RTL ECO's patches, each with its reason |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
 | `flow/` | flow configuration and Tcl hooks |
 | `scripts/` | own checks and report scripts |
