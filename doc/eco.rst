@@ -246,8 +246,11 @@ moved, or replaced, fail, as does a grid with one strap added.
 Equivalence
 -----------
 
-The final netlist of ``fast`` is proved against the base's synthesized netlist (``equiv``), and
-against the frozen RTL (``rtl``). Both comparisons pair registers by name and compare the logic
+The final netlist of ``fast`` is proved against the reference netlist (``equiv``), which the flow
+synthesizes from the RTL as it stands, and against the RTL (``rtl``). The base's final netlist is
+proved against the same two, since the base takes its last RTL repair by an RTL ECO on its routed
+database (``eco/``), whose four new flops carry the names that synthesis gives them in the
+reference netlist. Both comparisons pair registers by name and compare the logic
 between them, which follows the advice of Practical Considerations in Formal Equivalence Checking
 of PowerPC Microprocessors (section 3.2, Dealing With Sequential Designs, and section 4, Practical
 Formal Verification Methodology): the equivalence check is used on combinational logic, and

@@ -318,7 +318,7 @@ flavour of their size, where the branch is late as a whole and no port register 
 early (runs r13 and r14: 32 drivers each, among them those above the output unit's gated registers and the
 output FIFO's ungated leaves). A threshold swap keeps the cell's footprint and pins, so the tree's
 routes stay as they are. That session measures lateness against the mean of all ``clk``
-registers; the flow's last stage, the base ECO, measures it against the mean of the port
+registers; the flow's base ECO stage, after the repair after routing, measures it against the mean of the port
 registers and swaps the drivers above those still more than 40 ps late, from the leaf up, while no
 register below a driver arrives more than 30 ps before that mean (run r17: the output unit's gate,
 the buffer below it, and the delay buffer and leaf buffer above it).

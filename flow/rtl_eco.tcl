@@ -250,8 +250,25 @@ set instances_before [llength [$block getInsts]]
 
 global_route -start_incremental
 
-# slot_released, beside the scoreboard's registers
+# slot_released, beside the scoreboard's registers. The release request is
+# taken through a buffer of its own beside its driver: in a first try the ECO's
+# two gates on the request's net itself, 38 um away, slowed its driver by 20
+# ps, and 11 of the scoreboard's written flags missed setup at sign-off by up
+# to 8.6 ps.
 lassign [location $started] sx sy
+set request_driver {}
+foreach iterm [$release_request getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set request_driver [$iterm getInst]
+  }
+}
+if {$request_driver eq {}} {
+  utl::error FLW 1015 "release_request has no driver"
+}
+lassign [location $request_driver] rx ry
+set request_copy [new_net u_writer.eco_release_request]
+eco_cell {} BUFx2_ASAP7_75t_R $rx $ry [dict create A $release_request Y $request_copy]
+set release_request $request_copy
 set started_p [new_net u_writer.eco_started]
 set current_p [new_net u_writer.eco_current_slot]
 eco_cell {} INVx1_ASAP7_75t_R $sx $sy [dict create A $started_n Y $started_p]

@@ -4,7 +4,7 @@ bandolier_scc,bench_ibc_direct16_cycles,79
 bandolier_scc,bench_ibc_direct32_cycles,287
 bandolier_scc,bench_ibc_prefetch16_cycles,66
 bandolier_scc,bench_palette32_cycles,256
-bandolier_scc,cell_area_um2,18164.4
+bandolier_scc,cell_area_um2,18166.5
 bandolier_scc,core_area_um2,60169.7
 bandolier_scc,die_area_um2,62325.9
 bandolier_scc,excepted_endpoints,60
@@ -12,11 +12,11 @@ bandolier_scc,exceptions,3
 bandolier_scc,hold_slack_ns,0.005604
 bandolier_scc,max_delays_ns,0.5
 bandolier_scc,period_ns,0.98
-bandolier_scc,power_mw,145.176
-bandolier_scc,setup_slack_ns,0.016094
-bandolier_scc,synth_cells,95819
-bandolier_scc,timed_endpoints,115447
-bandolier_scc,wire_length_um,1.39251e+06
+bandolier_scc,power_mw,145.183
+bandolier_scc,setup_slack_ns,0.016272
+bandolier_scc,synth_cells,95616
+bandolier_scc,timed_endpoints,115467
+bandolier_scc,wire_length_um,1.39287e+06
 bandolier_scc_fast,bench_cycles,17610
 bandolier_scc_fast,bench_ibc_direct16_cycles,79
 bandolier_scc_fast,bench_ibc_direct32_cycles,287

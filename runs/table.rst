@@ -189,6 +189,15 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 39 (r16's)
      - 0
      - 
+   * - r18
+     - fe3cc70
+     - r17's base ECO database through the RTL ECO stage (``flow/rtl_eco.tcl``), fill and finish; whole sign-off run (SIGNOFF PASS, 28 pass)
+     - +16.3 (sign-off)
+     - 0
+     - +5.6 (sign-off, func at FF)
+     - 39 (r16's)
+     - 0
+     - 
    * - fast-r12
      - ef96756
      - ECO round 1 on r12's base, whole sign-off run (SIGNOFF OPEN: slack, clocks)
@@ -236,6 +245,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst``,
 ``r03_trial_placement.rst``, ``r04_placement_after_rtl_fixes.rst``,
 ``r05_timing_driven_placement.rst``, ``r06_first_full_pass.rst``, ``r07_routed_pass.rst``,
 ``r08_routed.rst``, ``r09_routed.rst``, ``r10_routed.rst``, ``r11_routed.rst``,
-``r12_routed.rst``, ``r13_routed.rst``, ``r14_routed.rst``, ``r15_rebuild.rst``, ``r16_routed.rst``, ``r17_base_eco.rst``, ``fast_r12_round1.rst``,
+``r12_routed.rst``, ``r13_routed.rst``, ``r14_routed.rst``, ``r15_rebuild.rst``, ``r16_routed.rst``, ``r17_base_eco.rst``, ``r18_rtl_eco.rst``, ``fast_r12_round1.rst``,
 ``fast_r13_round1.rst``, ``fast_r14.rst``, ``fast_r15.rst`` and ``fast_r17.rst``. The RTL
 freeze is recorded in ``rtl_freeze.rst``, and a synthesis that keeps the state machines' RTL encoding in ``synthesis_register_names.rst``.
