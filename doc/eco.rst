@@ -239,6 +239,15 @@ run gives SIGNOFF PASS with 29 checks passing: setup +3.9 ps at SS, hold +5.7 ps
 skew 42.9 ps at SS against 47.15, clock slew 58.5 ps at TT, IR drop 2.40% and 1.76%. Round 1 read
 +25.3 ps before its detailed route and -29.0 ps after it; round 2 read +15.5 ps before its route.
 
+The two rounds on r18's base, r17's layout with the RTL ECO of fe3cc70 (``runs/fast_r18.rst``),
+routed to zero violations; round 1 stopped once on DRT-1231 at a register beside the RTL ECO's
+cells and routed clean in the retry. They changed 434 instances (0.39%: 211 added, 50 resized and
+173 threshold swapped, none moved or removed), with the supply wiring unchanged. Their sign-off
+run gives SIGNOFF PASS with 29 checks passing: setup +1.2 ps at SS, on a path into a window
+macro's write data, hold +6.0 ps at FF, clk port skew 43.4 ps at SS against 47.15, clock slew
+57.9 ps at TT, IR drop 2.40% and 1.76%. Round 1 read +25.3 ps before its detailed route and
+-28.2 ps after it; round 2 read +15.3 ps before its route.
+
 ``make eco-checks-selftest`` runs the count and the grid comparison on a small database and on
 copies of it: an unchanged copy passes, and copies with 9% of the instances swapped, resized and
 moved, or replaced, fail, as does a grid with one strap added.

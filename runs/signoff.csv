@@ -22,16 +22,16 @@ bandolier_scc_fast,bench_ibc_direct16_cycles,79
 bandolier_scc_fast,bench_ibc_direct32_cycles,287
 bandolier_scc_fast,bench_ibc_prefetch16_cycles,66
 bandolier_scc_fast,bench_palette32_cycles,256
-bandolier_scc_fast,cell_area_um2,18186.6
+bandolier_scc_fast,cell_area_um2,18188.6
 bandolier_scc_fast,core_area_um2,60169.7
 bandolier_scc_fast,die_area_um2,62325.9
 bandolier_scc_fast,excepted_endpoints,60
 bandolier_scc_fast,exceptions,3
-bandolier_scc_fast,hold_slack_ns,0.005694
+bandolier_scc_fast,hold_slack_ns,0.006003
 bandolier_scc_fast,max_delays_ns,0.5
 bandolier_scc_fast,period_ns,0.943
-bandolier_scc_fast,power_mw,148.542
-bandolier_scc_fast,setup_slack_ns,0.003904
-bandolier_scc_fast,synth_cells,95819
-bandolier_scc_fast,timed_endpoints,115447
-bandolier_scc_fast,wire_length_um,1.39379e+06
+bandolier_scc_fast,power_mw,148.551
+bandolier_scc_fast,setup_slack_ns,0.001175
+bandolier_scc_fast,synth_cells,95616
+bandolier_scc_fast,timed_endpoints,115467
+bandolier_scc_fast,wire_length_um,1.39402e+06

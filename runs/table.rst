@@ -234,6 +234,15 @@ parasitics. Hold is at the fast corner. Area is standard-cell area without macro
      - 39 (r16's)
      - 0
      - 
+   * - fast-r18
+     - fe3cc70
+     - two ECO rounds on r18's base (round 1 retried once after DRT-1231), whole sign-off run (SIGNOFF PASS, 29 pass)
+     - +1.2 (sign-off, at 0.943 ns)
+     - 0
+     - +6.0 (sign-off)
+     - 39 (r16's)
+     - 0
+     - 
 
 Slack of r06 and r07 is at global-route parasitics with propagated clocks after the clock tree,
 for r07 after setup repair and its reroute. Slack of r08 is sign-off's, at extracted parasitics on
@@ -246,5 +255,5 @@ Records: ``r01_first_synthesis.rst``, ``r02_timing_driven_placement.rst``,
 ``r05_timing_driven_placement.rst``, ``r06_first_full_pass.rst``, ``r07_routed_pass.rst``,
 ``r08_routed.rst``, ``r09_routed.rst``, ``r10_routed.rst``, ``r11_routed.rst``,
 ``r12_routed.rst``, ``r13_routed.rst``, ``r14_routed.rst``, ``r15_rebuild.rst``, ``r16_routed.rst``, ``r17_base_eco.rst``, ``r18_rtl_eco.rst``, ``fast_r12_round1.rst``,
-``fast_r13_round1.rst``, ``fast_r14.rst``, ``fast_r15.rst`` and ``fast_r17.rst``. The RTL
+``fast_r13_round1.rst``, ``fast_r14.rst``, ``fast_r15.rst``, ``fast_r17.rst`` and ``fast_r18.rst``. The RTL
 freeze is recorded in ``rtl_freeze.rst``, and a synthesis that keeps the state machines' RTL encoding in ``synthesis_register_names.rst``.

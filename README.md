@@ -15,29 +15,31 @@ west column opened at mid-height, drawn by `scripts/layout_image.py` from the fi
 
 ## State
 
-The RTL at fe3cc70 repairs six faults of release 1.2 (the table below), and the shift mode times
-`scan_en`. Run r16 laid the base out again from synthesis with the first five repairs (RTL
+The RTL at fe3cc70 repairs five faults of release 1.2 and a sixth that 71eafd9 still had (the
+table below), and the shift mode times `scan_en`. Run r16 laid the base out again from synthesis with the first five repairs (RTL
 71eafd9), and r17 is r16 with the base ECO stage (`flow/base_eco.tcl`): threshold swaps on the
 late port registers' clock branch and on the setup paths, and one buffer on a slow net. The sixth
 repair came after r17 and is an RTL ECO (`eco/write_back_release.patch`): the flow lays the base
 out from the RTL without the patch and adds the patch's logic to the routed database by hand in
 its last stage (`flow/rtl_eco.tcl`, after the base ECO stage), and sign-off proves the final
 netlist against the netlist synthesized from the RTL as it stands and against the RTL. Run r18 is
-r17 with the RTL ECO stage (`runs/r18_rtl_eco.rst`); its whole sign-off run gives SIGNOFF PASS
-(28 checks), the own checks pass on its final database, and `make views` wrote its views.
-fast-r18, the 1.06 GHz ECO on r18, is being made: until its sign-off run is recorded here, the
-1.06 GHz bin has no database with the sixth repair (fast-r17 lacks it). `signoff/pending` is
-empty.
+r17 with the RTL ECO stage (`runs/r18_rtl_eco.rst`), and fast-r18 is the 1.06 GHz ECO on r18
+(`runs/fast_r18.rst`). Both whole sign-off runs give SIGNOFF PASS (28 and 29 checks), the own
+checks pass on both final databases, `make views` wrote both databases' views, and
+`signoff/pending` is empty. These two databases replace r17 and fast-r17, which lack the sixth
+repair. The RTL ECO's patch and stage run in the flow from fe3cc70 on, with the stage as at
+eecd6ae.
 
 | database | sign-off verdict | open |
 | --- | --- | --- |
 | base, 1.02 GHz (`signoff/bandolier_scc.toml`), r16 on 71eafd9 | SIGNOFF FAIL, 25 pass: slack (setup -46.7 ps at SS, `u_lanes.lookup_pixel_q`), clocks (port skew 60.1 ps at SS, `u_output`) and electrical (2 clock gate SE pins at 0.305 ns) fail; own checks pass | repaired by the base ECO stage in r17 (`runs/r16_routed.rst`) |
 | base, r17: r16 and the base ECO stage, at c3f9697 | SIGNOFF PASS, 28 pass; own checks pass | superseded by r18: lacks the sixth repair |
 | base, r18: r17 and the RTL ECO stage, RTL fe3cc70 | SIGNOFF PASS, 28 pass; own checks pass | none |
-| fast, 1.06 GHz (`signoff/bandolier_scc_fast.toml`), fast-r17 on r17, at c3f9697 | SIGNOFF PASS, 29 pass; own checks pass | lacks the sixth repair; fast-r18 on r18 is being made |
-| release 1.2: r14 and fast-r14 on ef96756, `make signoff RECORD=--record` at 164a5f1 | SIGNOFF PASS, 28 and 29 pass | superseded: the RTL has the faults below |
+| fast, 1.06 GHz (`signoff/bandolier_scc_fast.toml`), fast-r17 on r17, at c3f9697 | SIGNOFF PASS, 29 pass; own checks pass | superseded by fast-r18: lacks the sixth repair |
+| fast, fast-r18 on r18, at eecd6ae | SIGNOFF PASS, 29 pass; own checks pass | none |
+| release 1.2: r14 and fast-r14 on ef96756, `make signoff RECORD=--record` at 164a5f1 | SIGNOFF PASS, 28 and 29 pass | superseded: its RTL and constraints have the faults below |
 
-| fault of release 1.2 | repair | test, failing on ef96756 (the sixth: on 71eafd9) |
+| fault | repair | test, failing on ef96756 (the last row: on 71eafd9; not run on ef96756) |
 | --- | --- | --- |
 | a write-back beat in the cycle before a release was written into the next CTU's slot, with no error | the beat on `wb_` holds the release off for a cycle | `test_write_back_at_release` (`+test=writeback`) |
 | pictures of one CTU hung the block after two toggles | a CTU at the position of the CTU before takes its slot once that CTU is complete | `test_one_ctu_pictures` (`+test=window`) |
@@ -90,35 +92,36 @@ signoff/bandolier_scc.toml -j 12 --record`, with the flow of the commit that rec
 | mutants | 29 of 30 over all modules, 20 of 20 in control | r18, signoff mutants |
 | placement, macros, power grid connectivity, routing | pass; 0 routing violations, opens or shorts; the kit has no antenna rules | r18, signoff |
 
-### 1.06 GHz bin (fast), fast-r17 (RTL 71eafd9)
+### 1.06 GHz bin (fast), fast-r18 (RTL fe3cc70)
 
-fast-r17 lacks the sixth repair; fast-r18, the same ECO on r18, is being made. fast-r17 is `make
-fast` (two rounds) at c3f9697 on r17's final database (`runs/fast_r17.rst`).
+fast-r18 is `make fast` (two rounds) at eecd6ae on r18's final database (`runs/fast_r18.rst`).
 Sign-off figures come from its whole run (`signoff run signoff/bandolier_scc_fast.toml -j 12
 --record`), also in `runs/signoff.csv`.
 
 | target | measured | run |
 | --- | --- | --- |
-| `clk` 0.943 ns, `reg_clk` 1.886 ns, by ECO on the base's routed database | setup +3.9 ps at SS (worst `u_lanes.lookup_pixel_q[14]_reg`, behind the transposer's read flag), hold +5.7 ps at FF, after two ECO rounds | fast-r17, signoff |
-| changed instances at most 8% of the base's | 430 of 111,585 (0.39%: 210 added, 49 resized, 171 threshold swapped, none moved or removed) | fast-r17, `scripts/eco_count.tcl` |
-| RTL, macros, pins, outline and power grid frozen | `frozen` passes (9 items); supply wiring unchanged on every layer | fast-r17, signoff and `scripts/grid_frozen.tcl` |
-| equivalence with the base's synthesized netlist and the RTL, combinational | pass | fast-r17, signoff |
-| slew and capacitance | none over (worst slew 0.214 ns at SS, worst load 15.0 fF) | fast-r17, signoff |
-| clocks | clk port skew 42.9 ps at SS (at most 47.15; none over), 40.8 ps at TT, 41.9 ps at FF; clock slew 58.5 ps at TT (at most 60) | fast-r17, signoff |
-| static IR drop 3% per rail | 2.40% on VDD, 1.76% on VSS; power 148.54 mW | fast-r17, signoff |
-| DRC, LVS, routing, gate-level simulation | pass (24 of 24 gate-level runs) | fast-r17, signoff |
-| SLVT at most 25% of cells | 11.30% (12,635 of 111,779 cells) | fast-r17, own check |
+| `clk` 0.943 ns, `reg_clk` 1.886 ns, by ECO on the base's routed database | setup +1.2 ps at SS (worst `u_writer.own_late_select_reg` to a window macro's write data, whose macro end is an estimate), hold +6.0 ps at FF, after two ECO rounds | fast-r18, signoff |
+| changed instances at most 8% of the base's | 434 of 111,598 (0.39%: 211 added, 50 resized, 173 threshold swapped, none moved or removed) | fast-r18, `scripts/eco_count.tcl` |
+| RTL, macros, pins, outline and power grid frozen | `frozen` passes (9 items); supply wiring unchanged on every layer | fast-r18, signoff and `scripts/grid_frozen.tcl` |
+| equivalence with the reference netlist and the RTL, combinational | pass | fast-r18, signoff |
+| slew and capacitance | none over (worst slew 0.216 ns at SS, worst load 14.6 fF) | fast-r18, signoff |
+| clocks | clk port skew 43.4 ps at SS (at most 47.15; none over), 41.1 ps at TT, 42.1 ps at FF; clock slew 57.9 ps at TT (at most 60) | fast-r18, signoff |
+| static IR drop 3% per rail | 2.40% on VDD, 1.76% on VSS; power 148.55 mW | fast-r18, signoff |
+| DRC, LVS, routing, gate-level simulation | pass (24 of 24 gate-level runs) | fast-r18, signoff |
+| SLVT at most 25% of cells | 11.30% (12,636 of 111,793 cells) | fast-r18, own check |
 
 The bench, coverage and mutant figures come from r18's whole sign-off run on RTL and testbench
 fe3cc70. Every figure that rests on the SRAM macros' abstract views is an estimate, and so is the
 power figure (145.18 mW in r18 on the workload run `test=workload,seed=12`, with every pin's
-activity annotated from it; the macros count at their estimates; fast-r17 read 148.54 mW).
-Sign-off figures in `runs/signoff.csv` come from the whole runs of r18 and fast-r17 (`--record`;
+activity annotated from it; the macros count at their estimates; fast-r18 read 148.55 mW).
+Sign-off figures in `runs/signoff.csv` come from the whole runs of r18 and fast-r18 (`--record`;
 release 1.2's, from r14 and fast-r14, are in git history at 164a5f1). CI (`.ci/run`) passed all
 seven steps of that time on clean clones of 6a21f1c, 164a5f1 and 2b26157 (release 1.2 but for
 this sentence and the clock slew note), and of 5097159 and 34039b9 (r15 and fast-r15); it passed
 all eight steps, the unit benches and `make bench-lanes` among them, on clean clones of 71eafd9,
-6b4ec62, 9de1d45 (the flow with the base ECO stage) and 6966c23 (r17 and fast-r17 recorded); on 2d91d6d only the function and early checks were run, by hand, and passed.
+6b4ec62, 9de1d45 (the flow with the base ECO stage), 6966c23 (r17 and fast-r17 recorded) and
+eecd6ae (the RTL ECO and r18 recorded; it ran beside fast-r18's sign-off run); on 2d91d6d only the
+function and early checks were run, by hand, and passed.
 
 Open, beyond the rows above:
 
@@ -137,13 +140,15 @@ Open, beyond the rows above:
 - the layout's sources are copies under `build/flow/layout_rtl`, so the source attributes in a
   clean rebuild's synthesized netlist name that folder, where r16's named `rtl/`; that a clean
   rebuild gives r16's netlist was not checked;
-- the margins are thin: fast-r17's setup is +3.9 ps at 0.943 ns, on the lanes' lookup pixels
-  behind `u_lanes.u_transposer.read_active_q_reg`, and the clock slew at TT is 59.6 ps in r17 and
-  r18 and 58.5 ps in fast-r17 against 60, at `u_builder.value_data[20]_reg/CLK` (r14: 56.3 ps at
+- the margins are thin: fast-r18's setup is +1.2 ps at 0.943 ns, from the write-back unit's
+  late-data select to a window macro's write data, whose macro end rests on the macros' typical
+  timing view (fast-r17: +3.9 ps on the lanes' lookup pixels behind
+  `u_lanes.u_transposer.read_active_q_reg`), and the clock slew at TT is 59.6 ps in r17 and r18,
+  58.5 ps in fast-r17 and 57.9 ps in fast-r18 against 60, at `u_builder.value_data[20]_reg/CLK` (r14: 56.3 ps at
   `u_builder.value_hits[58]_reg/CLK`); why the slew rose has not been read;
 - the detailed route of a patch costs the lanes' nets far more than other nets: about 60 ps in
-  each round of r16's repair after routing and 54.3 ps in fast-r17's round 1 (fast-r14: 33.8
-  ps), on the transposer's read flag and the buffer chain of one select net; why has not been
+  each round of r16's repair after routing, 54.3 ps in fast-r17's round 1 and 53.6 ps in
+  fast-r18's (fast-r14: 33.8 ps), on the transposer's read flag and the buffer chain of one select net; why has not been
   read. The base ECO stage avoids the cost by threshold swaps, which change no wire;
 - the base ECO stage measures port skew against the port registers' mean, as sign-off does,
   while the clock branch session ahead of the second round of repair after routing and the fast
@@ -152,10 +157,14 @@ Open, beyond the rows above:
 - r17 and fast-r17 were made step by step (`make finish` from r16's databases, the base's sign-off
   run, `make fast`, the fast sign-off run, `make views` and `make own-checks` on each), not by one
   `make signoff`; fast-r17's first start of round 1 ran beside the base's sign-off run and was
-  killed for want of memory in its detailed route, and was started again alone. r18 too was made
-  by `make finish` from r17's databases, its sign-off run, `make views` and `make own-checks`;
+  killed for want of memory in its detailed route, and was started again alone. r18 and fast-r18
+  too were made step by step (`make finish` from r17's databases, the base's sign-off run, `make
+  fast` alone, then the fast sign-off run, `make views` and `make own-checks`);
 - r14's second round met DRT-1231 on `u_engine.r3_data[109]_reg/SI`, which the retry served; the
-  pin is in `flow/access_pins.txt` from r16 on;
+  pin is in `flow/access_pins.txt` from r16 on. fast-r18's round 1 met it on
+  `u_scoreboard.slot_ctu_x[13]_reg/SI`, beside the RTL ECO's cells, and the retry served it too;
+  that pin is not in the file, since the file is an input of the repair after routing and adding
+  it would lay the base out again;
 - the detailed route of a patch takes about 30 minutes at 14 threads however few nets change
   (fast-r14's second round: 1,486 nets, 29 minutes; r18's RTL ECO: 466 nets, about 20 minutes),
   and peaks at 47.8 GB (r18: 45 GB with 8 GB of swap in use);
@@ -169,7 +178,7 @@ Open, beyond the rows above:
   (r17, r18);
 - the 300 clock gates' inputs spread over 218.3 ps (clock report of r14); the output unit's
   registers are still the latest port registers (43.6 ps after the mean at SS in r17 and r18, against
-  49; 42.9 ps in fast-r17 against 47.15);
+  49; 42.9 ps in fast-r17 and 43.4 ps in fast-r18 against 47.15);
 - the hazard stall's logic is 14.9 ps over its 650 ps budget;
 - one mutant survives, the residual clamp limit. It changes `< -1024` to `< -1023` in the clamp,
   and both give the same value at -1024, so no input can show it; the signoff mutants check
@@ -188,7 +197,7 @@ Open, beyond the rows above:
   corner fitted to flat timing and fails if any port slack differs from it by more than 2 ps;
   r15's pairs matched within 0.41 ps at SS and 0.25 ps at FF, fast-r15's within 0.40 and 0.26 ps. The fit holds at no input driver and 4 fF per output,
   and `scan_en` has no arcs (the models are written in the functional mode). The hand-off sets of
-  release 1.2 had the unfitted views; r17's and fast-r17's pairs match within 0.38 ps at SS and 0.25 ps at FF, r18's within 0.38 and 0.24 ps;
+  release 1.2 had the unfitted views; r17's and fast-r17's pairs match within 0.38 ps at SS and 0.25 ps at FF, r18's and fast-r18's within 0.38 and 0.24 ps;
 - the block is 1.9 times the plan's cell estimate (r01 gives the reasons per unit);
 - the power grid check of r07 covered the layers from V3 up only, and left 20 markers of the
   AUX.2 rules on the grid's via types;
