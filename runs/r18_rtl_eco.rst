@@ -1,9 +1,9 @@
 r18: the RTL ECO of the write-back check on r17's routed database
 =================================================================
 
-RTL at fe3cc70 and later (``eco/write_back_release.patch``); the flow at fe3cc70 and the RTL ECO
-stage as at the commit that lands this record. r18 is ``make finish`` after the flow gained the
-RTL ECO: it kept r17's databases up to the base ECO stage and ran the new stage, fill and finish.
+RTL at fe3cc70 (``eco/write_back_release.patch``); the flow at fe3cc70 and the RTL ECO stage as
+at eecd6ae, the commit that lands this record. r18 is ``make finish`` after the flow gained the RTL
+ECO: it kept r17's databases up to the base ECO stage and ran the new stage, fill and finish.
 
 The fault
 ---------

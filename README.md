@@ -120,7 +120,8 @@ seven steps of that time on clean clones of 6a21f1c, 164a5f1 and 2b26157 (releas
 this sentence and the clock slew note), and of 5097159 and 34039b9 (r15 and fast-r15); it passed
 all eight steps, the unit benches and `make bench-lanes` among them, on clean clones of 71eafd9,
 6b4ec62, 9de1d45 (the flow with the base ECO stage), 6966c23 (r17 and fast-r17 recorded) and
-eecd6ae (the RTL ECO and r18 recorded; it ran beside fast-r18's sign-off run); on 2d91d6d only the
+eecd6ae (the RTL ECO and r18 recorded; it ran beside fast-r18's sign-off run) and 5ab5b0e
+(fast-r18 recorded); on 2d91d6d only the
 function and early checks were run, by hand, and passed.
 
 Open, beyond the rows above:
